@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
+A second reading of the plan against the requirements added cases S1 to S4. Every accepted finding has a test
+or run. The bench runs named below are those of the testbench section, and each entry says where the fix lives.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - Mode C, a carrier with pilots in odd symbols. Symbol 2 leaves during burst 6 and needs the pilots of
+       symbols 1 and 3, but with two entries per carrier the pilot of symbol 5 has already replaced that of
+       symbol 1. Half the grid carriers of every mode C symbol get a wrong estimate.
+     - serious
+     - Three entries per grid carrier in mode C, two in A, B and D, addressed by slot and grid index. An entry
+       is read before a new pilot replaces it (gain reference section).
+     - Bench run ``mode_c_channel``: mode C with a channel that changes every symbol, checked against the
+       model cell by cell.
+   * - R2
+     - Mode D puts every carrier on the grid. Two reads per output carrier (one where the symbol holds the
+       pilot) and one write per three carriers fill the gain-reference port. Loading the interpolator window
+       at the start of a burst breaks the latency.
+     - serious
+     - The arriving pilot bypasses the macro, and the first grid values are fetched in the gap before the
+       burst. The FFT contract keeps bursts of one tuner at least 32 cycles apart. The gain reference
+       section gives the access schedule per mode.
+     - Bench run ``mode_d_min_gap``, with the latency of every cell measured.
+   * - R3
+     - A product across symbols is random on most time-reference carriers, because the symbol before the time
+       reference carries data there. Frame start, pilot phases, msc_symbol and the FAC positions all fail.
+     - serious
+     - The time-reference correlator multiplies each cell by the conjugate of its lower neighbour in the same
+       symbol and sweeps the integer offset against the known phase steps.
+     - Bench run ``acquisition``: unknown start, random data cells, a phase slope and a nonzero integer
+       offset.
+   * - R4
+     - An asynchronous reset of one domain changes registers that the other domain reads at any time, so two
+       readers can act on different values for a cycle, and a reader can go metastable.
+     - serious
+     - Both reset synchronizers time assertion as well as release (see S3), and every register resets
+       synchronously.
+     - Bench runs ``reset_core`` and ``reset_axi``. The netlist holds no flop with an asynchronous clear in
+       functional mode (structure of the synthesized netlist, in the flow's run record).
+   * - R5
+     - After a restart, the first released symbols interpolate from gain-reference words not written since the
+       restart, and gate simulation from random memory contents differs from start to start.
+     - serious
+     - A per-tuner count of complete bursts since the restart holds the output invalid until every pilot that
+       the next symbol needs is stored. Stored symbols of the old mode are dropped.
+     - Bench run ``restart`` against the model, and gate simulation from random starts (sign-off gatesim).
+   * - R6
+     - One tuner in mode A and the other in mode D, bursts back to back. A mode-dependent latency would make
+       cells of the two tuners meet on the one output port.
+     - minor
+     - One latency for every mode and every FI_TAPS value, padded to mode A's.
+     - Bench run ``workload`` (modes A and D back to back), with the latency checked in every run.
+   * - R7
+     - At the lower band edge in mode A, a 4-tap window kept whole by shifting up reaches carrier k+11, 22
+       cycles after cell k.
+     - minor
+     - No window reaches more than FI_TAPS/2 grid steps above k. At the edges the window uses fewer taps.
+     - The bench measures the latency of every cell, the first and last carriers included (run ``modes``).
+   * - R8
+     - The SRAM access time at the slow corner is 6.4 to 6.6 ns (5.2 ns for the 256x64). Any logic after a
+       read in the same cycle leaves too little of an 8.474 ns cycle.
+     - minor
+     - Read data is registered in the wrapper next to the macro. The traceback registers its read before
+       the state select.
+     - Placed timing at the slow corner at 8.81 and 8.474 ns, with the SRAM read paths listed in the run
+       record.
+   * - R9
+     - The bench list of the plan counts 13 runs, over the limit of twelve.
+     - minor
+     - The latency of all four modes is measured in one run through mode changes.
+     - The run list in design.json (eleven runs).
+   * - R10
+     - Rows N and C1 hold 1,986 um of macros. The platform's 40 um macro halo used as spacing overflows the
+       row by about 126 um.
+     - minor
+     - Gaps within a row of 20 to 40 um, hard-blocked, and channels sized at the first floorplan from the
+       measured cell area.
+     - The first floorplan run, and the floorplan check in CI (keep-outs, orientations, pin sides).
+   * - R11
+     - The size bar of twice the planned cells lets a netlist three times the planned 32,000 cells pass the
+       size check.
+     - serious, as reported
+     - Not changed. The planned count is an estimate and the bar is a ceiling against a runaway synthesis.
+       FI_TAPS is chosen by comparing the measured count with 32,000.
+     - The first-synthesis run record, with the count at each FI_TAPS value tried.
+   * - S1
+     - Restart burst counts read as "bursts before valid output" allow output made from data stored before the
+       restart. In mode C, output could start with symbol -3.
+     - serious
+     - The first valid output is symbol 4, 2, 1 or 2 (modes A to D), counting the first complete burst
+       after the restart as symbol 0. It leaves during burst 8, 6, 5 or 6. The cell store section and the
+       model use this reading.
+     - Bench run ``restart``, which counts the bursts before the first valid cell in every mode.
+   * - S2
+     - Mode B has only two neighbouring time-reference pairs (carriers 48-49 and 49-50), both with a phase
+       step of zero, so about ten false matches occur per frame.
+     - serious
+     - The correlator also uses the neighbour pairs that include the gain and frequency references of the
+       frame's first symbol (about 16 in mode B).
+     - Bench run ``acquisition``, with the other tuner in mode B.
+   * - S3
+     - The reset synchronizer clears asynchronously, so its output reaches the synchronous reset inputs of
+       the configuration registers inside their setup window. Core flops cleared asynchronously feed the status
+       registers that the AXI read mux samples.
+     - serious
+     - Assertion is synchronized as well as release, in both domains, by flops without an asynchronous
+       clear. Every functional register resets synchronously. Clock gates are held open during reset.
+     - Bench runs ``reset_core`` and ``reset_axi``. The synchronizers appear in the crossings check with
+       the reset scheme.
+   * - S4
+     - The two clock ports enter on opposite edges through separate chip-level branches. Sign-off assumes
+       they arrive together, so a skew of 200 ps breaks crossing paths that pass with the 50 ps hold
+       uncertainty.
+     - serious
+     - The integration notes state a maximum skew of 100 ps between the two clock ports. The constraints add
+       it to the inter-clock setup and hold uncertainty in both directions, for base and ECO.
+     - Timing sign-off in mode func (inter-clock paths), at the base and the ECO period.
