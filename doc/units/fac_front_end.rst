@@ -129,9 +129,9 @@ with 26 groups. Every position that the pattern does not keep is an erasure with
      - erased
      - erased
 
-The buffer is a shift register, and the decoder advances it by one group after each third step. It is free
-again, for the next block of its tuner, once the last group has been read (78 cycles after the decoder took the
-block).
+The decoder selects one group per cycle through a multiplexer over both buffers, so the buffer keeps its
+contents while it is read. It is free again for the next block of its tuner from cycle g+79, where g is the cycle
+in which the decoder took the block (see the Viterbi decoder section).
 
 Pipeline
 --------

@@ -64,7 +64,8 @@ every block from zero path metrics and obtains the same decisions.
 The path metrics and the decision register are clocked through a clock gate that is open only in the cycles of
 a trellis step and while reset is high, so the array is idle between blocks. The gate is held open in scan
 shift by ``scan_en``. The loop from a path-metric register through the 9-bit adder, the 9-bit compare and the
-select back to the register is the critical path of the unit, at about 4.7 ns at the slow corner with derates.
+select back to the register is the critical path of the unit. Synthesized alone for the slow corner, it takes
+5.7 ns with the 5% derate and no wire load, an estimate before placement that leaves 2.2 ns at 8.474 ns.
 
 Decision memory
 ---------------

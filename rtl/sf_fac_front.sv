@@ -1,0 +1,260 @@
+// FAC cell selection, soft demapping and the deinterleaved block buffer of each tuner.
+module sf_fac_front
+  import sf_drm_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic             msc_valid,
+  input  logic             msc_tuner,
+  input  logic [4:0]       msc_symbol,
+  input  logic [9:0]       msc_carrier,
+  input  logic [11:0]      msc_cell_i,
+  input  logic [11:0]      msc_cell_q,
+  input  logic [15:0]      msc_est_i,
+  input  logic [15:0]      msc_est_q,
+  input  logic [1:0][1:0]  fs_mode,
+  input  logic [1:0]       fs_restart,
+  input  logic [3:0]       cfg_soft_shift,
+
+  input  logic             decoder_idle,
+  input  logic [4:0]       group_index,      // group of five slots being read
+  input  logic             group_last,
+  output logic             block_start,      // first cycle of a decode
+  output logic             block_tuner,
+  output logic [4:0][3:0]  soft_group
+);
+
+  localparam int SLOTS = FAC_CODED_BITS;
+  localparam int GROUP = 5;
+  localparam int GROUPS = SLOTS / GROUP;
+  localparam logic [6:0] LAST_CELL = 7'(FAC_CELLS - 1);
+  localparam logic [6:0] CELL_COUNT = 7'(FAC_CELLS);
+
+  // CELL SELECTION
+  logic [1:0]       mode;
+  logic             fac_cell;
+  logic             symbol_first;
+  logic [6:0]       symbol_base;
+  logic             block_first;
+
+  assign mode = fs_mode[msc_tuner];
+  assign fac_cell = msc_valid & is_fac_cell(mode, msc_symbol, msc_carrier);
+  assign symbol_first = (msc_carrier == fac_carrier(mode, msc_symbol, 3'd0));
+  assign symbol_base = fac_base(mode, msc_symbol);
+  assign block_first = symbol_first & (symbol_base == 7'd0);
+
+  // COLLECTION STATE
+  logic [1:0]       collecting;
+  logic [1:0][6:0]  cell_count;
+  logic [1:0]       full;
+  logic [1:0]       reading;
+  logic             older;                   // tuner whose waiting block completed first
+
+  logic             tuner_busy;
+  logic             tuner_collecting;
+  logic [6:0]       tuner_count;
+  logic             accept;
+  logic             drop;
+  logic [6:0]       accept_index;
+
+  assign tuner_busy = full[msc_tuner] | reading[msc_tuner];
+  assign tuner_collecting = collecting[msc_tuner];
+  assign tuner_count = cell_count[msc_tuner];
+
+  always_comb begin
+    accept = 1'b0;
+    drop = 1'b0;
+    if (fac_cell && !fs_restart[msc_tuner] && !tuner_busy) begin
+      if (block_first)
+        accept = 1'b1;
+      else if (tuner_collecting && symbol_first && tuner_count != symbol_base)
+        drop = 1'b1;
+      else if (tuner_collecting && tuner_count != CELL_COUNT)
+        accept = 1'b1;
+    end
+  end
+
+  assign accept_index = block_first ? 7'd0 : tuner_count;
+
+  // EQUALIZER PIPELINE
+  logic [4:0]          valid;
+  logic [4:0]          tuner;
+  logic [4:0][6:0]     index;
+  logic signed [11:0]  cell_i;
+  logic signed [11:0]  cell_q;
+  logic signed [15:0]  est_i;
+  logic signed [15:0]  est_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      valid <= 5'd0;
+    else
+      valid <= {valid[3:0], accept};
+  end
+
+  // Data registers load on every FAC cell, accepted or not, to keep the collection rules off their enables.
+  always_ff @(posedge clk) begin
+    if (fac_cell) begin
+      cell_i <= msc_cell_i;
+      cell_q <= msc_cell_q;
+      est_i  <= msc_est_i;
+      est_q  <= msc_est_q;
+    end
+    tuner <= {tuner[3:0], msc_tuner};
+    index <= {index[3:0], accept_index};
+  end
+
+  // One multiplier forms ci*ei, cq*eq, cq*ei and ci*eq in four cycles. FAC cells are at
+  // least 16 cycles apart on the stream, so the cell registers hold long enough. The
+  // factors are chosen a cycle ahead to keep the selection out of the multiplier path.
+  logic signed [11:0]  factor_cell;
+  logic signed [15:0]  factor_est;
+  logic signed [27:0]  product;
+  logic signed [27:0]  first_product;
+
+  always_ff @(posedge clk) begin
+    if (fac_cell) begin
+      factor_cell <= msc_cell_i;
+      factor_est  <= msc_est_i;
+    end else begin
+      factor_cell <= (valid[0] | valid[1]) ? cell_q : cell_i;
+      factor_est  <= (valid[0] | valid[2]) ? est_q : est_i;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product <= factor_cell * factor_est;
+    if (valid[1] || valid[3])
+      first_product <= product;
+  end
+
+  // SOFT VALUE
+  logic signed [28:0]  equalized;
+  logic signed [18:0]  coarse;
+  logic signed [18:0]  scaled;
+  logic signed [3:0]   soft_value;
+
+  assign equalized = valid[2] ? first_product + product : first_product - product;
+  assign coarse = 19'(equalized >>> 10);
+  assign scaled = coarse >>> cfg_soft_shift;
+
+  always_comb begin
+    if (scaled > 19'sd7)
+      soft_value = 4'sd7;
+    else if (scaled < -19'sd7)
+      soft_value = -4'sd7;
+    else
+      soft_value = scaled[3:0];
+  end
+
+  // BUFFER WRITE PORT
+  logic        write_valid;
+  logic        write_tuner;
+  logic [7:0]  write_slot;
+  logic [3:0]  write_value;
+  logic        write_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+      write_last  <= 1'b0;
+    end else begin
+      write_valid <= valid[2] | valid[4];
+      write_last  <= valid[4] & (index[4] == LAST_CELL);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_tuner <= valid[2] ? tuner[2] : tuner[4];
+    write_slot  <= fac_interleave(valid[2] ? {index[2], 1'b0} : {index[4], 1'b1});
+    write_value <= soft_value;
+  end
+
+  // BLOCK BUFFERS
+  logic [SLOTS-1:0]            slot_hit;
+  logic [1:0][SLOTS-1:0][3:0]  buffer;
+  logic [SLOTS-1:0][3:0]       read_buffer;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_hit[i] = write_valid & (write_slot == 8'(i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_hit[i] && write_tuner == t[0])
+          buffer[t][i] <= write_value;
+      end
+    end
+  end
+
+  assign read_buffer = block_tuner ? buffer[1] : buffer[0];
+
+  always_comb begin
+    soft_group = '0;
+    for (int m = 0; m < GROUPS; m++) begin
+      if (group_index == 5'(m))
+        soft_group = read_buffer[GROUP * m +: GROUP];
+    end
+  end
+
+  // COMPLETION AND GRANT
+  logic [1:0]  complete;
+  logic [1:0]  ready;
+  logic        grant;
+  logic        grant_tuner;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      complete[t] = write_valid & write_last & (write_tuner == t[0]) & collecting[t]
+                  & (cell_count[t] == CELL_COUNT) & ~fs_restart[t];
+      ready[t] = full[t] & ~fs_restart[t];
+    end
+  end
+
+  assign grant = decoder_idle & ~block_start & (ready[0] | ready[1]);
+  assign grant_tuner = (ready[0] & ready[1]) ? older : ready[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      collecting  <= 2'b00;
+      cell_count  <= '0;
+      full        <= 2'b00;
+      reading     <= 2'b00;
+      older       <= 1'b0;
+      block_start <= 1'b0;
+      block_tuner <= 1'b0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        if (fs_restart[t] || complete[t] || (drop && msc_tuner == t[0]))
+          collecting[t] <= 1'b0;
+        else if (accept && msc_tuner == t[0])
+          collecting[t] <= 1'b1;
+
+        if (accept && msc_tuner == t[0])
+          cell_count[t] <= accept_index + 7'd1;
+
+        if (fs_restart[t] || (grant && grant_tuner == t[0]))
+          full[t] <= 1'b0;
+        else if (complete[t])
+          full[t] <= 1'b1;
+
+        if (grant && grant_tuner == t[0])
+          reading[t] <= 1'b1;
+        else if (group_last && block_tuner == t[0])
+          reading[t] <= 1'b0;
+
+        if (complete[t] && !full[1 - t])
+          older <= t[0];
+      end
+
+      block_start <= grant;
+      if (grant)
+        block_tuner <= grant_tuner;
+    end
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+// Traceback of one FAC block from state 0, one decision word per cycle.
+module sf_traceback (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         step,               // vit_rdata holds the word of the next step back
+  input  logic [63:0]  vit_rdata,
+  output logic [71:0]  word                // word[71 - n] is the input bit of step n
+);
+
+  logic [5:0] state;
+  logic       previous_bit;
+
+  // The select works on the memory wrapper's read register, so the macro drives no logic.
+  assign previous_bit = vit_rdata[state];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      state <= 6'd0;
+    else if (step)
+      state <= {state[4:0], previous_bit};
+    else
+      state <= 6'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      word <= '0;
+    else if (step)
+      word <= {state[5], word[71:1]};
+  end
+
+endmodule
