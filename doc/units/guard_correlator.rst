@@ -93,14 +93,16 @@ Running sums
 For the new sample x = r(n) of a tuner and each mode m, with A = r(n - Tu),
 B = r(n - Tg) and C = r(n - Tg - Tu):
 
-- ``P_m += x * conj(A) - B * conj(C)``
-- ``E_m += |x|^2 - |B|^2``
+- ``P_m += (x * conj(A) >>> 4) - (B * conj(C) >>> 4)``
+- ``E_m += (|x|^2 >>> 4) - (|B|^2 >>> 4)``
 
-so that ``P_m`` is the sum of ``r(j) conj(r(j - Tu))`` and ``E_m`` the sum of
-``|r(j)|^2`` over the last Tg samples. A complex product ``X * conj(Y)`` of 8-bit
-values is ``(Xi Yi + Xq Yq, Xq Yi - Xi Yq)``, exact in 17 bits. ``P_m`` (I and Q)
-and ``E_m`` are 25-bit registers that wrap modulo 2^25. Their true values fit
-(at most 352 x 32768 in magnitude), so the wrap never shows. Reset clears them.
+A complex product ``X * conj(Y)`` of 8-bit values is ``(Xi Yi + Xq Yq, Xq Yi -
+Xi Yq)``, exact in 17 bits, and the shift applies to each component. The product
+retired at sample n is the one added at sample n - Tg, shifted the same way, so
+``P_m`` stays exactly the sum of ``r(j) conj(r(j - Tu)) >>> 4`` and ``E_m`` the sum
+of ``|r(j)|^2 >>> 4`` over the last Tg samples. ``P_m`` (I and Q) and ``E_m`` are
+21-bit registers that wrap modulo 2^21. Their true values fit (at most 352 x 2048
+in magnitude), so the wrap never shows. Reset clears them.
 
 Metric
 ~~~~~~
@@ -108,13 +110,14 @@ Metric
 After the update of mode m:
 
 - ``M = max(|P_I|, |P_Q|) + (min(|P_I|, |P_Q|) >> 1)``, unsigned, exact.
-- ``L(v)`` is a base-2 logarithm in sixteenths. For v >= 1, with e the position of
-  the leading one (0 to 24) and f the four bits below it
-  (``f = ((v << 4) >> e) mod 16``), ``L(v) = 16 e + f``. ``L(0) = 0``.
-- ``N = L(M) - L(E_m)`` (signed), and ``N = -512`` when M is zero.
+- ``L(v)`` is a base-2 logarithm in 64ths. For v >= 1, with e the position of
+  the leading one (0 to 20) and f the six bits below it
+  (``f = ((v << 6) >> e) mod 64``), ``L(v) = 64 e + f``. ``L(0) = 0``.
+- ``N = L(M) - L(E_m)`` (12 bits signed), and ``N = -2048`` when M is zero.
 
 A correlation equal to the energy gives N near 0, and each halving of the
-normalized correlation lowers N by 16.
+normalized correlation lowers N by 64. The fine fraction matters for timing,
+because the first sample that reaches the plateau of N takes the peak.
 
 Peaks and window
 ~~~~~~~~~~~~~~~~
@@ -133,7 +136,7 @@ Decision
 After the sample with ``phase_ab = 1279`` the tuner decides:
 
 - ``best`` is the mode with the largest ``peak_N``, the lowest mode on a tie.
-- The window passes when ``peak_N[best] + 2 * cfg_guard_threshold >= 0``, so the
+- The window passes when ``peak_N[best] + 8 * cfg_guard_threshold >= 0``, so the
   threshold is in eighths of an octave below a normalized correlation of one.
   The reset value 8 asks for about 0.5.
 - ``timing = peak_phase[best] + 1``, or 0 when that equals Ts of ``best``. It is
@@ -155,7 +158,7 @@ that matches:
 So a mode locks after two passing windows in a row with the same best mode, and a
 locked mode is dropped after two windows in a row that do not confirm it. A
 different mode that passes twice in a row takes over directly. Every peak then
-returns to ``peak_N = -512``, ``peak_phase = 0``. Reset values are
+returns to ``peak_N = -2048``, ``peak_phase = 0``. Reset values are
 ``gc_mode = A``, ``gc_locked = 0``, ``gc_timing = 0``.
 
 Schedule

@@ -81,9 +81,10 @@ first pilot before cycle b+29, so ``cur`` is stable while it is read.
 Angle
 ~~~~~
 
-The CORDIC works on 29-bit signed x and y and a 16-bit angle a in units of 2^-16
-cycle, all wrapping. In cycle b+14 it loads Z. When the real part is negative it
-loads ``(-Z_I, -Z_Q)`` and a = 32768, otherwise Z and a = 0. In cycles b+15 to b+28
+The CORDIC works on 23-bit signed x and y and a 16-bit angle a in units of 2^-16
+cycle, all wrapping. In cycle b+14 it loads ``V = (Z_I >>> 6, Z_Q >>> 6)``, 21 bits
+signed. When the real part of V is negative it loads ``-V`` and a = 32768, otherwise
+V and a = 0. In cycles b+15 to b+28
 it runs iterations i = 0 to 13. When y >= 0 it sets ``x += y >>> i``,
 ``y -= x >>> i`` (both from the old values) and ``a += atan_i``, and otherwise the
 opposite signs. The constants ``atan_i = round(65536 atan(2^-i) / 2 pi)`` are:
@@ -91,16 +92,21 @@ opposite signs. The constants ``atan_i = round(65536 atan(2^-i) / 2 pi)`` are:
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
 
 The error e is the final a as a signed 16-bit value. It is 0 when the update does
-not use the pilots and also when Z is zero.
+not use the pilots and also when V is zero.
 
 Loop
 ~~~~
 
-With I the 24-bit integrator and ``sat24`` limiting to [-2^23, 2^23 - 1]:
+With I the 24-bit integrator, ``sat24`` limiting to [-2^23, 2^23 - 1] and
+``rnd(e, k) = (e + 2^(k-1)) >>> k`` for k >= 1 and ``rnd(e, 0) = e`` (17-bit sum,
+so it never overflows):
 
-- cycle b+29: ``I = sat24(I + (e >>> cfg_ki_shift) + F)``
-- cycle b+30: ``corr_word = sat24(I + (e >>> cfg_kp_shift))``, using I after the
+- cycle b+29: ``I = sat24(I + rnd(e, cfg_ki_shift) + F)``
+- cycle b+30: ``corr_word = sat24(I + rnd(e, cfg_kp_shift))``, using I after the
   update of cycle b+29
+
+The shifts round rather than floor. A floor would turn the CORDIC's residual of a
+few units at zero offset into a steady walk of the integrator.
 - cycle b+31: ``corr_valid[t]`` high for one cycle with the new word
 
 F is ``d * 65536`` when a sweep result of tuner t with best offset d finds the frame

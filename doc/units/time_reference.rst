@@ -88,15 +88,15 @@ the burst.
 Coherence test
 ~~~~~~~~~~~~~~
 
-For a set of terms t, ``S`` is their sum (24 bits signed, exact) and ``E`` the sum
-of their magnitudes (24 bits unsigned, exact). The set passes when::
+For a set of terms t, ``S`` is their sum (22 bits signed, exact) and ``E`` the sum
+of their magnitudes (22 bits unsigned, exact). The set passes when::
 
     32 * mag(S) >= (16 + cfg_tref_threshold) * E
 
-The threshold runs from a coherence of 0.5 (value 0) to 0.97 (value 15), and the
-reset value 8 asks for 0.75. With random 4-QAM data the best of nine offsets
-exceeds 0.69 in about one symbol in a hundred, and a clean symbol 0 gives 0.9 to
-1.
+``cfg_tref_threshold`` is read in the cycle in which the test takes its sums. The
+threshold runs from a coherence of 0.5 (value 0) to 0.97 (value 15), and the reset
+value 8 asks for 0.75. With random 4-QAM data the best of nine offsets reaches
+about 0.7 in one symbol in a hundred, while a clean symbol 0 gives 0.9 to 1.
 
 Sweep
 -----
@@ -106,20 +106,25 @@ A sweep evaluates, for d = -R, ..., +R in that order, the terms
 the first with the largest ``mag(S)``. The sweep finds the frame when the best d
 passes. One engine serves both tuners and reads one word per cycle.
 
-A sweep request of tuner t is raised by a burst event (see the frame sync rules).
-The engine accepts a request in a cycle s in which it is idle, fg first. Mode and
-R are taken in cycle s. The address of pair j at offset d is formed in cycle
-``s + 1 + (d + R) P + j`` and read in the next cycle. The result reaches the frame
-sync in cycle ``W = s + P (2R + 1) + 9``. The engine is busy from s+1 to W and
-idle from W+1.
+A sweep request of tuner t is raised by a burst event in cycle E (see the frame
+sync rules) and is pending from cycle E+2. The engine accepts a pending request in
+a cycle s in which it is idle and no cell of that tuner is on the cell bus, fg
+first. Mode and R are taken in cycle s. The address of pair j at offset d is formed
+in cycle ``s + 1 + (d + R) P + j`` and read in the next cycle. The result reaches
+the frame sync in cycle ``W = s + P (2R + 1) + 11``. The engine is busy from s+1 to
+W and idle from W+1. A sweep started by an idle engine right after the burst thus
+ends with ``W = b + 22 + P (2R + 1)``. One test unit serves the sweep and the
+frame-start check, which takes it in cycle b+6 of every ``burst_end``. An offset
+test that falls on such a cycle waits one cycle, and W allows for that wait, so it
+never moves.
 
 A sweep is abandoned when a cell of its tuner is on the cell bus in any cycle from
 s to W. It then gives no result and the engine is idle from the next cycle. A
 pending request is also dropped when a cell of its tuner is on the bus. The next
 burst overwrites the products, so a sweep must finish in the gap. With the reset
-value R = 4 a sweep takes 9P + 10 cycles, from 154 in modes A and B to 262 in mode
-D. The sweep registers sit behind a clock gate that is open while the engine is
-busy, in the accepting cycle and during reset.
+value R = 4 a sweep needs 9P + 22 cycles after ``burst_end``, from 166 in modes A
+and B to 274 in mode D. The sweep registers sit behind a clock gate that is open
+while the engine is busy, in the accepting cycle and during reset.
 
 Frame-start check
 ~~~~~~~~~~~~~~~~~
@@ -142,9 +147,10 @@ Tuner reset
 ~~~~~~~~~~~
 
 While reset or ``cfg_enable[t] = 0``, the tuner is not synced, its frame position
-and miss flag are 0, its request is dropped and a sweep of it is abandoned.
-``fs_offset`` is kept (cleared by reset only). ``fs_restart[t]`` is high in the
-second cycle after the tuner reset ends.
+and miss flag are 0, its request is dropped, a sweep of it is abandoned, and its
+burst events and sweep results are ignored. ``fs_offset`` is kept (cleared by reset
+only). ``fs_restart[t]`` is high in the cycle after the first cycle without tuner
+reset, so cycle 1 when reset is low from cycle 0.
 
 Active mode
 ~~~~~~~~~~~
@@ -194,6 +200,32 @@ not find the frame changes nothing.
 
 Several pulses of one event share their cycle, and a tuner never has a burst event
 and a sweep result in the same cycle.
+
+.. list-table:: State per tuner
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - register
+     - reset
+     - use
+   * - ``fs_mode``
+     - A
+     - active mode
+   * - ``fs_synced``, ``fs_frame_pos``, miss
+     - 0
+     - sync state, cleared by tuner reset
+   * - ``last_symbol``
+     - 0
+     - ``fft_symbol`` of the last complete burst while synced
+   * - candidate symbol
+     - 0
+     - ``fft_symbol`` of the burst last requested for a sweep
+   * - ``fs_offset``
+     - 0
+     - offset of the last frame found
+   * - fresh
+     - 1
+     - no cell of the tuner seen since tuner reset
 
 Product memory access
 ---------------------
