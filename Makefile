@@ -1,0 +1,88 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMPS := $(FLOW_DIR)/stamps
+RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/base
+REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/sardinia_fac/base
+NETLIST := $(SYNTH_DIR)/sardinia_fac.v
+
+# SOURCES
+# Packages come first, as the modules import them.
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_SOURCES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
+
+# CONTENT KEYS
+# A stage runs again when the content of its inputs changes, never for a file's date alone. Each key
+# holds the key of the stage before it.
+key = $(shell { echo '$(2)'; cat $(sort $(1)); } | sha256sum | cut -c1-16)
+SYNTH_KEY := $(call key,tools/synth.tcl tools/tools.mk $(RTL_SOURCES) $(CONSTRAINTS),$(RTL_SOURCES))
+FLOORPLAN_KEY := $(call key,flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(SYNTH_KEY))
+PLACE_KEY := $(call key,flow/scan_stitch.tcl,$(FLOORPLAN_KEY))
+CHECK_KEY := $(call key,flow/load.tcl flow/checks.tcl flow/report_timing.tcl scripts/check_floorplan.py,$(PLACE_KEY))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS)
+
+.PHONY: synth floorplan place checks picture ci-flow versions clean-flow
+
+synth: $(STAMPS)/synth.$(SYNTH_KEY)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+place: $(STAMPS)/place.$(PLACE_KEY)
+checks: $(STAMPS)/checks.$(CHECK_KEY)
+ci-flow: checks
+
+# SYNTHESIS
+$(STAMPS)/synth.$(SYNTH_KEY):
+	mkdir -p $(SYNTH_DIR) $(RESULTS) $(STAMPS)
+	$(SYNTH_CMD) $(NETLIST) $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	rm -f $(STAMPS)/synth.*
+	touch $@
+
+# FLOORPLAN, PINS, MACROS, SCAN REPLACEMENT AND GRID
+$(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
+	$(ORFS) do-floorplan
+	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(RESULTS)/2_floorplan.def $(PNR_CMD) flow/write_def.tcl
+	rm -f $(STAMPS)/floorplan.*
+	touch $@
+
+# PLACEMENT AND SCAN STITCH
+$(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	$(ORFS) do-place
+	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(RESULTS)/3_3_place_gp.def $(PNR_CMD) flow/write_def.tcl
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def $(PNR_CMD) flow/write_def.tcl
+	rm -f $(STAMPS)/place.*
+	touch $@
+
+# CHECKS AND TIMING AFTER PLACEMENT
+$(STAMPS)/checks.$(CHECK_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=constraints/func.sdc $(PNR_CMD) flow/checks.tcl \
+	  > $(REPORTS)/checks.log 2>&1 || { grep -E "^FAIL|Error" $(REPORTS)/checks.log; exit 1; }
+	for period in 8.81 8.474; do \
+	  ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=constraints/func.sdc PERIOD=$$period $(PNR_CMD) flow/report_timing.tcl \
+	    > $(REPORTS)/timing_$$period.rpt 2>&1 || exit 1; \
+	done
+	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
+	  --placed $(RESULTS)/3_place.def
+	rm -f $(STAMPS)/checks.*
+	touch $@
+
+picture: place
+	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports $(STAMPS)

@@ -1,0 +1,124 @@
+Floorplan
+=========
+
+The block is a 1.6:1 rectangle, long side west to east. The eleven SRAMs stand unrotated in four rows,
+and two logic bands run between them from the west channel to the east channel. Streams enter on the
+west edge, the MSC and FAC outputs leave on the east edge, the AXI port sits at the east end of the north
+edge, and clock, reset and test pins at the east end of the south edge.
+
+::
+
+                          north, AXI over the east channel
+     +--------------------------------------------------------------------+
+     | west    | row N   R0   cm0_fg  cm1_fg  gr_fg        |   east       |
+     | channel |----------- upper band: estimator ----------|   channel    |
+     |         | row C1  MX   cm0_bg  cm1_bg  gr_bg        |              |
+     |         | row C2  R0   gdl_fg  gdl_bg               |              |
+     |         |------ lower band: acquisition, FAC, Viterbi -------------|
+     |         | row S   MX   trp_fg  trp_bg  vit          |              |
+     +--------------------------------------------------------------------+
+                          south, clock, reset and test
+
+Every SRAM has its pins on one long edge. R0 keeps them at the bottom and MX turns them to the top, so
+each row faces the band that uses it: rows N and C1 face the upper band, rows C2 and S the lower one.
+The SRAM supply stripes then all run upright on Metal4.
+
+Core and die
+------------
+
+We size the core at 53 % utilization, counting cells and macros over the core. The cell area is the one
+that the floorplan step measures, after every flop has become its scan twin and the SRAM tie inputs have
+their own tie cells.
+
+============================  ===============  ====================================================
+Item                          Area (um2)       Basis
+============================  ===============  ====================================================
+Macros                        1,312,675        six 512x64 (784.48 x 191.34), four 512x32
+                                               (416.64 x 191.34), one 256x64 (784.48 x 118.78)
+Cells after synthesis         901,609          63,572 cells, 8,000 of them flops
+Cells at the floorplan        1,090,023        scan flops, tie cells and first sizing
+Core at 53 %                  4,533,392        (macros + cells at the floorplan) / 0.53
+============================  ===============  ====================================================
+
+The core is snapped to the row and site grid (3.78 um rows, 0.48 um sites):
+
+- Core height 443 rows = 1,674.54 um, core width 5,650 sites = 2,712.00 um, area 4,541,352 um2
+  (52.9 %).
+- Margins of 20.16 um (42 sites) west and east and 22.68 um (6 rows) south and north leave room for the
+  pins and their access.
+- Die 2,752.32 x 1,719.90 um, a ratio of 1.6003.
+
+Rows and channels
+-----------------
+
+Rows N and C1 hold 1,985.60 um of macros each, the widest rows. The platform's 40 um macro halo used as
+spacing does not suit them, so every row keeps a gap of 35 um and the rest of the core's width goes to the
+two channels, in the planned ratio of 180 to 150:
+
+- West channel 358.08 um (input registers, pilot tracker, correction outputs).
+- East channel 298.32 um (estimator-to-FAC bus, configuration wires, AXI slave in the north-east corner).
+- Gap within every row = (2,712.00 - 358.08 - 298.32 - 1,985.60) / 2 = 35.00 um.
+
+The channels are about twice the planned width, because the measured cells take 1.1 mm2 against the
+planned 0.65 mm2 and the rows cannot grow.
+
+The four rows take 4 x 191.34 um of height, and rows C1 and C2 have a seam of one cell row (3.78 um)
+between them. That leaves 905.40 um for the bands. The acquisition and FAC groups hold about 2.6 times
+the register area of the estimator group, so the lower band takes the larger share:
+
+============  =============  ===========  ==============================================
+Band          Height (um)    y (um)       Contents
+============  =============  ===========  ==============================================
+Upper         349.74         1,156.14     channel estimator, cell store
+Lower         555.66         214.02       guard and time-reference correlators, FAC, ACS
+============  =============  ===========  ==============================================
+
+Row S lies on the core's south edge with every macro on the edge. vit is 72.56 um lower than trp_fg and
+trp_bg, so the space above it joins the lower band beside the ACS array. The flow places the rows by
+wrapper name from these settings (``flow/macros.tcl``), and stops if the gap leaves 20 to 40 um.
+
+Blockages
+---------
+
+- Every gap within a row and the C1/C2 seam carry hard placement blockages.
+- The mouths of the gaps carry 20 um deep partial blockages at 50 % density, so that the placer keeps room
+  for the wires that turn into the gaps.
+- Rows are cut under every macro, so no cell lands on one.
+
+Pins
+----
+
+============  ===========  =========  ==========================================================
+Edge          Layer        Pins       Ports
+============  ===========  =========  ==========================================================
+West          Metal3       125        ``smp_*``, ``fft_*``, ``corr_*``
+East          Metal3       161        ``msc_*``, ``fac_*``
+North         Metal2       108        ``s_axi_*``, ``axi_clk``, ``axi_rst_n``, over the east channel
+South         Metal2       36         ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+                                      ``scan_in``, ``scan_out``, over the east channel
+============  ===========  =========  ==========================================================
+
+Power grid
+----------
+
+- Metal1 follow-pins on every row, tied to vertical TopMetal1 straps (3.6 um wide, 75.6 um pitch) by stacked
+  vias. The TopMetal1 straps are the block's supply pins. TopMetal2 is left to the chip.
+- Horizontal Metal5 straps (2.2 um, 75.6 um pitch) run midway between two rails, where they block none of
+  the rail vias.
+- Over each SRAM, Metal5 straps at an 18.9 um pitch cross its VDD!, VDDARRAY! and VSS! stripes on Metal4
+  and meet TopMetal1. VDD! and VDDARRAY! join VDD, VSS! joins VSS.
+- Signals route on Metal2 to TopMetal1.
+
+Scan
+----
+
+All flops are swapped for their scan twins right after the floorplan, before the grid is built. After the
+first global placement they are stitched into 16 chains by location, in horizontal strips of 60 um taken
+alternately west to east and east to west:
+
+- Chains 0 to 14 hold the core_clk domain in equal parts, and chain 15 holds the axi_clk domain.
+- The three stages of each reset synchronizer lead their domain's first chain in stage order, so no chain
+  ends on a first stage.
+- scan_en reaches every flop through a buffer tree built by design repair.
+
+``scripts/check_floorplan.py`` holds the placed design to all of the above.

@@ -1,0 +1,10 @@
+# LAYOUT PICTURE
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [glob $sram/RM_IHPSG13_1P_*.lef] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+save_image -resolution 2.0 $::env(IMAGE_FILE)

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] load.tcl]
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# SUMMARY
+puts "period $::env(PERIOD) ns, [file tail $::env(ODB_FILE)]"
+report_wns -digits 3
+report_tns -digits 3
+report_wns -min -digits 3
+
+# SRAM READ PATHS
+# Each macro's output runs straight into its wrapper's read register.
+puts "\nSRAM read paths, worst setup slack at the slow corner"
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+foreach macro [lsort $macros] {
+  set path [find_timing_paths -through [get_pins $macro/A_DOUT*] -path_delay max -corner slow]
+  if {$path eq ""} {
+    error "no timed path from $macro"
+  }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  puts [format "%-20s %-40s %8.3f" $macro $endpoint [get_property $path slack]]
+}
+
+# WORST PATHS
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 3

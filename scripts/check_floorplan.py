@@ -1,0 +1,440 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION = 53.0
+UTILIZATION_TOLERANCE = 2.0
+ROWS = {
+    "N": (["cm0_fg", "cm1_fg", "gr_fg"], "N"),
+    "C1": (["cm0_bg", "cm1_bg", "gr_bg"], "FS"),
+    "C2": (["gdl_fg", "gdl_bg"], "N"),
+    "S": (["trp_fg", "trp_bg", "vit"], "FS"),
+}
+ROW_ORDER = ["N", "C1", "C2", "S"]
+GAP_RANGE = (20.0, 40.0)
+PIN_SIDES = [
+    (("smp_", "fft_", "corr_"), "west", "Metal3"),
+    (("msc_", "fac_"), "east", "Metal3"),
+    (("s_axi_", "axi_clk", "axi_rst_n"), "north", "Metal2"),
+    (("core_clk", "core_rst_n", "test_mode", "scan_en", "scan_in", "scan_out"), "south", "Metal2"),
+]
+CHAINS = 16
+AXI_CHAIN = 15
+TOP_LAYER = "TopMetal1"
+SCAN_ENABLE_FANOUT = 32
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+THROUGH_PINS = {"A": "X", "CLK": "GCLK"}
+
+
+class Failures(list):
+    def check(self, condition, message):
+        if not condition:
+            self.append(message)
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def sections(path):
+    """Yield (section, statement) for each statement of the DEF, with statements split into words."""
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES", "SPECIALNETS"):
+                    section = words[0]
+                elif words[0] == "DIEAREA":
+                    yield "DIEAREA", words
+                elif words[0] == "UNITS":
+                    yield "UNITS", words
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            statement.extend(words)
+            if statement[-1] == ";":
+                yield section, statement
+                statement = []
+
+
+class Design:
+    def __init__(self, path):
+        self.units = 1000.0
+        self.die = None
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.blockages = []
+        self.special_layers = set()
+        for section, words in sections(path):
+            if section == "UNITS":
+                self.units = float(words[3])
+            elif section == "DIEAREA":
+                numbers = [float(word) for word in words if re.match(r"^-?\d+(\.\d+)?$", word)]
+                self.die = [number / self.units for number in numbers[:4]]
+            elif section == "COMPONENTS" and words[0] == "-":
+                self.add_component(words)
+            elif section == "PINS" and words[0] == "-":
+                self.add_pin(words)
+            elif section == "NETS" and words[0] == "-":
+                self.add_net(words)
+            elif section == "BLOCKAGES" and words[0] == "-":
+                self.add_blockage(words)
+            elif section == "SPECIALNETS":
+                for index, word in enumerate(words):
+                    if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                        self.special_layers.add(words[index + 1])
+
+    def add_component(self, words):
+        name, master = words[1], words[2]
+        location = None
+        orientation = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                location = (float(words[index + 2]) / self.units, float(words[index + 3]) / self.units)
+                orientation = words[index + 5]
+        self.components[name] = {"master": master, "location": location, "orientation": orientation}
+
+    def add_pin(self, words):
+        name = words[1]
+        layer = None
+        location = None
+        for index, word in enumerate(words):
+            if word == "LAYER" and layer is None:
+                layer = words[index + 1]
+            if word in ("PLACED", "FIXED"):
+                location = (float(words[index + 2]) / self.units, float(words[index + 3]) / self.units)
+        self.pins[name] = {"layer": layer, "location": location}
+
+    def add_net(self, words):
+        name = words[1]
+        connections = []
+        for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(words)):
+            connections.append((match.group(1), match.group(2)))
+        self.nets[name] = connections
+
+    def add_blockage(self, words):
+        if "PLACEMENT" not in words:
+            return
+        numbers = [float(word) / self.units for word in words if re.match(r"^-?\d+$", word)]
+        partial = "PARTIAL" in words
+        self.blockages.append({"box": numbers[:4], "partial": partial})
+
+
+def macro_boxes(design, sizes):
+    boxes = {}
+    for name, component in design.components.items():
+        master = component["master"]
+        if master.startswith("RM_IHPSG13_") and component["location"]:
+            width, height = sizes[master]
+            x, y = component["location"]
+            boxes[name.split(".")[0]] = {
+                "box": (x, y, x + width, y + height),
+                "orientation": component["orientation"],
+            }
+    return boxes
+
+
+def check_utilization(design, sizes, core, failures):
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in design.components.values():
+        width, height = sizes[component["master"]]
+        if component["master"].startswith("RM_IHPSG13_"):
+            macro_area += width * height
+        elif not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            cell_area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    print(f"utilization {utilization:.1f} % (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
+    failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                   f"utilization {utilization:.1f} % is not within {UTILIZATION_TOLERANCE} of {UTILIZATION} %")
+
+
+def check_macros(boxes, core, failures):
+    failures.check(len(boxes) == 11, f"{len(boxes)} SRAMs placed, 11 expected")
+    row_boxes = {}
+    for row in ROW_ORDER:
+        names, orientation = ROWS[row]
+        found = [boxes[name] for name in names if name in boxes]
+        failures.check(len(found) == len(names), f"row {row} lacks some of {names}")
+        for name in names:
+            if name in boxes:
+                failures.check(boxes[name]["orientation"] == orientation,
+                               f"{name} is {boxes[name]['orientation']}, row {row} wants {orientation}")
+        lefts = [boxes[name]["box"][0] for name in names if name in boxes]
+        failures.check(lefts == sorted(lefts), f"row {row} is not ordered west to east as {names}")
+        for first, second in zip(names, names[1:]):
+            if first in boxes and second in boxes:
+                gap = boxes[second]["box"][0] - boxes[first]["box"][2]
+                failures.check(GAP_RANGE[0] <= gap <= GAP_RANGE[1] + 0.01,
+                               f"gap {first} to {second} is {gap:.2f} um, outside {GAP_RANGE}")
+        row_boxes[row] = [boxes[name]["box"] for name in names if name in boxes]
+    for box in boxes.values():
+        x1, y1, x2, y2 = box["box"]
+        failures.check(x1 >= core[0] and y1 >= core[1] and x2 <= core[2] + 0.01 and y2 <= core[3] + 0.01,
+                       f"a macro at {box['box']} leaves the core")
+    if all(row_boxes.get(row) for row in ROW_ORDER):
+        top = max(box[3] for box in row_boxes["N"])
+        bottom = min(box[1] for box in row_boxes["S"])
+        failures.check(abs(top - core[3]) < 1.0, "row N is not on the core's north edge")
+        failures.check(abs(bottom - core[1]) < 1.0, "row S is not on the core's south edge")
+        middle = [min(box[1] for box in row_boxes[row]) for row in ROW_ORDER]
+        failures.check(middle == sorted(middle, reverse=True), "rows are not N, C1, C2, S from north to south")
+        seam = min(box[1] for box in row_boxes["C1"]) - max(box[3] for box in row_boxes["C2"])
+        failures.check(0.0 <= seam < 10.0, f"rows C1 and C2 do not abut (seam {seam:.2f} um)")
+    return row_boxes
+
+
+def covered(box, blockages, partial):
+    x1, y1, x2, y2 = box
+    for blockage in blockages:
+        if blockage["partial"] != partial:
+            continue
+        bx1, by1, bx2, by2 = blockage["box"]
+        if bx1 <= x1 + 0.01 and by1 <= y1 + 0.01 and bx2 >= x2 - 0.01 and by2 >= y2 - 0.01:
+            return True
+    return False
+
+
+def check_blockages(design, row_boxes, failures):
+    for row, boxes in row_boxes.items():
+        for first, second in zip(boxes, boxes[1:]):
+            low = max(first[1], second[1])
+            high = min(first[3], second[3])
+            gap = (first[2], low, second[0], high)
+            failures.check(covered(gap, design.blockages, False), f"no hard blockage in the gap {gap} of row {row}")
+    if row_boxes.get("C1") and row_boxes.get("C2"):
+        top = max(box[3] for box in row_boxes["C2"])
+        bottom = min(box[1] for box in row_boxes["C1"])
+        west = max(min(box[0] for box in row_boxes["C1"]), min(box[0] for box in row_boxes["C2"]))
+        if bottom > top:
+            seam = (west, top, west + 1.0, bottom)
+            failures.check(covered(seam, design.blockages, False), "no hard blockage in the seam of rows C1 and C2")
+    partial = [blockage for blockage in design.blockages if blockage["partial"]]
+    failures.check(len(partial) > 0, "no partial blockage at any channel mouth")
+
+
+def check_pins(design, settings, failures):
+    die = design.die
+    east_channel = float(settings["FLOORPLAN_EAST_CHANNEL"])
+    for prefixes, side, layer in PIN_SIDES:
+        names = [name for name in design.pins if name.startswith(prefixes)]
+        failures.check(names, f"no pins for {prefixes}")
+        for name in names:
+            pin = design.pins[name]
+            if pin["location"] is None:
+                failures.append(f"pin {name} is not placed")
+                continue
+            x, y = pin["location"]
+            at = {"west": abs(x - die[0]) < 1.0, "east": abs(x - die[2]) < 1.0,
+                  "north": abs(y - die[3]) < 1.0, "south": abs(y - die[1]) < 1.0}[side]
+            failures.check(at, f"pin {name} at ({x:.2f}, {y:.2f}) is not on the {side} edge")
+            failures.check(pin["layer"] == layer, f"pin {name} is on {pin['layer']}, not {layer}")
+            if side in ("north", "south"):
+                failures.check(x >= die[2] - east_channel - 20.0, f"pin {name} is not at the east end of the {side} edge")
+
+
+class Netlist:
+    def __init__(self, design):
+        self.design = design
+        self.pin_net = {}
+        self.loads = defaultdict(list)
+        self.driver = {}
+        for net, connections in design.nets.items():
+            for instance, pin in connections:
+                if instance == "PIN":
+                    self.driver.setdefault(net, ("PIN", pin))
+                    continue
+                self.pin_net[(instance, pin)] = net
+                if pin in OUTPUT_PINS:
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads[net].append((instance, pin))
+
+    def master(self, instance):
+        return self.design.components[instance]["master"]
+
+    def clock_port(self, instance):
+        net = self.pin_net.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            inputs = [pin for pin in ("A", "CLK") if (driver[0], pin) in self.pin_net]
+            if len(inputs) != 1:
+                return None
+            net = self.pin_net[(driver[0], inputs[0])]
+        return None
+
+    def next_scan_loads(self, net, seen):
+        """Scan inputs and the scan output port reached from a net, through buffers."""
+        found = []
+        for instance, pin in self.loads.get(net, []):
+            if pin == "SCD":
+                found.append(instance)
+            elif pin == "A" and self.master(instance).startswith("sg13g2_buf") and instance not in seen:
+                seen.add(instance)
+                output = self.pin_net.get((instance, "X"))
+                if output:
+                    found.extend(self.next_scan_loads(output, seen))
+        for candidate, connections in [(net, self.design.nets.get(net, []))]:
+            for instance, pin in connections:
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    found.append("PIN:" + pin)
+        return found
+
+    def trace(self, index):
+        net = self.pin_net_of_port(f"scan_in[{index}]")
+        chain = []
+        seen = set()
+        while net is not None:
+            loads = self.next_scan_loads(net, seen)
+            flops = [load for load in loads if not load.startswith("PIN:")]
+            outputs = [load for load in loads if load.startswith("PIN:")]
+            if outputs and not flops:
+                return chain, outputs[0][4:]
+            if len(flops) != 1:
+                return chain, None
+            chain.append(flops[0])
+            net = self.pin_net.get((flops[0], "Q"))
+        return chain, None
+
+    def pin_net_of_port(self, port):
+        for net, connections in self.design.nets.items():
+            if ("PIN", port) in connections:
+                return net
+        return None
+
+
+def check_chains(design, failures):
+    netlist = Netlist(design)
+    flops = [name for name, component in design.components.items() if component["master"].startswith("sg13g2_sdf")]
+    plain = [name for name, component in design.components.items()
+             if re.match(r"sg13g2_dfrbpq?_\d", component["master"])]
+    failures.check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
+    stitched = set()
+    for index in range(CHAINS):
+        chain, output = netlist.trace(index)
+        domains = {netlist.clock_port(flop) for flop in chain}
+        print(f"chain {index}: {len(chain)} flops, clocks {sorted(str(domain) for domain in domains)}")
+        failures.check(output == f"scan_out[{index}]", f"chain {index} does not reach scan_out[{index}]")
+        failures.check(len(domains) == 1, f"chain {index} mixes clocks {sorted(str(domain) for domain in domains)}")
+        wanted = "axi_clk" if index == AXI_CHAIN else "core_clk"
+        failures.check(domains == {wanted}, f"chain {index} should hold {wanted} alone")
+        if chain:
+            failures.check(not re.search(r"reset_sync\.stages.*\[0\]", chain[-1]),
+                           f"chain {index} ends on a synchronizer's first stage")
+        stitched.update(chain)
+    missing = [flop for flop in flops if flop not in stitched]
+    failures.check(not missing, f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")
+
+    enable = netlist.pin_net_of_port("scan_en")
+    largest = 0
+    frontier = [enable]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        loads = netlist.loads.get(net, [])
+        largest = max(largest, len(loads))
+        for instance, pin in loads:
+            if pin == "A" and netlist.master(instance).startswith("sg13g2_buf") and instance not in seen:
+                seen.add(instance)
+                frontier.append(netlist.pin_net.get((instance, "X")))
+    print(f"scan_en tree: {len(seen)} buffers, largest fanout {largest}")
+    failures.check(largest <= SCAN_ENABLE_FANOUT, f"scan_en has no buffer tree (a net with {largest} loads)")
+
+
+def check_layers(design, settings, failures):
+    failures.check(settings.get("MAX_ROUTING_LAYER") == TOP_LAYER,
+                   f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {TOP_LAYER}")
+    failures.check("TopMetal2" not in design.special_layers, "the power grid uses TopMetal2")
+    pin_layers = {pin["layer"] for pin in design.pins.values()}
+    failures.check("TopMetal2" not in pin_layers, "a pin lies on TopMetal2")
+
+
+def plant(fault, placed):
+    """Put one known fault into the placed design, to see the check fail."""
+    if fault == "orientation":
+        placed.components["vit.u_macro"]["orientation"] = "N"
+    elif fault == "pin":
+        pin = placed.pins["msc_valid"]
+        pin["location"] = (0.0, pin["location"][1])
+    elif fault == "chain":
+        for net, connections in placed.nets.items():
+            if ("PIN", "scan_out[3]") in connections:
+                connections.remove(("PIN", "scan_out[3]"))
+    elif fault == "blockage":
+        placed.blockages = [blockage for blockage in placed.blockages if blockage["partial"]]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--plant", choices=["orientation", "pin", "chain", "blockage"])
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    sizes = read_lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef")] +
+                           [os.path.join(sram, name) for name in sorted(os.listdir(sram))])
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    failures = Failures()
+
+    floorplan = Design(arguments.floorplan)
+    check_utilization(floorplan, sizes, core, failures)
+
+    placed = Design(arguments.placed)
+    if arguments.plant:
+        plant(arguments.plant, placed)
+    boxes = macro_boxes(placed, sizes)
+    row_boxes = check_macros(boxes, core, failures)
+    check_blockages(placed, row_boxes, failures)
+    check_pins(placed, settings, failures)
+    check_chains(placed, failures)
+    check_layers(placed, settings, failures)
+
+    for failure in failures:
+        print("FAIL " + failure)
+    if failures:
+        sys.exit(1)
+    print("floorplan and scan checks passed")
+
+
+if __name__ == "__main__":
+    main()
