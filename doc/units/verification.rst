@@ -1,0 +1,170 @@
+Reference model and test cases
+==============================
+
+The reference model (``model/sardinia_model``) is written from this specification and predicts every output
+of the block at its ports. It is a Python 3.11 package that needs numpy and the standard library, and it takes
+the DRM facts from ``model/drm_tables.py``. ``model/gen_cases.py`` uses it to write the stimulus and the
+expected outputs of every bench run into ``tests/cases/<run>/``, and ``model/check_model.py`` checks the model
+itself.
+
+Model
+-----
+
+The model has two halves. The transmitter side builds DRM frames and turns them into FFT cells and baseband
+samples. The receiver side is an event model of the block. Every unit of this specification is a class that
+acts at the cycles its section gives (``burst_end`` at b, frame-sync events at b+9, sweep results at W, the
+tracker word at b+30, ``fac_valid`` at g+162, output cells 26 cycles after their input), so that the order of
+outputs and the value of every status register at an AXI read follow from the same arithmetic as the RTL.
+
+- The receiver path uses Python integers only, with the widths, floors, rounding constants and saturations of
+  the unit sections. Floating point appears only in the transmitter and the channel.
+- Memories are modelled by content, not by address. The cell store returns the counted burst four bursts
+  back, and the gain reference returns the pilot of the symbol that its slot holds. The restart rule decides
+  validity, so a valid output never uses data from before a restart.
+- The latency (26 cycles), ``fac_valid`` (169 cycles after the last FAC cell with an idle decoder) and
+  ``corr_valid`` (b+31) place outputs in time order. The bench measures the cycles itself.
+- ``FI_TAPS`` can be 2, 3 or 4 in the model. The cases use the default of four taps, because the bench cannot
+  override it.
+
+Signals and channel
+-------------------
+
+Each tuner's source builds frames with the gain, time and frequency references at their positions and phases,
+a FAC block in the 65 FAC cells (good CRC, or one flipped CRC bit in the frames a run marks bad), and random
+16-QAM or 4-QAM data elsewhere. The unused carriers carry zero.
+
+- One unit of amplitude is 512 in the 12-bit cells, so a boosted pilot through a gain of 1.5 stays inside the
+  range, and a pilot estimate is about 4096 times the channel gain.
+- The channel is applied per carrier and symbol. It has a gain and phase, a phase slope over carriers, a
+  per-symbol phase step, a sinusoidal gain change, Gaussian noise and a residual frequency offset f. The
+  nearest whole number of carriers in f moves the cells, and f rotates every symbol by 2 pi f (1 + Tg/Tu).
+  Leakage between carriers is not modelled.
+- The front end is modelled too. Before each burst the source takes the block's latest correction word and
+  removes it from the true offset, so an integer offset found by the sweep and the tracker's loop act on the
+  following bursts as they would in the receiver.
+- Samples for the guard correlator come from an inverse FFT of the same frames with a cyclic prefix, scaled by
+  420 per unit of amplitude, with noise, rounded and saturated to 16 bits.
+
+Scheduling
+----------
+
+The generator places every event on a cycle. Cells of a burst come every two cycles. Bursts of the two tuners
+follow back to back or with gaps, and bursts of one tuner are at least 32 cycles apart. While a tuner is not
+synced, its bursts are spaced so that a sweep (9P + 22 cycles after ``burst_end`` at ``offset_range`` 4) ends
+before the next burst of that tuner, since a cell of the tuner abandons the sweep. Samples are at least 16 cycles apart on the shared
+port. Configuration writes fall between bursts. Every read outside the ``axi`` run is placed where its register
+holds the same value from four cycles before the sampling edge to four after, and the generator fails when it
+does not.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 10 10
+
+   * - run
+     - content
+     - finding
+     - cycles
+     - msc out
+   * - workload
+     - fg in mode A and bg in mode D back to back for 80 bursts each, both synced, six good FAC blocks,
+       correction words, samples of both tuners for activity
+     - R6
+     - 51,828
+     - 21,255
+   * - modes
+     - fg through modes A (occupancy 5), B (2), C (5) and D (3) by configuration, each acquired and
+       output from its first valid symbol, then mode D from occupancy 3 to 5 without a mode change, bg
+       disabled
+     - R7, R9
+     - 60,578
+     - 7,430
+   * - mode_c_channel
+     - fg in mode C with a gain that changes by 35% over six symbols, a phase step of 0.12 rad per symbol
+       and a phase slope
+     - R1
+     - 33,974
+     - 6,811
+   * - mode_d_min_gap
+     - fg in mode D, occupancy 5, acquired with wide gaps and then 48 bursts with the first cell 32 cycles
+       after the last
+     - R2
+     - 27,062
+     - 8,950
+   * - acquisition
+     - fg with ``mode_auto`` sends mode C with an integer offset of +2, 4-QAM data and a phase slope, and
+       the guard correlator decides the mode from samples. bg in mode B with an offset of -1. Both offsets are
+       found, corrected and followed by sync, with status reads between the two steps.
+     - R3, S2
+     - 84,694
+     - 20,514
+   * - fac
+     - bg in mode D and fg in mode B with good and bad CRCs, alarms, counters and FAC words read back, and
+       the two tuners' blocks 168 cycles apart
+     -
+     - 29,680
+     - 11,067
+   * - reset_core
+     - core reset in the middle of a bg burst, reads and a write during reset, a fg burst and a read in the
+       first accepted cycle after it, and both tuners restarted and synced again
+     - R4, R5, S3
+     - 50,458
+     - 15,115
+   * - reset_axi
+     - AXI reset during traffic, a read in the first accepted cycle after it, bg's mode falling back to A
+       with its mode-change alarm, then bg configured again
+     - R4, S3
+     - 48,748
+     - 17,624
+   * - restart
+     - fg in mode A through a gap in ``fft_symbol``, a loss of sync (two frames without time references) and
+       a change to mode B, bg through a change from mode C to D
+     - R5, S1
+     - 77,512
+     - 24,069
+   * - axi
+     - collisions of a read and a write on one register, a W1C clear at the edge of a CRC alarm and one edge
+       after it, a counter clear at the edge of a count and one edge before it, unmapped addresses, AW and W
+       in either order, back-pressure on B and R, byte strobes, a write to a read-only register
+     -
+     - 74,639
+     - 19,923
+   * - tracker
+     - fractional offsets of +0.03 (fg, mode A) and -0.045 carriers (bg, mode C) with ``kp_shift`` 1 and
+       ``ki_shift`` 3, the words settling near 1,966 and -2,949
+     -
+     - 52,384
+     - 21,622
+
+The runs take about 592,000 cycles together, and the case files about 8 MB.
+
+Self-check
+----------
+
+``model/check_model.py`` exits with a non-zero status on any failure. It checks:
+
+- the FAC path (soft values, Viterbi, descrambling, CRC) on six blocks, clean and with noise, and a block with
+  a wrong CRC,
+- the pilot division of every gain reference against the known channel,
+- the estimate and the CSI of a flat channel in every mode within 1%, and the first valid output in burst 8,
+  6, 5 and 6 after the restart,
+- the estimate under a phase slope on every carrier, band edges included, within 1%,
+- the frame start and a planted integer offset in mode B with random data,
+- the guard correlator's mode and symbol timing on a mode C stream,
+- the tracker settling on a planted fractional offset.
+
+With ``--wrong-input`` each group of checks is fed one wrong stimulus (a rotated FAC cell order, a stronger
+channel, a shifted carrier, a different offset, mode or frequency), and the script must then exit with a
+failure. With ``--cases`` the committed cases are also compared with a fresh generation.
+
+Not covered
+-----------
+
+- Two FAC blocks cannot complete within one decode of each other with legal bursts (the last FAC cells of
+  the two tuners are at least 168 cycles apart, and a decode takes 161), so the waiting path of the FAC front
+  end is not reached.
+- No run uses two or three interpolator taps.
+- The guard correlator's symbol timing is only checked through reads of ``TIMING``, because no other unit
+  uses it.

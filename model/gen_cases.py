@@ -1,0 +1,450 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import numpy
+
+import drm_tables as drm
+from sardinia_model import registers
+from sardinia_model.case import Case
+from sardinia_model.channel import Channel
+from sardinia_model.hexio import CaseError
+from sardinia_model.source import TunerSource
+from sardinia_model.transmitter import quantize_samples, time_symbol
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+A, B, C, D = drm.MODES
+FG, BG = 0, 1
+SWEEP_GAP = 300
+
+
+def shifts(case, csi=9, soft=8):
+    case.write(registers.ADDRESS_ESTIMATOR_CONFIG, registers.estimator_config(csi, soft))
+
+
+def status_reads(case, cycle, tuners=(0, 1)):
+    for tuner in tuners:
+        case.read(registers.ADDRESS_SYNC_STATUS[tuner], cycle=cycle)
+        case.read(registers.ADDRESS_CORRECTION[tuner], cycle=cycle + 16)
+        case.read(registers.ADDRESS_FAC_COUNT[tuner], cycle=cycle + 32)
+        cycle += 48
+    case.read(registers.ADDRESS_ALARM, cycle=cycle)
+    return cycle + 16
+
+
+def fac_word_reads(case, cycle, tuner):
+    for index, address in enumerate(registers.ADDRESS_FAC_WORD[tuner]):
+        case.read(address, cycle=cycle + 16 * index)
+    return cycle + 48
+
+
+def samples(case, tuner, mode, occupancy, seed, start, count, spacing=16, frequency=0.0, noise=40.0):
+    """Time-domain stream of one tuner with a cyclic prefix, quantized to 16 bits."""
+    source = TunerSource(tuner, mode, occupancy, seed, Channel(), frame_pos=seed % drm.SYMBOLS_PER_FRAME[mode])
+    generator = numpy.random.default_rng(seed)
+    kmin, kmax = drm.carrier_range(mode, occupancy)
+    stream = []
+    offset = 0
+    while len(stream) < count + 2000:
+        values = {k: source.cell_value(source.frame_pos, k) for k in range(kmin, kmax + 1)}
+        source.burst()
+        stream.extend(time_symbol(mode, values, frequency, offset))
+        offset += drm.USEFUL_SAMPLES[mode] + drm.GUARD_SAMPLES[mode]
+    lead = seed % 700
+    quantized = quantize_samples(stream[lead:lead + count], 420.0, noise, generator)
+    for index, (i, q) in enumerate(quantized):
+        case.schedule.sample(start + spacing * index, tuner, i, q)
+
+
+# RUNS
+def run_workload():
+    case = Case("workload")
+    shifts(case)
+    case.sources[FG] = TunerSource(FG, A, 3, 11, Channel(gain=0.9, phase=0.4, slope=0.02, phase_step=0.01, noise=0.01, seed=1),
+                                   frame_pos=10, symbol=3)
+    case.sources[BG] = TunerSource(BG, D, 3, 12, Channel(gain=1.1, phase=-1.0, slope=-0.015, noise=0.01, seed=2),
+                                   frame_pos=20, symbol=17)
+    case.configure(BG, mode=D, occupancy=3)
+    case.idle(200)
+    start = case.schedule.now
+    samples(case, FG, A, 3, 21, start, 1500, spacing=32)
+    samples(case, BG, D, 3, 22, start + 16, 1500, spacing=32)
+    case.pairs(80)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
+    return case
+
+
+def run_modes():
+    case = Case("modes")
+    shifts(case)
+    case.configure(BG, enable=0)
+    source = TunerSource(FG, A, 5, 31, Channel(gain=1.0, phase=0.7, slope=0.01, noise=0.01, seed=3), frame_pos=12, symbol=9)
+    case.sources[FG] = source
+    case.configure(FG, mode=A, occupancy=5)
+    plan = ((A, 5, 18), (B, 2, 16), (C, 5, 14), (D, 3, 16), (D, 5, 12))
+    for index, (mode, occupancy, count) in enumerate(plan):
+        if index:
+            case.idle(80)
+            case.configure(FG, mode=mode, occupancy=occupancy)
+            case.idle(80)
+            if mode == source.mode:
+                source.occupancy = occupancy
+            else:
+                source.set_mode(mode, occupancy, frame_pos=drm.SYMBOLS_PER_FRAME[mode] - 2)
+        for _ in range(count):
+            case.burst(FG, same_gap=SWEEP_GAP)
+    case.idle(300)
+    status_reads(case, case.schedule.now, tuners=(0,))
+    return case
+
+
+def run_mode_c_channel():
+    case = Case("mode_c_channel")
+    shifts(case)
+    case.configure(BG, enable=0)
+    case.configure(FG, mode=C, occupancy=3)
+    channel = Channel(gain=1.0, phase=0.2, slope=0.03, gain_wobble=0.35, wobble_period=6.0, phase_step=0.12,
+                      noise=0.004, seed=4)
+    case.sources[FG] = TunerSource(FG, C, 3, 41, channel, frame_pos=17, symbol=28)
+    case.idle(100)
+    for _ in range(58):
+        case.burst(FG, same_gap=SWEEP_GAP)
+    case.idle(300)
+    status_reads(case, case.schedule.now, tuners=(0,))
+    return case
+
+
+def run_mode_d_min_gap():
+    case = Case("mode_d_min_gap")
+    shifts(case)
+    case.configure(BG, enable=0)
+    case.configure(FG, mode=D, occupancy=5)
+    case.sources[FG] = TunerSource(FG, D, 5, 51, Channel(gain=0.8, phase=2.0, slope=0.04, phase_step=0.02, noise=0.01, seed=5),
+                                   frame_pos=21, symbol=0)
+    case.idle(100)
+    for _ in range(12):
+        case.burst(FG, same_gap=SWEEP_GAP)
+    for _ in range(48):
+        case.burst(FG, same_gap=32)
+    case.idle(300)
+    status_reads(case, case.schedule.now, tuners=(0,))
+    return case
+
+
+def run_acquisition():
+    case = Case("acquisition")
+    shifts(case)
+    case.configure(FG, mode_auto=1, mode=A, occupancy=3)
+    case.configure(BG, mode=B, occupancy=3)
+    fg = TunerSource(FG, C, 3, 61, Channel(gain=1.0, phase=1.1, slope=0.06, noise=0.01, seed=6),
+                     frame_pos=7, symbol=19, data_qam=4, frequency=2.0)
+    bg = TunerSource(BG, B, 3, 62, Channel(gain=0.9, phase=-0.5, slope=-0.04, noise=0.01, seed=7),
+                     frame_pos=3, symbol=11, data_qam=16, frequency=-1.0)
+    case.sources[FG] = fg
+    case.sources[BG] = bg
+    case.idle(100)
+    samples(case, FG, C, 3, 63, case.schedule.now, 4 * 1280, frequency=2.0)
+
+    locked = None
+    while locked is None:
+        case.burst(BG, same_gap=SWEEP_GAP)
+        for cycle, tuner, snapshot in case.receiver.gc_log:
+            if tuner == FG and snapshot["locked"]:
+                locked = cycle
+    case.idle(200)
+    found = None
+    for _ in range(60):
+        case.burst(FG)
+        case.burst(BG)
+        if found is None:
+            for cycle, tuner, offset, passed in case.receiver.sweep_log:
+                if tuner == FG and passed and offset:
+                    found = cycle
+                    case.read(registers.ADDRESS_SYNC_STATUS[FG], cycle=case.schedule.now + 200)
+                    case.read(registers.ADDRESS_TIMING[FG], cycle=case.schedule.now + 216)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
+    case.read(registers.ADDRESS_TIMING[FG], cycle=case.schedule.now + 200)
+    case.read(registers.ADDRESS_TIMING[BG], cycle=case.schedule.now + 216)
+    case.idle(400)
+    return case
+
+
+def run_fac():
+    case = Case("fac")
+    shifts(case)
+    case.write(registers.ADDRESS_ACQUISITION_CONFIG, registers.acquisition_config(offset_range=2))
+    case.configure(FG, mode=B, occupancy=0)
+    case.configure(BG, mode=D, occupancy=3)
+    case.sources[FG] = TunerSource(FG, B, 0, 71, Channel(gain=1.0, phase=0.3, slope=0.02, noise=0.02, seed=8),
+                                   frame_pos=2, symbol=5, bad_frames=(3, 5))
+    case.sources[BG] = TunerSource(BG, D, 3, 72, Channel(gain=0.85, phase=-2.0, slope=0.03, noise=0.02, seed=9),
+                                   frame_pos=14, symbol=22, bad_frames=(1,))
+    case.idle(100)
+    seen = 0
+    for index in range(80):
+        case.burst(BG)
+        case.burst(FG)
+        reports = case.receiver.fac
+        if len(reports) > seen:
+            seen = len(reports)
+            cycle = case.schedule.now + 600
+            cycle = status_reads(case, cycle)
+            fac_word_reads(case, cycle, reports[-1][1])
+            if seen == 3:
+                case.write(registers.ADDRESS_ALARM, 0x0001, cycle=cycle + 64)
+                case.read(registers.ADDRESS_ALARM, cycle=cycle + 96)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
+    return case
+
+
+def run_reset_core():
+    case = Case("reset_core")
+    shifts(case)
+    case.configure(BG, mode=D, occupancy=3)
+    case.sources[FG] = TunerSource(FG, A, 3, 81, Channel(gain=1.0, phase=0.1, slope=0.02, noise=0.01, seed=10),
+                                   frame_pos=11, symbol=1)
+    case.sources[BG] = TunerSource(BG, D, 3, 82, Channel(gain=0.9, phase=0.6, slope=-0.02, noise=0.01, seed=11),
+                                   frame_pos=19, symbol=30)
+    case.idle(100)
+    case.pairs(40)
+    case.burst(FG)
+    background = case.burst(BG)
+    reset_at = background.start + 80
+    release = background.end + 2 + 2 - 3
+    case.schedule.core_reset(release - reset_at, cycle=reset_at)
+    case.read(registers.ADDRESS_FAC_COUNT[FG], cycle=reset_at + 20)
+    case.write(registers.ADDRESS_ESTIMATOR_CONFIG, registers.estimator_config(9, 8), cycle=reset_at + 36)
+    case.schedule.at(release + 3)
+    case.burst(FG, start=release + 3)
+    first_access = release + 3 + ((release + 3) & 1)
+    case.read(registers.ADDRESS_SYNC_STATUS[FG], cycle=first_access)
+    case.read(registers.ADDRESS_FAC_COUNT[FG], cycle=first_access + 16)
+    case.burst(BG)
+    case.pairs(36)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
+    return case
+
+
+def run_reset_axi():
+    case = Case("reset_axi")
+    case.configure(BG, mode=D, occupancy=3)
+    case.sources[FG] = TunerSource(FG, A, 3, 91, Channel(gain=1.0, phase=-0.3, slope=0.01, noise=0.01, seed=12),
+                                   frame_pos=12, symbol=14)
+    case.sources[BG] = TunerSource(BG, D, 3, 92, Channel(gain=1.0, phase=0.9, slope=0.02, noise=0.01, seed=13),
+                                   frame_pos=18, symbol=2)
+    case.idle(100)
+    case.pairs(34)
+    foreground = case.burst(FG)
+    reset_at = foreground.start + 101
+    length = 20
+    case.schedule.axi_reset(length, cycle=reset_at)
+    release = reset_at + length
+    first_access = release + (release & 1) + 6
+    case.read(registers.ADDRESS_TUNER_CONFIG[BG], cycle=first_access)
+    case.read(registers.ADDRESS_ESTIMATOR_CONFIG, cycle=first_access + 16)
+    case.read(registers.ADDRESS_SYNC_STATUS[BG], cycle=first_access + 32)
+    case.burst(BG)
+    case.pairs(4)
+    case.read(registers.ADDRESS_ALARM, cycle=case.schedule.now + 40)
+    case.read(registers.ADDRESS_FAC_COUNT[FG], cycle=case.schedule.now + 56)
+    case.idle(100)
+    case.configure(BG, mode=D, occupancy=3)
+    case.idle(100)
+    case.pairs(36)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
+    return case
+
+
+def run_restart():
+    case = Case("restart")
+    shifts(case)
+    case.configure(BG, mode=C, occupancy=3)
+    fg = TunerSource(FG, A, 3, 101, Channel(gain=1.0, phase=0.5, slope=0.02, noise=0.01, seed=14),
+                     frame_pos=12, symbol=6, plain_frames=(4, 5))
+    bg = TunerSource(BG, C, 3, 102, Channel(gain=0.9, phase=-0.7, slope=0.03, noise=0.01, seed=15),
+                     frame_pos=17, symbol=20)
+    case.sources[FG] = fg
+    case.sources[BG] = bg
+    case.idle(100)
+    case.pairs(24)
+    case.burst(FG, skip=1)
+    case.burst(BG)
+    case.pairs(30)
+    case.idle(80)
+    case.configure(BG, mode=D, occupancy=3)
+    case.idle(80)
+    bg.set_mode(D, 3, frame_pos=21)
+    case.pairs(20)
+    while fg.frame_index <= 6:
+        case.pairs(1)
+    case.pairs(12)
+    case.idle(80)
+    case.configure(FG, mode=B, occupancy=3)
+    case.idle(80)
+    fg.set_mode(B, 3, frame_pos=13)
+    case.pairs(24)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
+    return case
+
+
+def run_tracker():
+    case = Case("tracker")
+    shifts(case)
+    case.write(registers.ADDRESS_TRACKER_CONFIG, registers.tracker_config(kp_shift=1, ki_shift=3))
+    case.configure(BG, mode=C, occupancy=3)
+    case.sources[FG] = TunerSource(FG, A, 3, 111, Channel(gain=1.0, phase=0.2, slope=0.01, noise=0.01, seed=16),
+                                   frame_pos=12, symbol=4, frequency=0.03)
+    case.sources[BG] = TunerSource(BG, C, 3, 112, Channel(gain=1.0, phase=1.2, slope=-0.01, noise=0.01, seed=17),
+                                   frame_pos=16, symbol=9, frequency=-0.045)
+    case.idle(100)
+    for _ in range(70):
+        case.pairs(1)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
+    return case
+
+
+def build_axi(extra, accesses):
+    case = Case("axi")
+    shifts(case)
+    case.configure(BG, enable=0)
+    case.sources[FG] = TunerSource(FG, A, 3, 121, Channel(gain=1.0, phase=0.8, slope=0.015, noise=0.01, seed=18),
+                                   frame_pos=13, symbol=12, bad_frames=(2, 4, 6))
+    for cycle, kind, address, data, options in accesses:
+        if kind == "write":
+            case.write(address, data, cycle=cycle, **options)
+        elif kind == "read":
+            case.read(address, cycle=cycle, **options)
+        else:
+            case.schedule.collide(address, data, 0, cycle=cycle)
+    case.idle(100)
+    for index in range(98):
+        burst = case.burst(FG, same_gap=SWEEP_GAP + extra.get(index, 0))
+        burst.index = index
+    case.idle(300)
+    case.finish()
+    return case
+
+
+def block_bursts(case):
+    """Index of the burst during which each reported block's last FAC cell left."""
+    found = []
+    for cycle, tuner, alarm, word, passed in case.receiver.fac:
+        entered = cycle - 169 - 26
+        for burst in case.schedule.bursts:
+            if burst.start <= entered <= burst.end:
+                found.append((cycle, burst.index, passed))
+    return found
+
+
+def run_axi():
+    wanted = (1, 1, 0, None, 0)
+    extra = {}
+    for _ in range(6):
+        blocks = block_bursts(build_axi(extra, []))
+        wrong = [entry for entry, parity in zip(blocks, wanted) if parity is not None and entry[0] % 2 != parity]
+        if not wrong:
+            break
+        extra[wrong[0][1]] = extra.get(wrong[0][1], 0) + 1
+    else:
+        raise CaseError("axi: no schedule puts the FAC blocks on the wanted cycles")
+    first, second, third, fourth, fifth = [entry[0] for entry in blocks[:5]]
+
+    accesses = [
+        (first - 1, "write", registers.ADDRESS_ALARM, 0x0001, {}),
+        (first + 40, "read", registers.ADDRESS_ALARM, 0, {}),
+        (second - 1, "write", registers.ADDRESS_FAC_COUNT_CLEAR, 0x1, {}),
+        (second + 40, "read", registers.ADDRESS_FAC_COUNT[FG], 0, {}),
+        (third - 2, "write", registers.ADDRESS_FAC_COUNT_CLEAR, 0x1, {}),
+        (third + 40, "read", registers.ADDRESS_FAC_COUNT[FG], 0, {}),
+        (third + 60, "read", registers.ADDRESS_ALARM, 0, {}),
+        (fourth + 60, "collide", registers.ADDRESS_ALARM, 0x0001, {}),
+        (fourth + 100, "read", registers.ADDRESS_ALARM, 0, {}),
+        (fifth, "write", registers.ADDRESS_ALARM, 0x0001, {}),
+        (fifth + 40, "read", registers.ADDRESS_ALARM, 0, {}),
+    ]
+    quiet = 400
+    plain = [
+        ("collide", registers.ADDRESS_TUNER_CONFIG[BG], registers.tuner_config(enable=0, mode=D, occupancy=3), {}),
+        ("read", 0x0FC, 0, {}),
+        ("write", 0x100, 0x12345678, {"error": True}),
+        ("read", 0xFFC, 0, {}),
+        ("write", registers.ADDRESS_ESTIMATOR_CONFIG, registers.estimator_config(9, 8), {"delays": (0, 3, 0)}),
+        ("write", registers.ADDRESS_ESTIMATOR_CONFIG, registers.estimator_config(9, 8), {"delays": (3, 0, 0)}),
+        ("write", registers.ADDRESS_ESTIMATOR_CONFIG, registers.estimator_config(9, 8), {"delays": (0, 0, 5)}),
+        ("read", registers.ADDRESS_ESTIMATOR_CONFIG, 0, {"delays": (0, 5)}),
+        ("read", registers.ADDRESS_TUNER_CONFIG[BG], 0, {"delays": (2, 0)}),
+        ("write", registers.ADDRESS_TUNER_CONFIG[BG], 0xFFFFFF20, {"strobe": 0x1}),
+        ("read", registers.ADDRESS_TUNER_CONFIG[BG], 0, {}),
+        ("write", registers.ADDRESS_SYNC_STATUS[FG], 0xFFFFFFFF, {}),
+        ("read", registers.ADDRESS_SYNC_STATUS[FG], 0, {}),
+        ("read", registers.ADDRESS_FAC_COUNT_CLEAR, 0, {}),
+        ("read", registers.ADDRESS_ID, 0, {}),
+    ]
+    cycle = 120
+    for kind, address, data, options in plain:
+        accesses.append((cycle, kind, address, data, options))
+        cycle += 40
+    case = build_axi(extra, accesses)
+    if [entry[0] for entry in block_bursts(case)[:5]] != [first, second, third, fourth, fifth]:
+        raise CaseError("axi: the accesses moved the FAC blocks")
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "modes": run_modes,
+    "mode_c_channel": run_mode_c_channel,
+    "mode_d_min_gap": run_mode_d_min_gap,
+    "acquisition": run_acquisition,
+    "fac": run_fac,
+    "reset_core": run_reset_core,
+    "reset_axi": run_reset_axi,
+    "restart": run_restart,
+    "axi": run_axi,
+    "tracker": run_tracker,
+}
+
+
+README = """Test cases
+==========
+
+Every folder here is written by ``model/gen_cases.py``, one per bench run, in the format of the testbench
+section. Nothing in it is edited by hand: change the generator and run it again.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="*")
+    parser.add_argument("--out", default=CASES)
+    arguments = parser.parse_args()
+    names = arguments.runs or list(RUNS)
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
+        handle.write(README)
+    for name in names:
+        case = RUNS[name]()
+        if not hasattr(case, "end_cycle"):
+            case.finish()
+        summary = case.write_files(arguments.out)
+        print("%-15s cycles %7d  cells in %6d  msc out %6d  fac out %2d  corr out %4d"
+              % (name, summary["cycles"], summary["cells"], summary["msc"], summary["fac"], summary["corr"]))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except CaseError as error:
+        sys.exit("gen_cases: %s" % error)
