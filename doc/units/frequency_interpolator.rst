@@ -126,5 +126,5 @@ CSI
   csi = min(255, (H_I^2 + H_Q^2) >> (2 cfg_csi_shift))
 
 The squares are summed in the stage after the MAC, and the shift and saturation are done in the output stage.
-``cfg_csi_shift`` is read in the output stage of each cell. A CSI of 255 therefore means |H| >= 16 x
-2^cfg_csi_shift.
+``cfg_csi_shift`` is read in the output stage of each cell. The CSI saturates at 255 from about
+|H| = 16 x 2^cfg_csi_shift.

@@ -86,10 +86,12 @@ The largest occupancy uses 232, 412, 423 and 358 words in modes A to D.
 
 For the output symbol n = b - 4 and grid carrier j, let d = (s(n) - r(j)) mod P, where s(n) is the frame
 position of symbol n and r(j) = ((j - k0) / x) mod P. The earlier pilot E is that of symbol n - d, and for
-d > 0 the later pilot L is that of symbol n - d + P. Their slots follow from v with the formula above. When
-n - d + P = n + 4 (d = 1 in mode A, d = 2 in modes B and D) the later pilot is the one arriving in the current
-burst. It is taken from the division pipeline (bypass) and is not read from the memory. In mode C the arriving
-pilot always belongs to a carrier with d = 0.
+d > 0 the later pilot L is that of symbol n - d + P. Their slots follow from v with the formula above.
+
+The pilot that arrives with symbol n+4 belongs to the carriers with d = 1 in mode A, d = 2 in modes B and D,
+and d = 0 in mode C. Only in mode A is it needed for symbol n, as the later pilot L. There it is taken from
+the division pipeline (bypass) and not read from the memory. In modes B and D it replaces the slot of symbol
+n - 2, which is the E of the same carrier, so the write must follow that read.
 
 Time interpolation
 ------------------
@@ -149,7 +151,7 @@ is held in a capture register.
      - cycles per grid carrier
      - t + 2
      - t + 3
-     - write
+     - write of the arriving pilot
    * - A
      - 8
      - read slot 0
@@ -158,25 +160,25 @@ is held in a capture register.
    * - B
      - 4
      - read E
-     - read L, or write
-     - t + 3
+     - read L if d > 0
+     - t + 4
    * - C
      - 4
      - read E
-     - read L, or write
-     - t + 3
+     - read L if d > 0
+     - t + 3 (d = 0)
    * - D
      - 2
      - read E
-     - read L, or write
-     - t + 3
+     - read L if d > 0
+     - t + 7
 
-A write happens only on a grid carrier whose pilot arrives in the current burst. In modes B and D the write
-replaces the slot of symbol n - 2, which is read as E one cycle earlier, and in mode D the port is busy in 5
-of every 6 cycles. In mode A both slots are read at fixed addresses, because with Lambda = 0 the schedule
-starts in the cell-bus cycle, before d is known. T1 then picks E and L from the two reads and the bypass.
-T1 runs in cycle t + 5 and T2 in cycle t + 6, which puts T(n, j) in the tuner's window register at the end of
-t + 6.
+In mode A both slots are read at fixed addresses, because with Lambda = 0 the schedule starts in the cell-bus
+cycle, before d is known. T1 then picks E and L from the two reads and the bypass. In mode D every carrier is
+a grid carrier, and three consecutive carriers need 5 reads and 1 write, the full port. The write goes to
+cycle t + 7, the spare cycle of the carrier two grid steps up, whose distance is 0. Near Kmax that cycle lies
+after the burst's schedule and is free as well. T1 runs in cycle t + 5 and T2 in cycle t + 6, which puts
+T(n, j) in the tuner's window register at the end of t + 6.
 
 The lag pads every mode to the timing of mode A with four taps. With H = floor(FI_TAPS / 2) it is
 Lambda = 16 - 2 H x:
@@ -200,6 +202,6 @@ Lambda = 16 - 2 H x:
      - 12
      - 14
 
-Arriving pilots wait for their bypass and write in a queue per tuner, two deep with four taps and three deep
-with two or three. With Lambda = 0 the queue is skipped and the pilot goes straight from the division pipeline.
-No schedule reaches a cycle before the burst, so the memories need no fetch in the gap between bursts.
+Arriving pilots wait for their write, and in mode A for the bypass, in a queue of three per tuner. With
+Lambda = 0 the queue is skipped and the pilot goes straight from the division pipeline to T1 and to the
+write. No schedule reaches a cycle before the burst, so the memories need no fetch in the gap between bursts.
