@@ -7,6 +7,7 @@ module sf_reset_sync (
 );
 
   logic [2:0] stages;
+  logic       port_reset;
 
   // Assertion is synchronized as well as release, so that no register
   // read from the other clock domain changes outside a clock edge.
@@ -14,7 +15,16 @@ module sf_reset_sync (
     stages <= {stages[1:0], ~rst_n};
   end
 
-  // In test mode the port drives the reset directly, for scan control.
-  assign reset = test_mode ? ~rst_n : stages[2];
+  assign port_reset = ~rst_n;
+
+  // In test mode the port drives the reset directly, for scan control. The
+  // choice is a kit mux, so that synthesis cannot merge the raw port into
+  // the functional reset logic.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[2]),
+    .A1 (port_reset),
+    .S  (test_mode),
+    .X  (reset)
+  );
 
 endmodule
