@@ -21,14 +21,14 @@ module sf_frame_sync
   input  logic [1:0]        gc_locked,
 
   input  logic              check_pass,
-  input  logic              sweep_done,
+  input  logic              sweep_done,        // void while a cell of the tuner is on the bus
   input  logic              sweep_done_tuner,
   input  logic              sweep_found,
   input  logic signed [3:0] sweep_offset,
 
   output logic [1:0]        sweep_request,
   output logic [1:0]        tuner_hold,
-  output logic [1:0]        frame_found,       // sweep result that found the frame
+  output logic [1:0]        frame_found,       // sweep result that found the frame, void while a cell of the tuner is on the bus
 
   output logic [1:0][1:0]   fs_mode,
   output logic [1:0]        fs_synced,
@@ -223,7 +223,8 @@ module sf_frame_sync
           end
         end
 
-        if (sweep_event[tuner]) begin
+        // The cell check comes last, as it arrives late.
+        if (sweep_event[tuner] && !cell_seen[tuner]) begin
           fs_offset[tuner] <= 8'(sweep_offset);
           if (sweep_offset == 4'sd0) begin
             fs_synced[tuner]    <= 1'b1;

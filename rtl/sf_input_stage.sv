@@ -56,13 +56,20 @@ module sf_input_stage
   end
 
   // CELL REGISTER
+  // The carrier is compared with the bounds of both tuners, and fft_tuner only picks a result, because the port
+  // inputs arrive late in the cycle.
   logic       port_valid;
-  logic [1:0] port_mode;
-  logic [2:0] port_occupancy;
+  logic [1:0] first_hit;
+  logic [1:0] last_hit;
 
-  assign port_valid     = fft_valid & cfg_enable[fft_tuner];
-  assign port_mode      = fs_mode[fft_tuner];
-  assign port_occupancy = cfg_occupancy[fft_tuner];
+  assign port_valid = fft_valid & cfg_enable[fft_tuner];
+
+  always_comb begin
+    for (int tuner = 0; tuner < 2; tuner++) begin
+      first_hit[tuner] = fft_carrier == carrier_min(fs_mode[tuner], cfg_occupancy[tuner]);
+      last_hit[tuner]  = fft_carrier == carrier_max(fs_mode[tuner], cfg_occupancy[tuner]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -71,8 +78,8 @@ module sf_input_stage
       c_last  <= 1'b0;
     end else begin
       c_valid <= port_valid;
-      c_first <= port_valid & (fft_carrier == carrier_min(port_mode, port_occupancy));
-      c_last  <= port_valid & (fft_carrier == carrier_max(port_mode, port_occupancy));
+      c_first <= port_valid & first_hit[fft_tuner];
+      c_last  <= port_valid & last_hit[fft_tuner];
     end
   end
 

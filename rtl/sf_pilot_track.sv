@@ -18,7 +18,7 @@ module sf_pilot_track
 
   input  logic [1:0][1:0]   fs_mode,
   input  logic [1:0]        fs_synced,
-  input  logic [1:0]        frame_found,
+  input  logic [1:0]        frame_found,       // void while a cell of the tuner is on the bus
   input  logic signed [3:0] found_offset,
 
   input  logic [3:0]        cfg_kp_shift,
@@ -49,13 +49,14 @@ module sf_pilot_track
     endcase
   endfunction
 
-  // Shift with rounding, so that a small residual error does not walk the integrator down
+  // Shift with rounding, so that a small residual error does not walk the integrator down. The sum
+  // (e + 2^(k-1)) >>> k is formed as e >>> k plus bit k-1 of e, which keeps the adder short.
   function automatic logic signed [15:0] rounded_shift(input logic signed [15:0] value, input logic [3:0] shift);
-    logic signed [16:0] biased;
-    biased = 17'(value);
-    if (shift != 4'd0)
-      biased = biased + (17'sd1 <<< (shift - 4'd1));
-    return 16'(biased >>> shift);
+    logic signed [15:0] shifted;
+    logic               round;
+    shifted = value >>> shift;
+    round   = (shift != 4'd0) ? value[shift - 4'd1] : 1'b0;
+    return shifted + 16'(round);
   endfunction
 
   function automatic logic signed [23:0] saturate24(input logic signed [25:0] value);
@@ -133,25 +134,51 @@ module sf_pilot_track
   end
 
   // PILOT PRODUCTS
-  logic [3:0]         product_index;
-  logic [1:0]         product_pilot;
-  logic [1:0]         product_part;
-  logic signed [11:0] current_part;
-  logic signed [11:0] previous_part;
+  // The operands of product index i are picked in the cycle before the multiply, from burst_end (i = 0) and
+  // step i after it. The pilots cannot change in between, as the next burst reaches them at b+29 at the earliest.
+  logic [3:0]         operand_index;
+  logic               operand_tuner;
+  logic [1:0]         operand_pilot;
+  logic [1:0]         operand_part;
   logic [23:0]        current_cell;
   logic [23:0]        previous_cell;
+  logic signed [11:0] current_part;
+  logic signed [11:0] previous_part;
+
+  logic signed [11:0] multiplicand;
+  logic signed [11:0] multiplier;
+  logic [1:0]         multiply_pilot;
+  logic [1:0]         multiply_part;
+  logic               multiply_flip;
+
   logic signed [23:0] product;
   logic [1:0]         product_part_late;
   logic               product_flip_late;
 
-  assign product_index = 4'(step - 5'd1);
-  assign product_pilot = product_index[3:2];
-  assign product_part  = product_index[1:0];
-  assign current_cell  = current[product_pilot];
-  assign previous_cell = previous[job_tuner][product_pilot];
+  assign operand_index = (burst_end && burst_complete) ? 4'd0 : 4'(step);
+  assign operand_tuner = (burst_end && burst_complete) ? burst_end_tuner : job_tuner;
+  assign operand_pilot = operand_index[3:2];
+  assign operand_part  = operand_index[1:0];
 
   always_comb begin
-    case (product_part)
+    case (operand_pilot)
+      2'd0: begin
+        current_cell  = current[0];
+        previous_cell = previous[operand_tuner][0];
+      end
+      2'd1: begin
+        current_cell  = current[1];
+        previous_cell = previous[operand_tuner][1];
+      end
+      default: begin
+        current_cell  = current[2];
+        previous_cell = previous[operand_tuner][2];
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (operand_part)
       2'd0: begin
         current_part  = current_cell[23:12];
         previous_part = previous_cell[23:12];
@@ -172,9 +199,24 @@ module sf_pilot_track
   end
 
   always_ff @(posedge clk) begin
-    product           <= current_part * previous_part;
-    product_part_late <= product_part;
-    product_flip_late <= job_flip[product_pilot];
+    multiplicand   <= current_part;
+    multiplier     <= previous_part;
+    multiply_pilot <= operand_pilot;
+    multiply_part  <= operand_part;
+  end
+
+  always_comb begin
+    case (multiply_pilot)
+      2'd0:    multiply_flip = job_flip[0];
+      2'd1:    multiply_flip = job_flip[1];
+      default: multiply_flip = job_flip[2];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    product           <= multiplicand * multiplier;
+    product_part_late <= multiply_part;
+    product_flip_late <= multiply_flip;
   end
 
   // PHASE STEP SUM
@@ -199,8 +241,13 @@ module sf_pilot_track
   end
 
   // CORDIC
+  // Iteration 0 runs in the load cycle, so that the error is ready in b+28 and the loop terms get a cycle of
+  // their own.
   logic signed [20:0] scaled_real;
   logic signed [20:0] scaled_imag;
+  logic signed [22:0] start_x;
+  logic signed [22:0] start_y;
+  logic [15:0]        start_angle;
   logic signed [22:0] vector_x;
   logic signed [22:0] vector_y;
   logic [15:0]        angle;
@@ -209,21 +256,30 @@ module sf_pilot_track
 
   assign scaled_real = 21'(step_real >>> 6);
   assign scaled_imag = 21'(step_imag >>> 6);
-  assign iteration   = 4'(step - 5'd15);
+  assign start_x     = scaled_real[20] ? -23'(scaled_real) : 23'(scaled_real);
+  assign start_y     = scaled_real[20] ? -23'(scaled_imag) : 23'(scaled_imag);
+  assign start_angle = scaled_real[20] ? 16'h8000 : 16'h0000;
+
+  always_ff @(posedge clk) begin
+    if (step == 5'd14)
+      iteration <= 4'd1;
+    else
+      iteration <= iteration + 4'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (step == 5'd14) begin
       vector_zero <= (scaled_real == '0) & (scaled_imag == '0);
-      if (scaled_real[20]) begin
-        vector_x <= -23'(scaled_real);
-        vector_y <= -23'(scaled_imag);
-        angle    <= 16'h8000;
+      if (!start_y[22]) begin
+        vector_x <= start_x + start_y;
+        vector_y <= start_y - start_x;
+        angle    <= start_angle + arctangent(4'd0);
       end else begin
-        vector_x <= 23'(scaled_real);
-        vector_y <= 23'(scaled_imag);
-        angle    <= 16'h0000;
+        vector_x <= start_x - start_y;
+        vector_y <= start_y + start_x;
+        angle    <= start_angle - arctangent(4'd0);
       end
-    end else if (step >= 5'd15 && step <= 5'd28) begin
+    end else if (step >= 5'd15 && step <= 5'd27) begin
       if (!vector_y[22]) begin
         vector_x <= vector_x + (vector_y >>> iteration);
         vector_y <= vector_y - (vector_x >>> iteration);
@@ -236,22 +292,54 @@ module sf_pilot_track
     end
   end
 
+  // LOOP TERMS
+  // An error of zero gives zero terms, so the terms are cleared after the shift rather than the angle before it.
+  logic               error_used;
+  logic signed [15:0] integral_step;
+  logic signed [15:0] proportional_step;
+  logic [1:0]         update_due;
+
+  assign error_used = job_use & ~vector_zero;
+
+  always_ff @(posedge clk) begin
+    if (step == 5'd28) begin
+      integral_step     <= error_used ? rounded_shift($signed(angle), cfg_ki_shift) : 16'sd0;
+      proportional_step <= error_used ? rounded_shift($signed(angle), cfg_kp_shift) : 16'sd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      update_due <= '0;
+    else
+      update_due <= {2{step == 5'd28 && !(burst_end && burst_complete)}} & {job_tuner, ~job_tuner};
+  end
+
   // LOOP
-  logic signed [15:0] error;
+  // A sweep result is void when a cell of its tuner is on the bus in the same cycle. That cell comes late, so
+  // both sums are formed and the cell only picks one at the end.
+  logic [1:0]         cell_seen;
   logic signed [23:0] integrator [2];
 
-  assign error = (job_use & ~vector_zero) ? $signed(angle) : 16'sd0;
+  assign cell_seen[0] = c_valid & ~c_tuner;
+  assign cell_seen[1] = c_valid & c_tuner;
 
   always_ff @(posedge clk) begin
     for (int tuner = 0; tuner < 2; tuner++) begin
-      logic signed [25:0] loop_term;
-      logic signed [25:0] found_term;
-      loop_term  = (step == 5'd29 && job_tuner == 1'(tuner)) ? 26'(rounded_shift(error, cfg_ki_shift)) : 26'sd0;
-      found_term = frame_found[tuner] ? 26'(found_offset) <<< 16 : 26'sd0;
+      logic               update;
+      logic               found;
+      logic signed [25:0] loop_sum;
+      logic signed [25:0] found_sum;
+      update    = update_due[tuner];
+      found     = frame_found[tuner] & ~cell_seen[tuner];
+      loop_sum  = 26'(integrator[tuner]) + (update ? 26'(integral_step) : 26'sd0);
+      found_sum = loop_sum + (26'(found_offset) <<< 16);
       if (reset)
         integrator[tuner] <= '0;
-      else if ((step == 5'd29 && job_tuner == 1'(tuner)) || frame_found[tuner])
-        integrator[tuner] <= saturate24(26'(integrator[tuner]) + loop_term + found_term);
+      else if (found)
+        integrator[tuner] <= saturate24(found_sum);
+      else if (update)
+        integrator[tuner] <= saturate24(loop_sum);
     end
   end
 
@@ -263,7 +351,7 @@ module sf_pilot_track
       corr_valid <= '0;
       if (step == 5'(LAST_STEP)) begin
         corr_valid[job_tuner] <= 1'b1;
-        corr_word[job_tuner]  <= saturate24(26'(integrator[job_tuner]) + 26'(rounded_shift(error, cfg_kp_shift)));
+        corr_word[job_tuner]  <= saturate24(26'(integrator[job_tuner]) + 26'(proportional_step));
       end
     end
   end

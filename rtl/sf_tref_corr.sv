@@ -23,7 +23,7 @@ module sf_tref_corr
   input  logic [1:0]        tuner_hold,        // reset or tuner disabled
 
   output logic              check_pass,        // valid nine cycles after burst_end
-  output logic              sweep_done,
+  output logic              sweep_done,        // void while a cell of the tuner is on the bus
   output logic              sweep_done_tuner,
   output logic              sweep_found,
   output logic signed [3:0] sweep_offset,
@@ -366,7 +366,7 @@ module sf_tref_corr
     end
   end
 
-  assign sweep_done = result_ready & ~abandon;
+  assign sweep_done = result_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -31,7 +31,7 @@ Ports
      - sweep result of the frame sync
    * - ``cfg_kp_shift[3:0]``, ``cfg_ki_shift[3:0]``
      - in
-     - loop gains, read at the update
+     - loop gains, read in cycle b+28 of the update
    * - ``corr_valid[t]``, ``corr_word[t][23:0]``
      - out
      - correction word
@@ -84,10 +84,10 @@ Angle
 The CORDIC works on 23-bit signed x and y and a 16-bit angle a in units of 2^-16
 cycle, all wrapping. In cycle b+14 it loads ``V = (Z_I >>> 6, Z_Q >>> 6)``, 21 bits
 signed. When the real part of V is negative it loads ``-V`` and a = 32768, otherwise
-V and a = 0. In cycles b+15 to b+28
-it runs iterations i = 0 to 13. When y >= 0 it sets ``x += y >>> i``,
-``y -= x >>> i`` (both from the old values) and ``a += atan_i``, and otherwise the
-opposite signs. The constants ``atan_i = round(65536 atan(2^-i) / 2 pi)`` are:
+V and a = 0. Iteration i = 0 runs on the loaded values in the same cycle, and
+iterations i = 1 to 13 run in cycles b+15 to b+27. When y >= 0 an iteration sets
+``x += y >>> i``, ``y -= x >>> i`` (both from the old values) and ``a += atan_i``,
+and otherwise the opposite signs. The constants ``atan_i = round(65536 atan(2^-i) / 2 pi)`` are:
 
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
 
@@ -101,13 +101,15 @@ With I the 24-bit integrator, ``sat24`` limiting to [-2^23, 2^23 - 1] and
 ``rnd(e, k) = (e + 2^(k-1)) >>> k`` for k >= 1 and ``rnd(e, 0) = e`` (17-bit sum,
 so it never overflows):
 
+- cycle b+28: the terms ``rnd(e, cfg_ki_shift)`` and ``rnd(e, cfg_kp_shift)`` are
+  formed, so both gains are read in this cycle
 - cycle b+29: ``I = sat24(I + rnd(e, cfg_ki_shift) + F)``
 - cycle b+30: ``corr_word = sat24(I + rnd(e, cfg_kp_shift))``, using I after the
   update of cycle b+29
+- cycle b+31: ``corr_valid[t]`` high for one cycle with the new word
 
 The shifts round rather than floor. A floor would turn the CORDIC's residual of a
 few units at zero offset into a steady walk of the integrator.
-- cycle b+31: ``corr_valid[t]`` high for one cycle with the new word
 
 F is ``d * 65536`` when a sweep result of tuner t with best offset d finds the frame
 in the same cycle, and 0 otherwise. A sweep result in any other cycle updates I
