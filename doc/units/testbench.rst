@@ -1,0 +1,138 @@
+Testbench
+=========
+
+The top-level testbench (``sardinia_fac_tb``) drives the block only through its ports and checks it against
+the test cases that the reference model writes. It was written from this specification, not from the RTL. It
+instantiates the block once as ``dut`` with its default parameters, reads the case files with ``$readmemh`` and
+writes no files. The simulator runs it once per run, selected by ``+test=<name>``, and passes it
+``+period_ns``, from which one process makes ``core_clk`` and ``axi_clk`` at twice that period with their
+rising edges aligned.
+
+Timing
+------
+
+All driving and checking happens at the falling edge of ``core_clk``. Inputs driven there are sampled at the
+next rising edge, and outputs read there are the values that this edge samples, so both belong to the same
+cycle of the case files. Cycle 0 is the first rising edge at which both reset ports are high. The initial
+reset holds both ports low for 40 core cycles, and cycle 0 always falls on an AXI edge, so that AXI edges are
+the even cycles.
+
+Stimulus and expected outputs come from six files per case, each closed by an all-ones word. A missing file or
+end word fails the run, and so does stimulus out of cycle order or left over at the end.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - run
+     - what it shows
+     - finding
+   * - ``workload``
+     - fg in mode A and bg in mode D with bursts back to back, both synced, FAC blocks and correction words.
+       Prints the output rate and the worst latency and gives the activity for power.
+     - R6
+   * - ``modes``
+     - one tuner through modes A to D by configuration, the latency of every cell in every mode, the first
+       and last carriers of each burst included
+     - R7, R9
+   * - ``mode_c_channel``
+     - mode C with a channel that changes every symbol, cell by cell against the model
+     - R1
+   * - ``mode_d_min_gap``
+     - mode D with 32 cycles between bursts of one tuner, the latency of every cell
+     - R2
+   * - ``acquisition``
+     - frame start and integer offset from an unknown start with random data, a phase slope and a nonzero
+       offset, mode B on the other tuner, the mode decision from samples with mode_auto
+     - R3, S2
+   * - ``fac``
+     - FAC blocks with good and bad CRC, alarms and counters, blocks of both tuners close together
+     -
+   * - ``reset_core``
+     - core reset alone in mid-traffic, an AXI access and a burst in the first cycle after it ends, the
+       restart of the output
+     - R4, R5, S3
+   * - ``reset_axi``
+     - AXI reset alone in mid-traffic, an access in the first cycle after it ends, configuration back to its
+       reset values and the core's reaction
+     - R4, S3
+   * - ``restart``
+     - restart after a mode change, a gap in ``fft_symbol`` and a loss of sync, output invalid until the
+       first valid symbol of each mode
+     - R5, S1
+   * - ``axi``
+     - read and write of one register in one cycle, write-one-to-clear against a hardware set, counter clear
+       against a count, unmapped addresses, AW before W and W before AW, back-pressure on B and R
+     -
+   * - ``tracker``
+     - fractional frequency offset, the pilot tracker's loop and its correction words
+     -
+
+Checkers
+--------
+
+Each checker prints one summary line at the end of the run, followed by the figures and ``BENCH PASS`` or
+``BENCH FAIL``.
+
+- MSC. Every cycle with ``msc_valid`` high is compared with the next expected word, all 80 bits exactly. The
+  run fails on an extra cell, and at the end on any expected cell not seen.
+- FAC. Every ``fac_valid`` pulse is compared with the next expected tuner, alarm of that tuner and word.
+- Correction words. Each port is compared with the expected words of its tuner, in order.
+- Latency. The bench keeps the cycle at which each carrier of each tuner last entered on ``fft_*``. Every
+  output cell is measured from that cycle, and the run fails when a latency differs from the constant of the
+  cell store section or exceeds 26 cycles. ``FIGURE cell_latency_cycles`` gives the worst latency of the run.
+- Output rate. Inside an output burst (same tuner and symbol) every cell must follow the previous one by
+  exactly two cycles, one carrier higher. ``FIGURE cycles_per_cell`` gives the mean spacing.
+- AXI accesses. Writes check ``s_axi_bresp``, reads check ``s_axi_rresp`` and the data under the case's mask,
+  and a collision checks the read data in full.
+
+Assertions
+----------
+
+Reset windows count edges of the domain clock from the first edge that samples the port at its new level, as
+the interface specification's reset section does.
+
+- ``msc_valid``, ``fac_valid``, both ``corr_valid`` and both alarm outputs are low from edge 5 of a core
+  reset to edge 4 of its release, edges included.
+- AXI readies and response valids are low from edge 4 of an AXI reset to edge 3 of its release.
+- After each reset, an AXI access is presented in the first cycle after the reset ends and must be accepted
+  there (edge 4 of an AXI release, the first AXI edge from core edge 4 of a core release). When the case has
+  no read at that edge, the bench reads ``ID`` there and checks its value.
+- The data outputs (``msc_*`` beside ``msc_valid``, ``fac_tuner``, ``fac_word`` and both ``corr_word``) are
+  zero in the same core reset window and change only in a cycle in which their valid is high.
+- ``msc_valid`` is never high in two consecutive cycles.
+- ``s_axi_bvalid`` rises exactly one AXI cycle after the write commits and never before both AW and W were
+  accepted. ``s_axi_rvalid`` rises exactly two AXI cycles after the AR handshake.
+- A response holds its valid, response code and data until its ready.
+- ``s_axi_awready`` and ``s_axi_wready`` are low from their own handshake until the B handshake and high
+  when no write is in progress. ``s_axi_arready`` is low from the AR handshake until the R handshake and high
+  otherwise.
+- Every AXI access completes within 256 AXI cycles, and a watchdog ends the run 10,000 cycles after the
+  case's end.
+
+AXI host
+--------
+
+The host issues the accesses of the case in file order, at the first AXI edge at or after their cycle. The
+write and read channels run in parallel, one access each. Above the address, bits 15:12 of the access's
+argument delay AW or AR, bits 19:16 delay W and bits 23:20 hold B or R waiting for its ready, all in AXI
+cycles, which gives the orderings and back-pressure of the ``axi`` run. A write with a nonzero mask field
+takes its byte strobes from its low four bits. Address bit 0 is ignored by the slave and marks an access that
+must answer SLVERR.
+
+The host resets its side of the port with the AXI reset. It drops its valids when the port falls, presents
+nothing until the port is released, and forgets a transaction that was partly accepted when the slave's reset
+acts. Accesses not yet presented wait for the release.
+
+Not checked
+-----------
+
+- The bench cannot override ``FI_TAPS``, so the latency is measured with the default of four taps only.
+- ``test_mode``, ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` is not checked.
+- The alarm outputs are levels that can change between FAC blocks. They are compared at each ``fac_valid``,
+  in the reset windows and through the cases' reads of ``ALARM`` only.
+- The stream contract on the inputs (burst shape, gaps, sample spacing) is the cases' duty and is not
+  checked by the bench.
