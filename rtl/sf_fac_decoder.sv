@@ -39,7 +39,6 @@ module sf_fac_decoder (
 );
 
   logic             decoder_idle;
-  logic [4:0]       group_index;
   logic             group_last;
   logic             block_start;
   logic             block_tuner;
@@ -64,7 +63,6 @@ module sf_fac_decoder (
     .fs_restart     (fs_restart),
     .cfg_soft_shift (cfg_soft_shift),
     .decoder_idle   (decoder_idle),
-    .group_index    (group_index),
     .group_last     (group_last),
     .block_start    (block_start),
     .block_tuner    (block_tuner),
@@ -80,7 +78,6 @@ module sf_fac_decoder (
     .block_start  (block_start),
     .block_tuner  (block_tuner),
     .soft_group   (soft_group),
-    .group_index  (group_index),
     .group_last   (group_last),
     .decoder_idle (decoder_idle),
     .vit_en       (vit_en),

@@ -18,11 +18,10 @@ module sf_fac_front
   input  logic [3:0]       cfg_soft_shift,
 
   input  logic             decoder_idle,
-  input  logic [4:0]       group_index,      // group of five slots being read
   input  logic             group_last,
   output logic             block_start,      // first cycle of a decode
   output logic             block_tuner,
-  output logic [4:0][3:0]  soft_group
+  output logic [4:0][3:0]  soft_group        // group of the step after this one
 );
 
   localparam int SLOTS = FAC_CODED_BITS;
@@ -31,17 +30,62 @@ module sf_fac_front
   localparam logic [6:0] LAST_CELL = 7'(FAC_CELLS - 1);
   localparam logic [6:0] CELL_COUNT = 7'(FAC_CELLS);
 
+  // POSITION TABLES
+  // Every FAC carrier lies between 1 and 127, so a cell is found by two one-hot decodes and a flat
+  // AND-OR. The case tables of the package map to a long priority chain.
+  localparam int ROWS = 128;
+  localparam int CARRIERS = 128;
+
+  function automatic logic [CARRIERS-1:0] row_positions(input int row);
+    logic [CARRIERS-1:0] positions;
+    for (int k = 0; k < CARRIERS; k++) begin
+      positions[k] = is_fac_cell(2'(row / 32), 5'(row), 10'(k));
+    end
+    return positions;
+  endfunction
+
+  function automatic logic [CARRIERS-1:0] row_first(input int row);
+    logic [CARRIERS-1:0] first;
+    first = '0;
+    if (fac_count(2'(row / 32), 5'(row)) != 4'd0)
+      first[7'(unsigned'(fac_carrier(2'(row / 32), 5'(row), 3'd0)))] = 1'b1;
+    return first;
+  endfunction
+
   // CELL SELECTION
-  logic [1:0]       mode;
-  logic             fac_cell;
-  logic             symbol_first;
-  logic [6:0]       symbol_base;
-  logic             block_first;
+  logic [1:0]           mode;
+  logic [ROWS-1:0]      row_hit;
+  logic [CARRIERS-1:0]  carrier_hit;
+  logic [ROWS-1:0]      row_cell;
+  logic [ROWS-1:0]      row_opens;
+  logic                 fac_cell;
+  logic                 symbol_first;
+  logic [6:0]           symbol_base;
+  logic                 block_first;
 
   assign mode = fs_mode[msc_tuner];
-  assign fac_cell = msc_valid & is_fac_cell(mode, msc_symbol, msc_carrier);
-  assign symbol_first = (msc_carrier == fac_carrier(mode, msc_symbol, 3'd0));
-  assign symbol_base = fac_base(mode, msc_symbol);
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      row_hit[r] = ({mode, msc_symbol} == 7'(r));
+    end
+    for (int k = 0; k < CARRIERS; k++) begin
+      carrier_hit[k] = (msc_carrier == 10'(k));
+    end
+  end
+
+  always_comb begin
+    symbol_base = 7'd0;
+    for (int r = 0; r < ROWS; r++) begin
+      row_cell[r] = row_hit[r] & |(carrier_hit & row_positions(r));
+      row_opens[r] = row_hit[r] & |(carrier_hit & row_first(r));
+      symbol_base = symbol_base | (fac_base(2'(r / 32), 5'(r)) & {7{row_hit[r]}});
+    end
+  end
+
+  // Outside a FAC cell these differ from the tables, and then nothing reads them.
+  assign fac_cell = msc_valid & |row_cell;
+  assign symbol_first = |row_opens;
   assign block_first = symbol_first & (symbol_base == 7'd0);
 
   // COLLECTION STATE
@@ -174,7 +218,6 @@ module sf_fac_front
   // BLOCK BUFFERS
   logic [SLOTS-1:0]            slot_hit;
   logic [1:0][SLOTS-1:0][3:0]  buffer;
-  logic [SLOTS-1:0][3:0]       read_buffer;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -191,15 +234,6 @@ module sf_fac_front
     end
   end
 
-  assign read_buffer = block_tuner ? buffer[1] : buffer[0];
-
-  always_comb begin
-    soft_group = '0;
-    for (int m = 0; m < GROUPS; m++) begin
-      if (group_index == 5'(m))
-        soft_group = read_buffer[GROUP * m +: GROUP];
-    end
-  end
 
   // COMPLETION AND GRANT
   logic [1:0]  complete;
@@ -255,6 +289,43 @@ module sf_fac_front
       if (grant)
         block_tuner <= grant_tuner;
     end
+  end
+
+  // BUFFER READ
+  // The read runs one cycle ahead of the decoder, from the grant on, so that the decoder gets each group
+  // from a register. The group select is one-hot and rests on group 0 between blocks.
+  logic [GROUPS-1:0]             read_group;
+  logic [1:0]                    read_phase;
+  logic                          read_run;
+  logic [1:0][GROUP-1:0][3:0]    group_value;
+  logic                          read_tuner;
+
+  assign read_run = grant | ~read_group[0] | (read_phase != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_group <= GROUPS'(1);
+      read_phase <= 2'd0;
+    end else if (read_run) begin
+      read_phase <= (read_phase == 2'd2) ? 2'd0 : read_phase + 2'd1;
+      if (read_phase == 2'd2)
+        read_group <= {read_group[GROUPS-2:0], read_group[GROUPS-1]};
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      group_value[t] = '0;
+      for (int m = 0; m < GROUPS; m++) begin
+        group_value[t] = group_value[t] | (buffer[t][GROUP * m +: GROUP] & {(GROUP * 4){read_group[m]}});
+      end
+    end
+  end
+
+  assign read_tuner = grant ? grant_tuner : block_tuner;
+
+  always_ff @(posedge clk) begin
+    soft_group <= group_value[read_tuner];
   end
 
 endmodule

@@ -10,7 +10,6 @@ module sf_viterbi
   input  logic             block_start,
   input  logic             block_tuner,
   input  logic [4:0][3:0]  soft_group,
-  output logic [4:0]       group_index,
   output logic             group_last,
   output logic             decoder_idle,
 
@@ -49,17 +48,13 @@ module sf_viterbi
   // BLOCK CONTROL
   logic        busy;
   logic [7:0]  cycle_count;
-  logic [1:0]  phase;
-  logic [4:0]  group;
+  logic [1:0]  phase;                       // rests at 0 between blocks
   logic [7:0]  count_now;
-  logic [1:0]  phase_now;
   logic        metric_active;
   logic        cancel;
 
   assign count_now = block_start ? 8'd0 : cycle_count;
-  assign phase_now = block_start ? 2'd0 : phase;
   assign metric_active = (block_start | busy) & (count_now <= LAST_STEP);
-  assign group_index = block_start ? 5'd0 : group;
   assign group_last = metric_active & (count_now == LAST_STEP);
   assign decoder_idle = ~busy;
 
@@ -68,7 +63,6 @@ module sf_viterbi
       busy        <= 1'b0;
       cycle_count <= 8'd0;
       phase       <= 2'd0;
-      group       <= 5'd0;
       cancel      <= 1'b0;
     end else begin
       if (block_start)
@@ -76,11 +70,11 @@ module sf_viterbi
       else if (count_now == LAST_CYCLE)
         busy <= 1'b0;
 
-      if (block_start || busy) begin
+      if (block_start || busy)
         cycle_count <= count_now + 8'd1;
-        phase       <= (phase_now == 2'd2) ? 2'd0 : phase_now + 2'd1;
-        group       <= (phase_now == 2'd2) ? group_index + 5'd1 : group_index;
-      end
+
+      if (metric_active)
+        phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
 
       if (block_start)
         cancel <= fs_restart[block_tuner];
@@ -95,10 +89,10 @@ module sf_viterbi
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      branch_keep[b] = fac_keep(2'(b), phase_now);
+      branch_keep[b] = fac_keep(2'(b), phase);
       branch_soft[b] = 4'd0;
       for (int p = 0; p < 3; p++) begin
-        if (phase_now == 2'(p) && fac_keep(2'(b), 2'(p)))
+        if (phase == 2'(p) && fac_keep(2'(b), 2'(p)))
           branch_soft[b] = soft_group[group_offset(p, b)];
       end
     end

@@ -129,9 +129,11 @@ with 26 groups. Every position that the pattern does not keep is an erasure with
      - erased
      - erased
 
-The decoder selects one group per cycle through a multiplexer over both buffers, so the buffer keeps its
-contents while it is read. It is free again for the next block of its tuner from cycle g+79, where g is the cycle
-in which the decoder took the block (see the Viterbi decoder section).
+The front end reads one group per cycle through a one-hot multiplexer over both buffers and registers it for
+the decoder, so the buffer keeps its contents while it is read. The read runs one cycle ahead of the decoder.
+With g the cycle in which the decoder takes the block (see the Viterbi decoder section), the group of step n is
+read in cycle g+n, from the buffer of the tuner granted in that cycle when n = 0. The buffer is free again for
+the next block of its tuner from cycle g+79.
 
 Pipeline
 --------

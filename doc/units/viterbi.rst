@@ -25,8 +25,8 @@ complementary outputs, because every generator taps both the newest and the olde
 Branch metrics
 --------------
 
-The soft values s0 to s3 of step n come from the block buffer as given in the FAC front end section, with 0 at
-an erased position. The branch metric of the output word (c0, c1, c2, c3) is a distance, smaller for the more
+The soft values s0 to s3 of step n come from the front end's read register as given in the FAC front end
+section, with 0 at an erased position. The branch metric of the output word (c0, c1, c2, c3) is a distance, smaller for the more
 likely word:
 
 ::
@@ -124,8 +124,10 @@ The decoder takes a block in cycle g (c+7 of the front end section at the earlie
 
    * - cycle
      - step
-   * - g+1+n, n = 0 to 77
-     - branch metrics of step n from buffer group n / 3
+   * - g+n, n = 0 to 77
+     - read of buffer group n / 3 into the front end's register
+   * - g+1+n
+     - branch metrics of step n
    * - g+2+n
      - ACS step n
    * - g+3+n
