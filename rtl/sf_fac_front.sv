@@ -36,21 +36,38 @@ module sf_fac_front
   localparam int ROWS = 128;
   localparam int CARRIERS = 128;
 
-  function automatic logic [CARRIERS-1:0] row_positions(input int row);
-    logic [CARRIERS-1:0] positions;
-    for (int k = 0; k < CARRIERS; k++) begin
-      positions[k] = is_fac_cell(2'(row / 32), 5'(row), 10'(k));
+  function automatic logic [ROWS-1:0][CARRIERS-1:0] position_table();
+    logic [ROWS-1:0][CARRIERS-1:0] positions;
+    for (int row = 0; row < ROWS; row++) begin
+      for (int k = 0; k < CARRIERS; k++) begin
+        positions[row][k] = is_fac_cell(2'(row / 32), 5'(row), 10'(k));
+      end
     end
     return positions;
   endfunction
 
-  function automatic logic [CARRIERS-1:0] row_first(input int row);
-    logic [CARRIERS-1:0] first;
+  function automatic logic [ROWS-1:0][CARRIERS-1:0] first_table();
+    logic [ROWS-1:0][CARRIERS-1:0] first;
     first = '0;
-    if (fac_count(2'(row / 32), 5'(row)) != 4'd0)
-      first[7'(unsigned'(fac_carrier(2'(row / 32), 5'(row), 3'd0)))] = 1'b1;
+    for (int row = 0; row < ROWS; row++) begin
+      if (fac_count(2'(row / 32), 5'(row)) != 4'd0)
+        first[row][7'(unsigned'(fac_carrier(2'(row / 32), 5'(row), 3'd0)))] = 1'b1;
+    end
     return first;
   endfunction
+
+  function automatic logic [ROWS-1:0][6:0] base_table();
+    logic [ROWS-1:0][6:0] base;
+    for (int row = 0; row < ROWS; row++) begin
+      base[row] = fac_base(2'(row / 32), 5'(row));
+    end
+    return base;
+  endfunction
+
+  // Constant tables, so that simulation does not evaluate the functions in every cycle
+  localparam logic [ROWS-1:0][CARRIERS-1:0] POSITIONS = position_table();
+  localparam logic [ROWS-1:0][CARRIERS-1:0] FIRSTS = first_table();
+  localparam logic [ROWS-1:0][6:0] BASES = base_table();
 
   // CELL SELECTION
   logic [1:0]           mode;
@@ -77,9 +94,9 @@ module sf_fac_front
   always_comb begin
     symbol_base = 7'd0;
     for (int r = 0; r < ROWS; r++) begin
-      row_cell[r] = row_hit[r] & |(carrier_hit & row_positions(r));
-      row_opens[r] = row_hit[r] & |(carrier_hit & row_first(r));
-      symbol_base = symbol_base | (fac_base(2'(r / 32), 5'(r)) & {7{row_hit[r]}});
+      row_cell[r] = row_hit[r] & |(carrier_hit & POSITIONS[r]);
+      row_opens[r] = row_hit[r] & |(carrier_hit & FIRSTS[r]);
+      symbol_base = symbol_base | (BASES[r] & {7{row_hit[r]}});
     end
   end
 
