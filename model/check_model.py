@@ -132,6 +132,9 @@ def check_slope(wrong):
         edges = 0
         kmin, kmax = drm.carrier_range(mode, 3)
         for entry in case.receiver.msc:
+            # An unused carrier carries no cell, and its estimate is only interpolated across it.
+            if drm.is_unused(mode, entry[3]):
+                continue
             carrier = entry[3] + shift
             target = 4096 * gain * cmath.exp(1j * slope * carrier)
             worst = max(worst, abs(complex(entry[6], entry[7]) - target) / abs(target))

@@ -1,6 +1,6 @@
 // DRM acquisition, channel estimation and FAC decoding for two tuners.
 module sardinia_fac #(
-  parameter int FI_TAPS = 4             // frequency-interpolator taps, 2 to 4
+  parameter int FI_TAPS = 2             // frequency-interpolator taps, 2 to 4
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         core_clk,

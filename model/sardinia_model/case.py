@@ -1,4 +1,5 @@
 import os
+import re
 
 from . import hexio, registers
 from .hexio import CaseError
@@ -6,13 +7,23 @@ from .receiver import Receiver
 from .schedule import SAME_TUNER_GAP, Schedule
 
 CYCLE_BUDGET = 300000
+TOP_RTL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "rtl", "sardinia_fac.sv")
+
+
+def design_taps():
+    # The bench cannot override parameters, so the cases follow the top's default FI_TAPS.
+    with open(TOP_RTL) as source:
+        found = re.search(r"parameter\s+int\s+FI_TAPS\s*=\s*(\d+)", source.read())
+    if found is None:
+        raise CaseError("FI_TAPS default not found in " + TOP_RTL)
+    return int(found.group(1))
 
 
 class Case:
-    def __init__(self, name, taps=4):
+    def __init__(self, name, taps=None):
         self.name = name
         self.schedule = Schedule()
-        self.receiver = Receiver(taps)
+        self.receiver = Receiver(design_taps() if taps is None else taps)
         self.sources = [None, None]
         self.feedback = [True, True]
         self.exact_reads = set()
