@@ -129,3 +129,51 @@ Findings
      - The integration notes state a maximum skew of 100 ps between the two clock ports. The constraints add
        it to the inter-clock setup and hold uncertainty in both directions, for base and ECO.
      - Timing sign-off in mode func (inter-clock paths), at the base and the ECO period.
+
+Findings of the project's own
+-----------------------------
+
+These were found while the units were written and placed. Each is fixed or explained in its unit section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - A sweep of the time-reference correlator over nine offsets cannot finish in the 32-cycle minimum gap
+       between bursts of one tuner, so a tuner acquires only where its bursts leave at least 9P + 22 cycles
+       after burst_end (P known pairs).
+     - minor
+     - Acquisition needs ordinary gaps, which a real FFT gives. Once synced, the frame-start check at offset
+       0 is accumulated during the burst and needs no sweep, so tracking holds at the minimum gap.
+     - Bench run ``mode_d_min_gap``, which acquires with wide gaps and then runs at 32 cycles.
+   * - P2
+     - The test-mode choice of the reset synchronizer, left to synthesis, came out in one netlist with a
+       consensus term through which the raw reset port reached core registers with test_mode low.
+     - serious
+     - The choice is an instantiated kit mux.
+     - The crossings check of sign-off on the final netlist.
+   * - P3
+     - The first gain-reference schedule read the arriving pilot around the memory in modes B and D too,
+       where the later pilot of the interpolation is in fact the stored one.
+     - serious
+     - Only mode A uses the arriving pilot. In modes B and D it overwrites the slot just read.
+     - Bench runs ``modes`` and ``mode_d_min_gap`` against the model.
+   * - P4
+     - The FAC position tables, written as case statements, map to a priority chain of about 40 gates in
+       front of the buffer enables, 1.1 ns over the cycle at 8.474 ns after placement.
+     - minor
+     - The lookup is two one-hot decodes with a flat AND-OR over tables built at elaboration.
+     - Placed timing at 8.81 and 8.474 ns.
+   * - P5
+     - Under the FFT contract the last FAC cells of the two tuners are at least 168 cycles apart and a
+       decode takes 161, so a FAC block never waits for the other tuner's decode at the top level.
+     - minor
+     - The waiting path stays, since a change of the FFT's burst order would reach it. The ``fac`` run puts
+       the second block 7 cycles after the decoder goes idle, the closest that legal traffic allows.
+     - Bench run ``fac``. The waiting path itself is not reached by the bench.
