@@ -32,7 +32,8 @@ set_design_rules -same_polarity
 read_rtl -top sardinia_fac {*}$sources
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages [file join [file dirname $netlist] stages]
 report_results
 report_cell_usage
 report_design_area
