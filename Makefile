@@ -4,6 +4,7 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
+include flow/config.mk
 
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
@@ -11,6 +12,7 @@ FLOW_DIR := $(BUILD)/flow
 STAMPS := $(FLOW_DIR)/stamps
 RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/base
 REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/sardinia_fac/base
+LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/base
 NETLIST := $(SYNTH_DIR)/sardinia_fac.v
 
 # SOURCES
@@ -25,18 +27,20 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
 key = $(shell { echo '$(2)'; cat $(sort $(1)); } | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call key,tools/synth.tcl tools/tools.mk $(RTL_SOURCES) $(CONSTRAINTS),$(RTL_SOURCES))
 FLOORPLAN_KEY := $(call key,flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(SYNTH_KEY))
-PLACE_KEY := $(call key,flow/scan_stitch.tcl,$(FLOORPLAN_KEY))
-CHECK_KEY := $(call key,flow/load.tcl flow/checks.tcl flow/report_timing.tcl scripts/check_floorplan.py,$(PLACE_KEY))
+PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/load.tcl flow/repair_timing.tcl,$(FLOORPLAN_KEY))
+CHECK_KEY := $(call key,flow/load.tcl flow/checks.tcl flow/report_timing.tcl,$(PLACE_KEY))
+SCAN_CHECK_KEY := $(call key,scripts/check_floorplan.py,$(PLACE_KEY))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS)
+  WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 
-.PHONY: synth floorplan place checks picture ci-flow versions clean-flow
+.PHONY: synth floorplan place checks floorplan-check picture ci-flow versions clean-flow
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 checks: $(STAMPS)/checks.$(CHECK_KEY)
+floorplan-check: $(STAMPS)/floorplan-check.$(SCAN_CHECK_KEY)
 ci-flow: checks
 
 # SYNTHESIS
@@ -56,10 +60,14 @@ $(STAMPS)/floorplan.$(FLOORPLAN_KEY): $(STAMPS)/synth.$(SYNTH_KEY)
 	rm -f $(STAMPS)/floorplan.*
 	touch $@
 
-# PLACEMENT AND SCAN STITCH
+# PLACEMENT, SCAN STITCH AND SETUP REPAIR
 $(STAMPS)/place.$(PLACE_KEY): $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	$(ORFS) do-place
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(RESULTS)/3_3_place_gp.def $(PNR_CMD) flow/write_def.tcl
+	ODB_FILE=$(RESULTS)/3_5_place_dp.odb OUTPUT_ODB=$(RESULTS)/3_6_place_repair_timing.odb \
+	  SDC_FILE=constraints/func.sdc PERIOD=$(PLACE_REPAIR_PERIOD) $(PNR_CMD) flow/repair_timing.tcl \
+	  > $(LOGS)/3_6_place_repair_timing.log 2>&1 || { tail -20 $(LOGS)/3_6_place_repair_timing.log; exit 1; }
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def $(PNR_CMD) flow/write_def.tcl
 	rm -f $(STAMPS)/place.*
 	touch $@
@@ -72,10 +80,17 @@ $(STAMPS)/checks.$(CHECK_KEY): $(STAMPS)/place.$(PLACE_KEY)
 	  ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=constraints/func.sdc PERIOD=$$period $(PNR_CMD) flow/report_timing.tcl \
 	    > $(REPORTS)/timing_$$period.rpt 2>&1 || exit 1; \
 	done
-	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
-	  --placed $(RESULTS)/3_place.def
 	rm -f $(STAMPS)/checks.*
 	touch $@
+
+# FLOORPLAN AND SCAN CHAINS
+$(STAMPS)/floorplan-check.$(SCAN_CHECK_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
+	  --placed $(RESULTS)/3_place.def
+	rm -f $(STAMPS)/floorplan-check.*
+	touch $@
+
+include tools/equiv.mk
 
 picture: place
 	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \

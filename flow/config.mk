@@ -44,3 +44,8 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
+
+# SETUP REPAIR AFTER PLACEMENT
+# The repair times the ECO period, so the base period keeps its 0.34 ns on top of the margin.
+export PLACE_REPAIR_PERIOD = 8.474
+export PLACE_SETUP_MARGIN = 0.1

@@ -4,9 +4,10 @@ estimate_parasitics -placement
 
 # SUMMARY
 puts "period $::env(PERIOD) ns, [file tail $::env(ODB_FILE)]"
+report_worst_slack -max -digits 3
 report_wns -digits 3
 report_tns -digits 3
-report_wns -min -digits 3
+report_worst_slack -min -digits 3
 
 # SRAM READ PATHS
 # Each macro's output runs straight into its wrapper's read register.

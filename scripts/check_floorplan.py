@@ -299,21 +299,31 @@ class Netlist:
             net = self.pin_net[(driver[0], inputs[0])]
         return None
 
-    def next_scan_loads(self, net, seen):
-        """Scan inputs and the scan output port reached from a net, through buffers."""
+    def repeater_output(self, instance, pin):
+        """The output net of a buffer or inverter driven at pin, and whether it inverts."""
+        master = self.master(instance)
+        if pin == "A" and master.startswith("sg13g2_buf"):
+            return self.pin_net.get((instance, "X")), False
+        if pin == "A" and master.startswith("sg13g2_inv"):
+            return self.pin_net.get((instance, "Y")), True
+        return None, False
+
+    def next_scan_loads(self, net, seen, inverted=False):
+        """Scan inputs and the scan output port reached from a net, through buffers and inverters.
+        Those reached through an odd number of inverters are marked with a leading '!'."""
         found = []
+        mark = "!" if inverted else ""
         for instance, pin in self.loads.get(net, []):
             if pin == "SCD":
-                found.append(instance)
-            elif pin == "A" and self.master(instance).startswith("sg13g2_buf") and instance not in seen:
+                found.append(mark + instance)
+                continue
+            output, inverts = self.repeater_output(instance, pin)
+            if output and instance not in seen:
                 seen.add(instance)
-                output = self.pin_net.get((instance, "X"))
-                if output:
-                    found.extend(self.next_scan_loads(output, seen))
-        for candidate, connections in [(net, self.design.nets.get(net, []))]:
-            for instance, pin in connections:
-                if instance == "PIN" and pin.startswith("scan_out"):
-                    found.append("PIN:" + pin)
+                found.extend(self.next_scan_loads(output, seen, inverted != inverts))
+        for instance, pin in self.design.nets.get(net, []):
+            if instance == "PIN" and pin.startswith("scan_out"):
+                found.append(mark + "PIN:" + pin)
         return found
 
     def trace(self, index):
@@ -322,6 +332,8 @@ class Netlist:
         seen = set()
         while net is not None:
             loads = self.next_scan_loads(net, seen)
+            if any(load.startswith("!") for load in loads):
+                return chain, None
             flops = [load for load in loads if not load.startswith("PIN:")]
             outputs = [load for load in loads if load.startswith("PIN:")]
             if outputs and not flops:
@@ -363,18 +375,26 @@ def check_chains(design, failures):
 
     enable = netlist.pin_net_of_port("scan_en")
     largest = 0
-    frontier = [enable]
+    repeaters = 0
+    inverted_enables = []
+    frontier = [(enable, False)]
     seen = set()
     while frontier:
-        net = frontier.pop()
+        net, inverted = frontier.pop()
         loads = netlist.loads.get(net, [])
         largest = max(largest, len(loads))
         for instance, pin in loads:
-            if pin == "A" and netlist.master(instance).startswith("sg13g2_buf") and instance not in seen:
+            if pin == "SCE" and inverted:
+                inverted_enables.append(instance)
+            output, inverts = netlist.repeater_output(instance, pin)
+            if output and instance not in seen:
                 seen.add(instance)
-                frontier.append(netlist.pin_net.get((instance, "X")))
-    print(f"scan_en tree: {len(seen)} buffers, largest fanout {largest}")
+                repeaters += 1
+                frontier.append((output, inverted != inverts))
+    print(f"scan_en tree: {repeaters} buffers and inverters, largest fanout {largest}")
     failures.check(largest <= SCAN_ENABLE_FANOUT, f"scan_en has no buffer tree (a net with {largest} loads)")
+    failures.check(not inverted_enables,
+                   f"{len(inverted_enables)} scan enables take scan_en inverted, such as {inverted_enables[:3]}")
 
 
 def check_layers(design, settings, failures):
@@ -396,6 +416,16 @@ def plant(fault, placed):
         for net, connections in placed.nets.items():
             if ("PIN", "scan_out[3]") in connections:
                 connections.remove(("PIN", "scan_out[3]"))
+    elif fault in ("inverter", "enable"):
+        pin = "SCD" if fault == "inverter" else "SCE"
+        flop = next(name for name, component in placed.components.items()
+                    if component["master"].startswith("sg13g2_sdf"))
+        for net, connections in placed.nets.items():
+            if (flop, pin) in connections:
+                connections.remove((flop, pin))
+                connections.append(("planted_inverter", "A"))
+        placed.components["planted_inverter"] = {"master": "sg13g2_inv_1", "location": None, "orientation": None}
+        placed.nets["planted_net"] = [("planted_inverter", "Y"), (flop, pin)]
     elif fault == "blockage":
         placed.blockages = [blockage for blockage in placed.blockages if blockage["partial"]]
 
@@ -405,7 +435,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--plant", choices=["orientation", "pin", "chain", "blockage"])
+    parser.add_argument("--plant", choices=["orientation", "pin", "chain", "inverter", "enable", "blockage"])
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)

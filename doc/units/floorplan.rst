@@ -121,4 +121,41 @@ alternately west to east and east to west:
   ends on a first stage.
 - scan_en reaches every flop through a buffer tree built by design repair.
 
-``scripts/check_floorplan.py`` holds the placed design to all of the above.
+``scripts/check_floorplan.py`` holds the placed design to all of the above (``make floorplan-check``).
+
+Timing repair after placement
+-----------------------------
+
+Global placement runs without timing, because the timing-driven placer removed buffers on the stitched
+chains and emptied one of them. Without repair, the placed design missed 8.474 ns by 0.5 to 1.0 ns,
+depending on the state of the RTL. The worst paths were high-fanout nets driven by weak gates over long
+wires: the synchronous core reset, which leaves its buffer tree at about 3.3 ns, ``u_input.c_valid`` and
+the frame synchronizer's mode flags (``fs_mode``), and the last stages of the frequency interpolator's
+output adder.
+
+After design repair and detailed placement, the flow therefore repairs setup once more
+(``flow/repair_timing.tcl``) and legalizes the result into ``3_place``:
+
+- Setup is repaired at the slow corner with ideal clocks, against the ECO period of 8.474 ns and a margin of
+  0.1 ns. The base period of 8.81 ns then keeps another 0.34 ns for the clock tree and the routed wires.
+- Buffers are never removed in this step, so a scan chain keeps every buffer that it runs through. The
+  repair can still put an inverter pair behind a flop's output, so the chain check follows buffers and
+  inverters, and fails a scan input or scan enable that sees an odd number of inversions.
+- The step runs on four threads and gives the same layout, byte for byte, on every run.
+
+Placed timing at the slow corner (scan flops, clock gates, 5 % derates, 0.265 ns setup uncertainty, ideal
+clocks):
+
+==========  ============================  ============================
+Period      Worst setup slack (ns)        Path
+==========  ============================  ============================
+8.81 ns     +0.952                        ``gdl_bg`` read data
+8.474 ns    +0.616                        ``gdl_bg`` read data
+==========  ============================  ============================
+
+The SRAM read paths now bind. A 512x64 macro takes 6.8 ns from clock to ``A_DOUT`` at this corner, so each
+wrapper's read register must stay close to its macro's pins. The worst logic path
+(``u_tracker.step_real``) keeps 0.66 ns at 8.474 ns.
+
+The placed netlist, with ``scan_en`` held at 0 and the scan outputs removed, is proved equal to the RTL
+(``make equiv``, see ``tools/README.rst``).
