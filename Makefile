@@ -91,6 +91,7 @@ $(STAMPS)/floorplan-check.$(SCAN_CHECK_KEY): $(STAMPS)/place.$(PLACE_KEY)
 	touch $@
 
 include tools/equiv.mk
+include checks.mk
 
 picture: place
 	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
