@@ -11,6 +11,8 @@ at 113.5 MHz and a second revision at 118.0 MHz by timing ECO on the routed base
 
 ## Targets and results
 
+The block is implemented flat, as one level, so timing across a hierarchy of partitions does not apply.
+
 Figures come from the runs named in the last column, recorded in runs/. Nothing is signed off yet: the
 layout has been taken through global placement, and the clock tree, routing and the full sign-off run are
 still to come.
