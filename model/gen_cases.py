@@ -12,6 +12,7 @@ from sardinia_model import registers
 from sardinia_model.case import Case
 from sardinia_model.channel import Channel
 from sardinia_model.hexio import CaseError
+from sardinia_model.receiver import GC_DELAY
 from sardinia_model.source import TunerSource
 from sardinia_model.transmitter import quantize_samples, time_symbol
 
@@ -61,6 +62,12 @@ def samples(case, tuner, mode, occupancy, seed, start, count, spacing=16, freque
         case.schedule.sample(start + spacing * index, tuner, i, q)
 
 
+def silence(case, tuner, seed, start, count, spacing=16, noise=4000.0):
+    quantized = quantize_samples(numpy.zeros(count), 420.0, noise, numpy.random.default_rng(seed))
+    for index, (i, q) in enumerate(quantized):
+        case.schedule.sample(start + spacing * index, tuner, i, q)
+
+
 # RUNS
 def run_workload():
     case = Case("workload")
@@ -80,27 +87,41 @@ def run_workload():
     return case
 
 
-def run_modes():
-    case = Case("modes")
-    shifts(case)
-    case.configure(BG, enable=0)
-    source = TunerSource(FG, A, 5, 31, Channel(gain=1.0, phase=0.7, slope=0.01, noise=0.01, seed=3), frame_pos=12, symbol=9)
-    case.sources[FG] = source
-    case.configure(FG, mode=A, occupancy=5)
-    plan = ((A, 5, 18), (B, 2, 16), (C, 5, 14), (D, 3, 16), (D, 5, 12))
+def mode_plan(case, tuner, source, plan):
     for index, (mode, occupancy, count) in enumerate(plan):
         if index:
             case.idle(80)
-            case.configure(FG, mode=mode, occupancy=occupancy)
+            case.configure(tuner, mode=mode, occupancy=occupancy)
             case.idle(80)
             if mode == source.mode:
                 source.occupancy = occupancy
             else:
                 source.set_mode(mode, occupancy, frame_pos=drm.SYMBOLS_PER_FRAME[mode] - 2)
         for _ in range(count):
-            case.burst(FG, same_gap=SWEEP_GAP)
+            case.burst(tuner, same_gap=SWEEP_GAP)
+
+
+def run_modes():
+    case = Case("modes")
+    shifts(case)
+    case.configure(BG, enable=0)
+    case.sources[FG] = TunerSource(FG, A, 5, 31, Channel(gain=1.0, phase=0.7, slope=0.01, noise=0.01, seed=3),
+                                   frame_pos=12, symbol=9)
+    case.configure(FG, mode=A, occupancy=5)
+    mode_plan(case, FG, case.sources[FG], ((A, 5, 18), (B, 2, 16), (C, 5, 14), (D, 3, 16), (D, 5, 12),
+                                           (A, 0, 16), (A, 4, 12), (B, 1, 14), (B, 4, 12)))
     case.idle(300)
-    status_reads(case, case.schedule.now, tuners=(0,))
+    case.schedule.at(status_reads(case, case.schedule.now, tuners=(0,)) + 32)
+
+    # bg alone, with occupancy changes inside one mode
+    case.configure(FG, enable=0)
+    case.configure(BG, mode=A, occupancy=2)
+    case.sources[BG] = TunerSource(BG, A, 2, 32, Channel(gain=0.9, phase=-0.4, slope=-0.015, noise=0.01, seed=19),
+                                   frame_pos=11, symbol=25)
+    case.idle(80)
+    mode_plan(case, BG, case.sources[BG], ((A, 2, 16), (A, 1, 12), (B, 0, 14), (B, 5, 12)))
+    case.idle(300)
+    status_reads(case, case.schedule.now, tuners=(1,))
     return case
 
 
@@ -173,6 +194,35 @@ def run_acquisition():
     case.read(registers.ADDRESS_TIMING[FG], cycle=case.schedule.now + 200)
     case.read(registers.ADDRESS_TIMING[BG], cycle=case.schedule.now + 216)
     case.idle(400)
+
+    # bg in mode D found from its samples
+    case.configure(BG, mode_auto=1, mode=B, occupancy=3)
+    bg.set_mode(D, 3, frame_pos=5)
+    case.idle(100)
+    start = case.schedule.now
+    samples(case, BG, D, 3, 64, start, 4 * 1280, noise=400.0)
+    windows = 0
+    while windows < 4:
+        case.burst(BG, same_gap=SWEEP_GAP)
+        seen = len([entry for entry in case.receiver.gc_log if entry[1] == BG and entry[0] > start])
+        if seen > windows:
+            windows = seen
+            case.read(registers.ADDRESS_SYNC_STATUS[BG], cycle=case.schedule.now + 200)
+            case.read(registers.ADDRESS_TIMING[BG], cycle=case.schedule.now + 216)
+    for _ in range(12):
+        case.burst(BG, same_gap=SWEEP_GAP)
+    case.idle(300)
+    status_reads(case, case.schedule.now, tuners=(1,))
+    case.idle(400)
+
+    # Noise alone, to end the lock
+    start = case.schedule.now
+    silence(case, BG, 65, start, 2 * 1280)
+    for window in (1, 2):
+        closed = start + 16 * (1280 * window - 1) + 1 + GC_DELAY
+        case.read(registers.ADDRESS_SYNC_STATUS[BG], cycle=closed + 2000)
+        case.read(registers.ADDRESS_TIMING[BG], cycle=closed + 2016)
+    case.schedule.at(start + 16 * 2 * 1280 + 2100)
     return case
 
 
@@ -182,24 +232,39 @@ def run_fac():
     case.write(registers.ADDRESS_ACQUISITION_CONFIG, registers.acquisition_config(offset_range=2))
     case.configure(FG, mode=B, occupancy=0)
     case.configure(BG, mode=D, occupancy=3)
-    case.sources[FG] = TunerSource(FG, B, 0, 71, Channel(gain=1.0, phase=0.3, slope=0.02, noise=0.02, seed=8),
-                                   frame_pos=2, symbol=5, bad_frames=(3, 5))
-    case.sources[BG] = TunerSource(BG, D, 3, 72, Channel(gain=0.85, phase=-2.0, slope=0.03, noise=0.02, seed=9),
-                                   frame_pos=14, symbol=22, bad_frames=(1,))
+    fg = TunerSource(FG, B, 0, 71, Channel(gain=1.0, phase=0.3, slope=0.02, noise=0.02, seed=8),
+                     frame_pos=2, symbol=5, bad_frames=(3, 5), noisy_frames=(5, 6, 7, 8, 12, 13, 14, 15),
+                     fac_noise=1.3)
+    bg = TunerSource(BG, D, 3, 72, Channel(gain=0.85, phase=-2.0, slope=0.03, noise=0.02, seed=9),
+                     frame_pos=14, symbol=22, bad_frames=(1,))
+    case.sources[FG] = fg
+    case.sources[BG] = bg
     case.idle(100)
     seen = 0
-    for index in range(80):
-        case.burst(BG)
-        case.burst(FG)
-        reports = case.receiver.fac
-        if len(reports) > seen:
-            seen = len(reports)
-            cycle = case.schedule.now + 600
-            cycle = status_reads(case, cycle)
-            fac_word_reads(case, cycle, reports[-1][1])
-            if seen == 3:
-                case.write(registers.ADDRESS_ALARM, 0x0001, cycle=cycle + 64)
-                case.read(registers.ADDRESS_ALARM, cycle=cycle + 96)
+
+    def pairs(count):
+        nonlocal seen
+        for _ in range(count):
+            case.burst(BG)
+            case.burst(FG)
+            reports = case.receiver.fac
+            if len(reports) > seen:
+                seen = len(reports)
+                cycle = case.schedule.now + 600
+                cycle = status_reads(case, cycle)
+                fac_word_reads(case, cycle, reports[-1][1])
+                if seen == 3:
+                    case.write(registers.ADDRESS_ALARM, 0x0001, cycle=cycle + 64)
+                    case.read(registers.ADDRESS_ALARM, cycle=cycle + 96)
+
+    pairs(150)
+
+    # bg runs in mode B one symbol behind fg, so that its FAC cells are written while fg's blocks are still open.
+    case.idle(900)
+    case.configure(BG, mode=B, occupancy=0)
+    case.idle(80)
+    bg.set_mode(B, 0, frame_pos=(fg.frame_pos - 1) % drm.SYMBOLS_PER_FRAME[B])
+    pairs(90)
     case.idle(300)
     status_reads(case, case.schedule.now)
     return case
@@ -229,6 +294,28 @@ def run_reset_core():
     case.read(registers.ADDRESS_FAC_COUNT[FG], cycle=first_access + 16)
     case.burst(BG)
     case.pairs(36)
+    case.idle(300)
+    case.schedule.at(status_reads(case, case.schedule.now) + 32)
+
+    # Traffic and a core reset with test_mode high
+    case.schedule.test_mode(1)
+    case.idle(40)
+    case.pairs(8)
+    case.read(registers.ADDRESS_FAC_COUNT[FG], cycle=case.schedule.now + 100)
+    case.burst(FG)
+    background = case.burst(BG)
+    reset_at = background.start + 80
+    release = background.end + 2
+    case.schedule.core_reset(release - reset_at, cycle=reset_at)
+    case.schedule.at(release)
+    case.burst(FG, start=release)
+    case.read(registers.ADDRESS_FAC_COUNT[FG], cycle=release + (release & 1))
+    case.burst(BG)
+    case.pairs(12)
+    case.idle(100)
+    case.schedule.test_mode(0)
+    case.idle(40)
+    case.pairs(24)
     case.idle(300)
     status_reads(case, case.schedule.now)
     return case
@@ -272,7 +359,7 @@ def run_restart():
     fg = TunerSource(FG, A, 3, 101, Channel(gain=1.0, phase=0.5, slope=0.02, noise=0.01, seed=14),
                      frame_pos=12, symbol=6, plain_frames=(4, 5))
     bg = TunerSource(BG, C, 3, 102, Channel(gain=0.9, phase=-0.7, slope=0.03, noise=0.01, seed=15),
-                     frame_pos=17, symbol=20)
+                     frame_pos=17, symbol=20, plain_frames=(6, 7))
     case.sources[FG] = fg
     case.sources[BG] = bg
     case.idle(100)
@@ -293,6 +380,9 @@ def run_restart():
     case.idle(80)
     fg.set_mode(B, 3, frame_pos=13)
     case.pairs(24)
+    while bg.frame_index <= 8:
+        case.pairs(1)
+    case.pairs(12)
     case.idle(300)
     status_reads(case, case.schedule.now)
     return case

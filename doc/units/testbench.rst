@@ -35,8 +35,8 @@ Runs
        Prints the output rate and the worst latency and gives the activity for power.
      - R6
    * - ``modes``
-     - one tuner through modes A to D by configuration, the latency of every cell in every mode, the first
-       and last carriers of each burst included
+     - each tuner alone through modes and occupancies by configuration, the latency of every cell in every
+       mode, the first and last carriers of each burst included
      - R7, R9
    * - ``mode_c_channel``
      - mode C with a channel that changes every symbol, cell by cell against the model
@@ -46,22 +46,24 @@ Runs
      - R2
    * - ``acquisition``
      - frame start and integer offset from an unknown start with random data, a phase slope and a nonzero
-       offset, mode B on the other tuner, the mode decision from samples with mode_auto
+       offset, mode B on the other tuner, the mode decision from samples with mode_auto on both tuners, and
+       the loss of the guard correlator's lock
      - R3, S2
    * - ``fac``
-     - FAC blocks with good and bad CRC, alarms and counters, blocks of both tuners close together
+     - FAC blocks with good and bad CRC, alarms and counters, blocks of both tuners close together, blocks
+       too noisy to decode without errors
      -
    * - ``reset_core``
      - core reset alone in mid-traffic, an AXI access and a burst in the first cycle after it ends, the
-       restart of the output
+       restart of the output, then the same with ``test_mode`` high
      - R4, R5, S3
    * - ``reset_axi``
      - AXI reset alone in mid-traffic, an access in the first cycle after it ends, configuration back to its
        reset values and the core's reaction
      - R4, S3
    * - ``restart``
-     - restart after a mode change, a gap in ``fft_symbol`` and a loss of sync, output invalid until the
-       first valid symbol of each mode
+     - restart after a mode change, a gap in ``fft_symbol`` and a loss of sync on each tuner, output invalid
+       until the first valid symbol of each mode
      - R5, S1
    * - ``axi``
      - read and write of one register in one cycle, write-one-to-clear against a hardware set, counter clear
@@ -96,11 +98,13 @@ Reset windows count edges of the domain clock from the first edge that samples t
 the interface specification's reset section does.
 
 - ``msc_valid``, ``fac_valid``, both ``corr_valid`` and both alarm outputs are low from edge 5 of a core
-  reset to edge 4 of its release, edges included.
+  reset to edge 4 of its release, edges included. With ``test_mode`` high at the assertion the internal
+  reset follows the port, so the window runs from edge 2 to edge 1 of the release.
 - AXI readies and response valids are low from edge 4 of an AXI reset to edge 3 of its release.
 - After each reset, an AXI access is presented in the first cycle after the reset ends and must be accepted
-  there (edge 4 of an AXI release, the first AXI edge from core edge 4 of a core release). When the case has
-  no read at that edge, the bench reads ``ID`` there and checks its value.
+  there (edge 4 of an AXI release, the first AXI edge from core edge 4 of a core release, or from core edge 1
+  with ``test_mode`` high). When the case has no read at that edge, the bench reads ``ID`` there and checks
+  its value.
 - The data outputs (``msc_*`` beside ``msc_valid``, ``fac_tuner``, ``fac_word`` and both ``corr_word``) are
   zero in the same core reset window and change only in a cycle in which their valid is high.
 - ``msc_valid`` is never high in two consecutive cycles.
@@ -123,6 +127,10 @@ cycles, which gives the orderings and back-pressure of the ``axi`` run. A write 
 takes its byte strobes from its low four bits. Address bit 0 is ignored by the slave and marks an access that
 must answer SLVERR.
 
+A control word with op ``0x12`` sets ``test_mode`` to bit 0 of its data. The bench fails the run when
+``test_mode`` changes inside a core reset window or when an AXI reset comes with ``test_mode`` high, because
+the specification gives no AXI window for that case.
+
 The host resets its side of the port with the AXI reset. It drops its valids when the port falls, presents
 nothing until the port is released, and forgets a transaction that was partly accepted when the slave's reset
 acts. Accesses not yet presented wait for the release.
@@ -131,7 +139,8 @@ Not checked
 -----------
 
 - The bench cannot override ``FI_TAPS``, so the latency is measured with the default of four taps only.
-- ``test_mode``, ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` is not checked.
+- ``scan_en`` and ``scan_in`` are held low, and ``scan_out`` is not checked. ``test_mode`` is high only in
+  the second part of the ``reset_core`` run, and never during an AXI reset.
 - The alarm outputs are levels that can change between FAC blocks. They are compared at each ``fac_valid``,
   in the reset windows and through the cases' reads of ``ALARM`` only.
 - The stream contract on the inputs (burst shape, gaps, sample spacing) is the cases' duty and is not

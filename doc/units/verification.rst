@@ -23,6 +23,9 @@ outputs and the value of every status register at an AXI read follow from the sa
   validity, so a valid output never uses data from before a restart.
 - The latency (26 cycles), ``fac_valid`` (169 cycles after the last FAC cell with an idle decoder) and
   ``corr_valid`` (b+31) place outputs in time order. The bench measures the cycles itself.
+- A core reset with ``test_mode`` high acts at the port's own edges, three cycles sooner than through the
+  synchronizer at both assertion and release. The model refuses an AXI reset with ``test_mode`` high, for
+  which the interface gives no edge count.
 - ``FI_TAPS`` can be 2, 3 or 4 in the model. The cases use the default of four taps, because the bench cannot
   override it.
 
@@ -31,7 +34,9 @@ Signals and channel
 
 Each tuner's source builds frames with the gain, time and frequency references at their positions and phases,
 a FAC block in the 65 FAC cells (good CRC, or one flipped CRC bit in the frames a run marks bad), and random
-16-QAM or 4-QAM data elsewhere. The unused carriers carry zero.
+16-QAM or 4-QAM data elsewhere. The unused carriers carry zero. In the frames a run marks noisy, the FAC cells
+get Gaussian noise of their own before the channel, so that the decoder works near its limit and single soft
+values decide bits.
 
 - One unit of amplitude is 512 in the 12-bit cells, so a boosted pilot through a gain of 1.5 stays inside the
   range, and a pilot estimate is about 4096 times the channel gain.
@@ -43,7 +48,8 @@ a FAC block in the 65 FAC cells (good CRC, or one flipped CRC bit in the frames 
   removes it from the true offset, so an integer offset found by the sweep and the tracker's loop act on the
   following bursts as they would in the receiver.
 - Samples for the guard correlator come from an inverse FFT of the same frames with a cyclic prefix, scaled by
-  420 per unit of amplitude, with noise, rounded and saturated to 16 bits.
+  420 per unit of amplitude, with noise, rounded and saturated to 16 bits. A stream of noise alone stands for
+  a lost signal.
 
 Scheduling
 ----------
@@ -75,12 +81,12 @@ Runs
      - 51,828
      - 21,255
    * - modes
-     - fg through modes A (occupancy 5), B (2), C (5) and D (3) by configuration, each acquired and
-       output from its first valid symbol, then mode D from occupancy 3 to 5 without a mode change, bg
-       disabled
+     - fg alone through modes A (occupancy 5), B (2), C (5) and D (3) by configuration, each acquired and
+       output from its first valid symbol, mode D from occupancy 3 to 5 without a mode change, then A (0
+       and 4) and B (1 and 4). bg alone after it through A (2, then 1) and B (0, then 5).
      - R7, R9
-     - 60,578
-     - 7,430
+     - 139,492
+     - 16,292
    * - mode_c_channel
      - fg in mode C with a gain that changes by 35% over six symbols, a phase step of 0.12 rad per symbol
        and a phase slope
@@ -96,22 +102,28 @@ Runs
    * - acquisition
      - fg with ``mode_auto`` sends mode C with an integer offset of +2, 4-QAM data and a phase slope, and
        the guard correlator decides the mode from samples. bg in mode B with an offset of -1. Both offsets are
-       found, corrected and followed by sync, with status reads between the two steps.
+       found, corrected and followed by sync, with status reads between the two steps. bg then takes
+       ``mode_auto`` and changes to mode D, which its guard correlator finds from a noisy sample stream, with
+       ``SYNC_STATUS`` and ``TIMING`` read after every window. Two windows of noise alone end its lock.
      - R3, S2
-     - 84,694
-     - 20,514
+     - 216,808
+     - 28,346
    * - fac
      - bg in mode D and fg in mode B with good and bad CRCs, alarms, counters and FAC words read back, and
-       the two tuners' blocks 168 cycles apart
+       the two tuners' blocks 168 cycles apart. Four later fg frames carry FAC noise of 1.3 per component,
+       so their words decode with errors that depend on single soft values. bg then changes to mode B one
+       symbol behind fg, so that its FAC cells are written while fg's noisy blocks wait in their buffer.
      -
-     - 29,680
-     - 11,067
+     - 88,636
+     - 38,136
    * - reset_core
      - core reset in the middle of a bg burst, reads and a write during reset, a fg burst and a read in the
-       first accepted cycle after it, and both tuners restarted and synced again
+       first accepted cycle after it, and both tuners restarted and synced again. Then ``test_mode`` rises
+       between bursts, traffic runs on unchanged, and a second core reset in a bg burst acts at the port's
+       own edges, with a fg burst and a read at the release edge.
      - R4, R5, S3
-     - 50,458
-     - 15,115
+     - 80,338
+     - 24,149
    * - reset_axi
      - AXI reset during traffic, a read in the first accepted cycle after it, bg's mode falling back to A
        with its mode-change alarm, then bg configured again
@@ -120,10 +132,11 @@ Runs
      - 17,624
    * - restart
      - fg in mode A through a gap in ``fft_symbol``, a loss of sync (two frames without time references) and
-       a change to mode B, bg through a change from mode C to D
+       a change to mode B, bg through a change from mode C to D and a loss of sync in mode D, each tuner
+       synced again
      - R5, S1
-     - 77,512
-     - 24,069
+     - 94,680
+     - 29,976
    * - axi
      - collisions of a read and a write on one register, a W1C clear at the edge of a CRC alarm and one edge
        after it, a counter clear at the edge of a count and one edge before it, unmapped addresses, AW and W
@@ -138,7 +151,7 @@ Runs
      - 52,384
      - 21,622
 
-The runs take about 592,000 cycles together, and the case files about 8 MB.
+The runs take about 909,000 cycles together, and the case files about 11 MB.
 
 Self-check
 ----------
@@ -165,6 +178,9 @@ Not covered
 - Two FAC blocks cannot complete within one decode of each other with legal bursts (the last FAC cells of
   the two tuners are at least 168 cycles apart, and a decode takes 161), so the waiting path of the FAC front
   end is not reached.
+- Every noisy FAC block is fg's and bg's blocks decode cleanly, so a fault that lets fg's soft values into
+  bg's buffer shows only where it changes a clean decode.
 - No run uses two or three interpolator taps.
 - The guard correlator's symbol timing is only checked through reads of ``TIMING``, because no other unit
-  uses it.
+  uses it. The reads fall after each window of the bg stream in mode D and after the fg windows that find the
+  frame, not after every window of every run.

@@ -8,9 +8,11 @@ from .fac_decoder import FacDecoder
 from .guard_correlator import TunerCorrelator
 from .input_stage import InputStage
 from .modes import carrier_limits
-from .schedule import OP_AXI_RESET, OP_COLLIDE, OP_CORE_RESET, OP_READ, OP_WRITE
+from .hexio import CaseError
+from .schedule import OP_AXI_RESET, OP_COLLIDE, OP_CORE_RESET, OP_READ, OP_TEST_MODE, OP_WRITE
 
 GC_DELAY = 23
+RESET_DELAY = 3
 
 
 def axi_edge(cycle):
@@ -29,6 +31,7 @@ class Receiver:
         self.status = registers.Status()
         self.core_reset_until = -1
         self.core_reset_from = None
+        self.test_mode = 0
         self.msc = []
         self.fac = []
         self.corr = []
@@ -212,13 +215,19 @@ class Receiver:
             self.schedule_control(commit + 1, events.CONFIG, self.apply_write, address, entry[4], 15)
             self.schedule_control(commit + 1, events.READ, self.sample_read, index, address, True)
         elif op == OP_CORE_RESET:
+            # With test_mode high the synchronizer is bypassed, so the reset acts at the port's own edges.
+            delay = 0 if self.test_mode else RESET_DELAY
             release = cycle + arg
-            self.core_reset_from = cycle + 3
-            self.core_reset_until = release + 2
-            self.schedule_control(cycle + 3, events.CORE_RESET, self.core_reset, release)
+            self.core_reset_from = cycle + delay
+            self.core_reset_until = release + delay - 1
+            self.schedule_control(cycle + delay, events.CORE_RESET, self.core_reset, release + delay + 1)
         elif op == OP_AXI_RESET:
+            if self.test_mode:
+                raise CaseError("AXI reset with test_mode high is not modelled")
             first = axi_edge(cycle)
             self.schedule_control(first + 7, events.CONFIG, self.axi_reset)
+        elif op == OP_TEST_MODE:
+            self.test_mode = entry[4] & 1
 
     def mark_response(self, index, address):
         entry = self.control[index]
@@ -227,13 +236,13 @@ class Receiver:
         else:
             entry[2] |= 1
 
-    def core_reset(self, cycle, release):
+    def core_reset(self, cycle, restart):
         self.reset_core_state(cycle)
         self.synced_history = [[(cycle, 0)], [(cycle, 0)]]
         for tuner in range(2):
             self.acquisition.tuners[tuner].follow = True
             if self.config.enable(tuner):
-                self.pulse_restart(tuner, release + 4)
+                self.pulse_restart(tuner, restart)
 
     def axi_reset(self, cycle):
         before = [self.config.enable(tuner) for tuner in range(2)]

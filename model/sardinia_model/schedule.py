@@ -5,6 +5,7 @@ OP_READ = 0x02
 OP_COLLIDE = 0x03
 OP_CORE_RESET = 0x10
 OP_AXI_RESET = 0x11
+OP_TEST_MODE = 0x12
 OP_END = 0xFE
 
 CELL_SPACING = 2
@@ -119,6 +120,9 @@ class Schedule:
 
     def axi_reset(self, length, cycle=None):
         return self.op(OP_AXI_RESET, length, cycle=cycle)
+
+    def test_mode(self, value, cycle=None):
+        return self.op(OP_TEST_MODE, data=value & 1, cycle=cycle)
 
     def end(self, cycle=None):
         if cycle is None:

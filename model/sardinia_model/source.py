@@ -28,7 +28,7 @@ class TunerSource:
     """One tuner's FFT output: DRM-like frames through a channel, as 12-bit cells."""
 
     def __init__(self, tuner, mode, occupancy, seed, channel, frame_pos=0, symbol=0, scale=512,
-                 data_qam=16, frequency=0.0, bad_frames=(), plain_frames=()):
+                 data_qam=16, frequency=0.0, bad_frames=(), plain_frames=(), noisy_frames=(), fac_noise=0.0):
         self.tuner = tuner
         self.mode = mode
         self.occupancy = occupancy
@@ -45,6 +45,9 @@ class TunerSource:
         self.frame_index = 0
         self.bad_frames = set(bad_frames)       # frames sent with a wrong CRC
         self.plain_frames = set(plain_frames)   # frames whose time references carry data
+        self.noisy_frames = set(noisy_frames)   # frames whose FAC cells get noise of their own
+        self.fac_noise = fac_noise
+        self.fac_random = random.Random(seed + 1)
         self.blocks = []
         self.new_frame()
 
@@ -66,6 +69,10 @@ class TunerSource:
             block = good_block(self.random)
         self.blocks.append((self.frame_index, block))
         values = fac_values(block)
+        if self.frame_index in self.noisy_frames:
+            sigma = self.fac_noise
+            values = [value + complex(self.fac_random.gauss(0.0, sigma), self.fac_random.gauss(0.0, sigma))
+                      for value in values]
         self.fac = {cell: values[index] for index, cell in enumerate(drm.fac_cells(self.mode))}
         self.plain = self.frame_index in self.plain_frames
         self.frame_index += 1
