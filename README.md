@@ -28,7 +28,7 @@ still to come.
 | size bar, 1.5 x 64,000 cells | 57,724 | first_synthesis, bad2d40 |
 | outline 1.6:1 at 53% starting utilization | die 2,752.32 x 1,719.90 um (1.600), 52.9% | first_floorplan |
 | coverage, 90% of lines and branches | 99.2% of lines, 97.7% of branches | signoff coverage, a57e964 |
-| mutants, 85% over all modules and 70% in control | 60% (18 of 30) and 75% (15 of 20) | signoff mutants, a57e964 |
+| mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | signoff mutants, fd4c39f |
 | static IR drop at most 3% per rail | not run yet | |
 | ECO touches at most 3% of instances | not run yet | |
 
@@ -45,10 +45,11 @@ Closed:
   designed floorplan, with setup repair, 16 scan chains, equivalence of the placed netlist with the RTL,
   the early sign-off run and the floorplan and scan check in CI.
 - The project's own four-state reset check (`make xcheck`) and scan shift check (`make scan-flush`).
+- Mutants: 28 of 30 over all modules and 18 of 20 in control logic are caught; the four survivors are
+  explained in the testbench section.
 
 Open:
 
-- Mutants: 18 of 30 over all modules are caught, against 26 (signoff/pending).
 - Clock trees, routing, GDS and the full sign-off run in both modes.
 - RTL freeze, the ECO revision at 118.0 MHz and the hand-off views.
 - The DRM tables are checked against public implementations, not against the standard's own tables (DRM
