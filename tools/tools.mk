@@ -11,3 +11,13 @@ PNR_CMD = $(LAYPNR) -threads $(THREADS) -exit
 
 # VERSIONS
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
+
+# CLOCK TREE
+# CTS_ARGS replaces the flow's own tree settings, so it repeats them. laypnr's tree builder spends skew on
+# timing unless -max_skew bounds it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+
+# ROUTE GATE
+# Reads the global router's log for overflow and the timing that flow/grt_post.tcl prints.
+ROUTE_GATE = python3 tools/route_gate.py
