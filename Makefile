@@ -30,17 +30,26 @@ FLOORPLAN_KEY := $(call key,flow/config.mk flow/tracks.tcl flow/fastroute.tcl fl
 PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/load.tcl flow/repair_timing.tcl,$(FLOORPLAN_KEY))
 CHECK_KEY := $(call key,flow/load.tcl flow/checks.tcl flow/report_timing.tcl,$(PLACE_KEY))
 SCAN_CHECK_KEY := $(call key,scripts/check_floorplan.py,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk $(CONSTRAINTS),$(PLACE_KEY))
+GRT_KEY := $(call key,flow/grt_post.tcl tools/route_gate.py,$(CTS_KEY))
+ROUTE_KEY := $(call key,flow/write_def.tcl,$(GRT_KEY))
+FINAL_KEY := $(call key,flow/write_def.tcl,$(ROUTE_KEY))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 
-.PHONY: synth floorplan place checks floorplan-check picture ci-flow versions clean-flow
+.PHONY: synth floorplan place checks floorplan-check cts grt route final picture ci-flow versions clean-flow \
+  clock-report final-timing floorplan-final utilization signoff
 
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 checks: $(STAMPS)/checks.$(CHECK_KEY)
 floorplan-check: $(STAMPS)/floorplan-check.$(SCAN_CHECK_KEY)
+cts: $(STAMPS)/cts.$(CTS_KEY)
+grt: $(STAMPS)/grt.$(GRT_KEY)
+route: $(STAMPS)/route.$(ROUTE_KEY)
+final: $(STAMPS)/final.$(FINAL_KEY)
 ci-flow: checks
 
 # SYNTHESIS
@@ -83,12 +92,79 @@ $(STAMPS)/checks.$(CHECK_KEY): $(STAMPS)/place.$(PLACE_KEY)
 	rm -f $(STAMPS)/checks.*
 	touch $@
 
+# CLOCK TREES, HOLD AND SETUP REPAIR
+$(STAMPS)/cts.$(CTS_KEY): $(STAMPS)/place.$(PLACE_KEY)
+	$(ORFS) do-cts
+	ODB_FILE=$(RESULTS)/4_cts.odb DEF_FILE=$(RESULTS)/4_cts.def $(PNR_CMD) flow/write_def.tcl
+	rm -f $(STAMPS)/cts.*
+	touch $@
+
+# GLOBAL ROUTE AND ANTENNAS
+# Detailed routing starts only from a global route without overflow and with timing nearly met.
+$(STAMPS)/grt.$(GRT_KEY): $(STAMPS)/cts.$(CTS_KEY)
+	$(ORFS) do-grt
+	ODB_FILE=$(RESULTS)/5_1_grt.odb DEF_FILE=$(RESULTS)/5_1_grt.def $(PNR_CMD) flow/write_def.tcl
+	$(ROUTE_GATE) $(LOGS)/5_1_grt.log
+	rm -f $(STAMPS)/grt.*
+	touch $@
+
+# DETAILED ROUTE AND FILL CELLS
+$(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$(RESULTS)/5_route.def $(PNR_CMD) flow/write_def.tcl
+	rm -f $(STAMPS)/route.*
+	touch $@
+
+# FINAL REPORT AND GDS
+# The final DEF is written by the report step, and the GDS is merged from it with the SRAMs' own layouts.
+$(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	rm -f $(STAMPS)/final.*
+	touch $@
+
 # FLOORPLAN AND SCAN CHAINS
 $(STAMPS)/floorplan-check.$(SCAN_CHECK_KEY): $(STAMPS)/place.$(PLACE_KEY)
 	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
 	  --placed $(RESULTS)/3_place.def
 	rm -f $(STAMPS)/floorplan-check.*
 	touch $@
+
+# CLOCK TREES AT THE PORT AND CROSSING REGISTERS
+clock-report: $(STAMPS)/final.$(FINAL_KEY)
+	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \
+	  $(PNR_CMD) flow/clock_report.tcl > $(REPORTS)/clock_report.rpt 2>&1 || { tail -5 $(REPORTS)/clock_report.rpt; exit 1; }
+	sed -n '/^PORT REGISTERS/,$$p' $(REPORTS)/clock_report.rpt
+
+# ROUTED TIMING AT BOTH PERIODS
+final-timing: $(STAMPS)/final.$(FINAL_KEY)
+	for period in 8.81 8.474; do \
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc PERIOD=$$period \
+	    $(PNR_CMD) flow/report_timing.tcl > $(REPORTS)/final_timing_$$period.rpt 2>&1 || exit 1; \
+	  grep -E '^(period|worst|tns|corner)' $(REPORTS)/final_timing_$$period.rpt; \
+	done
+
+# FLOORPLAN AND SCAN CHAINS OF THE ROUTED DESIGN
+floorplan-final: $(STAMPS)/final.$(FINAL_KEY)
+	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
+	  --placed $(RESULTS)/6_final.def
+
+# UTILIZATION OF THE ROUTED DESIGN
+UTILIZATION_MAX := 60
+utilization: $(STAMPS)/final.$(FINAL_KEY)
+	python3 scripts/utilization.py --def $(RESULTS)/6_final.def --core "$(CORE_AREA)" --max $(UTILIZATION_MAX) \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
+
+# SIGN-OFF
+# Every check runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+signoff: $(STAMPS)/final.$(FINAL_KEY)
+	status=0; \
+	for target in xcheck scan-flush floorplan-final utilization clock-report final-timing; do \
+	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || status=1; \
+	done; \
+	signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 include tools/equiv.mk
 include checks.mk

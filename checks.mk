@@ -1,14 +1,14 @@
 # SCAN SHIFT THROUGH EVERY CHAIN
-# The netlist is written from the placed database, after the chains were stitched, and the stitch log gives
-# the length that each chain must have.
+# The netlist is written from the final database, and the stitch log gives the length that each chain
+# must have.
 SCAN_FLUSH_DIR := $(BUILD)/checks/scan_flush
 
 .PHONY: scan-flush
-scan-flush: $(STAMPS)/place.$(PLACE_KEY)
+scan-flush: $(STAMPS)/final.$(FINAL_KEY)
 	rm -rf $(SCAN_FLUSH_DIR)
 	mkdir -p $(SCAN_FLUSH_DIR)
-	ODB_FILE=$(RESULTS)/3_place.odb NETLIST_FILE=$(SCAN_FLUSH_DIR)/3_place.v $(PNR_CMD) flow/write_verilog.tcl \
+	ODB_FILE=$(RESULTS)/6_final.odb NETLIST_FILE=$(SCAN_FLUSH_DIR)/6_final.v $(PNR_CMD) flow/write_verilog.tcl \
 	  > $(SCAN_FLUSH_DIR)/netlist.log 2>&1 || { tail -5 $(SCAN_FLUSH_DIR)/netlist.log; echo "SCAN FLUSH FAIL: no netlist"; exit 1; }
-	scripts/scan_flush.sh $(SCAN_FLUSH_DIR)/3_place.v $(LOGS)/3_1_place_gp_skip_io.log $(SCAN_FLUSH_DIR)/sim
+	scripts/scan_flush.sh $(SCAN_FLUSH_DIR)/6_final.v $(LOGS)/3_1_place_gp_skip_io.log $(SCAN_FLUSH_DIR)/sim
 
 include tools/xcheck.mk

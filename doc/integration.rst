@@ -35,9 +35,12 @@ Streams
 Power
 -----
 
-- The block's supply pins are its vertical TopMetal1 straps. TopMetal2 stays with the chip, whose rails must
-  cross the straps at the pitch that the power-grid section gives, with vias at every crossing. The static IR
-  drop limit of 3% per rail is the block's own share.
+- The block's supply pins are its vertical TopMetal1 straps (3.6 um wide, VDD at x = 76.86 + 75.6 k um and
+  VSS at x = 39.06 + 75.6 k um). TopMetal2 stays with the chip.
+- The chip's TopMetal2 rails must run west to east with one rail of each supply every 151.2 um, VDD at
+  y = 75.6 + 151.2 k um and VSS at y = 151.2 + 151.2 k um in block coordinates, and vias at every crossing
+  with a strap of the same net. The block was signed off with its IR drop fed at these crossings only.
+- The static IR drop limit of 3% per rail is the block's own share.
 
 Test
 ----

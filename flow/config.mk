@@ -17,6 +17,8 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # FLOORPLAN
 # Die 1.6:1 and core at 53 % of cells and macros; doc/units/floorplan.rst derives both.
@@ -24,7 +26,10 @@ export DIE_AREA = 0 0 2752.32 1719.90
 export CORE_AREA = 20.16 22.68 2732.16 1697.22
 export FLOORPLAN_WEST_CHANNEL = 358.08
 export FLOORPLAN_EAST_CHANNEL = 298.32
-export FLOORPLAN_LOWER_BAND = 555.66
+# Row C2's SRAMs must keep 1.8 um of P-well to the N-well of the cell row below them (rule NW.b1). A lower
+# band of 555.66 um left 1.725 um, so the band is 0.6 um taller, which also has row C1 cut the cell row
+# above it instead of ending 0.5 um short of it.
+export FLOORPLAN_LOWER_BAND = 556.26
 export MAKE_TRACKS = $(FLOW_SETTINGS)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -42,10 +47,45 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
-export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 
 # SETUP REPAIR AFTER PLACEMENT
 # The repair times the ECO period, so the base period keeps its 0.34 ns on top of the margin.
 export PLACE_REPAIR_PERIOD = 8.474
 export PLACE_SETUP_MARGIN = 0.1
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too. Leaf clusters hold 7 registers, so that an SRAM clock
+# pin hung on a leaf after the tree keeps that leaf within the limit.
+export CTS_CLUSTER_SIZE = 7
+export CTS_BUF_DISTANCE = 160
+export CTS_MAX_SKEW = 0.15
+export PRE_CTS_TCL = $(FLOW_SETTINGS)cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SETTINGS)cts_post.tcl
+
+# Port budgets follow the tree, so the constraints are read again once it stands, and timing is
+# repaired there against the ECO period.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export CTS_REPAIR_PERIOD = $(PLACE_REPAIR_PERIOD)
+export SETUP_SLACK_MARGIN = 0.05
+
+# Hold into the SRAMs' inputs needs a margin at the fast corner. With 0.1 ns, one SRAM data input that the
+# estimates held at +0.1 ns missed hold by 9 ps after extraction.
+export HOLD_SLACK_MARGIN = 0.15
+
+# Repairs keep 40 % of each capacitance limit in hand. Sign-off's extraction at the slow corner read an
+# SRAM output net at 73 fF against its limit of 64 fF, where the global-route estimate had kept it under
+# the 51 fF that a margin of 20 % allows.
+export CAP_MARGIN = 40
+
+# Buffers stay in every repair, because the scan chains run through some of them.
+export SKIP_BUFFER_REMOVAL = 1
+
+# ROUTING
+# The layer adjustments and tracks are set in FASTROUTE_TCL and MAKE_TRACKS above.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)grt_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Fill cells alone, because the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

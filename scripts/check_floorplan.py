@@ -135,9 +135,11 @@ class Design:
         self.pins[name] = {"layer": layer, "location": location}
 
     def add_net(self, words):
+        # Connections come before the first '+'; a routed DEF follows them with wire points in parentheses.
         name = words[1]
+        head = words[2:words.index("+")] if "+" in words else words[2:]
         connections = []
-        for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(words)):
+        for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(head)):
             connections.append((match.group(1), match.group(2)))
         self.nets[name] = connections
 
@@ -300,9 +302,10 @@ class Netlist:
         return None
 
     def repeater_output(self, instance, pin):
-        """The output net of a buffer or inverter driven at pin, and whether it inverts."""
+        """The output net of a buffer, delay cell or inverter driven at pin, and whether it inverts."""
         master = self.master(instance)
-        if pin == "A" and master.startswith("sg13g2_buf"):
+        # Hold repair puts delay cells on the shift paths, and they pass the chain like buffers.
+        if pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
             return self.pin_net.get((instance, "X")), False
         if pin == "A" and master.startswith("sg13g2_inv"):
             return self.pin_net.get((instance, "Y")), True

@@ -69,9 +69,12 @@ the register area of the estimator group, so the lower band takes the larger sha
 ============  =============  ===========  ==============================================
 Band          Height (um)    y (um)       Contents
 ============  =============  ===========  ==============================================
-Upper         349.74         1,156.14     channel estimator, cell store
-Lower         555.66         214.02       guard and time-reference correlators, FAC, ACS
+Upper         349.14         1,156.74     channel estimator, cell store
+Lower         556.26         214.02       guard and time-reference correlators, FAC, ACS
 ============  =============  ===========  ==============================================
+
+The lower band is 0.6 um taller than the first plan of 555.66 um. Row C2's SRAMs then keep 2.3 um of P-well
+to the N-well of the cell row below them, where rule NW.b1 asks 1.8 um and the first plan left 1.725 um.
 
 Row S lies on the core's south edge with every macro on the edge. vit is 72.56 um lower than trp_fg and
 trp_bg, so the space above it joins the lower band beside the ACS array. The flow places the rows by
@@ -108,6 +111,20 @@ Power grid
 - Over each SRAM, Metal5 straps at an 18.9 um pitch cross its VDD!, VDDARRAY! and VSS! stripes on Metal4
   and meet TopMetal1. VDD! and VDDARRAY! join VDD, VSS! joins VSS.
 - Signals route on Metal2 to TopMetal1.
+
+The chip feeds the straps from TopMetal2 rails that run west to east. We plan one rail of each supply every
+151.2 um, two strap pitches or 40 cell rows, so that no strap runs more than 151.2 um between two feeds of
+its own net:
+
+============  ===========================  ============================================
+Supply        Rails at y (um)              Feed points on TopMetal1
+============  ===========================  ============================================
+VDD           75.6 + 151.2 k, k = 0 to 10  every VDD strap that the rail crosses (396)
+VSS           151.2 + 151.2 k, k = 0 to 10  every VSS strap that the rail crosses (396)
+============  ===========================  ============================================
+
+Sign-off feeds its IR analysis at exactly these crossings (``[power] sources`` in
+``signoff/sardinia_fac.toml``).
 
 Scan
 ----
@@ -159,3 +176,68 @@ wrapper's read register must stay close to its macro's pins. The worst logic pat
 
 The placed netlist, with ``scan_en`` held at 0 and the scan outputs removed, is proved equal to the RTL
 (``make equiv``, see ``tools/README.rst``).
+
+Clock trees
+-----------
+
+Both clocks get a tree of plain buffers and inverters after placement (``flow/cts_pre.tcl``,
+``flow/cts_post.tcl``):
+
+- Leaves drive 7 registers at most, one below Liberty's fanout limit of 8. Each SRAM clock pin is taken off
+  its clock before the tree is built and hung afterwards on the leaf of the nearest register of the same
+  clock net, so that the SRAMs are clocked with the registers and not ahead of them on a tree of their own.
+  That leaf then drives 8 pins.
+- The tree's skew is bounded at 0.15 ns.
+- A clock net left without a buffer, straight from a port or a clock gate to its registers, gets one
+  buffer for every 8 sinks. The current netlist has none.
+- The core_clk tree is 13 to 22 levels deep. A chain of buffers ahead of the axi_clk tree delays that tree
+  to the mean arrival of core_clk at the slow corner, by placement estimates (7 buffers in the last run).
+- Once the trees stand, the constraints are read again, so that every port budget counts from the tree's
+  mean arrival. Setup is repaired against 8.474 ns and hold with a margin of 0.15 ns at both corners.
+  With 0.1 ns, an SRAM data input that the estimates held at +0.1 ns missed hold by 9 ps after
+  extraction. Buffers are never removed, because the scan chains run through
+  some of them.
+
+``make clock-report`` gives insertion and skew at the port registers and the skew between the two trees at
+the registers where paths cross between them. In the routed design:
+
+=========================================  ==================  ==================
+Registers                                  Slow corner (ns)    Fast corner (ns)
+=========================================  ==================  ==================
+core_clk port registers (299), insertion   1.87 to 2.02        0.81 to 0.87
+axi_clk port registers (121), insertion    2.01 to 2.06        0.84 to 0.86
+core_clk to axi_clk, tree skew             -0.13               -0.03
+axi_clk to core_clk, tree skew             +0.11               +0.02
+=========================================  ==================  ==================
+
+The tree skew is the launching registers' mean arrival less the capturing registers' mean arrival. Some
+core_clk registers that capture from axi_clk sit behind clock gates and are clocked up to 0.8 ns earlier
+than the rest.
+
+Routing
+-------
+
+- Signals route on Metal2 to TopMetal1, on tracks of 0.48 um across and 0.42 um up below TopMetal1. Global
+  routing keeps Metal2 at 35 % of its tracks, Metal3 at 50 % and the layers above at 85 %.
+- Design rules are repaired with 40 % of each capacitance limit in hand. With 20 %, an SRAM output net that
+  the global-route estimate kept under the limit read 73 fF against 64 fF at sign-off. Capacitance and
+  slew are repaired once more after timing repair at global route, and hold after that.
+- Antennas are repaired by the flow after global routing and once more with a margin of 30 % below the
+  ratios, and again after detailed routing until the check is clean.
+- Detailed routing starts only when the global route has no edge short of tracks, setup slack of -0.15 ns or
+  better at 8.474 ns and met hold (``make grt``).
+- Fill cells are plain fill alone. The kit's decap cells break rule M1.b.
+
+Routed timing, from the flow's extraction at both corners:
+
+==========  ======================  =====================  =====================
+Period      Setup WNS, slow corner  Hold WNS, fast corner  Hold WNS, slow corner
+==========  ======================  =====================  =====================
+8.81 ns     +0.712                  +0.051                 +0.156
+8.474 ns    +0.376                  +0.051                 +0.156
+==========  ======================  =====================  =====================
+
+Sign-off's own extraction reads +0.667 ns of setup and +0.069 ns of hold at 8.81 ns.
+
+Cells and macros take 53.0 % of the core after routing (``make utilization``), as at the floorplan. The
+trees and hold buffers were offset by the downsizing of the repair steps.
