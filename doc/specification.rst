@@ -162,6 +162,19 @@ Hierarchy
 The block is implemented flat, as one level. Timing across a hierarchy of hardened partitions therefore does not
 apply, and no flat timing run of a hierarchy is made.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a57e964, with FI_TAPS = 2. Synthesis of the frozen RTL gives 60,255 cells, of
+which 57,724 are logic cells without buffers and ties, and 7,899 are flops. The base revision built from it
+passes sign-off at 8.81 ns. From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test.
+
+At 53% starting utilization (cells after scan replacement, 1,056,765 um2, and macros, 1,312,675 um2, over
+the core), the frozen netlist gives a core of 2,693.28 x 1,663.20 um and a die of 2,733.60 x 1,708.56 um
+(4,670,521 um2, 1.600:1) with the present margins. The signed-off layout still uses the outline sized from
+the four-tap synthesis, 2,752.32 x 1,719.90 um, which starts at 52.2%.
+
 Unit sections
 -------------
 

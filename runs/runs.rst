@@ -74,3 +74,61 @@ standard cells alone, the macros (1,312,675 um2) aside.
      -
      - 1,048,824
      - placed_timing.rst
+   * - first clock trees
+     - a57e964
+     - clock tree
+     - 8.474
+     - -0.088
+     - -0.433
+     - +0.100
+     - 
+     - 
+     - 
+     - cts_first.rst
+   * - first route
+     - a57e964
+     - GDS
+     - 8.81
+     - +0.168
+     - 0
+     - +0.039
+     - 0 short
+     - 0
+     - 1,099,314
+     - route_first.rst
+   * - axi tree balanced, capacitance margin 20%
+     - a57e964
+     - GDS
+     - 8.81
+     - +0.784
+     - 0
+     - +0.029
+     - 0 short
+     - 0
+     - 
+     - route_balanced.rst
+   * - capacitance margin 40%, first full sign-off
+     - a57e964
+     - GDS, sign-off FAIL (5 checks)
+     - 8.81
+     - +0.409 (sign-off)
+     - 0
+     - +0.052
+     - 0 short
+     - 0 router, 2 kit (NW.b1)
+     - 1,091,024
+     - signoff_first.rst
+   * - lower band 0.6 um taller, hold margin 0.15 ns
+     - a57e964
+     - GDS, SIGNOFF PASS
+     - 8.81 / 8.474
+     - +0.667 (sign-off) / +0.376
+     - 0 / 0
+     - +0.069
+     - 0 short
+     - 0
+     - 1,094,874
+     - signoff_final.rst
+
+From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
+are timed on extracted parasitics. The layouts were built with the flow of commit b7ea8a6.

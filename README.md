@@ -7,32 +7,39 @@ decodes the fast access channel with a 64-state Viterbi decoder. Eleven SRAM mac
 stores, pilot estimates, time-reference products and Viterbi decisions. The base revision is to be signed off
 at 113.5 MHz and a second revision at 118.0 MHz by timing ECO on the routed base.
 
-![Placed design](runs/images/placed.png)
+![Routed base revision](runs/images/final.png)
 
 ## Targets and results
 
 The block is implemented flat, as one level, so timing across a hierarchy of partitions does not apply.
 
-Figures come from the runs named in the last column, recorded in runs/. Nothing is signed off yet: the
-layout has been taken through global placement, and the clock tree, routing and the full sign-off run are
-still to come.
+The base revision at 113.5 MHz is signed off: `signoff run signoff/sardinia_fac.toml` gave SIGNOFF PASS
+(29 checks passed, frozen, rebuilt, levels and faults not applicable) on the layout of the flow at commit
+b7ea8a6, with the RTL frozen at a57e964 (runs/signoff_final.rst). The ECO revision at 118.0 MHz is not made
+yet.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 113.5 MHz (8.81 ns), setup at 1.08 V 125 C with 5% OCV | +0.952 ns worst slack after placement, ideal clocks | placed_timing, 86b349e |
-| ECO clock 118.0 MHz (8.474 ns) | +0.616 ns worst slack after placement, ideal clocks | placed_timing, 86b349e |
-| placed timing within 5% of the period before routing (WNS >= -0.44 ns) | met at both periods | placed_timing, 86b349e |
-| cell latency at most 26 cycles, every mode | 26 cycles in every run (bench_max_cell_latency_cycles) | bench, a57e964 |
-| output rate, one cell every two cycles | 2.0 cycles per cell | bench, a57e964 |
+| core clock 113.5 MHz (8.81 ns), setup at 1.08 V 125 C with 5% OCV, hold at slow and fast corners | setup +0.667 ns, hold +0.069 ns (sign-off extraction, both modes, three corners) | signoff_final, b7ea8a6 |
+| ECO clock 118.0 MHz (8.474 ns) | +0.376 ns setup on the routed base (flow extraction); ECO not run | signoff_final, b7ea8a6 |
+| placed timing within 5% of the period before routing (WNS >= -0.44 ns) | +0.952 ns at 8.81 ns, +0.616 ns at 8.474 ns | placed_timing, 86b349e |
+| cell latency at most 26 cycles, every mode | 26 cycles in every run (bench_max_cell_latency_cycles) | signoff bench, b7ea8a6 |
+| output rate, one cell every two cycles | 2.0 cycles per cell | signoff bench, b7ea8a6 |
 | about 32,000 cells | 57,724 logic cells at FI_TAPS = 2 (60,742 at 4) | first_synthesis, bad2d40 |
-| size bar, 1.5 x 64,000 cells | 57,724 | first_synthesis, bad2d40 |
-| outline 1.6:1 at 53% starting utilization | die 2,752.32 x 1,719.90 um (1.600), 52.9% | first_floorplan |
-| coverage, 90% of lines and branches | 99.2% of lines, 97.7% of branches | signoff coverage, a57e964 |
+| size bar, 1.5 x 64,000 cells | 57,724 | signoff size, b7ea8a6 |
+| outline 1.6:1 at 53% starting utilization | die 2,752.32 x 1,719.90 um (1.600), 52.2% at the floorplan, 53.0% after routing | signoff_final, b7ea8a6 |
+| static IR drop at most 3% per rail | 0.39% (4.7 mV), fed at the chip's TopMetal2 crossings | signoff_final, b7ea8a6 |
+| DRC and LVS, no waiver | 0 markers (extra rules left out, as at a release), LVS clean | signoff_final, b7ea8a6 |
+| power in the sustained workload | 52.7 mW | signoff_final, b7ea8a6 |
+| coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage, b7ea8a6 |
 | mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | signoff mutants, fd4c39f |
-| static IR drop at most 3% per rail | not run yet | |
 | ECO touches at most 3% of instances | not run yet | |
 
 ## Status
+
+RTL freeze is declared at commit a57e964, with FI_TAPS = 2 and 60,255 synthesized cells (57,724 logic
+cells without buffers and ties). From here an RTL change needs a reason from a report, a review or a failing
+test.
 
 Closed:
 
@@ -40,20 +47,22 @@ Closed:
   integration notes (doc/).
 - The bit-accurate reference model and the cases it writes (model/, tests/cases/), and the self-checking
   testbench (tb/), whose eleven runs pass in sign-off's bench check.
-- The full RTL at size, with FI_TAPS = 2 chosen from the first synthesis.
-- Constraints for the func and scan_shift modes, the tool layer, and the flow through placement on the
-  designed floorplan, with setup repair, 16 scan chains, equivalence of the placed netlist with the RTL,
-  the early sign-off run and the floorplan and scan check in CI.
-- The project's own four-state reset check (`make xcheck`) and scan shift check (`make scan-flush`).
+- The full RTL at size, with FI_TAPS = 2 chosen from the first synthesis, frozen.
+- Constraints for the func and scan_shift modes, the tool layer, and the flow from synthesis to GDS on the
+  designed floorplan, with 16 scan chains, clock trees for both clocks, routing, antenna repair and fill.
+- The base revision at 113.5 MHz, signed off, and the project's own checks on it: the four-state reset check
+  (`make xcheck`), the scan shift through all 16 chains (`make scan-flush`), the floorplan and scan check,
+  utilization, and the clock report.
 - Mutants: 28 of 30 over all modules and 18 of 20 in control logic are caught; the four survivors are
   explained in the testbench section.
 
 Open:
 
-- Clock trees, routing, GDS and the full sign-off run in both modes.
-- RTL freeze, the ECO revision at 118.0 MHz and the hand-off views.
-- The DRM tables are checked against public implementations, not against the standard's own tables (DRM
-  parameters section).
+- The ECO revision at 118.0 MHz, its sign-off configuration and the hand-off views (LEF, Liberty, SPEF).
+- The floorplan was sized from the FI_TAPS = 4 synthesis, so the frozen netlist starts at 52.2% rather than
+  53%.
+- The kit's extra DRC rules and density rules were not run, and the DRM tables are checked against public
+  implementations, not against the standard's own tables (DRM parameters section).
 
 ## Running it
 
@@ -73,10 +82,12 @@ Other targets:
 | `make floorplan` | floorplan, pins, macros, scan replacement and power grid |
 | `make place` | global placement, scan stitching, legalization and timing repair |
 | `make checks` | flow checks, placed timing at 8.81 and 8.474 ns, floorplan and scan check |
+| `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS |
+| `make signoff` | rebuilds to GDS, runs the sign-off command and the project's own checks |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
-| `make scan-flush` | shifts patterns through all 16 scan chains of the placed netlist |
+| `make scan-flush` | shifts patterns through all 16 scan chains of the final netlist |
 | `make picture` | picture of the placed design |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
 | `python3 model/check_model.py` | self-test of the reference model |
