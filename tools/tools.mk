@@ -14,9 +14,10 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
 
 # CLOCK TREE
 # CTS_ARGS replaces the flow's own tree settings, so it repeats them. laypnr's tree builder spends skew on
-# timing unless -max_skew bounds it.
+# timing unless -max_skew bounds it. It spaces the tree's cells by itself: a bound of 160 um between them
+# added 600 buffers and 0.7 ns of insertion delay to core_clk at the slow corner.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
+  -max_skew $(CTS_MAX_SKEW)
 
 # ROUTE GATE
 # Reads the global router's log for overflow and the timing that flow/grt_post.tcl prints.
