@@ -130,6 +130,14 @@ $(STAMPS)/floorplan-check.$(SCAN_CHECK_KEY): $(STAMPS)/place.$(PLACE_KEY)
 	rm -f $(STAMPS)/floorplan-check.*
 	touch $@
 
+# POWER SOURCES OF THE SIGN-OFF CONFIGURATION
+# Sign-off feeds the grid where the chip's TopMetal2 rails cross the block's straps, so the lists must follow
+# the floorplan.
+.PHONY: power-sources
+power-sources: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	python3 scripts/power_sources.py --def $(RESULTS)/2_floorplan.def --settings flow/config.mk \
+	  --config signoff/sardinia_fac.toml
+
 # CLOCK TREES AT THE PORT AND CROSSING REGISTERS
 clock-report: $(STAMPS)/final.$(FINAL_KEY)
 	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \

@@ -22,14 +22,14 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 
 # FLOORPLAN
 # Die 1.6:1 and core at 53 % of cells and macros; doc/units/floorplan.rst derives both.
-export DIE_AREA = 0 0 2752.32 1719.90
-export CORE_AREA = 20.16 22.68 2732.16 1697.22
-export FLOORPLAN_WEST_CHANNEL = 358.08
-export FLOORPLAN_EAST_CHANNEL = 298.32
+export DIE_AREA = 0 0 2733.60 1708.56
+export CORE_AREA = 20.16 22.68 2713.44 1685.88
+export FLOORPLAN_WEST_CHANNEL = 347.52
+export FLOORPLAN_EAST_CHANNEL = 290.16
 # Row C2's SRAMs must keep 1.8 um of P-well to the N-well of the cell row below them (rule NW.b1). A lower
-# band of 555.66 um left 1.725 um, so the band is 0.6 um taller, which also has row C1 cut the cell row
-# above it instead of ending 0.5 um short of it.
-export FLOORPLAN_LOWER_BAND = 556.26
+# band of 555.66 um left 1.725 um, and 556.26 um left 2.3 um. The band now gives up three cell rows to the
+# smaller core, which keeps row C2 in the same place on the row grid.
+export FLOORPLAN_LOWER_BAND = 544.92
 export MAKE_TRACKS = $(FLOW_SETTINGS)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -50,25 +50,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 
 # SETUP REPAIR AFTER PLACEMENT
-# The repair times the ECO period, so the base period keeps its 0.34 ns on top of the margin.
-export PLACE_REPAIR_PERIOD = 8.474
-export PLACE_SETUP_MARGIN = 0.1
+# The base is repaired against its own period. The margin is the largest gap measured between the flow's
+# routed timing and sign-off's (0.209 ns, doc/units/floorplan.rst), so that sign-off meets 8.81 ns and only
+# a tail of paths is left for the ECO revision at 8.474 ns.
+export PLACE_REPAIR_PERIOD = 8.81
+export PLACE_SETUP_MARGIN = 0.2
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too. Leaf clusters hold 7 registers, so that an SRAM clock
 # pin hung on a leaf after the tree keeps that leaf within the limit.
 export CTS_CLUSTER_SIZE = 7
-export CTS_BUF_DISTANCE = 160
 export CTS_MAX_SKEW = 0.15
 export PRE_CTS_TCL = $(FLOW_SETTINGS)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SETTINGS)cts_post.tcl
 
 # Port budgets follow the tree, so the constraints are read again once it stands, and timing is
-# repaired there against the ECO period.
+# repaired there against the base period with the same margin as after placement.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 export CTS_REPAIR_PERIOD = $(PLACE_REPAIR_PERIOD)
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = $(PLACE_SETUP_MARGIN)
 
 # Hold into the SRAMs' inputs needs a margin at the fast corner. With 0.1 ns, one SRAM data input that the
 # estimates held at +0.1 ns missed hold by 9 ps after extraction.

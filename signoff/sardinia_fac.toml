@@ -27,34 +27,33 @@ sources.VDD = [
   ["TopMetal1", 1588.86, 75.60], ["TopMetal1", 1664.46, 75.60], ["TopMetal1", 1740.06, 75.60], ["TopMetal1", 1815.66, 75.60],
   ["TopMetal1", 1891.26, 75.60], ["TopMetal1", 1966.86, 75.60], ["TopMetal1", 2042.46, 75.60], ["TopMetal1", 2118.06, 75.60],
   ["TopMetal1", 2193.66, 75.60], ["TopMetal1", 2269.26, 75.60], ["TopMetal1", 2344.86, 75.60], ["TopMetal1", 2420.46, 75.60],
-  ["TopMetal1", 2496.06, 75.60], ["TopMetal1", 2571.66, 75.60], ["TopMetal1", 2647.26, 75.60], ["TopMetal1", 2722.86, 75.60],
-  ["TopMetal1", 76.86, 226.80], ["TopMetal1", 152.46, 226.80], ["TopMetal1", 228.06, 226.80], ["TopMetal1", 303.66, 226.80],
-  ["TopMetal1", 379.26, 226.80], ["TopMetal1", 454.86, 226.80], ["TopMetal1", 530.46, 226.80], ["TopMetal1", 606.06, 226.80],
-  ["TopMetal1", 681.66, 226.80], ["TopMetal1", 757.26, 226.80], ["TopMetal1", 832.86, 226.80], ["TopMetal1", 908.46, 226.80],
-  ["TopMetal1", 984.06, 226.80], ["TopMetal1", 1059.66, 226.80], ["TopMetal1", 1135.26, 226.80], ["TopMetal1", 1210.86, 226.80],
-  ["TopMetal1", 1286.46, 226.80], ["TopMetal1", 1362.06, 226.80], ["TopMetal1", 1437.66, 226.80], ["TopMetal1", 1513.26, 226.80],
-  ["TopMetal1", 1588.86, 226.80], ["TopMetal1", 1664.46, 226.80], ["TopMetal1", 1740.06, 226.80], ["TopMetal1", 1815.66, 226.80],
-  ["TopMetal1", 1891.26, 226.80], ["TopMetal1", 1966.86, 226.80], ["TopMetal1", 2042.46, 226.80], ["TopMetal1", 2118.06, 226.80],
-  ["TopMetal1", 2193.66, 226.80], ["TopMetal1", 2269.26, 226.80], ["TopMetal1", 2344.86, 226.80], ["TopMetal1", 2420.46, 226.80],
-  ["TopMetal1", 2496.06, 226.80], ["TopMetal1", 2571.66, 226.80], ["TopMetal1", 2647.26, 226.80], ["TopMetal1", 2722.86, 226.80],
-  ["TopMetal1", 76.86, 378.00], ["TopMetal1", 152.46, 378.00], ["TopMetal1", 228.06, 378.00], ["TopMetal1", 303.66, 378.00],
-  ["TopMetal1", 379.26, 378.00], ["TopMetal1", 454.86, 378.00], ["TopMetal1", 530.46, 378.00], ["TopMetal1", 606.06, 378.00],
-  ["TopMetal1", 681.66, 378.00], ["TopMetal1", 757.26, 378.00], ["TopMetal1", 832.86, 378.00], ["TopMetal1", 908.46, 378.00],
-  ["TopMetal1", 984.06, 378.00], ["TopMetal1", 1059.66, 378.00], ["TopMetal1", 1135.26, 378.00], ["TopMetal1", 1210.86, 378.00],
-  ["TopMetal1", 1286.46, 378.00], ["TopMetal1", 1362.06, 378.00], ["TopMetal1", 1437.66, 378.00], ["TopMetal1", 1513.26, 378.00],
-  ["TopMetal1", 1588.86, 378.00], ["TopMetal1", 1664.46, 378.00], ["TopMetal1", 1740.06, 378.00], ["TopMetal1", 1815.66, 378.00],
-  ["TopMetal1", 1891.26, 378.00], ["TopMetal1", 1966.86, 378.00], ["TopMetal1", 2042.46, 378.00], ["TopMetal1", 2118.06, 378.00],
-  ["TopMetal1", 2193.66, 378.00], ["TopMetal1", 2269.26, 378.00], ["TopMetal1", 2344.86, 378.00], ["TopMetal1", 2420.46, 378.00],
-  ["TopMetal1", 2496.06, 378.00], ["TopMetal1", 2571.66, 378.00], ["TopMetal1", 2647.26, 378.00], ["TopMetal1", 2722.86, 378.00],
-  ["TopMetal1", 76.86, 529.20], ["TopMetal1", 152.46, 529.20], ["TopMetal1", 228.06, 529.20], ["TopMetal1", 303.66, 529.20],
-  ["TopMetal1", 379.26, 529.20], ["TopMetal1", 454.86, 529.20], ["TopMetal1", 530.46, 529.20], ["TopMetal1", 606.06, 529.20],
-  ["TopMetal1", 681.66, 529.20], ["TopMetal1", 757.26, 529.20], ["TopMetal1", 832.86, 529.20], ["TopMetal1", 908.46, 529.20],
-  ["TopMetal1", 984.06, 529.20], ["TopMetal1", 1059.66, 529.20], ["TopMetal1", 1135.26, 529.20], ["TopMetal1", 1210.86, 529.20],
-  ["TopMetal1", 1286.46, 529.20], ["TopMetal1", 1362.06, 529.20], ["TopMetal1", 1437.66, 529.20], ["TopMetal1", 1513.26, 529.20],
-  ["TopMetal1", 1588.86, 529.20], ["TopMetal1", 1664.46, 529.20], ["TopMetal1", 1740.06, 529.20], ["TopMetal1", 1815.66, 529.20],
-  ["TopMetal1", 1891.26, 529.20], ["TopMetal1", 1966.86, 529.20], ["TopMetal1", 2042.46, 529.20], ["TopMetal1", 2118.06, 529.20],
-  ["TopMetal1", 2193.66, 529.20], ["TopMetal1", 2269.26, 529.20], ["TopMetal1", 2344.86, 529.20], ["TopMetal1", 2420.46, 529.20],
-  ["TopMetal1", 2496.06, 529.20], ["TopMetal1", 2571.66, 529.20], ["TopMetal1", 2647.26, 529.20], ["TopMetal1", 2722.86, 529.20],
+  ["TopMetal1", 2496.06, 75.60], ["TopMetal1", 2571.66, 75.60], ["TopMetal1", 2647.26, 75.60], ["TopMetal1", 76.86, 226.80],
+  ["TopMetal1", 152.46, 226.80], ["TopMetal1", 228.06, 226.80], ["TopMetal1", 303.66, 226.80], ["TopMetal1", 379.26, 226.80],
+  ["TopMetal1", 454.86, 226.80], ["TopMetal1", 530.46, 226.80], ["TopMetal1", 606.06, 226.80], ["TopMetal1", 681.66, 226.80],
+  ["TopMetal1", 757.26, 226.80], ["TopMetal1", 832.86, 226.80], ["TopMetal1", 908.46, 226.80], ["TopMetal1", 984.06, 226.80],
+  ["TopMetal1", 1059.66, 226.80], ["TopMetal1", 1135.26, 226.80], ["TopMetal1", 1210.86, 226.80], ["TopMetal1", 1286.46, 226.80],
+  ["TopMetal1", 1362.06, 226.80], ["TopMetal1", 1437.66, 226.80], ["TopMetal1", 1513.26, 226.80], ["TopMetal1", 1588.86, 226.80],
+  ["TopMetal1", 1664.46, 226.80], ["TopMetal1", 1740.06, 226.80], ["TopMetal1", 1815.66, 226.80], ["TopMetal1", 1891.26, 226.80],
+  ["TopMetal1", 1966.86, 226.80], ["TopMetal1", 2042.46, 226.80], ["TopMetal1", 2118.06, 226.80], ["TopMetal1", 2193.66, 226.80],
+  ["TopMetal1", 2269.26, 226.80], ["TopMetal1", 2344.86, 226.80], ["TopMetal1", 2420.46, 226.80], ["TopMetal1", 2496.06, 226.80],
+  ["TopMetal1", 2571.66, 226.80], ["TopMetal1", 2647.26, 226.80], ["TopMetal1", 76.86, 378.00], ["TopMetal1", 152.46, 378.00],
+  ["TopMetal1", 228.06, 378.00], ["TopMetal1", 303.66, 378.00], ["TopMetal1", 379.26, 378.00], ["TopMetal1", 454.86, 378.00],
+  ["TopMetal1", 530.46, 378.00], ["TopMetal1", 606.06, 378.00], ["TopMetal1", 681.66, 378.00], ["TopMetal1", 757.26, 378.00],
+  ["TopMetal1", 832.86, 378.00], ["TopMetal1", 908.46, 378.00], ["TopMetal1", 984.06, 378.00], ["TopMetal1", 1059.66, 378.00],
+  ["TopMetal1", 1135.26, 378.00], ["TopMetal1", 1210.86, 378.00], ["TopMetal1", 1286.46, 378.00], ["TopMetal1", 1362.06, 378.00],
+  ["TopMetal1", 1437.66, 378.00], ["TopMetal1", 1513.26, 378.00], ["TopMetal1", 1588.86, 378.00], ["TopMetal1", 1664.46, 378.00],
+  ["TopMetal1", 1740.06, 378.00], ["TopMetal1", 1815.66, 378.00], ["TopMetal1", 1891.26, 378.00], ["TopMetal1", 1966.86, 378.00],
+  ["TopMetal1", 2042.46, 378.00], ["TopMetal1", 2118.06, 378.00], ["TopMetal1", 2193.66, 378.00], ["TopMetal1", 2269.26, 378.00],
+  ["TopMetal1", 2344.86, 378.00], ["TopMetal1", 2420.46, 378.00], ["TopMetal1", 2496.06, 378.00], ["TopMetal1", 2571.66, 378.00],
+  ["TopMetal1", 2647.26, 378.00], ["TopMetal1", 76.86, 529.20], ["TopMetal1", 152.46, 529.20], ["TopMetal1", 228.06, 529.20],
+  ["TopMetal1", 303.66, 529.20], ["TopMetal1", 379.26, 529.20], ["TopMetal1", 454.86, 529.20], ["TopMetal1", 530.46, 529.20],
+  ["TopMetal1", 606.06, 529.20], ["TopMetal1", 681.66, 529.20], ["TopMetal1", 757.26, 529.20], ["TopMetal1", 832.86, 529.20],
+  ["TopMetal1", 908.46, 529.20], ["TopMetal1", 984.06, 529.20], ["TopMetal1", 1059.66, 529.20], ["TopMetal1", 1135.26, 529.20],
+  ["TopMetal1", 1210.86, 529.20], ["TopMetal1", 1286.46, 529.20], ["TopMetal1", 1362.06, 529.20], ["TopMetal1", 1437.66, 529.20],
+  ["TopMetal1", 1513.26, 529.20], ["TopMetal1", 1588.86, 529.20], ["TopMetal1", 1664.46, 529.20], ["TopMetal1", 1740.06, 529.20],
+  ["TopMetal1", 1815.66, 529.20], ["TopMetal1", 1891.26, 529.20], ["TopMetal1", 1966.86, 529.20], ["TopMetal1", 2042.46, 529.20],
+  ["TopMetal1", 2118.06, 529.20], ["TopMetal1", 2193.66, 529.20], ["TopMetal1", 2269.26, 529.20], ["TopMetal1", 2344.86, 529.20],
+  ["TopMetal1", 2420.46, 529.20], ["TopMetal1", 2496.06, 529.20], ["TopMetal1", 2571.66, 529.20], ["TopMetal1", 2647.26, 529.20],
   ["TopMetal1", 76.86, 680.40], ["TopMetal1", 152.46, 680.40], ["TopMetal1", 228.06, 680.40], ["TopMetal1", 303.66, 680.40],
   ["TopMetal1", 379.26, 680.40], ["TopMetal1", 454.86, 680.40], ["TopMetal1", 530.46, 680.40], ["TopMetal1", 606.06, 680.40],
   ["TopMetal1", 681.66, 680.40], ["TopMetal1", 757.26, 680.40], ["TopMetal1", 832.86, 680.40], ["TopMetal1", 908.46, 680.40],
@@ -63,52 +62,51 @@ sources.VDD = [
   ["TopMetal1", 1588.86, 680.40], ["TopMetal1", 1664.46, 680.40], ["TopMetal1", 1740.06, 680.40], ["TopMetal1", 1815.66, 680.40],
   ["TopMetal1", 1891.26, 680.40], ["TopMetal1", 1966.86, 680.40], ["TopMetal1", 2042.46, 680.40], ["TopMetal1", 2118.06, 680.40],
   ["TopMetal1", 2193.66, 680.40], ["TopMetal1", 2269.26, 680.40], ["TopMetal1", 2344.86, 680.40], ["TopMetal1", 2420.46, 680.40],
-  ["TopMetal1", 2496.06, 680.40], ["TopMetal1", 2571.66, 680.40], ["TopMetal1", 2647.26, 680.40], ["TopMetal1", 2722.86, 680.40],
-  ["TopMetal1", 76.86, 831.60], ["TopMetal1", 152.46, 831.60], ["TopMetal1", 228.06, 831.60], ["TopMetal1", 303.66, 831.60],
-  ["TopMetal1", 379.26, 831.60], ["TopMetal1", 454.86, 831.60], ["TopMetal1", 530.46, 831.60], ["TopMetal1", 606.06, 831.60],
-  ["TopMetal1", 681.66, 831.60], ["TopMetal1", 757.26, 831.60], ["TopMetal1", 832.86, 831.60], ["TopMetal1", 908.46, 831.60],
-  ["TopMetal1", 984.06, 831.60], ["TopMetal1", 1059.66, 831.60], ["TopMetal1", 1135.26, 831.60], ["TopMetal1", 1210.86, 831.60],
-  ["TopMetal1", 1286.46, 831.60], ["TopMetal1", 1362.06, 831.60], ["TopMetal1", 1437.66, 831.60], ["TopMetal1", 1513.26, 831.60],
-  ["TopMetal1", 1588.86, 831.60], ["TopMetal1", 1664.46, 831.60], ["TopMetal1", 1740.06, 831.60], ["TopMetal1", 1815.66, 831.60],
-  ["TopMetal1", 1891.26, 831.60], ["TopMetal1", 1966.86, 831.60], ["TopMetal1", 2042.46, 831.60], ["TopMetal1", 2118.06, 831.60],
-  ["TopMetal1", 2193.66, 831.60], ["TopMetal1", 2269.26, 831.60], ["TopMetal1", 2344.86, 831.60], ["TopMetal1", 2420.46, 831.60],
-  ["TopMetal1", 2496.06, 831.60], ["TopMetal1", 2571.66, 831.60], ["TopMetal1", 2647.26, 831.60], ["TopMetal1", 2722.86, 831.60],
-  ["TopMetal1", 76.86, 982.80], ["TopMetal1", 152.46, 982.80], ["TopMetal1", 228.06, 982.80], ["TopMetal1", 303.66, 982.80],
-  ["TopMetal1", 379.26, 982.80], ["TopMetal1", 454.86, 982.80], ["TopMetal1", 530.46, 982.80], ["TopMetal1", 606.06, 982.80],
-  ["TopMetal1", 681.66, 982.80], ["TopMetal1", 757.26, 982.80], ["TopMetal1", 832.86, 982.80], ["TopMetal1", 908.46, 982.80],
-  ["TopMetal1", 984.06, 982.80], ["TopMetal1", 1059.66, 982.80], ["TopMetal1", 1135.26, 982.80], ["TopMetal1", 1210.86, 982.80],
-  ["TopMetal1", 1286.46, 982.80], ["TopMetal1", 1362.06, 982.80], ["TopMetal1", 1437.66, 982.80], ["TopMetal1", 1513.26, 982.80],
-  ["TopMetal1", 1588.86, 982.80], ["TopMetal1", 1664.46, 982.80], ["TopMetal1", 1740.06, 982.80], ["TopMetal1", 1815.66, 982.80],
-  ["TopMetal1", 1891.26, 982.80], ["TopMetal1", 1966.86, 982.80], ["TopMetal1", 2042.46, 982.80], ["TopMetal1", 2118.06, 982.80],
-  ["TopMetal1", 2193.66, 982.80], ["TopMetal1", 2269.26, 982.80], ["TopMetal1", 2344.86, 982.80], ["TopMetal1", 2420.46, 982.80],
-  ["TopMetal1", 2496.06, 982.80], ["TopMetal1", 2571.66, 982.80], ["TopMetal1", 2647.26, 982.80], ["TopMetal1", 2722.86, 982.80],
-  ["TopMetal1", 76.86, 1134.00], ["TopMetal1", 152.46, 1134.00], ["TopMetal1", 228.06, 1134.00], ["TopMetal1", 303.66, 1134.00],
-  ["TopMetal1", 379.26, 1134.00], ["TopMetal1", 454.86, 1134.00], ["TopMetal1", 530.46, 1134.00], ["TopMetal1", 606.06, 1134.00],
-  ["TopMetal1", 681.66, 1134.00], ["TopMetal1", 757.26, 1134.00], ["TopMetal1", 832.86, 1134.00], ["TopMetal1", 908.46, 1134.00],
-  ["TopMetal1", 984.06, 1134.00], ["TopMetal1", 1059.66, 1134.00], ["TopMetal1", 1135.26, 1134.00], ["TopMetal1", 1210.86, 1134.00],
-  ["TopMetal1", 1286.46, 1134.00], ["TopMetal1", 1362.06, 1134.00], ["TopMetal1", 1437.66, 1134.00], ["TopMetal1", 1513.26, 1134.00],
-  ["TopMetal1", 1588.86, 1134.00], ["TopMetal1", 1664.46, 1134.00], ["TopMetal1", 1740.06, 1134.00], ["TopMetal1", 1815.66, 1134.00],
-  ["TopMetal1", 1891.26, 1134.00], ["TopMetal1", 1966.86, 1134.00], ["TopMetal1", 2042.46, 1134.00], ["TopMetal1", 2118.06, 1134.00],
-  ["TopMetal1", 2193.66, 1134.00], ["TopMetal1", 2269.26, 1134.00], ["TopMetal1", 2344.86, 1134.00], ["TopMetal1", 2420.46, 1134.00],
-  ["TopMetal1", 2496.06, 1134.00], ["TopMetal1", 2571.66, 1134.00], ["TopMetal1", 2647.26, 1134.00], ["TopMetal1", 2722.86, 1134.00],
-  ["TopMetal1", 76.86, 1285.20], ["TopMetal1", 152.46, 1285.20], ["TopMetal1", 228.06, 1285.20], ["TopMetal1", 303.66, 1285.20],
-  ["TopMetal1", 379.26, 1285.20], ["TopMetal1", 454.86, 1285.20], ["TopMetal1", 530.46, 1285.20], ["TopMetal1", 606.06, 1285.20],
-  ["TopMetal1", 681.66, 1285.20], ["TopMetal1", 757.26, 1285.20], ["TopMetal1", 832.86, 1285.20], ["TopMetal1", 908.46, 1285.20],
-  ["TopMetal1", 984.06, 1285.20], ["TopMetal1", 1059.66, 1285.20], ["TopMetal1", 1135.26, 1285.20], ["TopMetal1", 1210.86, 1285.20],
-  ["TopMetal1", 1286.46, 1285.20], ["TopMetal1", 1362.06, 1285.20], ["TopMetal1", 1437.66, 1285.20], ["TopMetal1", 1513.26, 1285.20],
-  ["TopMetal1", 1588.86, 1285.20], ["TopMetal1", 1664.46, 1285.20], ["TopMetal1", 1740.06, 1285.20], ["TopMetal1", 1815.66, 1285.20],
-  ["TopMetal1", 1891.26, 1285.20], ["TopMetal1", 1966.86, 1285.20], ["TopMetal1", 2042.46, 1285.20], ["TopMetal1", 2118.06, 1285.20],
-  ["TopMetal1", 2193.66, 1285.20], ["TopMetal1", 2269.26, 1285.20], ["TopMetal1", 2344.86, 1285.20], ["TopMetal1", 2420.46, 1285.20],
-  ["TopMetal1", 2496.06, 1285.20], ["TopMetal1", 2571.66, 1285.20], ["TopMetal1", 2647.26, 1285.20], ["TopMetal1", 2722.86, 1285.20],
-  ["TopMetal1", 76.86, 1436.40], ["TopMetal1", 152.46, 1436.40], ["TopMetal1", 228.06, 1436.40], ["TopMetal1", 303.66, 1436.40],
-  ["TopMetal1", 379.26, 1436.40], ["TopMetal1", 454.86, 1436.40], ["TopMetal1", 530.46, 1436.40], ["TopMetal1", 606.06, 1436.40],
-  ["TopMetal1", 681.66, 1436.40], ["TopMetal1", 757.26, 1436.40], ["TopMetal1", 832.86, 1436.40], ["TopMetal1", 908.46, 1436.40],
-  ["TopMetal1", 984.06, 1436.40], ["TopMetal1", 1059.66, 1436.40], ["TopMetal1", 1135.26, 1436.40], ["TopMetal1", 1210.86, 1436.40],
-  ["TopMetal1", 1286.46, 1436.40], ["TopMetal1", 1362.06, 1436.40], ["TopMetal1", 1437.66, 1436.40], ["TopMetal1", 1513.26, 1436.40],
-  ["TopMetal1", 1588.86, 1436.40], ["TopMetal1", 1664.46, 1436.40], ["TopMetal1", 1740.06, 1436.40], ["TopMetal1", 1815.66, 1436.40],
-  ["TopMetal1", 1891.26, 1436.40], ["TopMetal1", 1966.86, 1436.40], ["TopMetal1", 2042.46, 1436.40], ["TopMetal1", 2118.06, 1436.40],
-  ["TopMetal1", 2193.66, 1436.40], ["TopMetal1", 2269.26, 1436.40], ["TopMetal1", 2344.86, 1436.40], ["TopMetal1", 2420.46, 1436.40],
-  ["TopMetal1", 2496.06, 1436.40], ["TopMetal1", 2571.66, 1436.40], ["TopMetal1", 2647.26, 1436.40], ["TopMetal1", 2722.86, 1436.40],
+  ["TopMetal1", 2496.06, 680.40], ["TopMetal1", 2571.66, 680.40], ["TopMetal1", 2647.26, 680.40], ["TopMetal1", 76.86, 831.60],
+  ["TopMetal1", 152.46, 831.60], ["TopMetal1", 228.06, 831.60], ["TopMetal1", 303.66, 831.60], ["TopMetal1", 379.26, 831.60],
+  ["TopMetal1", 454.86, 831.60], ["TopMetal1", 530.46, 831.60], ["TopMetal1", 606.06, 831.60], ["TopMetal1", 681.66, 831.60],
+  ["TopMetal1", 757.26, 831.60], ["TopMetal1", 832.86, 831.60], ["TopMetal1", 908.46, 831.60], ["TopMetal1", 984.06, 831.60],
+  ["TopMetal1", 1059.66, 831.60], ["TopMetal1", 1135.26, 831.60], ["TopMetal1", 1210.86, 831.60], ["TopMetal1", 1286.46, 831.60],
+  ["TopMetal1", 1362.06, 831.60], ["TopMetal1", 1437.66, 831.60], ["TopMetal1", 1513.26, 831.60], ["TopMetal1", 1588.86, 831.60],
+  ["TopMetal1", 1664.46, 831.60], ["TopMetal1", 1740.06, 831.60], ["TopMetal1", 1815.66, 831.60], ["TopMetal1", 1891.26, 831.60],
+  ["TopMetal1", 1966.86, 831.60], ["TopMetal1", 2042.46, 831.60], ["TopMetal1", 2118.06, 831.60], ["TopMetal1", 2193.66, 831.60],
+  ["TopMetal1", 2269.26, 831.60], ["TopMetal1", 2344.86, 831.60], ["TopMetal1", 2420.46, 831.60], ["TopMetal1", 2496.06, 831.60],
+  ["TopMetal1", 2571.66, 831.60], ["TopMetal1", 2647.26, 831.60], ["TopMetal1", 76.86, 982.80], ["TopMetal1", 152.46, 982.80],
+  ["TopMetal1", 228.06, 982.80], ["TopMetal1", 303.66, 982.80], ["TopMetal1", 379.26, 982.80], ["TopMetal1", 454.86, 982.80],
+  ["TopMetal1", 530.46, 982.80], ["TopMetal1", 606.06, 982.80], ["TopMetal1", 681.66, 982.80], ["TopMetal1", 757.26, 982.80],
+  ["TopMetal1", 832.86, 982.80], ["TopMetal1", 908.46, 982.80], ["TopMetal1", 984.06, 982.80], ["TopMetal1", 1059.66, 982.80],
+  ["TopMetal1", 1135.26, 982.80], ["TopMetal1", 1210.86, 982.80], ["TopMetal1", 1286.46, 982.80], ["TopMetal1", 1362.06, 982.80],
+  ["TopMetal1", 1437.66, 982.80], ["TopMetal1", 1513.26, 982.80], ["TopMetal1", 1588.86, 982.80], ["TopMetal1", 1664.46, 982.80],
+  ["TopMetal1", 1740.06, 982.80], ["TopMetal1", 1815.66, 982.80], ["TopMetal1", 1891.26, 982.80], ["TopMetal1", 1966.86, 982.80],
+  ["TopMetal1", 2042.46, 982.80], ["TopMetal1", 2118.06, 982.80], ["TopMetal1", 2193.66, 982.80], ["TopMetal1", 2269.26, 982.80],
+  ["TopMetal1", 2344.86, 982.80], ["TopMetal1", 2420.46, 982.80], ["TopMetal1", 2496.06, 982.80], ["TopMetal1", 2571.66, 982.80],
+  ["TopMetal1", 2647.26, 982.80], ["TopMetal1", 76.86, 1134.00], ["TopMetal1", 152.46, 1134.00], ["TopMetal1", 228.06, 1134.00],
+  ["TopMetal1", 303.66, 1134.00], ["TopMetal1", 379.26, 1134.00], ["TopMetal1", 454.86, 1134.00], ["TopMetal1", 530.46, 1134.00],
+  ["TopMetal1", 606.06, 1134.00], ["TopMetal1", 681.66, 1134.00], ["TopMetal1", 757.26, 1134.00], ["TopMetal1", 832.86, 1134.00],
+  ["TopMetal1", 908.46, 1134.00], ["TopMetal1", 984.06, 1134.00], ["TopMetal1", 1059.66, 1134.00], ["TopMetal1", 1135.26, 1134.00],
+  ["TopMetal1", 1161.98, 1134.00], ["TopMetal1", 1210.86, 1134.00], ["TopMetal1", 1286.46, 1134.00], ["TopMetal1", 1362.06, 1134.00],
+  ["TopMetal1", 1437.66, 1134.00], ["TopMetal1", 1513.26, 1134.00], ["TopMetal1", 1588.86, 1134.00], ["TopMetal1", 1664.46, 1134.00],
+  ["TopMetal1", 1740.06, 1134.00], ["TopMetal1", 1815.66, 1134.00], ["TopMetal1", 1891.26, 1134.00], ["TopMetal1", 1966.86, 1134.00],
+  ["TopMetal1", 1987.34, 1134.00], ["TopMetal1", 2042.46, 1134.00], ["TopMetal1", 2118.06, 1134.00], ["TopMetal1", 2193.66, 1134.00],
+  ["TopMetal1", 2269.26, 1134.00], ["TopMetal1", 2344.86, 1134.00], ["TopMetal1", 2420.46, 1134.00], ["TopMetal1", 2496.06, 1134.00],
+  ["TopMetal1", 2571.66, 1134.00], ["TopMetal1", 2647.26, 1134.00], ["TopMetal1", 76.86, 1285.20], ["TopMetal1", 152.46, 1285.20],
+  ["TopMetal1", 228.06, 1285.20], ["TopMetal1", 303.66, 1285.20], ["TopMetal1", 379.26, 1285.20], ["TopMetal1", 454.86, 1285.20],
+  ["TopMetal1", 530.46, 1285.20], ["TopMetal1", 606.06, 1285.20], ["TopMetal1", 681.66, 1285.20], ["TopMetal1", 757.26, 1285.20],
+  ["TopMetal1", 832.86, 1285.20], ["TopMetal1", 908.46, 1285.20], ["TopMetal1", 984.06, 1285.20], ["TopMetal1", 1059.66, 1285.20],
+  ["TopMetal1", 1135.26, 1285.20], ["TopMetal1", 1210.86, 1285.20], ["TopMetal1", 1286.46, 1285.20], ["TopMetal1", 1362.06, 1285.20],
+  ["TopMetal1", 1437.66, 1285.20], ["TopMetal1", 1513.26, 1285.20], ["TopMetal1", 1588.86, 1285.20], ["TopMetal1", 1664.46, 1285.20],
+  ["TopMetal1", 1740.06, 1285.20], ["TopMetal1", 1815.66, 1285.20], ["TopMetal1", 1891.26, 1285.20], ["TopMetal1", 1966.86, 1285.20],
+  ["TopMetal1", 2042.46, 1285.20], ["TopMetal1", 2118.06, 1285.20], ["TopMetal1", 2193.66, 1285.20], ["TopMetal1", 2269.26, 1285.20],
+  ["TopMetal1", 2344.86, 1285.20], ["TopMetal1", 2420.46, 1285.20], ["TopMetal1", 2496.06, 1285.20], ["TopMetal1", 2571.66, 1285.20],
+  ["TopMetal1", 2647.26, 1285.20], ["TopMetal1", 76.86, 1436.40], ["TopMetal1", 152.46, 1436.40], ["TopMetal1", 228.06, 1436.40],
+  ["TopMetal1", 303.66, 1436.40], ["TopMetal1", 379.26, 1436.40], ["TopMetal1", 454.86, 1436.40], ["TopMetal1", 530.46, 1436.40],
+  ["TopMetal1", 606.06, 1436.40], ["TopMetal1", 681.66, 1436.40], ["TopMetal1", 757.26, 1436.40], ["TopMetal1", 832.86, 1436.40],
+  ["TopMetal1", 908.46, 1436.40], ["TopMetal1", 984.06, 1436.40], ["TopMetal1", 1059.66, 1436.40], ["TopMetal1", 1135.26, 1436.40],
+  ["TopMetal1", 1210.86, 1436.40], ["TopMetal1", 1286.46, 1436.40], ["TopMetal1", 1362.06, 1436.40], ["TopMetal1", 1437.66, 1436.40],
+  ["TopMetal1", 1513.26, 1436.40], ["TopMetal1", 1588.86, 1436.40], ["TopMetal1", 1664.46, 1436.40], ["TopMetal1", 1740.06, 1436.40],
+  ["TopMetal1", 1815.66, 1436.40], ["TopMetal1", 1891.26, 1436.40], ["TopMetal1", 1966.86, 1436.40], ["TopMetal1", 2042.46, 1436.40],
+  ["TopMetal1", 2118.06, 1436.40], ["TopMetal1", 2193.66, 1436.40], ["TopMetal1", 2269.26, 1436.40], ["TopMetal1", 2344.86, 1436.40],
+  ["TopMetal1", 2420.46, 1436.40], ["TopMetal1", 2496.06, 1436.40], ["TopMetal1", 2571.66, 1436.40], ["TopMetal1", 2647.26, 1436.40],
   ["TopMetal1", 76.86, 1587.60], ["TopMetal1", 152.46, 1587.60], ["TopMetal1", 228.06, 1587.60], ["TopMetal1", 303.66, 1587.60],
   ["TopMetal1", 379.26, 1587.60], ["TopMetal1", 454.86, 1587.60], ["TopMetal1", 530.46, 1587.60], ["TopMetal1", 606.06, 1587.60],
   ["TopMetal1", 681.66, 1587.60], ["TopMetal1", 757.26, 1587.60], ["TopMetal1", 832.86, 1587.60], ["TopMetal1", 908.46, 1587.60],
@@ -117,7 +115,7 @@ sources.VDD = [
   ["TopMetal1", 1588.86, 1587.60], ["TopMetal1", 1664.46, 1587.60], ["TopMetal1", 1740.06, 1587.60], ["TopMetal1", 1815.66, 1587.60],
   ["TopMetal1", 1891.26, 1587.60], ["TopMetal1", 1966.86, 1587.60], ["TopMetal1", 2042.46, 1587.60], ["TopMetal1", 2118.06, 1587.60],
   ["TopMetal1", 2193.66, 1587.60], ["TopMetal1", 2269.26, 1587.60], ["TopMetal1", 2344.86, 1587.60], ["TopMetal1", 2420.46, 1587.60],
-  ["TopMetal1", 2496.06, 1587.60], ["TopMetal1", 2571.66, 1587.60], ["TopMetal1", 2647.26, 1587.60], ["TopMetal1", 2722.86, 1587.60],
+  ["TopMetal1", 2496.06, 1587.60], ["TopMetal1", 2571.66, 1587.60], ["TopMetal1", 2647.26, 1587.60],
 ]
 sources.VSS = [
   ["TopMetal1", 39.06, 151.20], ["TopMetal1", 114.66, 151.20], ["TopMetal1", 190.26, 151.20], ["TopMetal1", 265.86, 151.20],
