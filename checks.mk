@@ -1,14 +1,17 @@
 # SCAN SHIFT THROUGH EVERY CHAIN
 # The netlist is written from the final database, and the stitch log gives the length that each chain
-# must have.
+# must have. SCAN_FLUSH_ODB can name another database of the same run, such as 4_cts.odb.
 SCAN_FLUSH_DIR := $(BUILD)/checks/scan_flush
+SCAN_FLUSH_ODB ?= $(RESULTS)/6_final.odb
 
 .PHONY: scan-flush
 scan-flush: $(STAMPS)/final.$(FINAL_KEY)
 	rm -rf $(SCAN_FLUSH_DIR)
 	mkdir -p $(SCAN_FLUSH_DIR)
-	ODB_FILE=$(RESULTS)/6_final.odb NETLIST_FILE=$(SCAN_FLUSH_DIR)/6_final.v $(PNR_CMD) flow/write_verilog.tcl \
+	ODB_FILE=$(SCAN_FLUSH_ODB) NETLIST_FILE=$(SCAN_FLUSH_DIR)/netlist.v $(PNR_CMD) flow/write_verilog.tcl \
 	  > $(SCAN_FLUSH_DIR)/netlist.log 2>&1 || { tail -5 $(SCAN_FLUSH_DIR)/netlist.log; echo "SCAN FLUSH FAIL: no netlist"; exit 1; }
-	scripts/scan_flush.sh $(SCAN_FLUSH_DIR)/6_final.v $(LOGS)/3_1_place_gp_skip_io.log $(SCAN_FLUSH_DIR)/sim
+	$(call scan_shift_sim,$(SCAN_FLUSH_DIR)/netlist.v,$(SCAN_FLUSH_DIR))
+	scripts/scan_flush.sh $(SCAN_FLUSH_DIR)/netlist.v $(LOGS)/3_1_place_gp_skip_io.log $(SCAN_FLUSH_DIR)/run.log
 
 include tools/xcheck.mk
+include tools/scan_flush.mk

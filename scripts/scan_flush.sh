@@ -7,26 +7,16 @@ fail() {
   exit 1
 }
 
-[ $# -eq 3 ] || fail "usage: scripts/scan_flush.sh NETLIST STITCH_LOG WORK_DIR"
+[ $# -eq 3 ] || fail "usage: scripts/scan_flush.sh NETLIST STITCH_LOG RUN_LOG"
 netlist=$1
 stitch_log=$2
-work=$3
+run_log=$3
 chains=16
-start=$(date +%s)
 
-# INPUTS AND TOOLS
+# INPUTS
 [ -s "$netlist" ] || fail "no netlist at $netlist"
 [ -s "$stitch_log" ] || fail "no stitch log at $stitch_log"
-for tool in verilator yosys; do
-  command -v $tool > /dev/null || fail "$tool is not on PATH"
-done
-: "${FLOW_HOME:=/opt/orfs/flow}"
-: "${PDK_ROOT:=/opt/pdk}"
-liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-[ -s "$liberty" ] || fail "no cell library at $liberty"
-rm -rf "$work"
-mkdir -p "$work"
+[ -s "$run_log" ] || fail "no simulation log at $run_log"
 
 # EXPECTED LENGTHS
 # The stitch step prints one line a chain. Every scan flop of the netlist must be on one of them.
@@ -37,38 +27,13 @@ done < <(sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops$/\1 \2/p' "$stitch_l
 [ ${#expected[@]} -eq $chains ] || fail "$stitch_log gives ${#expected[@]} chains, not $chains"
 scan_flops=$(grep -cE '^ *sg13g2_sdf[a-z]*_[0-9]+ ' "$netlist")
 
-# CELL MODELS
-# The kit's own cell models lose bits behind a clock tree, so the cells are built from their Liberty
-# functions. Those leave out the clock gate, which has a model of its own in tb/.
-yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" \
-  > "$work/cells.log" 2>&1 || fail "cell models not written, see $work/cells.log"
-
-# MACRO MODELS
-macros=()
-for name in $(grep -oE '^ *RM_IHPSG13_[A-Za-z0-9_]+ ' "$netlist" | sort -u); do
-  [ -s "$sram_models/$name.v" ] || fail "no model for $name"
-  macros+=("$sram_models/$name.v")
-done
-macros+=("$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-
-# BUILD AND RUN
-# Registers start from random values, so the zero fill has to clear every flop.
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
-  --x-assign unique --x-initial unique --top-module scan_shift_tb --Mdir "$work/obj" -o sim \
-  "$work/cells.v" tb/clock_gate_cell.v "${macros[@]}" "$netlist" tb/scan_shift_tb.sv \
-  > "$work/build.log" 2>&1 || {
-  grep -m 20 '%Error' "$work/build.log"
-  fail "testbench not built, see $work/build.log"
-}
-"$work/obj/sim" +seed=1 +verilator+rand+reset+2 +verilator+seed+1 > "$work/run.log" 2>&1
-grep '^CHAIN' "$work/run.log"
-
 # RESULT
+grep '^CHAIN' "$run_log"
 errors=0
 total=0
 for ((chain = 0; chain < chains; chain++)); do
-  line=$(grep "^CHAIN $chain length " "$work/run.log")
-  [ -n "$line" ] || fail "no result for chain $chain in $work/run.log"
+  line=$(grep "^CHAIN $chain length " "$run_log")
+  [ -n "$line" ] || fail "no result for chain $chain in $run_log"
   length=$(echo "$line" | awk '{print $4}')
   if [ "${line##* }" != ok ]; then
     echo "chain $chain is broken"
@@ -79,7 +44,7 @@ for ((chain = 0; chain < chains; chain++)); do
   fi
   total=$((total + length))
 done
-if [ $errors -eq 0 ] && ! grep -qx 'BENCH PASS' "$work/run.log"; then
+if [ $errors -eq 0 ] && ! grep -qx 'BENCH PASS' "$run_log"; then
   errors=1
 fi
 if [ $errors -eq 0 ] && [ $total -ne "$scan_flops" ]; then
@@ -87,6 +52,5 @@ if [ $errors -eq 0 ] && [ $total -ne "$scan_flops" ]; then
   errors=1
 fi
 
-seconds=$(($(date +%s) - start))
-[ $errors -eq 0 ] || fail "faults: $errors, see $work/run.log ($seconds s)"
-echo "SCAN FLUSH PASS: $chains chains, $total flops, 40 ns shift ($seconds s)"
+[ $errors -eq 0 ] || fail "faults: $errors, see $run_log"
+echo "SCAN FLUSH PASS: $chains chains, $total flops, 40 ns shift"
