@@ -157,6 +157,17 @@ floorplan-final: $(STAMPS)/final.$(FINAL_KEY)
 	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
 	  --placed $(RESULTS)/6_final.def
 
+# BASE TIMING AT THE ECO PERIOD
+# Times the signed-off base at 8.474 ns with sign-off's own parasitics, as the ECO revision's starting point.
+SIGNOFF_PARASITICS := $(BUILD)/signoff/sardinia_fac/parasitics
+.PHONY: base-at-eco-period
+base-at-eco-period: $(STAMPS)/final.$(FINAL_KEY)
+	test -s $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef || { echo "no sign-off parasitics: run make signoff first"; exit 1; }
+	ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=constraints/func.sdc PERIOD=8.474 \
+	  SLOW_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef FAST_SPEF=$(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+	  $(PNR_CMD) flow/period_report.tcl > $(REPORTS)/base_at_eco_period.rpt 2>&1 || { tail -5 $(REPORTS)/base_at_eco_period.rpt; exit 1; }
+	sed -n '/^period/,$$p' $(REPORTS)/base_at_eco_period.rpt
+
 # UTILIZATION OF THE ROUTED DESIGN
 UTILIZATION_MAX := 60
 utilization: $(STAMPS)/final.$(FINAL_KEY)
@@ -176,6 +187,7 @@ signoff: $(STAMPS)/final.$(FINAL_KEY)
 
 include tools/equiv.mk
 include checks.mk
+include views.mk
 
 picture: place
 	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \

@@ -7,4 +7,8 @@ foreach lef [glob $sram/RM_IHPSG13_1P_*.lef] {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 2.0 $::env(IMAGE_FILE)
+set resolution 2.0
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
