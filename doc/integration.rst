@@ -12,8 +12,25 @@ Clocks
 - The clock ports enter on opposite edges (``core_clk`` on the south edge, ``axi_clk`` on the north edge). The
   skew between the two ports must stay within 100 ps in both directions. Sign-off adds 100 ps to the
   inter-clock setup and hold uncertainty, so a larger skew is not covered.
-- Port budgets count from the mean clock arrival at the block's registers, which the chip's clock tree must
-  balance against its own registers at the other end of each path.
+- Port budgets count from the mean clock arrival at the block's registers. The chip's clock tree must
+  balance its own registers at the other end of each path to the insertion delays below.
+
+Insertion delay is the mean arrival of the rising edge at the registers' clock pins, from the clock port,
+as sign-off reads it with its own extraction. Skew is the largest distance of a port register from that
+mean. Both revisions have the same trees, since the ECO keeps the tree frozen.
+
+=========  ==========  =====================  =====================  =====================
+Clock      Figure      Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
+=========  ==========  =====================  =====================  =====================
+core_clk   insertion   1.761 ns               1.113 ns               0.746 ns
+core_clk   port skew   0.084 ns               0.060 ns               0.052 ns
+axi_clk    insertion   1.792 ns               1.125 ns               0.765 ns
+axi_clk    port skew   0.019 ns               0.010 ns               0.009 ns
+=========  ==========  =====================  =====================  =====================
+
+These are the figures of the base's sign-off (runs/base_outline.rst). A chain of buffers at the root of
+the axi_clk tree holds it within 0.03 ns of core_clk, so that paths between the domains see the two trees
+as one.
 
 Resets
 ------
@@ -21,7 +38,10 @@ Resets
 - ``core_rst_n`` and ``axi_rst_n`` are asserted asynchronously by the chip and sampled by a three-flop
   synchronizer in each domain. Each must be held low for at least four cycles of its own clock, with the clock
   running. A reset without a running clock takes effect only when the clock starts.
-- Either domain can be reset alone. The interface specification gives the behaviour of each case.
+- Either domain can be reset alone, and the two resets can be asserted and released in any order. The
+  interface specification gives the behaviour of each case.
+- Scan keeps the reset ports as timed inputs. With ``test_mode`` high, both internal resets follow their
+  ports directly.
 
 Streams
 -------
@@ -35,15 +55,161 @@ Streams
 Power
 -----
 
-- The block's supply pins are its vertical TopMetal1 straps (3.6 um wide, VDD at x = 76.86 + 75.6 k um and
-  VSS at x = 39.06 + 75.6 k um). TopMetal2 stays with the chip.
+- The block's supply pins are its vertical TopMetal1 straps (3.6 um wide, 75.6 um pitch, VDD at
+  x = 76.86 + 75.6 k um and VSS at x = 39.06 + 75.6 k um). TopMetal2 stays with the chip.
 - The chip's TopMetal2 rails must run west to east with one rail of each supply every 151.2 um, VDD at
-  y = 75.6 + 151.2 k um and VSS at y = 151.2 + 151.2 k um in block coordinates, and vias at every crossing
-  with a strap of the same net. The block was signed off with its IR drop fed at these crossings only.
-- The static IR drop limit of 3% per rail is the block's own share.
+  y = 75.6 + 151.2 k um and VSS at y = 151.2 + 151.2 k um in block coordinates (k = 0 to 10), and vias at
+  every crossing with a strap of the same net (387 for VDD, 396 for VSS). The block was signed off with its
+  IR drop fed at these crossings only.
+
+The static IR drop limit of 3 % holds for each rail from the chip's supply to the cells, so the chip's
+grid and the block share it. The block's own drop, fed at ideal crossings with the workload's activity
+(52.1 mW at the typical corner), is small:
+
+=======  ==========================  ==================  ====================================
+Rail     Worst drop in the block     Share of 3 %        Left to the chip's grid and rails
+=======  ==========================  ==================  ====================================
+VDD      0.69 mV (0.058 %)           1.9 %               2.94 % (35.3 mV at 1.2 V)
+VSS      0.50 mV (0.042 %)           1.4 %               2.96 % (35.5 mV at 1.2 V)
+=======  ==========================  ==================  ====================================
+
+We ask the chip to keep the drop of its grid and TopMetal2 rails at the crossings within 2.5 % of the
+supply, which leaves the block eight times its measured drop.
+
+Pins
+----
+
+The LEF abstract gives every pin's shape and place. By edge:
+
+============  ===========  =========  ==========================================================
+Edge          Layer        Pins       Ports
+============  ===========  =========  ==========================================================
+West          Metal3       125        ``smp_*``, ``fft_*``, ``corr_*``
+East          Metal3       161        ``msc_*``, ``fac_*``
+North         Metal2       108        ``s_axi_*``, ``axi_clk``, ``axi_rst_n``, over the east channel
+South         Metal2       36         ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+                                      ``scan_in*``, ``scan_out*``, over the east channel
+============  ===========  =========  ==========================================================
 
 Test
 ----
 
-- Full scan with 16 chains at 25 MHz, ``scan_en`` and ``test_mode`` high during shift. Memory test is not part of
-  this block: the SRAMs' BIST ports are tied off, and scan does not reach inside the macros.
+- Full scan with 16 chains at 25 MHz, ``scan_en`` and ``test_mode`` high during shift. Chain ``i`` runs from
+  ``scan_in[i]`` to ``scan_out[i]``. Memory test is not part of this block: the SRAMs' BIST ports are tied
+  off, and scan does not reach inside the macros.
+- Chains 0 to 14 hold the core_clk flops (518 or 519 each, 7,776 in all) and chain 15 the 123 axi_clk flops.
+  A tester must therefore shift 519 cycles to load every chain. Chain 0 starts with the three stages of the
+  core reset synchronizer and chain 15 with those of the AXI one, in stage order.
+- The lengths are those of the signed-off base. The ECO revision keeps every register and chain.
+
+Hand-off views
+--------------
+
+The chip takes Sardinia-FAC as a hard block: its GDS, a LEF abstract, a Liberty timing model at each corner,
+the netlist, the parasitics at each corner and the constraints of both modes. All of them are written from
+the revision's final database by ``make views`` and land in ``build/views/<revision>/``. They are generated
+files and never committed.
+
+Building them
+~~~~~~~~~~~~~
+
+``make views`` writes the views of the base revision, from
+``build/flow/results/ihp-sg13g2/sardinia_fac/base/6_final.odb`` and its GDS at 8.81 ns, into
+``build/views/base/``. The ECO revision passes its own database, period and name::
+
+  make views VIEW_NAME=eco VIEW_PERIOD=8.474 \
+    VIEW_ODB=build/flow/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
+
+The GDS is taken from beside the database unless ``VIEW_GDS`` names another one, and ``VIEW_DIR`` moves the
+output folder. A run takes about 20 seconds on 4 threads. It fails if the abstract or the timing models do
+not pass their checks (below).
+
+What each view holds
+~~~~~~~~~~~~~~~~~~~~
+
+=================================  ==========================================================================
+File                               Contents
+=================================  ==========================================================================
+``sardinia_fac.gds``               The final layout with the SRAMs' own layouts merged in.
+``sardinia_fac.lef``               Abstract of 2,733.60 x 1,708.56 um. Signal pins on Metal3 at the east
+                                   (161) and west (125) edges and on Metal2 at the north (108) and south
+                                   (36) edges, VDD and VSS on the TopMetal1 straps, and an obstruction over
+                                   the whole block on Metal1 to TopMetal1.
+``sardinia_fac.v``                 Netlist without supply pins.
+``sardinia_fac_pg.v``              Netlist with VDD and VSS on every cell.
+``sardinia_fac_slow.lib``          Timing model of the func mode at the revision's period, 1.08 V and 125 C.
+``sardinia_fac_fast.lib``          The same at 1.32 V and -40 C (the SRAMs at -55 C).
+``sardinia_fac_slow.spef``         Parasitics with maximum capacitance.
+``sardinia_fac_fast.spef``         Parasitics with minimum capacitance.
+``sardinia_fac_func.sdc``          The func constraints at the revision's period, as read on this layout.
+``sardinia_fac_scan_shift.sdc``    The scan_shift constraints, as read on this layout.
+``revision.txt``                   Revision, period, commit and the checksums of the database and GDS.
+``compare.txt``                    The comparison of the timing models with the block (below).
+=================================  ==========================================================================
+
+Using them
+~~~~~~~~~~
+
+- The timing models are written with one corner loaded per session, from the func constraints without
+  their input drivers. Their setup and hold arcs contain the block's 5% derates on its own paths but no
+  clock uncertainty, so the chip adds its own. Their clock-to-output arcs are nominal, and the chip must
+  derate them by 5% early and late, as the block was signed off. Each clock pin carries a minimum period
+  that includes the block's setup uncertainty (8.195 ns for core_clk and 8.432 ns for axi_clk at the slow
+  corner).
+- The parasitics follow sign-off's extraction: the platform's nominal rules, with the via resistance of the
+  technology LEF (20 ohm a cut up to Via4), and capacitance 12% over nominal at the slow corner and 12%
+  under at the fast one. The factor stands in the capacitance unit (``*C_UNIT 1.12 PF`` and
+  ``*C_UNIT 0.88 PF``), so a reader must apply the unit. The flow's own ``6_final.spef`` is one nominal
+  extraction with the flow's via values and is not handed off.
+- Fill cells are left out of both netlists and have no parasitics. The three antenna diodes stay in both,
+  as the SPEF names their pins. The 64 unused SRAM data outputs have no parasitics, since they drive
+  nothing.
+- The SDC files give port budgets against registers inside the block (``-reference_pin``). They serve
+  flat timing with the netlist and the SPEF, not timing with the model.
+- The abstract carries antenna figures on every pin that reaches a cell: gate area on all 124 such inputs,
+  diffusion area on all 268 outputs, and the partial metal areas and ratios inside the block. The chip's
+  antenna repair and check can therefore count the block's side of every net that crosses the edge. The
+  inputs ``axi_rst_n``, ``fft_symbol[1]`` and ``smp_i[13]`` have a diode inside the block (diffusion area
+  2.015 um2).
+- 38 inputs reach no cell and carry no antenna figures: ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``,
+  ``s_axi_wdata[31:19]``, ``s_axi_wdata[15:12]``, ``s_axi_wdata[7:6]``, ``s_axi_wstrb[3]``, ``smp_i[6:0]``
+  and ``smp_q[6:0]``.
+
+Checks
+~~~~~~
+
+The abstract is checked against the database's ports: every port has a pin with the same direction and a
+shape, the supply pins have their use, the obstruction is present, and every pin that reaches a cell has
+its antenna figure. A copy of the abstract without one pin, its obstruction and the antenna figures of
+``smp_valid`` failed on all three.
+
+The timing models are compared with the block at each corner. The block is timed from its database with
+the corner's SPEF, and the model alone in a netlist of its own, both under the func constraints without
+drivers and port budgets. Each port then counts from its clock's edge: setup and hold are the port's
+checks with the clock uncertainty, late and early the arrival at an output with its 10 fF load. A figure
+passes within 10 ps, and a missing figure fails. The ports are a stream input and output and an AXI input
+and output, each between a port and one register.
+
+These are the figures of the base revision at 8.81 ns (``make views`` on the layout of commit 787c09b,
+database checksum 85f0ae71), in ns:
+
+==================  ======  =======  =======  =======  =======
+Port or clock       Figure  Slow,    Slow,    Fast,    Fast,
+                            block    model    block    model
+==================  ======  =======  =======  =======  =======
+``core_clk``        period   8.195    8.195    3.375    3.375
+``axi_clk``         period   8.432    8.432    3.210    3.210
+``smp_valid``       setup   -0.726   -0.726   -0.168   -0.168
+``smp_valid``       hold     1.439    1.439    0.642    0.642
+``msc_valid``       late     2.729    2.729    1.120    1.120
+``msc_valid``       early    2.431    2.431    1.001    1.001
+``s_axi_wvalid``    setup    2.353    2.353    1.110    1.110
+``s_axi_wvalid``    hold     0.918    0.918    0.459    0.459
+``s_axi_rdata[0]``  late     3.105    3.105    1.262    1.263
+``s_axi_rdata[0]``  early    2.736    2.736    1.118    1.118
+==================  ======  =======  =======  =======  =======
+
+The largest difference is 0.5 ps, at the outputs. With the two models swapped between the corners, every
+figure missed by 0.46 to 5.2 ns and the check failed. With both models written in one session that loaded
+both corners, the port figures still agreed, but the fast model's minimum periods were the slow ones
+(8.195 and 8.432 ns against 3.375 and 3.210 ns), and the check failed on those two rows.

@@ -129,6 +129,18 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,094,874
      - signoff_final.rst
+   * - outline at 53 % of the frozen netlist, tree spaced by the builder, repair against 8.81 ns
+     - a57e964
+     - GDS, SIGNOFF PASS
+     - 8.81 / 8.474
+     - +0.756 / +0.418 (sign-off)
+     - 0 / 0
+     - +0.087
+     - 0 short
+     - 0 (density rules: 12 misses, own run)
+     - 1,094,742
+     - base_outline.rst, density.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
-are timed on extracted parasitics. The layouts were built with the flow of commit b7ea8a6.
+are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of that commit, and the last one with
+the flow of commit 787c09b.

@@ -1,16 +1,16 @@
 name,figure,value
 sardinia_fac,bench_cell_latency_cycles,26
 sardinia_fac,bench_cycles_per_cell,2
-sardinia_fac,cell_area_um2,1.09487e+06
-sardinia_fac,core_area_um2,4.54135e+06
-sardinia_fac,die_area_um2,4.73372e+06
-sardinia_fac,excepted_endpoints,8
+sardinia_fac,cell_area_um2,1.09474e+06
+sardinia_fac,core_area_um2,4.47946e+06
+sardinia_fac,die_area_um2,4.67052e+06
+sardinia_fac,excepted_endpoints,10
 sardinia_fac,exceptions,7
-sardinia_fac,hold_slack_ns,0.068713
+sardinia_fac,hold_slack_ns,0.087147
 sardinia_fac,max_delays_ns,26.43
 sardinia_fac,period_ns,8.81
-sardinia_fac,power_mw,52.6605
-sardinia_fac,setup_slack_ns,0.66672
+sardinia_fac,power_mw,52.1229
+sardinia_fac,setup_slack_ns,0.756369
 sardinia_fac,synth_cells,60255
-sardinia_fac,timed_endpoints,41432
-sardinia_fac,wire_length_um,3.49963e+06
+sardinia_fac,timed_endpoints,41433
+sardinia_fac,wire_length_um,3.50734e+06

@@ -9,7 +9,8 @@ def = "build/flow/results/ihp-sg13g2/sardinia_fac/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/sardinia_fac/base/6_final.gds"
 
 # DECKS
-# Over 10,000 cells a release leaves out the kit's extra rules, and so do these runs.
+# Over 10,000 cells a release leaves out the kit's extra rules, and so do these runs. The density rules are
+# run on their own (runs/density.rst): the block carries no metal fill, and TopMetal2 is the chip's.
 [decks]
 extra_rules = false
 
