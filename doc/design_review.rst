@@ -177,3 +177,39 @@ These were found while the units were written and placed. Each is fixed or expla
      - The waiting path stays, since a change of the FFT's burst order would reach it. The ``fac`` run puts
        the second block 7 cycles after the decoder goes idle, the closest that legal traffic allows.
      - Bench run ``fac``. The waiting path itself is not reached by the bench.
+   * - P6
+     - The signed-off outline was sized from the four-tap synthesis and was 1.3 % larger than 53 % of the
+       frozen netlist (die 4,733,715 um2, 52.2 % at the floorplan), with the channels empty beside rows C1,
+       C2 and S.
+     - minor
+     - Core and die derived again from the frozen netlist at the floorplan stage (die 2,733.60 x 1,708.56 um,
+       52.9 %), with the channels and the lower band narrower.
+     - Sign-off goal ``die_area_um2``, ``make floorplan-check`` and ``make utilization`` on the base of
+       787c09b.
+   * - P7
+     - The base was repaired against the ECO period of 8.474 ns, so the base stepping carried sizing for a
+       clock that it does not ship at.
+     - minor
+     - Placement and tree repairs run against 8.81 ns with a margin of 0.2 ns, the largest gap measured
+       between the flow's timing and sign-off's. The layout tool still sizes every cell for slack and area,
+       and the base meets 8.474 ns by +0.418 ns at sign-off, so the ECO starts without a failing path.
+     - Sign-off of the base, ``make base-at-eco-period``, and a placement with a margin of 0 (+0.970 ns).
+   * - P8
+     - core_clk insertion moved from 1.9 to 3.2 ns between placements, and the integration notes gave none.
+       A bound of 160 um between tree cells strung repeaters along every branch (25 levels).
+     - minor
+     - The tree builder spaces the tree itself (10 levels, 1.76 ns at the slow corner at sign-off), and the
+       integration notes give insertion and skew of both trees at three corners.
+     - ``make clock-report`` and sign-off's clocks check on the base.
+   * - P9
+     - The scan shift simulation ran in Verilator, not in the team's simulator.
+     - minor
+     - It runs in the simulator on the kit's cell models, from an X start.
+     - ``make scan-flush`` on the final netlist, and two planted faults (a cut chain, a bypassed flop).
+   * - P10
+     - The kit's density rules were never run. On the base they miss every global minimum (Metal2 14.4 %
+       against 35 %) and the 800 um windows on Metal1 to Metal5, because the block has no metal fill.
+     - minor
+     - TopMetal2 density is the chip's by the specification. The other layers need block fill, which is
+       open (run record "Density rules on the base").
+     - Sign-off's drc with the density rules, once.

@@ -28,7 +28,7 @@ axi_clk    insertion   1.792 ns               1.125 ns               0.765 ns
 axi_clk    port skew   0.019 ns               0.010 ns               0.009 ns
 =========  ==========  =====================  =====================  =====================
 
-These are the figures of the base's sign-off (runs/base_outline.rst). A chain of buffers at the root of
+These are the figures of the base's sign-off, in the run record "Base at the 53 % outline". A chain of buffers at the root of
 the axi_clk tree holds it within 0.03 ns of core_clk, so that paths between the domains see the two trees
 as one.
 

@@ -172,8 +172,8 @@ failing test.
 
 At 53% starting utilization (cells after scan replacement, 1,056,765 um2, and macros, 1,312,675 um2, over
 the core), the frozen netlist gives a core of 2,693.28 x 1,663.20 um and a die of 2,733.60 x 1,708.56 um
-(4,670,521 um2, 1.600:1) with the present margins. The signed-off layout still uses the outline sized from
-the four-tap synthesis, 2,752.32 x 1,719.90 um, which starts at 52.2%.
+(4,670,520 um2, 1.600:1) with the present margins. The base is signed off on this outline (floorplan
+section).
 
 Unit sections
 -------------
