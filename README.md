@@ -7,7 +7,7 @@ decodes the fast access channel with a 64-state Viterbi decoder. Eleven SRAM mac
 stores, pilot estimates, time-reference products and Viterbi decisions. The base revision is to be signed off
 at 113.5 MHz and a second revision at 118.0 MHz by timing ECO on the routed base.
 
-![Routed base revision](runs/images/final.png)
+![Routed base revision](runs/images/base_outline.png)
 
 ## Targets and results
 
@@ -15,25 +15,25 @@ The block is implemented flat, as one level, so timing across a hierarchy of par
 
 The base revision at 113.5 MHz is signed off: `signoff run signoff/sardinia_fac.toml` gave SIGNOFF PASS
 (29 checks passed, frozen, rebuilt, levels and faults not applicable) on the layout of the flow at commit
-b7ea8a6, with the RTL frozen at a57e964 (runs/signoff_final.rst). The ECO revision at 118.0 MHz is not made
-yet.
+787c09b, with the RTL frozen at a57e964 (runs/base_outline.rst). The ECO revision at 118.0 MHz is being
+made.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 113.5 MHz (8.81 ns), setup at 1.08 V 125 C with 5% OCV, hold at slow and fast corners | setup +0.667 ns, hold +0.069 ns (sign-off extraction, both modes, three corners) | signoff_final, b7ea8a6 |
-| ECO clock 118.0 MHz (8.474 ns) | +0.376 ns setup on the routed base (flow extraction); ECO not run | signoff_final, b7ea8a6 |
-| placed timing within 5% of the period before routing (WNS >= -0.44 ns) | +0.952 ns at 8.81 ns, +0.616 ns at 8.474 ns | placed_timing, 86b349e |
-| cell latency at most 26 cycles, every mode | 26 cycles in every run (bench_max_cell_latency_cycles) | signoff bench, b7ea8a6 |
-| output rate, one cell every two cycles | 2.0 cycles per cell | signoff bench, b7ea8a6 |
+| core clock 113.5 MHz (8.81 ns), setup at 1.08 V 125 C with 5% OCV, hold at slow and fast corners | setup +0.756 ns, hold +0.087 ns (sign-off extraction, both modes, three corners) | base_outline, 787c09b |
+| ECO clock 118.0 MHz (8.474 ns) | base at 8.474 ns with sign-off's parasitics: +0.418 ns setup, 0 failing endpoints; ECO revision not signed off yet | base_outline, 787c09b |
+| placed timing within 5% of the period before routing (WNS >= -0.44 ns) | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | base_outline, 787c09b |
+| cell latency at most 26 cycles, every mode | 26 cycles in every run (bench_max_cell_latency_cycles) | signoff bench, 787c09b |
+| output rate, one cell every two cycles | 2.0 cycles per cell | signoff bench, 787c09b |
 | about 32,000 cells | 57,724 logic cells at FI_TAPS = 2 (60,742 at 4) | first_synthesis, bad2d40 |
-| size bar, 1.5 x 64,000 cells | 57,724 | signoff size, b7ea8a6 |
-| outline 1.6:1 at 53% starting utilization | die 2,752.32 x 1,719.90 um (1.600), 52.2% at the floorplan, 53.0% after routing | signoff_final, b7ea8a6 |
-| static IR drop at most 3% per rail | 0.39% (4.7 mV), fed at the chip's TopMetal2 crossings | signoff_final, b7ea8a6 |
-| DRC and LVS, no waiver | 0 markers (extra rules left out, as at a release), LVS clean | signoff_final, b7ea8a6 |
-| power in the sustained workload | 52.7 mW | signoff_final, b7ea8a6 |
-| coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage, b7ea8a6 |
-| mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | signoff mutants, fd4c39f |
-| ECO touches at most 3% of instances | not run yet | |
+| size bar, 1.5 x 64,000 cells | 57,724 | signoff size, 787c09b |
+| outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | die 2,733.60 x 1,708.56 um = 4,670,520 um2 (1.600), 52.9% at the floorplan, 53.7% after routing | base_outline, 787c09b |
+| static IR drop at most 3% per rail | VDD 0.058% (0.69 mV), VSS 0.042%, fed at the chip's TopMetal2 crossings | base_outline, 787c09b |
+| DRC and LVS, no waiver | 0 markers (extra rules left out, as at a release), LVS clean; density rules miss (no metal fill) | base_outline and density, 787c09b |
+| power in the sustained workload | 52.1 mW | base_outline, 787c09b |
+| coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | signoff coverage, 787c09b |
+| mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | signoff mutants, 787c09b |
+| ECO touches at most 3% of instances | not signed off yet | |
 
 ## Status
 
@@ -56,13 +56,17 @@ Closed:
 - Mutants: 28 of 30 over all modules and 18 of 20 in control logic are caught; the four survivors are
   explained in the testbench section.
 
+- The hand-off views (`make views`): GDS, LEF with antenna figures, Liberty at the slow and fast corners
+  written one corner a session, netlists, SPEF at both corners and the SDC of each mode, with the models
+  compared against the block's own timing.
+
 Open:
 
-- The ECO revision at 118.0 MHz, its sign-off configuration and the hand-off views (LEF, Liberty, SPEF).
-- The floorplan was sized from the FI_TAPS = 4 synthesis, so the frozen netlist starts at 52.2% rather than
-  53%.
-- The kit's extra DRC rules and density rules were not run, and the DRM tables are checked against public
-  implementations, not against the standard's own tables (DRM parameters section).
+- The ECO revision at 118.0 MHz and its sign-off.
+- The kit's density rules miss on every layer (runs/density.rst): the block carries no metal fill, and
+  TopMetal2 density can only be met by the chip.
+- The kit's extra DRC rules were not run, and the DRM tables are checked against public implementations, not
+  against the standard's own tables (DRM parameters section).
 
 ## Running it
 
