@@ -187,6 +187,7 @@ signoff: $(STAMPS)/final.$(FINAL_KEY)
 
 include tools/equiv.mk
 include checks.mk
+include eco/eco.mk
 include views.mk
 
 picture: place

@@ -140,6 +140,17 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0 (density rules: 12 misses, own run)
      - 1,094,742
      - base_outline.rst, density.rst
+   * - timing ECO at 8.474 ns on the routed base, one round (one hold cell resized)
+     - a57e964
+     - GDS, SIGNOFF PASS
+     - 8.474
+     - +0.420 (sign-off)
+     - 0
+     - +0.087
+     -
+     - 0
+     - 1,094,744
+     - eco_rounds.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of that commit, and the last one with
