@@ -175,15 +175,30 @@ utilization: $(STAMPS)/final.$(FINAL_KEY)
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
 
 # SIGN-OFF
-# Every check runs, and the target fails if any of them failed.
+# Both revisions are built and judged, and every check runs even after one has failed. The summary lists each
+# step with its outcome and each configuration with its verdict, and the target fails if anything failed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+ECO_ODB := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
 signoff: $(STAMPS)/final.$(FINAL_KEY)
-	status=0; \
+	@: > $(SIGNOFF_SUMMARY); status=0; \
+	step() { label=$$1; shift; if "$$@"; then result=pass; else result=FAIL; status=1; fi; \
+	  printf '%-44s %s\n' "$$label" $$result >> $(SIGNOFF_SUMMARY); }; \
 	for target in xcheck scan-flush floorplan-final utilization clock-report final-timing; do \
-	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || status=1; \
+	  step "base: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
 	done; \
-	signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS) || status=1; \
-	exit $$status
+	step "base: signoff run sardinia_fac" signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS); \
+	step "base: timing at 8.474 ns" $(MAKE) --no-print-directory base-at-eco-period THREADS=$(THREADS); \
+	step "eco: make eco (rounds, touched count)" $(MAKE) --no-print-directory eco THREADS=$(THREADS); \
+	step "eco: make eco-equiv" $(MAKE) --no-print-directory eco-equiv THREADS=$(THREADS); \
+	step "eco: make scan-flush" $(MAKE) --no-print-directory scan-flush SCAN_FLUSH_ODB=$(ECO_ODB) THREADS=$(THREADS); \
+	step "eco: signoff run sardinia_fac_eco" signoff run signoff/sardinia_fac_eco.toml -j $(SIGNOFF_JOBS); \
+	for name in sardinia_fac sardinia_fac_eco; do \
+	  python3 -c "import json, sys; report = json.load(open(sys.argv[1])); print(f'verdict {sys.argv[2]}: {report[\"verdict\"]}')" \
+	    $(BUILD)/signoff/$$name/report.json $$name >> $(SIGNOFF_SUMMARY) 2>/dev/null \
+	    || { echo "verdict $$name: no report" >> $(SIGNOFF_SUMMARY); status=1; }; \
+	done; \
+	echo "SUMMARY"; cat $(SIGNOFF_SUMMARY); exit $$status
 
 include tools/equiv.mk
 include checks.mk
