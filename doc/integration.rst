@@ -102,6 +102,29 @@ Test
   core reset synchronizer and chain 15 with those of the AXI one, in stage order.
 - The lengths are those of the signed-off base. The ECO revision keeps every register and chain.
 
+Revisions
+---------
+
+Both revisions come from one frozen netlist and one routed base. The ECO revision is the base after a
+timing ECO at 8.474 ns, which may only size cells and add buffers, and which sign-off holds to the base's
+outline, pins, pin order, clock tree and logic.
+
+=============================  ==========================  ==========================
+Item                           Base                        ECO
+=============================  ==========================  ==========================
+core_clk period                8.81 ns (113.5 MHz)         8.474 ns (118.0 MHz)
+axi_clk period                 17.62 ns                    16.948 ns
+Constraints                    func.sdc, PERIOD = 8.81     func.sdc, PERIOD = 8.474
+Setup slack, sign-off          +0.756 ns                   +0.420 ns
+Hold slack, sign-off           +0.087 ns                   +0.087 ns
+Power, workload at the period  52.1 mW                     54.2 mW
+Cells changed by the ECO       none                        1 resized (a hold delay cell)
+Outline, pins, grid, tree      as signed off               the base's, unchanged
+Scan chains                    16, as listed above         the same
+=============================  ==========================  ==========================
+
+The port budgets are shares of the period, so the chip must time the ECO revision with its own views.
+
 Hand-off views
 --------------
 
