@@ -36,3 +36,4 @@ TopMetal2      0 %             the chip only, since TopMetal2 is left to it
 =============  ==============  ==========================================================
 
 Sign-off's whole runs leave the density rules out, as before. TopMetal2 is a chip-level miss in every case.
+The block fill that followed (fill.rst) brings every other layer but Activ within its limits.

@@ -151,6 +151,17 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,094,744
      - eco_rounds.rst
+   * - metal and active fill on a copy of the base GDS
+     - a57e964
+     - filled GDS, drc and lvs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - density: AFil.g (32.6 %) and TM2.c only
+     - 
+     - fill.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of that commit, and the last one with
