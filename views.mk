@@ -85,3 +85,11 @@ views-compare:
 	  $(foreach corner,$(VIEW_CORNERS),--run $(corner) $(VIEW_LOGS)/block_$(corner).txt $(VIEW_LOGS)/model_$(corner).txt) \
 	  --tolerance-ps $(VIEW_TOLERANCE_PS) > $(VIEW_DIR)/compare.txt; \
 	  status=$$?; cat $(VIEW_DIR)/compare.txt; exit $$status
+
+# BOTH REVISIONS
+.PHONY: views-all
+views-all: $(STAMPS)/final.$(FINAL_KEY)
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views VIEW_NAME=eco VIEW_PERIOD=8.474 \
+	  VIEW_ODB=$(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
