@@ -162,6 +162,17 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - density: AFil.g (32.6 %) and TM2.c only
      - 
      - fill.rst
+   * - release 1.0: make signoff from a clean checkout, then both configurations with --release
+     - a57e964
+     - GDS, SIGNOFF PASS (both, with --release)
+     - 8.81 / 8.474
+     - +0.756 / +0.420 (sign-off)
+     - 0 / 0
+     - +0.087
+     - 0 short
+     - 0
+     - 1,094,742
+     - release.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of that commit, and the last one with

@@ -1,0 +1,55 @@
+Release 1.0
+===========
+
+Release 1.0 holds both revisions of the frozen netlist: the base at 8.81 ns and the ECO revision at
+8.474 ns. ``make signoff`` ran from a clean checkout of commit 358188b with an empty build folder, rebuilt both
+revisions to GDS and judged them, in 45 minutes on this machine:
+
+::
+
+  base: make xcheck                            pass
+  base: make scan-flush                        pass
+  base: make floorplan-final                   pass
+  base: make utilization                       pass
+  base: make clock-report                      pass
+  base: make final-timing                      pass
+  base: signoff run sardinia_fac               pass
+  base: timing at 8.474 ns                     pass
+  eco: make eco (rounds, touched count)        pass
+  eco: make eco-equiv                          pass
+  eco: make scan-flush                         pass
+  eco: signoff run sardinia_fac_eco            pass
+  verdict sardinia_fac: PASS
+  verdict sardinia_fac_eco: PASS
+
+The rebuilt base DEF was the same, byte for byte, as that of the signed-off base. The clean checkout had no
+locked limits beside it, so its lock check was not applicable. The release runs, in the working repository
+with the lock present, were these:
+
+::
+
+  signoff run signoff/sardinia_fac.toml -j 8 --release
+  SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  signoff run signoff/sardinia_fac_eco.toml -j 8 --release
+  SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+=====================================  ==========================  ==========================
+Figure (sign-off)                      Base                        ECO
+=====================================  ==========================  ==========================
+Period                                 8.81 ns                     8.474 ns
+Setup slack, slow corner               +0.756 ns                   +0.420 ns
+Hold slack                             +0.087 ns                   +0.087 ns
+Power, workload                        52.1 mW                     54.2 mW
+IR drop, VDD                           0.058 %                     0.060 %
+Cells touched by the ECO                                           1 of 72,238
+=====================================  ==========================  ==========================
+
+Unchecked
+---------
+
+- The kit's extra DRC rules, left out as at a release over 10,000 cells.
+- The density rules, outside sign-off's runs. The signed-off GDS files carry no metal fill. ``make fill``
+  adds it to a copy, which passed DRC (but for the density of Activ and TopMetal2) and LVS for the base
+  (fill.rst). The ECO revision's GDS has not been filled and checked.
+- The inside of the SRAMs, which DRC and LVS take as black boxes.
