@@ -88,3 +88,18 @@ Open points
 The script takes 10 minutes on 4 threads (25 on one) and adds 908,000 squares. In sign-off, the density
 rules took 12 minutes of one thread on the filled GDS, against 21 on the bare one, and drc and lvs took
 34 minutes together with 3 jobs.
+
+ECO revision
+------------
+
+The same stage on the ECO revision's GDS (``make fill FILL_GDS_IN=build/flow/results/ihp-sg13g2/sardinia_fac/eco/6_final.gds
+FILL_GDS_OUT=build/fill/eco/6_final_fill.gds``, 435 s on 8 threads) gave the base's densities to two decimals, since
+the ECO resized one cell. Sign-off's drc with the density rules and lvs, on a copy of the configuration that
+points at the filled GDS, ended the same way as on the base:
+
+::
+
+  PASS  lvs          12 of 12 items passed, 1029 s
+  FAIL  drc          3 of 5 items passed, 1293 s
+        fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+        fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'

@@ -50,6 +50,6 @@ Unchecked
 
 - The kit's extra DRC rules, left out as at a release over 10,000 cells.
 - The density rules, outside sign-off's runs. The signed-off GDS files carry no metal fill. ``make fill``
-  adds it to a copy, which passed DRC (but for the density of Activ and TopMetal2) and LVS for the base
-  (fill.rst). The ECO revision's GDS has not been filled and checked.
+  adds it to a copy, which passed DRC (but for the density of Activ and TopMetal2) and LVS for both
+  revisions after the release runs (fill.rst).
 - The inside of the SRAMs, which DRC and LVS take as black boxes.

@@ -30,7 +30,7 @@ The block is implemented flat, as one level, so timing across a hierarchy of par
 | outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um = 4,670,520 um2, 52.9% at the floorplan, 53.7% routed | the same outline | base_outline |
 | static IR drop at most 3% per rail | VDD 0.058%, VSS 0.042% | VDD 0.060%, VSS 0.043% | base_outline, eco_rounds |
 | DRC and LVS, no waiver | 0 markers (extra rules left out, as at a release), LVS clean | the same | base_outline, eco_rounds |
-| density rules of the kit | unfilled: miss on every layer; with `make fill`: Activ 32.6% (min 35%) and TopMetal2 (chip) miss | unfilled: not run | density, fill |
+| density rules of the kit | unfilled: miss on every layer; with `make fill`: Activ 32.6% (min 35%) and TopMetal2 (chip) miss | with `make fill`: the same two misses | density, fill |
 | power in the sustained workload | 52.1 mW | 54.2 mW | base_outline, eco_rounds |
 | coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | the same | sign-off coverage |
 | mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | the same | sign-off mutants |
@@ -71,8 +71,8 @@ Open:
 - Density. The signed-off GDS files carry no fill, and the kit's density rules miss on every layer
   (runs/density.rst). `make fill` adds metal and active fill to a copy: on the base, DRC then misses only
   Activ (32.6% against 35%, as cells cover 94% of the die) and TopMetal2 (the chip's), and LVS passes
-  (runs/fill.rst). The filled copy is not what sign-off judged, and the ECO revision's GDS has not been
-  filled. Sign-off's whole runs leave the density rules out.
+  (runs/fill.rst), and the ECO revision's filled copy gives the same. The filled copies are not what the
+  whole sign-off runs judged, and those runs leave the density rules out.
 - The kit's extra DRC rules were not run, and the DRM tables are checked against public implementations, not
   against the standard's own tables (DRM parameters section).
 - The ECO's own setup repair was tried only at 7.9 ns, where it stopped at about -0.1 ns on the SRAM read
