@@ -27,13 +27,13 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
 key = $(shell { echo '$(2)'; cat $(sort $(1)); } | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call key,tools/synth.tcl tools/tools.mk $(RTL_SOURCES) $(CONSTRAINTS),$(RTL_SOURCES))
 FLOORPLAN_KEY := $(call key,flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(SYNTH_KEY))
-PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/load.tcl flow/repair_timing.tcl,$(FLOORPLAN_KEY))
+PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl flow/repair_timing.tcl,$(FLOORPLAN_KEY))
 CHECK_KEY := $(call key,flow/load.tcl flow/checks.tcl flow/report_timing.tcl,$(PLACE_KEY))
 SCAN_CHECK_KEY := $(call key,scripts/check_floorplan.py,$(PLACE_KEY))
 CTS_KEY := $(call key,flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk $(CONSTRAINTS),$(PLACE_KEY))
 GRT_KEY := $(call key,flow/grt_post.tcl tools/route_gate.py,$(CTS_KEY))
-ROUTE_KEY := $(call key,flow/write_def.tcl,$(GRT_KEY))
-FINAL_KEY := $(call key,flow/write_def.tcl,$(ROUTE_KEY))
+ROUTE_KEY := $(call key,flow/write_def.tcl flow/decap.tcl,$(GRT_KEY))
+FINAL_KEY := $(call key,flow/write_def.tcl fill.mk scripts/fill_gds.py,$(ROUTE_KEY))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
@@ -117,9 +117,11 @@ $(STAMPS)/route.$(ROUTE_KEY): $(STAMPS)/grt.$(GRT_KEY)
 
 # FINAL REPORT AND GDS
 # The final DEF is written by the report step, and the GDS is merged from it with the SRAMs' own layouts.
+# Metal and active fill then go into a copy of it, 6_final_fill.gds, which is the block's GDS.
 $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(call fill_gds,$(RESULTS)/6_final.gds,$(RESULTS)/6_final_fill.gds)
 	rm -f $(STAMPS)/final.*
 	touch $@
 
@@ -138,11 +140,38 @@ power-sources: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	python3 scripts/power_sources.py --def $(RESULTS)/2_floorplan.def --settings flow/config.mk \
 	  --config signoff/sardinia_fac.toml
 
+# IR DROP WITH HALF THE FEEDS
+# Sign-off's ir check on a copy of the configuration that feeds the grid from every second TopMetal2 rail of
+# each supply, as if the chip ran its rails at twice the pitch.
+IR_SPARSE_DIR := $(BUILD)/ir_sparse
+.PHONY: ir-sparse
+ir-sparse: $(STAMPS)/final.$(FINAL_KEY)
+	rm -rf $(IR_SPARSE_DIR)
+	mkdir -p $(IR_SPARSE_DIR)
+	cp signoff/sardinia_fac.toml $(IR_SPARSE_DIR)/sardinia_fac.toml
+	python3 scripts/power_sources.py --def $(RESULTS)/2_floorplan.def --settings flow/config.mk \
+	  --config $(IR_SPARSE_DIR)/sardinia_fac.toml --rail-step 2 --write
+	signoff run $(IR_SPARSE_DIR)/sardinia_fac.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_SPARSE_DIR)/signoff
+
+# DECAP AGAINST THE CHARGE OF A CYCLE
+# Reads each instance's power from the last whole sign-off run of the base.
+.PHONY: decap-budget
+decap-budget: $(STAMPS)/final.$(FINAL_KEY)
+	test -s $(BUILD)/signoff/sardinia_fac/power/instances.tsv || { echo "no sign-off power: run make signoff first"; exit 1; }
+	python3 scripts/decap_budget.py --def $(RESULTS)/6_final.def --instances $(BUILD)/signoff/sardinia_fac/power/instances.tsv \
+	  --settings flow/config.mk --period 8.81 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(ADDITIONAL_LEFS))
+
+# CHECKS OF A ROUTED REVISION
+# The base by default. The ECO revision passes its own results folder.
+CHECK_RESULTS ?= $(RESULTS)
+CLOCK_REPORT = $(REPORTS)/clock_report_$(notdir $(patsubst %/,%,$(CHECK_RESULTS))).rpt
+
 # CLOCK TREES AT THE PORT AND CROSSING REGISTERS
 clock-report: $(STAMPS)/final.$(FINAL_KEY)
-	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \
-	  $(PNR_CMD) flow/clock_report.tcl > $(REPORTS)/clock_report.rpt 2>&1 || { tail -5 $(REPORTS)/clock_report.rpt; exit 1; }
-	sed -n '/^PORT REGISTERS/,$$p' $(REPORTS)/clock_report.rpt
+	ODB_FILE=$(CHECK_RESULTS)/6_final.odb SPEF_FILE=$(CHECK_RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \
+	  $(PNR_CMD) flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1 || { tail -5 $(CLOCK_REPORT); exit 1; }
+	sed -n '/^PORT REGISTERS/,$$p' $(CLOCK_REPORT)
 
 # ROUTED TIMING AT BOTH PERIODS
 final-timing: $(STAMPS)/final.$(FINAL_KEY)
@@ -155,7 +184,7 @@ final-timing: $(STAMPS)/final.$(FINAL_KEY)
 # FLOORPLAN AND SCAN CHAINS OF THE ROUTED DESIGN
 floorplan-final: $(STAMPS)/final.$(FINAL_KEY)
 	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
-	  --placed $(RESULTS)/6_final.def
+	  --placed $(CHECK_RESULTS)/6_final.def
 
 # BASE TIMING AT THE ECO PERIOD
 # Times the signed-off base at 8.474 ns with sign-off's own parasitics, as the ECO revision's starting point.
@@ -171,7 +200,7 @@ base-at-eco-period: $(STAMPS)/final.$(FINAL_KEY)
 # UTILIZATION OF THE ROUTED DESIGN
 UTILIZATION_MAX := 60
 utilization: $(STAMPS)/final.$(FINAL_KEY)
-	python3 scripts/utilization.py --def $(RESULTS)/6_final.def --core "$(CORE_AREA)" --max $(UTILIZATION_MAX) \
+	python3 scripts/utilization.py --def $(CHECK_RESULTS)/6_final.def --core "$(CORE_AREA)" --max $(UTILIZATION_MAX) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
 
 # SIGN-OFF
@@ -189,9 +218,13 @@ signoff: $(STAMPS)/final.$(FINAL_KEY)
 	done; \
 	step "base: signoff run sardinia_fac" signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS); \
 	step "base: timing at 8.474 ns" $(MAKE) --no-print-directory base-at-eco-period THREADS=$(THREADS); \
+	step "base: make decap-budget" $(MAKE) --no-print-directory decap-budget THREADS=$(THREADS); \
 	step "eco: make eco (rounds, touched count)" $(MAKE) --no-print-directory eco THREADS=$(THREADS); \
 	step "eco: make eco-equiv" $(MAKE) --no-print-directory eco-equiv THREADS=$(THREADS); \
 	step "eco: make scan-flush" $(MAKE) --no-print-directory scan-flush SCAN_FLUSH_ODB=$(ECO_ODB) THREADS=$(THREADS); \
+	for target in floorplan-final utilization clock-report; do \
+	  step "eco: make $$target" $(MAKE) --no-print-directory $$target CHECK_RESULTS=$(dir $(ECO_ODB)) THREADS=$(THREADS); \
+	done; \
 	step "eco: signoff run sardinia_fac_eco" signoff run signoff/sardinia_fac_eco.toml -j $(SIGNOFF_JOBS); \
 	for name in sardinia_fac sardinia_fac_eco; do \
 	  python3 -c "import json, sys; report = json.load(open(sys.argv[1])); print(f'verdict {sys.argv[2]}: {report[\"verdict\"]}')" \

@@ -2,7 +2,7 @@
 # The base revision by default. The ECO revision passes its own database, GDS, period and name.
 VIEW_NAME ?= base
 VIEW_ODB ?= $(RESULTS)/6_final.odb
-VIEW_GDS ?= $(VIEW_ODB:.odb=.gds)
+VIEW_GDS ?= $(VIEW_ODB:.odb=_fill.gds)
 VIEW_PERIOD ?= 8.81
 VIEW_DIR ?= $(BUILD)/views/$(VIEW_NAME)
 VIEW_LOGS := $(VIEW_DIR)/logs

@@ -15,7 +15,7 @@ ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 # The base database is hashed only when an ECO target is asked for, because it is large.
 ifneq ($(filter eco%,$(MAKECMDGOALS)),)
 ECO_BASE_SUM := $(shell sha256sum $(RESULTS)/6_final.odb 2>/dev/null | cut -c1-16)
-ECO_KEY := $(call key,eco/eco.mk eco/round.tcl flow/load.tcl flow/fastroute.tcl flow/config.mk tools/tools.mk \
+ECO_KEY := $(call key,eco/eco.mk eco/round.tcl flow/load.tcl flow/fastroute.tcl flow/decap.tcl flow/config.mk tools/tools.mk fill.mk scripts/fill_gds.py \
   scripts/touched_count.py $(CONSTRAINTS),$(ECO_BASE_SUM) $(ECO_PERIOD) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 endif
 
@@ -59,6 +59,7 @@ $(ECO_STAMPS)/eco.$(ECO_KEY):
 	@! grep -m 5 -E "Invalid via name|[Cc]ould not|ERROR" $(ECO_LOGS)/6_1_merge.log \
 	  && grep -q "No orphan cells" $(ECO_LOGS)/6_1_merge.log \
 	  || { echo "ECO: the GDS merge lost vias or cells, see $(ECO_LOGS)/6_1_merge.log"; exit 1; }
+	$(call fill_gds,$(ECO_RESULTS)/6_final.gds,$(ECO_RESULTS)/6_final_fill.gds)
 
 # CHANGES AND POWER SOURCES
 	python3 scripts/touched_count.py --base $(ECO_DIR)/base/6_final.def --revised $(ECO_RESULTS)/6_final.def \

@@ -1,3 +1,4 @@
+set eco_dir [file dirname [info script]]
 source [file join [file dirname [info script]] .. flow load.tcl]
 source [file join [file dirname [info script]] .. flow fastroute.tcl]
 set block [ord::get_db_block]
@@ -274,6 +275,14 @@ foreach name [dict keys $touched] {
   }
 }
 puts "round $round: [dict size $touched] nets to route again"
+
+# DECAP
+# The fill taken out ahead of the repair held the decaps too. They go back into the free sites before the
+# touched nets are routed, as in the base.
+proc insert_decaps {} {
+  source [file join $::eco_dir .. flow decap.tcl]
+}
+insert_decaps
 
 # ROUTING
 global_route -end_incremental

@@ -47,6 +47,12 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
+
+# SPARE CELLS
+# One group of spare gates and a spare flop every 240 um by 150 um of free rows (doc/units/floorplan.rst).
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)spares.tcl
+export SPARE_PITCH_X = 240
+export SPARE_PITCH_Y = 150
 export SKIP_REPORT_METRICS = 1
 
 # SETUP REPAIR AFTER PLACEMENT
@@ -88,5 +94,10 @@ export SKIP_BUFFER_REMOVAL = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# Fill cells alone, because the kit's decap cells break rule M1.b.
+# DECAP AND FILL CELLS
+# Decap cells go into the free sites before detailed routing, where the router keeps its wires clear of
+# their Metal1 (rule M1.b). Their capacitance at the typical corner, large and small cell, comes from
+# scripts/decap_capacitance.py. Plain fill cells take the stretches of one to three sites that are left.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)decap.tcl
+export DECAP_CAP_FF = 35.5 17.9
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -17,7 +17,8 @@ foreach inst [$block getInsts] {
   set best 0
   foreach sink [$net getITerms] {
     set register [$sink getInst]
-    if {![[$register getMaster] isSequential] || [[$sink getMTerm] getName] ne "CLK"} {
+    if {![[$register getMaster] isSequential] || [[$sink getMTerm] getName] ne "CLK"
+        || [string match spare_* [$register getName]]} {
       continue
     }
     lassign [$register getLocation] x y

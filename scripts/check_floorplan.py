@@ -25,6 +25,18 @@ CHAINS = 16
 AXI_CHAIN = 15
 TOP_LAYER = "TopMetal1"
 SCAN_ENABLE_FANOUT = 32
+SPARE_GROUP = {
+    "sg13g2_inv_2": (2, ["A"]),
+    "sg13g2_buf_4": (1, ["A"]),
+    "sg13g2_nand2_2": (2, ["A", "B"]),
+    "sg13g2_nor2_2": (2, ["A", "B"]),
+    "sg13g2_a21oi_2": (1, ["A1", "A2", "B1"]),
+    "sg13g2_o21ai_1": (1, ["A1", "A2", "B1"]),
+    "sg13g2_mux2_2": (1, ["A0", "A1", "S"]),
+    "sg13g2_xor2_1": (1, ["A", "B"]),
+    "sg13g2_dfrbp_1": (1, ["D", "RESET_B"]),
+}
+SPARE_GROUPS_MIN = 70
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 THROUGH_PINS = {"A": "X", "CLK": "GCLK"}
 
@@ -358,7 +370,7 @@ def check_chains(design, failures):
     netlist = Netlist(design)
     flops = [name for name, component in design.components.items() if component["master"].startswith("sg13g2_sdf")]
     plain = [name for name, component in design.components.items()
-             if re.match(r"sg13g2_dfrbpq?_\d", component["master"])]
+             if re.match(r"sg13g2_dfrbpq?_\d", component["master"]) and not name.startswith("spare_")]
     failures.check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
     stitched = set()
     for index in range(CHAINS):
@@ -400,6 +412,64 @@ def check_chains(design, failures):
                    f"{len(inverted_enables)} scan enables take scan_en inverted, such as {inverted_enables[:3]}")
 
 
+def check_spares(design, settings, failures):
+    netlist = Netlist(design)
+    pitch_x = float(settings["SPARE_PITCH_X"])
+    pitch_y = float(settings["SPARE_PITCH_Y"])
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    groups = defaultdict(list)
+    for name, component in design.components.items():
+        match = re.match(r"spare_(\d+)_(\d+)_", name)
+        if match:
+            groups[(int(match.group(1)), int(match.group(2)))].append(name)
+    failures.check(len(groups) >= SPARE_GROUPS_MIN, f"{len(groups)} spare groups, fewer than {SPARE_GROUPS_MIN}")
+
+    # MIX, TIES, OPEN OUTPUTS AND GRID PLACE
+    for (line, column), names in sorted(groups.items()):
+        label = f"spare group {line}_{column}"
+        mix = defaultdict(int)
+        ties = {name for name in names if design.components[name]["master"] == "sg13g2_tielo"}
+        for name in names:
+            master = design.components[name]["master"]
+            if name in ties:
+                continue
+            mix[master] += 1
+            for pin in SPARE_GROUP.get(master, (0, []))[1]:
+                net = netlist.pin_net.get((name, pin))
+                driver = netlist.driver.get(net)
+                failures.check(driver is not None and driver[0] in ties, f"{label}: {name}/{pin} is not tied low")
+            for pin in ("X", "Y", "Q", "Q_N"):
+                net = netlist.pin_net.get((name, pin))
+                failures.check(net is None or not netlist.loads.get(net), f"{label}: {name}/{pin} drives a load")
+            if master == "sg13g2_dfrbp_1":
+                failures.check(netlist.clock_port(name) == "core_clk", f"{label}: the spare flop is not on core_clk")
+            x, y = design.components[name]["location"]
+            grid_x = core[0] + (column + 0.5) * pitch_x
+            grid_y = core[1] + (line + 0.5) * pitch_y
+            failures.check(abs(x - grid_x) <= pitch_x / 4 and abs(y - grid_y) <= pitch_y / 4,
+                           f"{label}: {name} at ({x:.1f}, {y:.1f}) is far from its grid point")
+        failures.check(dict(mix) == {master: count for master, (count, pins) in SPARE_GROUP.items()},
+                       f"{label} holds {dict(mix)}")
+        failures.check(all(any(driver[0] == tie for driver in netlist.driver.values()) for tie in ties),
+                       f"{label}: a tie cell drives nothing")
+
+    # REACH
+    # Every register of the design must have a spare group within one grid pitch in each direction.
+    centres = []
+    for names in groups.values():
+        points = [design.components[name]["location"] for name in names]
+        centres.append((sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points)))
+    farthest = 0.0
+    for name, component in design.components.items():
+        if component["master"].startswith("sg13g2_sdf") and centres:
+            x, y = component["location"]
+            nearest = min(max(abs(x - cx) / pitch_x, abs(y - cy) / pitch_y) for cx, cy in centres)
+            farthest = max(farthest, nearest)
+    spares = sum(len(names) for names in groups.values())
+    print(f"spare cells: {len(groups)} groups, {spares} cells with their ties, farthest register {farthest:.2f} pitches away")
+    failures.check(centres and farthest <= 1.0, f"a register lies {farthest:.2f} grid pitches from the nearest spare group")
+
+
 def check_layers(design, settings, failures):
     failures.check(settings.get("MAX_ROUTING_LAYER") == TOP_LAYER,
                    f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {TOP_LAYER}")
@@ -431,6 +501,11 @@ def plant(fault, placed):
         placed.nets["planted_net"] = [("planted_inverter", "Y"), (flop, pin)]
     elif fault == "blockage":
         placed.blockages = [blockage for blockage in placed.blockages if blockage["partial"]]
+    elif fault == "spare":
+        name = next(name for name in placed.components if re.match(r"spare_\d+_\d+_nand2_2", name))
+        for net, connections in placed.nets.items():
+            if (name, "B") in connections:
+                connections.remove((name, "B"))
 
 
 def main():
@@ -438,7 +513,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--plant", choices=["orientation", "pin", "chain", "inverter", "enable", "blockage"])
+    parser.add_argument("--plant", choices=["orientation", "pin", "chain", "inverter", "enable", "blockage", "spare"])
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -460,6 +535,7 @@ def main():
     check_blockages(placed, row_boxes, failures)
     check_pins(placed, settings, failures)
     check_chains(placed, failures)
+    check_spares(placed, settings, failures)
     check_layers(placed, settings, failures)
 
     for failure in failures:

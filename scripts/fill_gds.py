@@ -231,7 +231,7 @@ def main():
     layout.write(args.output, options)
     log(f"wrote {args.output} in {time.time() - start:.0f} s")
     if failed:
-        log(f"fill: density still out of limits on {', '.join(failed)}")
+        sys.exit(f"fill: density still out of limits on {', '.join(failed)}")
 
 
 if __name__ == "__main__":

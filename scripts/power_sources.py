@@ -55,7 +55,7 @@ def read_core_top(settings_path):
     fail(f"{settings_path} sets no CORE_AREA")
 
 
-def source_points(units, straps, core_top):
+def source_points(units, straps, core_top, step=1):
     points = {}
     for name, found in straps.items():
         points[name] = []
@@ -64,7 +64,7 @@ def source_points(units, straps, core_top):
             level = round(y * units)
             xs = sorted({x for x, low, high in found if low <= level <= high})
             points[name] += [(x / units, y) for x in xs]
-            y = round(y + RAIL_PITCH, 3)
+            y = round(y + step * RAIL_PITCH, 3)
     return points
 
 
@@ -93,10 +93,11 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--write", action="store_true", help="rewrite the lists in the configuration")
+    parser.add_argument("--rail-step", type=int, default=1, help="feed from every n-th rail of each supply")
     args = parser.parse_args()
 
     units, straps = read_straps(args.def_path)
-    points = source_points(units, straps, read_core_top(args.settings))
+    points = source_points(units, straps, read_core_top(args.settings), args.rail_step)
     block = toml_block(points)
     text, match = configured_block(args.config)
     counts = ", ".join(f"{name} {len(points[name])}" for name in ("VDD", "VSS"))

@@ -66,7 +66,9 @@ def main():
     touched = added | removed | resized | moved
     share = 100.0 * len(touched) / len(base)
 
-    print(f"base cells {len(base)} (fill, tap and end cells excluded)")
+    spares = sum(1 for name in base if name.startswith("spare_"))
+    print(f"base cells {len(base)}, among them {spares} spare cells and their ties (fill, decap, tap and end cells "
+          "excluded)")
     print(f"added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}")
     print(f"touched {len(touched)} of {len(base)}: {share:.3f} % (at most {args.max_percent} %)")
     if share > args.max_percent:

@@ -6,11 +6,12 @@ patience = 2
 [files]
 synth = "build/synth/sardinia_fac.v"
 def = "build/flow/results/ihp-sg13g2/sardinia_fac/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/sardinia_fac/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/sardinia_fac/base/6_final_fill.gds"
 
 # DECKS
-# Over 10,000 cells a release leaves out the kit's extra rules, and so do these runs. The density rules are
-# run on their own (runs/density.rst): the block carries no metal fill, and TopMetal2 is the chip's.
+# Over 10,000 cells a release leaves out the kit's extra rules, and so do these runs. The GDS carries the
+# block's fill, and the density rules run on their own (runs/production_layout.rst), because TopMetal2 is
+# the chip's and misses its minimum in the block.
 [decks]
 extra_rules = false
 

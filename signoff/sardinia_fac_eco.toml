@@ -10,7 +10,7 @@ LAYOUT = "build/flow/results/ihp-sg13g2/sardinia_fac/eco"
 [files]
 synth = "build/synth/sardinia_fac.v"
 def = "$LAYOUT/6_final.def"
-gds = "$LAYOUT/6_final.gds"
+gds = "$LAYOUT/6_final_fill.gds"
 
 # FROZEN
 # The start is the copy of the routed base that the ECO took (make eco), so that a later rebuild of the base
@@ -20,8 +20,9 @@ start = "build/eco/base/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "logic"]
 
 # DECKS
-# Over 10,000 cells a release leaves out the kit's extra rules, and so do these runs. The density rules are
-# run on their own (runs/density.rst): the block carries no metal fill, and TopMetal2 is the chip's.
+# Over 10,000 cells a release leaves out the kit's extra rules, and so do these runs. The GDS carries the
+# block's fill, and the density rules run on their own (runs/production_layout.rst), because TopMetal2 is
+# the chip's and misses its minimum in the block.
 [decks]
 extra_rules = false
 

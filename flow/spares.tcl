@@ -1,0 +1,162 @@
+# SPARE CELLS
+# Groups of spare gates and one spare flop stand on a regular grid over the core, wherever the group fits
+# on free rows away from the SRAMs and the blocked gaps. Detailed placement then legalizes them.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set pitch_x $::env(SPARE_PITCH_X)
+set pitch_y $::env(SPARE_PITCH_Y)
+set clearance 10.0
+
+# GROUP
+# Each entry is a master, a count and the input pins that are tied low. The flop's clock pin joins core_clk.
+set group {
+  {sg13g2_inv_2    2 {A}}
+  {sg13g2_buf_4    1 {A}}
+  {sg13g2_nand2_2  2 {A B}}
+  {sg13g2_nor2_2   2 {A B}}
+  {sg13g2_a21oi_2  1 {A1 A2 B1}}
+  {sg13g2_o21ai_1  1 {A1 A2 B1}}
+  {sg13g2_mux2_2   1 {A0 A1 S}}
+  {sg13g2_xor2_1   1 {A B}}
+  {sg13g2_dfrbp_1  1 {D RESET_B}}
+}
+set tie_master [$db findMaster sg13g2_tielo]
+set tie_fanout 8
+set spare_clock [$block findNet core_clk]
+if {$spare_clock eq "NULL"} {
+  error "spare cells: no core_clk net"
+}
+
+# FREE AREA
+# A grid point is used when its group's box, with a clearance, lies on rows and clear of macros and hard
+# placement blockages.
+set ::spare_obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::spare_obstacles [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    lappend ::spare_obstacles [$blockage getBBox]
+  }
+}
+set ::spare_rows {}
+foreach row [$block getRows] {
+  lappend ::spare_rows [$row getBBox]
+}
+
+proc box_is_free {left bottom right top} {
+  foreach box $::spare_obstacles {
+    if {$left < [$box xMax] && $right > [$box xMin] && $bottom < [$box yMax] && $top > [$box yMin]} {
+      return 0
+    }
+  }
+  set covered 0
+  foreach row $::spare_rows {
+    if {$left >= [$row xMin] && $right <= [$row xMax] && $bottom < [$row yMax] && $top > [$row yMin]} {
+      incr covered [expr {min($top, [$row yMax]) - max($bottom, [$row yMin])}]
+    }
+  }
+  return [expr {$covered >= $top - $bottom}]
+}
+
+# GRID
+set width 0.0
+foreach entry $group {
+  lassign $entry name count pins
+  set width [expr {$width + $count * [[$db findMaster $name] getWidth] / $dbu}]
+}
+set group_width [expr {($width + 3 * [$tie_master getWidth] / $dbu) / 2.0 + 2.0}]
+set group_height [expr {2 * [[lindex $::spare_rows 0] dy] / $dbu}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / $dbu}]
+set core_bottom [expr {[$core yMin] / $dbu}]
+set columns [expr {int(floor(([$core xMax] / $dbu - $core_left) / $pitch_x))}]
+set lines [expr {int(floor(([$core yMax] / $dbu - $core_bottom) / $pitch_y))}]
+set spare_count 0
+set group_count 0
+set skipped 0
+for {set line 0} {$line < $lines} {incr line} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$core_left + ($column + 0.5) * $pitch_x - $group_width / 2}]
+    set y [expr {$core_bottom + ($line + 0.5) * $pitch_y - $group_height / 2}]
+    set margin [expr {int($clearance * $dbu)}]
+    if {![box_is_free [expr {int($x * $dbu) - $margin}] [expr {int($y * $dbu) - $margin}] \
+          [expr {int(($x + $group_width) * $dbu) + $margin}] [expr {int(($y + $group_height) * $dbu) + $margin}]]} {
+      incr skipped
+      continue
+    }
+
+    # CELLS
+    # Two rows of cells, left to right, with the tie cells first.
+    set prefix spare_${line}_${column}
+    set cursor_x $x
+    set cursor_y $y
+    set placed_width 0.0
+    set tie_nets {}
+    set tie_loads $tie_fanout
+    set index 0
+    set cells {}
+    foreach entry $group {
+      lassign $entry name count pins
+      for {set copy 0} {$copy < $count} {incr copy} {
+        lappend cells [list $name $pins]
+      }
+    }
+    set total_ties 0
+    foreach cell $cells {
+      incr total_ties [llength [lindex $cell 1]]
+    }
+    set tie_count [expr {($total_ties + $tie_fanout - 1) / $tie_fanout}]
+    for {set tie 0} {$tie < $tie_count} {incr tie} {
+      set inst [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie]
+      set net [odb::dbNet_create $block ${prefix}_low_$tie]
+      [$inst findITerm L_LO] connect $net
+      lappend tie_nets $net
+      lappend cells [list $inst {}]
+    }
+    set cells [concat [lrange $cells end-[expr {$tie_count - 1}] end] [lrange $cells 0 end-$tie_count]]
+    set tie_index 0
+    set tie_used 0
+    foreach cell $cells {
+      lassign $cell item pins
+      if {[string match sg13g2_* $item]} {
+        set inst [odb::dbInst_create $block [$db findMaster $item] ${prefix}_[string range $item 7 end]_$index]
+        incr index
+        foreach pin $pins {
+          if {$tie_used == $tie_fanout} {
+            incr tie_index
+            set tie_used 0
+          }
+          [$inst findITerm $pin] connect [lindex $tie_nets $tie_index]
+          incr tie_used
+        }
+        if {[[$inst getMaster] isSequential]} {
+          [$inst findITerm CLK] connect $spare_clock
+        } else {
+          $inst setDoNotTouch 1
+        }
+        incr spare_count
+      } else {
+        set inst $item
+        $inst setDoNotTouch 1
+      }
+      set cell_width [expr {[[$inst getMaster] getWidth] / $dbu}]
+      if {$cursor_x + $cell_width > $x + $group_width} {
+        set cursor_x $x
+        set cursor_y [expr {$y + $group_height / 2}]
+      }
+      $inst setLocation [expr {int($cursor_x * $dbu)}] [expr {int($cursor_y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      set cursor_x [expr {$cursor_x + $cell_width}]
+    }
+    foreach net $tie_nets {
+      $net setDoNotTouch 1
+    }
+    incr group_count
+  }
+}
+global_connect
+puts "spare cells: $group_count groups, $spare_count spare cells, $skipped grid points skipped, pitch $pitch_x x $pitch_y um"
