@@ -205,8 +205,10 @@ utilization: $(STAMPS)/final.$(FINAL_KEY)
 
 # SIGN-OFF
 # Both revisions are built and judged, and every check runs even after one has failed. The summary lists each
-# step with its outcome and each configuration with its verdict, and the target fails if anything failed.
+# step with its outcome and each configuration with its verdict, and the target fails if anything failed. A
+# release passes SIGNOFF_FLAGS=--release.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 ECO_ODB := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
 signoff: $(STAMPS)/final.$(FINAL_KEY)
@@ -216,7 +218,7 @@ signoff: $(STAMPS)/final.$(FINAL_KEY)
 	for target in xcheck scan-flush floorplan-final utilization clock-report final-timing; do \
 	  step "base: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
 	done; \
-	step "base: signoff run sardinia_fac" signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS); \
+	step "base: signoff run sardinia_fac" signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	step "base: timing at 8.474 ns" $(MAKE) --no-print-directory base-at-eco-period THREADS=$(THREADS); \
 	step "base: make decap-budget" $(MAKE) --no-print-directory decap-budget THREADS=$(THREADS); \
 	step "eco: make eco (rounds, touched count)" $(MAKE) --no-print-directory eco THREADS=$(THREADS); \
@@ -225,7 +227,7 @@ signoff: $(STAMPS)/final.$(FINAL_KEY)
 	for target in floorplan-final utilization clock-report; do \
 	  step "eco: make $$target" $(MAKE) --no-print-directory $$target CHECK_RESULTS=$(dir $(ECO_ODB)) THREADS=$(THREADS); \
 	done; \
-	step "eco: signoff run sardinia_fac_eco" signoff run signoff/sardinia_fac_eco.toml -j $(SIGNOFF_JOBS); \
+	step "eco: signoff run sardinia_fac_eco" signoff run signoff/sardinia_fac_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	for name in sardinia_fac sardinia_fac_eco; do \
 	  python3 -c "import json, sys; report = json.load(open(sys.argv[1])); print(f'verdict {sys.argv[2]}: {report[\"verdict\"]}')" \
 	    $(BUILD)/signoff/$$name/report.json $$name >> $(SIGNOFF_SUMMARY) 2>/dev/null \
@@ -237,6 +239,11 @@ include tools/equiv.mk
 include checks.mk
 include eco/eco.mk
 include views.mk
+
+# MAP OF LOGIC, DECAP, FILL AND SPARE CELLS
+cell-map: $(STAMPS)/final.$(FINAL_KEY)
+	python3 scripts/cell_map.py --def $(CHECK_RESULTS)/6_final.def --output $(REPORTS)/cell_map.png \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
 
 picture: place
 	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
