@@ -213,3 +213,44 @@ These were found while the units were written and placed. Each is fixed or expla
      - TopMetal2 density is the chip's by the specification. The other layers need block fill, which is
        open (run record "Density rules on the base").
      - Sign-off's drc with the density rules, once.
+   * - P11
+     - The free sites held plain fill alone, so the block had no decoupling of its own for the 0.38 nC that
+       the workload draws in a cycle.
+     - serious
+     - Every free stretch of the rows takes decap cells before detailed routing, those beside the clock
+       leaves, the add-compare-select registers and the multipliers first. 5.23 nF in 153,351 cells hold a
+       whole cycle's charge to a droop of 6.4 % (floorplan, Decoupling).
+     - ``make decap-budget`` on sign-off's power of each instance, and sign-off's drc (M1.b) and routing
+       on the base with decap.
+   * - P12
+     - The filled copy of the GDS missed the kit's global Activ density (32.6 % against 35 %).
+     - minor
+     - The decap cells bring Activ to 37.5 % before fill and 41.0 % with the Activ fill of the core ring and
+       the SRAM gaps.
+     - Sign-off's drc with the density rules on the filled GDS of both revisions.
+   * - P13
+     - The signed-off GDS carried no fill, so the chip would have received a layout other than the one that
+       was judged for density.
+     - minor
+     - The flow fills the merged GDS itself (``6_final_fill.gds``). Sign-off and ``make views`` take that file
+       in both revisions.
+     - Whole sign-off runs of both revisions on the filled GDS.
+   * - P14
+     - The block had no spare cells, so a functional fix in a later stepping would have needed every mask.
+     - serious
+     - 79 groups of twelve spare cells on a 240 x 150 um grid over bands and channels, tied low and
+       ``dont_touch``, with a spare flop on the core_clk tree in each (floorplan, Spare cells).
+     - ``make floorplan-final``, which fails on an untied spare input, and sign-off's equiv, structure and
+       clocks checks with the spares in.
+   * - P15
+     - The README named release 1.0 by a tag that the landed repository does not carry.
+     - minor
+     - Releases are named by commit in the README and the release record.
+     - None needed.
+   * - P16
+     - The static IR drop fell from 0.39 % to 0.06 % between two sign-off runs and the cause was not recorded.
+     - minor
+     - The layout of the first run (b7ea8a6) with its own source list reads 0.055 % under the sign-off
+       command now installed, so the change came from the command, not from the layout or the sources
+       (run record "Production layout"). The chip's share is now given with half the feeds as well.
+     - ``make ir-sparse``, sign-off's ir check with every second TopMetal2 rail.

@@ -22,13 +22,13 @@ mean. Both revisions have the same trees, since the ECO keeps the tree frozen.
 =========  ==========  =====================  =====================  =====================
 Clock      Figure      Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
 =========  ==========  =====================  =====================  =====================
-core_clk   insertion   1.761 ns               1.113 ns               0.746 ns
-core_clk   port skew   0.084 ns               0.060 ns               0.052 ns
-axi_clk    insertion   1.792 ns               1.125 ns               0.765 ns
-axi_clk    port skew   0.019 ns               0.010 ns               0.009 ns
+core_clk   insertion   1.791 ns               1.127 ns               0.751 ns
+core_clk   port skew   0.083 ns               0.048 ns               0.035 ns
+axi_clk    insertion   1.816 ns               1.139 ns               0.773 ns
+axi_clk    port skew   0.016 ns               0.014 ns               0.014 ns
 =========  ==========  =====================  =====================  =====================
 
-These are the figures of the base's sign-off, in the run record "Base at the 53 % outline". A chain of buffers at the root of
+These are the figures of the base's sign-off, in the run record "Production layout". A chain of buffers at the root of
 the axi_clk tree holds it within 0.03 ns of core_clk, so that paths between the domains see the two trees
 as one.
 
@@ -64,17 +64,33 @@ Power
 
 The static IR drop limit of 3 % holds for each rail from the chip's supply to the cells, so the chip's
 grid and the block share it. The block's own drop, fed at ideal crossings with the workload's activity
-(52.1 mW at the typical corner), is small:
+(54.3 mW at the typical corner), is small. With every second rail of each supply left out, as if the chip
+ran its TopMetal2 rails at 302.4 um, it hardly changes (``make ir-sparse``):
 
-=======  ==========================  ==================  ====================================
-Rail     Worst drop in the block     Share of 3 %        Left to the chip's grid and rails
-=======  ==========================  ==================  ====================================
-VDD      0.69 mV (0.058 %)           1.9 %               2.94 % (35.3 mV at 1.2 V)
-VSS      0.50 mV (0.042 %)           1.4 %               2.96 % (35.5 mV at 1.2 V)
-=======  ==========================  ==================  ====================================
+=======  ==========================  ==========================  ==============  ================================
+Rail     Worst drop, every rail      Worst drop, every second    Share of 3 %    Left to the chip's grid and
+                                     rail                                        rails
+=======  ==========================  ==========================  ==============  ================================
+VDD      1.28 mV (0.106 %)           1.29 mV (0.107 %)           3.6 %           2.89 % (34.7 mV at 1.2 V)
+VSS      0.45 mV (0.038 %)           0.52 mV (0.043 %)           1.4 %           2.96 % (35.5 mV at 1.2 V)
+=======  ==========================  ==========================  ==============  ================================
 
-We ask the chip to keep the drop of its grid and TopMetal2 rails at the crossings within 2.5 % of the
-supply, which leaves the block eight times its measured drop.
+The worst VDD point lies at the east edge of the core, 49 um east of the last VDD strap, where clock leaves and
+the estimator's output registers are fed along the Metal1 rails. The drop there comes from the rails, not
+from the distance between the feeds, which is why half the feeds change it by 0.01 mV. We ask the chip to keep
+the drop of its grid and TopMetal2 rails at the crossings within 2.5 % of the supply, which leaves the block
+more than twenty times its measured drop. Rails at twice the pitch (VDD at y = 75.6 + 302.4 k um, VSS at
+y = 151.2 + 302.4 k um, k = 0 to 5) are enough for the block's static drop.
+
+The block carries its own decoupling: 141,284 ``sg13g2_decap_8`` and 12,067 ``sg13g2_decap_4`` cells fill the
+free sites of the rows, 5.23 nF between VDD and VSS at the typical corner (4.98 nF at the slow one). Each
+decap cell joins both rails, so the same capacitance stands on VDD and on VSS. The floorplan notes give
+its share by band and channel. The chip needs no decap inside the block's outline, and its own decap
+outside it counts on top.
+
+The GDS is delivered with its metal and active fill in the block's top cell, on Metal1 to TopMetal1 and on
+Activ. The block passes the kit's density rules on every layer that it draws. TopMetal2 is the chip's, so the
+chip's own fill must bring TopMetal2 to its density over the block (rule TM2.c).
 
 Pins
 ----
@@ -102,6 +118,25 @@ Test
   core reset synchronizer and chain 15 with those of the AXI one, in stage order.
 - The lengths are those of the signed-off base. The ECO revision keeps every register and chain.
 
+Spare cells
+-----------
+
+79 groups of spare cells stand on a grid of 240 x 150 um over the whole core, each with two inverters, a
+buffer, two NAND2, two NOR2, an AOI21, an OAI21, a 2:1 multiplexer, an XOR2 and a flop with reset, and three
+tie cells. Their names are ``spare_<line>_<column>_<cell>_<index>``. A metal-only change uses them as
+follows:
+
+- Pick the group nearest the logic to change. Every register has one within 240 um across and 150 um up.
+- Cut the spare's input from its tie net and connect it to the signals it needs, and connect its open output
+  to the load. Unused inputs stay on the tie nets, which reach every input of the group.
+- The spare flop is already on a leaf of the core_clk tree and held in reset by its tie (D and RESET_B low).
+  A fix moves RESET_B to the domain's reset net and D to its data, and uses Q.
+- The change is made in the routed database: the spare's pins are reconnected and only the touched nets
+  are routed again, on Metal2 to TopMetal1, with the routing steps of the timing revision's ECO rounds.
+  No cell moves, so the front-end layers and Metal1 keep their masks.
+- The ECO revision's touched count includes the spare cells and their ties in its base (73,036 cells with
+  the SRAMs), and leaves out fill and decap cells.
+
 Revisions
 ---------
 
@@ -115,11 +150,12 @@ Item                           Base                        ECO
 core_clk period                8.81 ns (113.5 MHz)         8.474 ns (118.0 MHz)
 axi_clk period                 17.62 ns                    16.948 ns
 Constraints                    func.sdc, PERIOD = 8.81     func.sdc, PERIOD = 8.474
-Setup slack, sign-off          +0.756 ns                   +0.420 ns
-Hold slack, sign-off           +0.087 ns                   +0.087 ns
-Power, workload at the period  52.1 mW                     54.2 mW
-Cells changed by the ECO       none                        1 resized (a hold delay cell)
+Setup slack, sign-off          +0.493 ns                   +0.157 ns
+Hold slack, sign-off           +0.057 ns                   +0.064 ns
+Power, workload at the period  54.3 mW                     56.5 mW
+Cells changed by the ECO       none                        1 resized, 3 added (hold)
 Outline, pins, grid, tree      as signed off               the base's, unchanged
+Decap and spare cells          as placed                   the base's, decap put back
 Scan chains                    16, as listed above         the same
 =============================  ==========================  ==========================
 
@@ -154,7 +190,8 @@ What each view holds
 =================================  ==========================================================================
 File                               Contents
 =================================  ==========================================================================
-``sardinia_fac.gds``               The final layout with the SRAMs' own layouts merged in.
+``sardinia_fac.gds``               The final layout with the SRAMs' own layouts merged in and the block's
+                                   metal and active fill in its top cell.
 ``sardinia_fac.lef``               Abstract of 2,733.60 x 1,708.56 um. Signal pins on Metal3 at the east
                                    (161) and west (125) edges and on Metal2 at the north (108) and south
                                    (36) edges, VDD and VSS on the TopMetal1 straps, and an obstruction over
@@ -178,15 +215,15 @@ Using them
   their input drivers. Their setup and hold arcs contain the block's 5% derates on its own paths but no
   clock uncertainty, so the chip adds its own. Their clock-to-output arcs are nominal, and the chip must
   derate them by 5% early and late, as the block was signed off. Each clock pin carries a minimum period
-  that includes the block's setup uncertainty (8.195 ns for core_clk and 8.432 ns for axi_clk at the slow
+  that includes the block's setup uncertainty (8.426 ns for core_clk and 8.295 ns for axi_clk at the slow
   corner).
 - The parasitics follow sign-off's extraction: the platform's nominal rules, with the via resistance of the
   technology LEF (20 ohm a cut up to Via4), and capacitance 12% over nominal at the slow corner and 12%
   under at the fast one. The factor stands in the capacitance unit (``*C_UNIT 1.12 PF`` and
   ``*C_UNIT 0.88 PF``), so a reader must apply the unit. The flow's own ``6_final.spef`` is one nominal
   extraction with the flow's via values and is not handed off.
-- Fill cells are left out of both netlists and have no parasitics. The three antenna diodes stay in both,
-  as the SPEF names their pins. The 64 unused SRAM data outputs have no parasitics, since they drive
+- Fill and decap cells are left out of both netlists and have no parasitics. The five antenna diodes and
+  the spare cells stay in both, as the SPEF names their pins. The 64 unused SRAM data outputs have no parasitics, since they drive
   nothing.
 - The SDC files give port budgets against registers inside the block (``-reference_pin``). They serve
   flat timing with the netlist and the SPEF, not timing with the model.
@@ -214,26 +251,26 @@ checks with the clock uncertainty, late and early the arrival at an output with 
 passes within 10 ps, and a missing figure fails. The ports are a stream input and output and an AXI input
 and output, each between a port and one register.
 
-These are the figures of the base revision at 8.81 ns (``make views`` on the layout of commit 787c09b,
-database checksum 85f0ae71), in ns:
+These are the figures of the base revision at 8.81 ns (``make views`` on the layout of commit 08b3cab,
+database checksum c0d030b7), in ns:
 
 ==================  ======  =======  =======  =======  =======
 Port or clock       Figure  Slow,    Slow,    Fast,    Fast,
                             block    model    block    model
 ==================  ======  =======  =======  =======  =======
-``core_clk``        period   8.195    8.195    3.375    3.375
-``axi_clk``         period   8.432    8.432    3.210    3.210
-``smp_valid``       setup   -0.726   -0.726   -0.168   -0.168
-``smp_valid``       hold     1.439    1.439    0.642    0.642
-``msc_valid``       late     2.729    2.729    1.120    1.120
-``msc_valid``       early    2.431    2.431    1.001    1.001
-``s_axi_wvalid``    setup    2.353    2.353    1.110    1.110
-``s_axi_wvalid``    hold     0.918    0.918    0.459    0.459
-``s_axi_rdata[0]``  late     3.105    3.105    1.262    1.263
-``s_axi_rdata[0]``  early    2.736    2.736    1.118    1.118
+``core_clk``        period   8.426    8.426    3.429    3.429
+``axi_clk``         period   8.295    8.295    3.215    3.215
+``smp_valid``       setup   -0.826   -0.826   -0.186   -0.186
+``smp_valid``       hold     1.542    1.542    0.660    0.660
+``msc_valid``       late     2.722    2.723    1.120    1.121
+``msc_valid``       early    2.424    2.424    1.001    1.001
+``s_axi_wvalid``    setup    2.340    2.340    1.108    1.108
+``s_axi_wvalid``    hold     1.016    1.016    0.487    0.487
+``s_axi_rdata[0]``  late     3.171    3.171    1.287    1.287
+``s_axi_rdata[0]``  early    2.790    2.790    1.139    1.139
 ==================  ======  =======  =======  =======  =======
 
-The largest difference is 0.5 ps, at the outputs. With the two models swapped between the corners, every
+The largest difference is 1.2 ps, at the outputs. On the layout of release 1.0 it was 0.5 ps. With the two models swapped between the corners, every
 figure missed by 0.46 to 5.2 ns and the check failed. With both models written in one session that loaded
 both corners, the port figures still agreed, but the fast model's minimum periods were the slow ones
 (8.195 and 8.432 ns against 3.375 and 3.210 ns), and the check failed on those two rows.

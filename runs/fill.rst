@@ -7,6 +7,9 @@ scripts/fill_gds.py on ``FILL_GDS_IN`` (the base's 6_final.gds by default) and w
 (build/fill/base/6_final_fill.gds). The stage runs again when the input GDS, the script or fill.mk change.
 The ECO revision can call the same target with its own GDS and output names.
 
+The fill has since moved into the flow's final stage, and the filled GDS is the one that sign-off judges
+(run record "Production layout"). The ``make fill`` target is gone.
+
 Fill rules
 ----------
 

@@ -1,32 +1,32 @@
 name,figure,value
 sardinia_fac,bench_cell_latency_cycles,26
 sardinia_fac,bench_cycles_per_cell,2
-sardinia_fac,cell_area_um2,1.09474e+06
+sardinia_fac,cell_area_um2,1.11059e+06
 sardinia_fac,core_area_um2,4.47946e+06
 sardinia_fac,die_area_um2,4.67052e+06
 sardinia_fac,excepted_endpoints,10
 sardinia_fac,exceptions,7
-sardinia_fac,hold_slack_ns,0.087147
+sardinia_fac,hold_slack_ns,0.056522
 sardinia_fac,max_delays_ns,26.43
 sardinia_fac,period_ns,8.81
-sardinia_fac,power_mw,52.1229
-sardinia_fac,setup_slack_ns,0.756369
+sardinia_fac,power_mw,54.3469
+sardinia_fac,setup_slack_ns,0.492745
 sardinia_fac,synth_cells,60255
 sardinia_fac,timed_endpoints,41433
-sardinia_fac,wire_length_um,3.50734e+06
+sardinia_fac,wire_length_um,3.51777e+06
 sardinia_fac_eco,bench_cell_latency_cycles,26
 sardinia_fac_eco,bench_cycles_per_cell,2
-sardinia_fac_eco,cell_area_um2,1.09474e+06
+sardinia_fac_eco,cell_area_um2,1.11061e+06
 sardinia_fac_eco,core_area_um2,4.47946e+06
 sardinia_fac_eco,die_area_um2,4.67052e+06
 sardinia_fac_eco,excepted_endpoints,10
 sardinia_fac_eco,exceptions,7
-sardinia_fac_eco,hold_slack_ns,0.087147
+sardinia_fac_eco,hold_slack_ns,0.063634
 sardinia_fac_eco,max_delays_ns,25.422
 sardinia_fac_eco,period_ns,8.474
-sardinia_fac_eco,power_mw,54.189
-sardinia_fac_eco,setup_slack_ns,0.42037
+sardinia_fac_eco,power_mw,56.4975
+sardinia_fac_eco,setup_slack_ns,0.156745
 sardinia_fac_eco,synth_cells,60255
 sardinia_fac_eco,timed_endpoints,41433
-sardinia_fac_eco,touched_cells,1
-sardinia_fac_eco,wire_length_um,3.50734e+06
+sardinia_fac_eco,touched_cells,4
+sardinia_fac_eco,wire_length_um,3.51777e+06

@@ -123,17 +123,72 @@ The chip feeds the straps from TopMetal2 rails that run west to east. We plan on
 151.2 um, two strap pitches or 40 cell rows, so that no strap runs more than 151.2 um between two feeds of
 its own net:
 
-============  ===========================  ============================================
-Supply        Rails at y (um)              Feed points on TopMetal1
-============  ===========================  ============================================
-VDD           75.6 + 151.2 k, k = 0 to 10  every VDD strap that the rail crosses (387)
+============  ============================  ============================================
+Supply        Rails at y (um)               Feed points on TopMetal1
+============  ============================  ============================================
+VDD           75.6 + 151.2 k, k = 0 to 10   every VDD strap that the rail crosses (387)
 VSS           151.2 + 151.2 k, k = 0 to 10  every VSS strap that the rail crosses (396)
-============  ===========================  ============================================
+============  ============================  ============================================
 
 The core holds 35 full VDD straps and 36 VSS straps, and two short VDD pieces over the SRAMs also lie
 under a rail. Sign-off feeds its IR analysis at exactly these crossings (``[power] sources`` in
 ``signoff/sardinia_fac.toml``). ``scripts/power_sources.py`` writes the lists from the floorplan's straps,
 and ``make power-sources`` fails when they no longer match.
+
+Decoupling
+----------
+
+Every free stretch of the standard-cell rows holds the kit's decap cells (``flow/decap.tcl``, run just before
+detailed routing, so that the router keeps its Metal1 clear of them and rule M1.b holds). A stretch takes
+the mix of ``sg13g2_decap_8`` (7 sites) and ``sg13g2_decap_4`` (4 sites) that gives it the most capacitance.
+Plain fill cells take only what is left, stretches of one to three sites. The stretches beside the clock
+tree's leaf buffers, the add-compare-select registers and the registers of the estimator's multipliers are
+filled first, although every stretch is filled in the end.
+
+The capacitance of each cell between VDD and VSS comes from ngspice with the kit's transistor models
+(``scripts/decap_capacitance.py``), small-signal at the corner's supply:
+
+================  =========  ===========  ==============  ============  ==================
+Cell              Sites      Area (um2)   Typical (fF)    Slow (fF)     Leakage, typ (nW)
+================  =========  ===========  ==============  ============  ==================
+sg13g2_decap_8    7          12.70        35.5            33.8          0.80
+sg13g2_decap_4    4          7.26         17.9            17.1          0.40
+================  =========  ===========  ==============  ============  ==================
+
+Both transistors of a decap cell are in strong inversion at the supply, where the capacitance is flat within
+2 % from 1.0 V up. The netlist has no N-well junction or rail wiring, so these values leave out a few
+percent.
+
+The charge that a region draws in one cycle is its share of the workload's power times the period over the
+supply (``scripts/decap_budget.py``, from sign-off's power of each instance at the typical corner). The droop
+column is that charge taken from the region's own decap alone, with no help from the grid:
+
+========================  ==========  ==========  ========  ==========  ===========
+Region                    Power (mW)  Charge      Decap     Decap (nF)  Droop (mV)
+                                      (pC)        cells
+========================  ==========  ==========  ========  ==========  ===========
+West channel              4.69        34.5        39,260    1.375       25 (2.1 %)
+Upper band                16.79       123.3       27,911    0.927       133 (11.1 %)
+Beside rows C1 and C2     1.89        13.9        3,670     0.123       112 (9.4 %)
+Lower band                21.77       159.9       53,408    1.797       89 (7.4 %)
+East channel              4.59        33.7        29,102    1.008       33 (2.8 %)
+SRAMs                     4.61        33.9        none      none
+Block                     54.35       399.0       153,351   5.232       76 (6.4 %)
+========================  ==========  ==========  ========  ==========  ===========
+
+We hold the block to a droop of at most 10 % of the supply (120 mV) for a whole cycle's charge, and it
+keeps 6.4 %. That is enough for three reasons:
+
+- The charge of a cycle is not drawn from the decap alone. The chip's rails refill the grid through 783
+  feed points within the cycle.
+- The bands share the decap of the channels beside them. The TopMetal1 and Metal5 mesh drops 0.69 mV at
+  the block's full current of 45 mA (integration notes), about 15 mOhm, so by that estimate a nanofarad beside
+  a band recharges it within some tens of picoseconds.
+- The capacitance of the cells that do not switch in a cycle comes on top and is not counted.
+
+The upper band holds the estimator at the highest cell density of the core and has the least free area. Taken
+alone it would droop 11.1 %, and it relies on the west and east channels, which hold 2.4 nF within 350 um
+of it. The cells' own leakage at the typical corner grows by 0.12 mW with the decap.
 
 Scan
 ----
@@ -148,6 +203,45 @@ alternately west to east and east to west:
 - scan_en reaches every flop through a buffer tree built by design repair.
 
 ``scripts/check_floorplan.py`` holds the placed design to all of the above (``make floorplan-check``).
+
+Spare cells
+-----------
+
+Spare gates for a metal-only fix stand on a grid over the whole core (``flow/spares.tcl``, right after global
+placement). Every 240 um across and 150 um up, a group is placed wherever it fits on free rows at least 10 um
+from an SRAM and from the blocked gaps. Detailed placement then legalizes the groups among the logic.
+
+=================  ======  =======================================================
+Cell               Count   Use
+=================  ======  =======================================================
+sg13g2_inv_2       2       inversion, polarity fixes
+sg13g2_buf_4       1       a buffer for a long or loaded net
+sg13g2_nand2_2     2       gating and decoding
+sg13g2_nor2_2      2       gating and decoding
+sg13g2_a21oi_2     1       an AND-OR term
+sg13g2_o21ai_1     1       an OR-AND term
+sg13g2_mux2_2      1       a select or a bypass
+sg13g2_xor2_1      1       parity, compare and counter fixes
+sg13g2_dfrbp_1     1       a register with reset
+sg13g2_tielo       3       ties, at most 8 inputs each
+=================  ======  =======================================================
+
+- 79 groups stand on the grid (42 grid points fall on SRAMs or gaps): 948 spare gates and flops and 237 tie
+  cells, 16,197 um2, which is 1.5 % of the logic's cell area.
+- Every register of the design lies within one grid pitch of a group in each direction (0.96 pitches at
+  most), so a fix reaches a spare within about 240 um across or 150 um up. Groups stand in both bands and in
+  both channels.
+- Every input is tied low, every output is open, and the gates and tie cells are ``dont_touch``, so that no
+  repair step sizes, moves or removes them.
+- The spare flop is clocked by ``core_clk`` and is held in reset (D and RESET_B tied low), so it never
+  switches and its output is known in every simulation. It is left without ``dont_touch``, because the tree
+  builder stops on a ``dont_touch`` register. It sits on a leaf of the core_clk tree, balanced with the
+  registers near it, so a fix that needs a register only rewires D, RESET_B and Q in metal. Nearly every
+  register of the design is clocked by core_clk. A fix in the axi_clk domain would rewire the clock pin to
+  a nearby axi_clk leaf.
+
+``scripts/check_floorplan.py`` holds the routed design to the group mix, the tie and open pins, the clock of
+each spare flop, the grid and the reach above (``make floorplan-final``).
 
 Timing repair after placement
 -----------------------------
@@ -210,8 +304,9 @@ Both clocks get a tree of plain buffers and inverters after placement (``flow/ct
 - The tree builder spaces the tree's cells itself. A bound of 160 um between them (the value that the
   platform's notes suggest for the root) forced repeaters at every 160 um, gave a core_clk tree of 25 levels
   with 2,321 buffers and an insertion delay of 2.6 ns at the slow corner. Without it the tree has 10 levels
-  and 1,709 buffers, and the insertion delay is 1.8 ns. A slew aim of 0.15 ns would save another 0.2 ns,
-  but at 146 ps of clock slew at the registers, so the library's default aim stays.
+  and 1,709 buffers, and the insertion delay is 1.8 ns (1,560 buffers for core_clk with the spare flops). A
+  slew aim of 0.15 ns would save another 0.2 ns, but at 146 ps of clock slew at the registers, so the
+  library's default aim stays.
 - A clock net left without a buffer, straight from a port or a clock gate to its registers, gets one
   buffer for every 8 sinks. The current netlist has none.
 - A chain of buffers ahead of the axi_clk tree delays that tree to the mean arrival of core_clk at the
@@ -231,10 +326,10 @@ the registers where paths cross between them. In the signed-off base, with the f
 =========================================  ==================  ==================
 Registers                                  Slow corner (ns)    Fast corner (ns)
 =========================================  ==================  ==================
-core_clk port registers (300), insertion   1.69 to 1.85        0.73 to 0.79
-axi_clk port registers (121), insertion    1.83 to 1.88        0.79 to 0.80
-core_clk to axi_clk, tree skew             -0.09               -0.05
-axi_clk to core_clk, tree skew             +0.10               +0.04
+core_clk port registers (300), insertion   1.72 to 1.86        0.75 to 0.79
+axi_clk port registers (121), insertion    1.86 to 1.87        0.80 to 0.81
+core_clk to axi_clk, tree skew             -0.04               -0.02
+axi_clk to core_clk, tree skew             +0.06               +0.03
 =========================================  ==================  ==================
 
 The tree skew is the launching registers' mean arrival less the capturing registers' mean arrival. Some
@@ -253,18 +348,23 @@ Routing
   ratios, and again after detailed routing until the check is clean.
 - Detailed routing starts only when the global route has no edge short of tracks, setup slack of -0.15 ns or
   better at 8.81 ns and met hold (``make grt``).
-- Fill cells are plain fill alone. The kit's decap cells break rule M1.b.
+- Decap cells go in before detailed routing (see Decoupling), and plain fill cells after it.
 
 Routed timing, from the flow's extraction at both corners:
 
 ==========  ======================  =====================  =====================
 Period      Setup WNS, slow corner  Hold WNS, fast corner  Hold WNS, slow corner
 ==========  ======================  =====================  =====================
-8.81 ns     +0.819                  +0.092                 +0.216
-8.474 ns    +0.483                  +0.092                 +0.216
+8.81 ns     +0.697                  +0.077                 +0.173
+8.474 ns    +0.361                  +0.077                 +0.173
 ==========  ======================  =====================  =====================
 
-Sign-off's own extraction reads +0.756 ns of setup and +0.087 ns of hold at 8.81 ns.
+Sign-off's own extraction reads +0.493 ns of setup and +0.057 ns of hold at 8.81 ns. The worst setup path
+runs from the gain reference's phase register to its sine table register (``ph2_theta`` to ``rom_sin``),
+with the launching register 500 um from its logic. The same path had +1.105 ns in the flow's timing of
+release 1.0, whose placement was the same up to global placement. The spare groups changed the
+legalized placement, and the repairs that follow then rebuilt this cone with weaker gates on longer wires.
 
-Cells and macros take 53.7 % of the core after routing (``make utilization``), against 52.9 % at the
-floorplan. The trees and 1,536 hold buffers were partly offset by the downsizing of the repair steps.
+Cells, spare cells and macros take 54.1 % of the core after routing (``make utilization``), against 52.9 %
+at the floorplan. The trees and 1,561 hold buffers were partly offset by the downsizing of the repair
+steps, and the spare cells add 0.4 points.
