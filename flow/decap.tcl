@@ -1,8 +1,6 @@
 # DECAP CELLS
-# Every free stretch of a row gets the kit's decap cells before detailed routing, so that the router sees
-# them. Plain fill cells go later only where no decap fits (fewer than four sites). Stretches beside the
-# clock tree's leaf buffers, the add-compare-select array and the estimator's multipliers are filled
-# first.
+# Decap cells go in before detailed routing, so that the router keeps its Metal1 clear of them (rule M1.b).
+# Plain fill cells take only the stretches of fewer than four sites later on.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -117,8 +115,8 @@ for {set index 1} {$index <= [llength $rows]} {incr index} {
 }
 
 # PLACEMENT
-# Each stretch takes the mix of large and small decaps that gives it the most capacitance.
-set order {}
+# Stretches beside the clock leaves, the add-compare-select registers and the multipliers go first. Each
+# stretch takes the mix of large and small decaps that gives it the most capacitance.
 foreach kind [concat $hot_kinds other] {
   set count($kind) 0
   set cap($kind) 0.0

@@ -63,12 +63,16 @@ proc box_is_free {left bottom right top} {
 }
 
 # GRID
+# A group stands in two rows, so its box is half the cells' width wide.
 set width 0.0
+set tied_inputs 0
 foreach entry $group {
   lassign $entry name count pins
   set width [expr {$width + $count * [[$db findMaster $name] getWidth] / $dbu}]
+  incr tied_inputs [expr {$count * [llength $pins]}]
 }
-set group_width [expr {($width + 3 * [$tie_master getWidth] / $dbu) / 2.0 + 2.0}]
+set tie_count [expr {($tied_inputs + $tie_fanout - 1) / $tie_fanout}]
+set group_width [expr {($width + $tie_count * [$tie_master getWidth] / $dbu) / 2.0 + 2.0}]
 set group_height [expr {2 * [[lindex $::spare_rows 0] dy] / $dbu}]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / $dbu}]
@@ -94,22 +98,9 @@ for {set line 0} {$line < $lines} {incr line} {
     set prefix spare_${line}_${column}
     set cursor_x $x
     set cursor_y $y
-    set placed_width 0.0
     set tie_nets {}
-    set tie_loads $tie_fanout
     set index 0
     set cells {}
-    foreach entry $group {
-      lassign $entry name count pins
-      for {set copy 0} {$copy < $count} {incr copy} {
-        lappend cells [list $name $pins]
-      }
-    }
-    set total_ties 0
-    foreach cell $cells {
-      incr total_ties [llength [lindex $cell 1]]
-    }
-    set tie_count [expr {($total_ties + $tie_fanout - 1) / $tie_fanout}]
     for {set tie 0} {$tie < $tie_count} {incr tie} {
       set inst [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie]
       set net [odb::dbNet_create $block ${prefix}_low_$tie]
@@ -117,7 +108,12 @@ for {set line 0} {$line < $lines} {incr line} {
       lappend tie_nets $net
       lappend cells [list $inst {}]
     }
-    set cells [concat [lrange $cells end-[expr {$tie_count - 1}] end] [lrange $cells 0 end-$tie_count]]
+    foreach entry $group {
+      lassign $entry name count pins
+      for {set copy 0} {$copy < $count} {incr copy} {
+        lappend cells [list $name $pins]
+      }
+    }
     set tie_index 0
     set tie_used 0
     foreach cell $cells {
