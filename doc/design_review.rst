@@ -239,7 +239,8 @@ These were found while the units were written and placed. Each is fixed or expla
      - The block had no spare cells, so a functional fix in a later stepping would have needed every mask.
      - serious
      - 79 groups of twelve spare cells on a 240 x 150 um grid over bands and channels, tied low and
-       ``dont_touch``, with a spare flop on the core_clk tree in each (floorplan, Spare cells).
+       ``dont_touch``, with a spare flop on the core_clk tree in each (floorplan, Spare cells). Their clocks
+       cost 1.20 mW.
      - ``make floorplan-final``, which fails on an untied spare input, and sign-off's equiv, structure and
        clocks checks with the spares in.
    * - P15

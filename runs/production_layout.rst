@@ -10,7 +10,9 @@ the RTL (a57e964) are those of release 1.0.
 .. image:: images/production_cells.png
 
 Logic in blue, decap cells in green, plain fill in black, spare groups in yellow and the SRAMs in grey
-(``make cell-map`` on the base of this run).
+(``make cell-map`` on the base of this run). The routed base, from ``flow/picture.tcl`` at 3.8 um a pixel:
+
+.. image:: images/production_layout.png
 
 Changes
 -------
@@ -251,11 +253,16 @@ The figures that got worse, and why:
   launching register sits 500 um from the cone in both releases. That path had +1.105 ns in the flow's
   timing of release 1.0 and has +0.697 ns now (+0.493 ns at sign-off). The ECO revision keeps +0.157 ns at
   8.474 ns, and the round found nothing to repair.
-- Power, 2.2 mW. Sign-off's power by cell group: the clock tree 12.13 to 13.69 mW, the spare cells 0.48 mW
-  (the clocks of the 79 spare flops), the decap cells' leakage 0.12 mW, the registers 29.08 to 29.17 mW. The
-  tree builder built the core_clk tree with 1,305 leaves, most of them ``sg13g2_buf_4``, where release 1.0
-  had 1,394, most of them ``sg13g2_buf_2``. Only 13 leaves drive spare flops alone. Why the builder chose
-  stronger leaves for 79 more sinks was not traced.
+- Power, 2.2 mW. Sign-off's power by cell group: the clock tree 12.13 to 13.69 mW, the spare cells 0.48 mW,
+  the decap cells' leakage 0.12 mW, the registers 29.08 to 29.17 mW. To split the clock's share, the same
+  flow ran once more in a worktree of commit 95469f0, with the line of ``flow/spares.tcl`` that connects the
+  spare flop's CLK to core_clk taken out, so that the clock pins stayed open. That layout drew 53.14 mW,
+  with 1,477 clock buffers against 1,593 and 12.75 mW in the tree. Clocking the 79 spare flops therefore
+  costs 1.20 mW (0.94 mW of tree and 0.27 mW in the spare flops), and the other 1.02 mW come from the tree
+  on the new placement (+0.62 mW), the decap leakage and the spare gates. The tree builder built the leaves
+  mostly of ``sg13g2_buf_4`` in both runs with spares (1,247 and 1,065), where release 1.0 had mostly
+  ``sg13g2_buf_2`` (977), so the stronger leaves follow the placement and not the spare sinks. Why the
+  builder chose them was not traced further.
 - IR drop on VDD, 0.6 mV, at the east edge of the core (see above).
 - Hold, 0.03 ns, on an SRAM data input at the fast corner (``cm1_fg`` A_DIN), as in release 1.0.
 

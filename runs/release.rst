@@ -1,8 +1,15 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 holds both revisions of the frozen netlist: the base at 8.81 ns and the ECO revision at
-8.474 ns. ``make signoff`` ran from a clean checkout of commit 358188b with an empty build folder, rebuilt both
+Each release is named by its commit. The design, flow and sign-off files of a release are those of the
+commit on which ``make signoff`` ran from a clean checkout. Later commits of the release add only the
+records.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 93ee060. It holds both revisions of the frozen netlist: the base at 8.81 ns and the
+ECO revision at 8.474 ns. ``make signoff`` ran from a clean checkout of commit 358188b with an empty build folder, rebuilt both
 revisions to GDS and judged them, in 45 minutes on this machine:
 
 ::
@@ -45,8 +52,7 @@ IR drop, VDD                           0.058 %                     0.060 %
 Cells touched by the ECO                                           1 of 72,238
 =====================================  ==========================  ==========================
 
-Unchecked
----------
+Unchecked in release 1.0:
 
 - The kit's extra DRC rules, left out as at a release over 10,000 cells.
 - The density rules, outside sign-off's runs. The signed-off GDS files carry no metal fill. ``make fill``

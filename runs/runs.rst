@@ -173,7 +173,19 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,094,742
      - release.rst
+   * - production layout: decap in every free site, 79 spare groups, fill in the signed-off GDS
+     - a57e964
+     - GDS, SIGNOFF PASS (both)
+     - 8.81 / 8.474
+     - +0.493 / +0.157 (sign-off)
+     - 0 / 0
+     - +0.057 / +0.064
+     - 0 short
+     - 0 (density: TM2.c only, the chip's)
+     - 1,110,591
+     - production_layout.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
-are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of that commit, and the last one with
-the flow of commit 787c09b.
+are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of
+that commit, those of release 1.0 with the flow of commit 787c09b, and the production layout with the flow
+of commit 08b3cab (rebuilt byte for byte at 95469f0).

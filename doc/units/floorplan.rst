@@ -236,9 +236,12 @@ sg13g2_tielo       3       ties, at most 8 inputs each
 - The spare flop is clocked by ``core_clk`` and is held in reset (D and RESET_B tied low), so it never
   switches and its output is known in every simulation. It is left without ``dont_touch``, because the tree
   builder stops on a ``dont_touch`` register. It sits on a leaf of the core_clk tree, balanced with the
-  registers near it, so a fix that needs a register only rewires D, RESET_B and Q in metal. Nearly every
-  register of the design is clocked by core_clk. A fix in the axi_clk domain would rewire the clock pin to
-  a nearby axi_clk leaf.
+  registers near it, so a fix that needs a register only rewires D, RESET_B and Q in metal, and the tree's
+  signed-off skew and insertion stay as they are. Nearly every register of the design is clocked by
+  core_clk. A fix in the axi_clk domain would rewire the clock pin to a nearby axi_clk leaf.
+- Clocking the spare flops costs 1.20 mW of the workload's 54.3 mW (measured against the same flow with
+  their clock pins open, run record "Production layout"). We accept that for a clock tree that needs no
+  change in a metal-only fix.
 
 ``scripts/check_floorplan.py`` holds the routed design to the group mix, the tie and open pins, the clock of
 each spare flop, the grid and the reach above (``make floorplan-final``).
