@@ -5,6 +5,64 @@ Each release is named by its commit. The design, flow and sign-off files of a re
 commit on which ``make signoff`` ran from a clean checkout. Later commits of the release add only the
 records.
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit that adds this section. It holds both revisions of the frozen netlist on the
+production layout: decap cells in every free site, 79 groups of spare cells and the block's fill in the
+signed-off GDS (production_layout.rst). Its design, flow and sign-off files are those of commit 95469f0.
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of 95469f0 with an empty build folder and
+the locked limits beside it, rebuilt both revisions to GDS and judged them with the release bars, in 72
+minutes on this machine:
+
+::
+
+  base: make xcheck                            pass
+  base: make scan-flush                        pass
+  base: make floorplan-final                   pass
+  base: make utilization                       pass
+  base: make clock-report                      pass
+  base: make final-timing                      pass
+  base: signoff run sardinia_fac               pass
+  base: timing at 8.474 ns                     pass
+  base: make decap-budget                      pass
+  eco: make eco (rounds, touched count)        pass
+  eco: make eco-equiv                          pass
+  eco: make scan-flush                         pass
+  eco: make floorplan-final                    pass
+  eco: make utilization                        pass
+  eco: make clock-report                       pass
+  eco: signoff run sardinia_fac_eco            pass
+  verdict sardinia_fac: PASS
+  verdict sardinia_fac_eco: PASS
+
+  SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both runs passed the lock and record checks, so their figures lie within 2 % of runs/signoff.csv. The
+rebuilt DEF files of both revisions are the same, byte for byte, as those of the signed-off runs. The
+filled GDS files differ in their bytes, since the stream writer stamps the time, but KLayout's layout
+comparison finds the base's two files equal in every shape.
+
+=====================================  ==========================  ==========================
+Figure (sign-off)                      Base                        ECO
+=====================================  ==========================  ==========================
+Period                                 8.81 ns                     8.474 ns
+Setup slack, slow corner               +0.493 ns                   +0.157 ns
+Hold slack                             +0.057 ns                   +0.064 ns
+Power, workload                        54.3 mW                     56.5 mW
+IR drop, VDD                           0.106 %                     0.111 %
+Decap                                  5.23 nF                     5.23 nF
+Spare cells and ties                   948 and 237                 the same
+Cells touched by the ECO                                           4 of 73,036
+=====================================  ==========================  ==========================
+
+Unchecked in release 1.1:
+
+- The kit's extra DRC rules, left out as at a release over 10,000 cells.
+- The density rules, run on their own for both revisions, where only TopMetal2 (the chip's) fails.
+- The inside of the SRAMs, which DRC and LVS take as black boxes.
+
 Release 1.0
 -----------
 
