@@ -11,7 +11,7 @@ revisions: the base at 113.5 MHz, and a revision at 118.0 MHz made by a timing E
 
 ## Targets and results
 
-Release 1.1 is the commit that adds its section to runs/release.rst. It adds decap cells in every free site, a grid of spare cells and the GDS
+Release 1.1 is commit ee4ad38. It adds decap cells in every free site, a grid of spare cells and the GDS
 fill to the layout of release 1.0, from the same frozen netlist (RTL frozen at a57e964). Its design, flow
 and sign-off files are those of commit 95469f0, on which `make signoff SIGNOFF_FLAGS=--release` ran from a
 clean checkout in 72 minutes: it rebuilt both revisions to GDS (both DEF files byte for byte as signed off)
