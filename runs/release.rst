@@ -8,9 +8,9 @@ records.
 Release 1.1
 -----------
 
-Release 1.1 is commit ee4ad38, the commit that added this section. It holds both revisions of the frozen netlist on the
-production layout: decap cells in every free site, 79 groups of spare cells and the block's fill in the
-signed-off GDS (production_layout.rst). Its design, flow and sign-off files are those of commit 95469f0.
+Release 1.1 is commit ee4ad38, the commit that added this section. It holds both revisions of the frozen
+netlist on the production layout: decap cells in every free site, 79 groups of spare cells and the block's
+fill in the signed-off GDS (production_layout.rst). Its design, flow and sign-off files are those of commit 95469f0.
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of 95469f0 with an empty build folder and
 the locked limits beside it, rebuilt both revisions to GDS and judged them with the release bars, in 72
 minutes on this machine:
