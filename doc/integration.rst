@@ -180,8 +180,8 @@ Building them
     VIEW_ODB=build/flow/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
 
 ``make views-all`` builds the views of both revisions, the ECO revision's database included.
-The GDS is taken from beside the database unless ``VIEW_GDS`` names another one, and ``VIEW_DIR`` moves the
-output folder. A run takes about 20 seconds on 4 threads. It fails if the abstract or the timing models do
+The filled GDS (``6_final_fill.gds``) is taken from beside the database unless ``VIEW_GDS`` names another
+one, and ``VIEW_DIR`` moves the output folder. A run takes about 20 seconds on 4 threads. It fails if the abstract or the timing models do
 not pass their checks (below).
 
 What each view holds
