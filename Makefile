@@ -238,6 +238,7 @@ signoff: $(STAMPS)/final.$(FINAL_KEY)
 include tools/equiv.mk
 include checks.mk
 include eco/eco.mk
+include eco/a1/a1.mk
 include views.mk
 
 # MAP OF LOGIC, DECAP, FILL AND SPARE CELLS
