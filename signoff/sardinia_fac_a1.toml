@@ -18,11 +18,12 @@ gds = "$LAYOUT/6_final_fill.gds"
 # FROZEN
 # The start is the copy of the released base's routed DEF that the patch took (make a1), so that a later
 # rebuild of the base does not move it. Nothing below Metal1 may change, no cell may be added, removed,
-# resized or moved, and the layers listed here, the grid's included, must stay as signed off.
+# resized or moved, and every layer from Via3 up, the grid's TopVia1 and TopMetal1 included, must stay as
+# signed off: the patch is routed on Metal2 and Metal3 alone.
 [frozen]
 start = "build/a1/base/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "TopVia1", "TopMetal1"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "revision A1 is made on the spare cells of the 113.5 MHz base, whose base-layer masks are fixed"
 
 # DECKS

@@ -33,3 +33,58 @@ $(A1_STAMPS)/synth.$(A1_SYNTH_KEY): $(A1_STAMPS)/src.$(A1_SRC_KEY)
 	$(SYNTH_CMD) $(A1_NETLIST) $(A1_RTL) > $(A1_DIR)/synth/synth.log 2>&1 || { tail -20 $(A1_DIR)/synth/synth.log; exit 1; }
 	rm -f $(A1_STAMPS)/synth.*
 	touch $@
+
+# REVISION A1: METAL-ONLY PATCH OF THE ROUTED BASE
+# Runs on the routed base of release 1.1 and on nothing else: its DEF must be the released one, byte for
+# byte. edit.tcl reconnects the spares, route.tcl routes the patch's nets alone in a scratch session,
+# splice_def.py puts their wiring into the patched DEF, final.tcl checks the whole layout, and the flow's
+# final stage writes the GDS, which gets the block's fill.
+A1_BASE_DEF_SHA256 := ed3975c82c796a84385285a8a05204e3165d940046b10cd5288e648cec5871f8
+A1_PATCH_DIR := $(A1_DIR)/patch
+A1_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/a1
+A1_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/a1
+A1_PATCH_TOP_LAYER := Metal3
+
+ifneq ($(filter a1 a1-%,$(MAKECMDGOALS)),)
+A1_BASE_SUM := $(shell sha256sum $(RESULTS)/6_final.odb 2>/dev/null | cut -c1-16)
+A1_KEY := $(call key,eco/a1/a1.mk eco/a1/edit.tcl eco/a1/route.tcl eco/a1/final.tcl scripts/splice_def.py flow/config.mk \
+  tools/tools.mk fill.mk scripts/fill_gds.py $(CONSTRAINTS),$(A1_BASE_SUM) $(A1_PATCH_TOP_LAYER))
+endif
+
+.PHONY: a1
+a1: $(A1_STAMPS)/layout.$(A1_KEY)
+
+$(A1_STAMPS)/layout.$(A1_KEY):
+	@test -e $(STAMPS)/final.$(FINAL_KEY) || { echo "A1: the base has not finished for the current sources (make final)"; exit 1; }
+	@test "$$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1)" = "$(A1_BASE_DEF_SHA256)" \
+	  || { echo "A1: the base's DEF is not release 1.1's"; exit 1; }
+	rm -rf $(A1_DIR)/base $(A1_PATCH_DIR) $(A1_RESULTS) $(A1_LOGS)
+	mkdir -p $(A1_DIR)/base $(A1_PATCH_DIR) $(A1_RESULTS) $(A1_LOGS) $(A1_STAMPS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_1_fill.sdc $(A1_DIR)/base/
+
+# PATCH, ROUTE, SPLICE AND CHECK
+	ODB_FILE=$(A1_DIR)/base/6_final.odb OUT_DIR=$(A1_PATCH_DIR) $(PNR_CMD) eco/a1/edit.tcl \
+	  > $(A1_PATCH_DIR)/edit.log 2>&1 || { tail -20 $(A1_PATCH_DIR)/edit.log; exit 1; }
+	grep -E "^(scan|A1 patch):" $(A1_PATCH_DIR)/edit.log
+	DEF_FILE=$(A1_PATCH_DIR)/edit.def NETS_FILE=$(A1_PATCH_DIR)/routed_nets.txt TAPS_FILE=$(A1_PATCH_DIR)/taps.txt \
+	  OUT_DIR=$(A1_PATCH_DIR) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) PATCH_TOP_LAYER=$(A1_PATCH_TOP_LAYER) \
+	  $(PNR_CMD) eco/a1/route.tcl > $(A1_PATCH_DIR)/route.log 2>&1 || { tail -20 $(A1_PATCH_DIR)/route.log; exit 1; }
+	grep -E "^(held|to route|tap):" $(A1_PATCH_DIR)/route.log
+	python3 scripts/splice_def.py --patched $(A1_PATCH_DIR)/edit.def --routed $(A1_PATCH_DIR)/route.def \
+	  --whole $(A1_PATCH_DIR)/routed_nets.txt --taps $(A1_PATCH_DIR)/taps.txt --out $(A1_PATCH_DIR)/spliced.def
+	DEF_FILE=$(A1_PATCH_DIR)/spliced.def OUTPUT_ODB=$(A1_RESULTS)/6_1_fill.odb OUT_DIR=$(A1_PATCH_DIR) \
+	  $(PNR_CMD) eco/a1/final.tcl > $(A1_PATCH_DIR)/final.log 2>&1 || { tail -20 $(A1_PATCH_DIR)/final.log; exit 1; }
+	grep -E "^(antenna violations|wiring faults|router check):" $(A1_PATCH_DIR)/final.log
+	cp $(A1_DIR)/base/6_1_fill.sdc $(A1_RESULTS)/6_1_fill.sdc
+
+# FINAL REPORT AND GDS
+	$(ORFS) FLOW_VARIANT=a1 do-6_report do-gds
+	cp $(A1_RESULTS)/6_1_fill.sdc $(A1_RESULTS)/6_final.sdc
+	@! grep -m 5 -E "Invalid via name|[Cc]ould not|ERROR" $(A1_LOGS)/6_1_merge.log \
+	  && grep -q "No orphan cells" $(A1_LOGS)/6_1_merge.log \
+	  || { echo "A1: the GDS merge lost vias or cells, see $(A1_LOGS)/6_1_merge.log"; exit 1; }
+	$(call fill_gds,$(A1_RESULTS)/6_final.gds,$(A1_RESULTS)/6_final_fill.gds)
+	python3 scripts/power_sources.py --def $(A1_RESULTS)/6_final.def --settings flow/config.mk \
+	  --config signoff/sardinia_fac_a1.toml
+	rm -f $(A1_STAMPS)/layout.*
+	touch $@

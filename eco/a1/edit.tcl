@@ -1,0 +1,323 @@
+# REVISION A1: NETLIST PATCH ON THE SPARE CELLS
+# Reads the routed base, finds the logic and the spares by query, reconnects them and takes the wires off
+# every net whose pins changed. No cell is added, removed, moved or resized. Writes the patched DEF and the
+# list of the patch's nets, which eco/a1/route.tcl routes.
+#   ODB_FILE   routed base database
+#   OUT_DIR    where edit.def, patch_nets.txt and patch.tsv go
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set out $::env(OUT_DIR)
+file mkdir $out
+
+# Spare groups (flow/spares.tcl) that the patch takes: the nearest to the logic each part serves.
+set group(alarm0) spare_5_8
+set group(alarm1) spare_4_8
+set group(id)     spare_5_9
+
+proc fail {message} {
+  puts "A1 PATCH FAIL: $message"
+  exit 1
+}
+
+proc inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { fail "no instance $name" }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { fail "[$inst getName] has no pin $pin" }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { fail "[$inst getName]/$pin is open" }
+  return $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  fail "[$net getName] has no driving cell"
+}
+
+proc expect_master {inst pattern} {
+  set master [[$inst getMaster] getName]
+  if {![string match $pattern $master]} { fail "[$inst getName] is $master, not $pattern" }
+}
+
+# RECORD
+# Every pin that the patch moves, with the net it leaves and the net it joins, goes to patch.tsv.
+set ::touched [dict create]
+set ::losing [dict create]
+set ::created [dict create]
+set ::gained [dict create]
+set ::moves {}
+set ::splices {}
+proc touch {net} {
+  if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+}
+
+proc spare {group kind} {
+  set inst [inst ${group}_$kind]
+  if {![string match spare_* [$inst getName]]} { fail "[$inst getName] is no spare" }
+  $inst setDoNotTouch 0
+  return $inst
+}
+
+proc new_net {name} {
+  if {[$::block findNet $name] ne "NULL"} { fail "net $name exists already" }
+  set net [odb::dbNet_create $::block $name]
+  touch $net
+  dict set ::created $name 1
+  return $net
+}
+
+proc move {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { fail "[$inst getName] has no pin $pin" }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    touch $old
+    dict set ::losing [$old getName] 1
+    $iterm disconnect
+    set from [$old getName]
+  } else {
+    set from -
+  }
+  $net setDoNotTouch 0
+  $iterm connect $net
+  touch $net
+  dict lappend ::gained [$net getName] "[$inst getName] $pin"
+  lappend ::moves [list [$inst getName] [[$inst getMaster] getName] $pin $from [$net getName]]
+}
+
+# ALARM LOGIC, ONE GROUP A TUNER
+# Base: D = nor2(reset, a22oi(A1 = ~pass, A2 = report_t, B1 = Q, B2 = ~clear_t)), which is already F_t's
+#       rule with Q in place of F_t.
+# A1:   F_t next = ~reset & (fail_t | F_t & ~clear_t), on the group's spare flop, held out of reset by a
+#       spare inverter on its group's tie-low net. The alarm register takes old_D & (Q | F_t): on a failing
+#       block old_D is 1 and bit 0 rises only with F_t set; otherwise old_D is the base's own next state.
+#       Only the register's D pin leaves its net, whose wires are local, so nets that only gain a pin keep
+#       their wires.
+set scan_flops {}
+foreach {tuner register} {0 {u_fac.u_crc_alarm.fac_alarm[0]$_SDFF_PP0_} 1 {u_fac.u_crc_alarm.fac_alarm[3]$_SDFF_PP0_}} {
+  set g $group(alarm$tuner)
+  set alarm [inst $register]
+  set old_d [pin_net $alarm D]
+  set next [driver $old_d]
+  expect_master $next sg13g2_nor2_1
+  set aoi NULL
+  foreach pin {A B} {
+    set source [driver [pin_net $next $pin]]
+    if {[string match sg13g2_a22oi_* [[$source getMaster] getName]]} {
+      set aoi $source
+    } else {
+      set reset [pin_net $next $pin]
+    }
+  }
+  if {$aoi eq "NULL"} { fail "no a22oi before [$next getName]" }
+  set q [pin_net $alarm Q]
+  if {[pin_net $aoi B1] ne $q} { fail "[$aoi getName]/B1 is not the alarm register's Q" }
+  set pass_n [pin_net $aoi A1]
+  expect_master [driver $pass_n] sg13g2_inv_*
+  set report [pin_net $aoi A2]
+  set clear_n [pin_net $aoi B2]
+  set scan_en [pin_net $alarm SCE]
+
+  set flop [spare $g dfrbp_1_11]
+  set f [new_net a1_crc_fail_last_$tuner]
+  set reset_b [new_net a1_crc_fail_last_${tuner}_reset_b]
+  set fail_n [new_net a1_crc_fail_${tuner}_n]
+  set hold_n [new_net a1_crc_fail_last_${tuner}_hold_n]
+  set f_next [new_net a1_crc_fail_last_${tuner}_next]
+  set f_d [new_net a1_crc_fail_last_${tuner}_d]
+  set alarm_n [new_net a1_crc_alarm_${tuner}_next_n]
+  set alarm_d [new_net a1_crc_alarm_${tuner}_next]
+
+  move [spare $g inv_2_0] Y $reset_b
+  move $flop RESET_B $reset_b
+  move $flop Q $f
+  set gate [spare $g nand2_2_3]
+  move $gate A $report
+  move $gate B $pass_n
+  move $gate Y $fail_n
+  set gate [spare $g nand2_2_4]
+  move $gate A $f
+  move $gate B $clear_n
+  move $gate Y $hold_n
+  set gate [spare $g a21oi_2_7]
+  move $gate A1 $fail_n
+  move $gate A2 $hold_n
+  move $gate B1 $reset
+  move $gate Y $f_next
+  set mux [spare $g mux2_2_9]
+  move $mux A0 $f_next
+  move $mux S $scan_en
+  move $mux X $f_d
+  move $flop D $f_d
+  set gate [spare $g o21ai_1_8]
+  move $gate A1 $q
+  move $gate A2 $f
+  move $gate B1 $old_d
+  move $gate Y $alarm_n
+  set gate [spare $g inv_2_1]
+  move $gate A $alarm_n
+  move $gate Y $alarm_d
+  move $alarm D $alarm_d
+  lappend scan_flops [list $mux $f $flop]
+}
+
+# SCAN
+# Each flop joins the chain link nearest to it whose net lies on Metal1 to Metal3 alone: the chain ends
+# reach their ports over Metal4 and Metal5, which a splice at the end would change. The link's driver
+# feeds the spare mux, and the flop drives the scan input that the link fed.
+proc low_layer_net {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set layer [[$via getTopLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer ni {Metal1 Metal2 Metal3}} { return 0 }
+  }
+  return 1
+}
+
+proc nearest_link {flop taken} {
+  set origin [$flop getLocation]
+  set best {}
+  set best_distance 1e12
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_sdf* $master]} { continue }
+    if {[$inst getName] in $taken} { continue }
+    set location [$inst getLocation]
+    set distance [expr {hypot([lindex $location 0] - [lindex $origin 0], [lindex $location 1] - [lindex $origin 1])}]
+    if {$distance >= $best_distance} { continue }
+    set link [[$inst findITerm SCD] getNet]
+    if {$link eq "NULL" || ![low_layer_net $link]} { continue }
+    set source [driver $link]
+    if {![string match sg13g2_sdf* [[$source getMaster] getName]]} { continue }
+    set best [list $inst $link $source]
+    set best_distance $distance
+  }
+  if {$best eq {}} { fail "no scan link near [$flop getName]" }
+  return $best
+}
+
+set taken {}
+foreach item $scan_flops {
+  lassign $item mux f flop
+  lassign [nearest_link $flop $taken] next link source
+  lappend taken [$next getName] [$source getName]
+  move $mux A1 $link
+  move $next SCD $f
+  puts "scan: [$source getName] -> [$flop getName] -> [$next getName]"
+  lappend ::splices [list [$flop getName] [$source getName] [$next getName]]
+}
+
+# ID
+# Base: rdata[0] D = inv(a22oi(A1 = read value bit 0, A2 = load, B1 = Q, B2 = hold)).
+# A1:   D = old_D | (address 0x000 & load): the ID word's new bit 0 within the existing load, reset and
+#       hold. The base holds the decode as _005735_ (low for address 0); the query checks that its cone
+#       reads the ten word-address registers and nothing else. ~load is the input of the a22oi's A2
+#       inverter.
+set rdata [inst {u_axi.s_axi_rdata[0]$_SDFFE_PP0P_}]
+set old_d [pin_net $rdata D]
+set output_inverter [driver $old_d]
+expect_master $output_inverter sg13g2_inv_*
+set aoi [driver [pin_net $output_inverter A]]
+expect_master $aoi sg13g2_a22oi_*
+if {[pin_net $aoi B1] ne [pin_net $rdata Q]} { fail "[$aoi getName]/B1 is not rdata\[0\]'s Q" }
+set load_inverter [driver [pin_net $aoi A2]]
+expect_master $load_inverter sg13g2_inv_*
+set load_n [pin_net $load_inverter A]
+
+set decode [$block findNet _005735_]
+if {$decode eq "NULL"} { fail "no net _005735_" }
+set cone_registers {}
+set frontier [list $decode]
+set seen [dict create]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {[dict exists $seen [$net getName]]} { continue }
+  dict set seen [$net getName] 1
+  set cell [driver $net]
+  if {[[$cell getMaster] isSequential]} {
+    lappend cone_registers [string map {\\ {}} [$cell getName]]
+    continue
+  }
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+  }
+}
+set wanted {}
+for {set bit 2} {$bit < 12} {incr bit} { lappend wanted "u_axi.read_word_address\[$bit\]\$_DFFE_PP_" }
+if {[lsort $cone_registers] ne [lsort $wanted]} { fail "_005735_ reads [lsort $cone_registers]" }
+
+set g $group(id)
+set id_load [new_net a1_id_load]
+set id_d_n [new_net a1_rdata_0_next_n]
+set id_d [new_net a1_rdata_0_next]
+set gate [spare $g nor2_2_5]
+move $gate A $decode
+move $gate B $load_n
+move $gate Y $id_load
+set gate [spare $g nor2_2_6]
+move $gate A $old_d
+move $gate B $id_load
+move $gate Y $id_d_n
+set gate [spare $g inv_2_0]
+move $gate A $id_d_n
+move $gate Y $id_d
+move $rdata D $id_d
+
+# WIRES OF THE PATCH'S NETS
+# New nets and nets that lost a pin are routed whole; their old wires are local (checked here). A net that
+# only gained pins keeps its wires and gets a tap from them to each new pin.
+set routed {}
+set taps {}
+foreach name [lsort [dict keys $::touched]] {
+  set net [$block findNet $name]
+  if {[$net isSpecial]} { fail "the patch would touch supply net $name" }
+  if {[dict exists $::created $name] || [dict exists $::losing $name]} {
+    lappend routed $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      if {![low_layer_net $net]} { fail "$name loses a pin and has wires above Metal3" }
+      odb::dbWire_destroy $wire
+    }
+  } else {
+    if {[$net getWire] eq "NULL"} { fail "$name gains a pin but has no wires to tap" }
+    foreach pin [dict get $::gained $name] {
+      lappend taps "$name $pin"
+    }
+  }
+}
+set handle [open $out/routed_nets.txt w]
+puts $handle [join $routed \n]
+close $handle
+set handle [open $out/taps.txt w]
+puts $handle [join $taps \n]
+close $handle
+set handle [open $out/patch.tsv w]
+puts $handle "instance\tcell\tpin\tfrom\tto"
+foreach move $::moves { puts $handle [join $move \t] }
+close $handle
+set handle [open $out/scan.tsv w]
+puts $handle "flop\tafter\tbefore"
+foreach splice $::splices { puts $handle [join $splice \t] }
+close $handle
+puts "A1 patch: [llength $::moves] pins moved, [llength $routed] nets routed whole, [llength $taps] taps"
+write_def $out/edit.def
