@@ -11,7 +11,17 @@
      case (address)
 --- a/rtl/sf_crc_alarm.sv
 +++ b/rtl/sf_crc_alarm.sv
-@@ -96,12 +96,27 @@
+@@ -62,7 +62,8 @@
+   // DESCRAMBLE AND CHECK
+   logic [71:0] block;
+   logic [7:0]  crc;
+-  logic        crc_pass;
++  // Kept as one net, so that the patched layout and this RTL's netlist share the CRC result.
++  (* keep *) logic crc_pass;
+   logic        report;
+ 
+   assign block = word ^ DISPERSAL;
+@@ -96,12 +97,27 @@
    assign fac_done_tuner = fac_tuner;
  
    // ALARMS
