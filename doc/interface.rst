@@ -340,7 +340,7 @@ status register reads as zero, which is also its reset value.
      - ``ID``
      - RO
      - [31:0] block identifier
-     - 0x5346_0100
+     - 0x5346_0100, A1 0x5346_0101
    * - 0x010
      - ``TUNER_CONFIG_FG``
      - RW
@@ -490,6 +490,24 @@ Status fields
   read separately, so a FAC block that arrives between two of the reads gives a
   mixed value. To avoid it, software reads the three words twice and repeats
   until both reads agree.
+
+Revision A1
+~~~~~~~~~~~
+
+Revision A1 differs from the base in two points at this interface.
+
+- ``ID`` reads 0x5346_0101, so that software can tell which CRC alarm rule the
+  block has. The base and the ECO revision read 0x5346_0100. Only the value
+  changes. The read path's reset and the read data held until ``s_axi_rready``
+  behave as in the base.
+- The CRC failure alarm (bit 0 of ``fac_alarm_fg`` and ``fac_alarm_bg``) rises
+  on the second failing FAC block of a tuner in a row, counted over that tuner's
+  reported blocks alone. A passing block clears it as before. The
+  specification's CRC and alarms section gives the rule, including its behaviour
+  across a restart and a reset.
+
+The ports, the register map, the FAC counters, the sticky copy in ``ALARM`` and
+its clearing are those of the base. Every failing block still counts as bad.
 
 Clearing
 ~~~~~~~~

@@ -83,3 +83,54 @@ reported when ``fs_restart[t]`` of its tuner is high in any cycle from the cycle
 estimator's output stream up to the cycle before its ``fac_valid``. Such a block raises neither ``fac_valid``
 nor ``fac_done`` and leaves the alarms alone. A passing block therefore only clears alarms raised before the
 block began, never one raised while it was being decoded.
+
+Revision A1
+-----------
+
+In fading a single FAC block often fails its CRC, and with the rule above the CRC alarm then follows every
+block, so the host cannot tell one lost block from a lost service. Revision A1 raises the CRC alarm on the
+second failing block of a tuner instead. The base and the ECO revision keep the rule above, and software tells
+the two apart by the ``ID`` register, whose A1 value the interface specification gives.
+
+Each tuner t keeps one more bit, F_t, which is set when the last reported block of t failed its CRC. A
+reported block of t is one with ``fac_valid`` high and ``fac_tuner`` = t. In A1 the CRC alarm bit and F_t
+change as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - event
+     - F_t
+     - bit 0 of ``fac_alarm[t]``
+   * - reported block of t that passes its CRC
+     - cleared
+     - cleared, with bits 1 and 2
+   * - reported block of t that fails, F_t clear
+     - set
+     - stays 0
+   * - reported block of t that fails, F_t set
+     - stays set
+     - set
+   * - reported block of the other tuner
+     - unchanged
+     - unchanged
+   * - restart of t, or a block of t that a restart drops
+     - unchanged
+     - unchanged
+   * - core reset
+     - cleared
+     - cleared
+
+Bit 0 is therefore high only while F_t is set. In the ``fac_valid`` cycle of a block, ``fac_alarm[t]``
+already shows the result of the block: all zero for a passing block, and bit 0 set for a failing block whose
+tuner's previous reported block failed too. A failing block after a passing one, or as the first block after
+reset, leaves bit 0 at 0.
+
+Because a restart leaves F_t alone, the first failing block after a loss of sync or a mode change raises bit 0
+when the last block reported before the restart failed. Blocks of the other tuner in between never matter.
+
+Everything else is as in the base: the set-wins rule, the mode-change and loss-of-sync bits, ``fac_valid``,
+``fac_word``, ``fac_done`` and ``fac_crc_ok``. Every failing block still counts as bad in the FAC counters,
+whether or not it raises bit 0. ``ALARM`` keeps a sticky copy of each rise of ``fac_alarm``, so a third
+failing block in a row, which leaves bit 0 high, does not set a sticky bit that software has cleared.

@@ -164,3 +164,25 @@ them changes an output, but no proof of that has finished:
   candidate could only matter if the sweep that starts at the loss burst found the frame at offset 0, just
   after that burst's own frame check at offset 0 failed, and every later unsynced burst rewrites it. We
   found no legal input that reaches this case.
+
+Revision A1
+-----------
+
+A1's bench is this bench with a patch applied to a copy in ``build/a1/src``. It reads its cases from the A1
+copy of the cases (``build/a1/src/tests/cases``), expects the A1 value of ``ID`` at every reset probe, and adds
+one checker and one run.
+
+- CRC alarm. Bit 0 of each tuner's alarm output may change only in a cycle in which ``fac_valid`` is high for
+  that tuner, or around a core reset (from the assertion to one cycle past the reset window). The checker
+  prints ``SUMMARY alarm`` with the number of rises of each tuner. Together with the alarm compared at every
+  ``fac_valid`` and the sticky reads of ``ALARM``, this shows that a single failing block never raises the
+  alarm, even for one cycle.
+- ``alarm_a1`` runs the A1 alarm rule through both tuners, a gap in ``fft_symbol``, a short burst whose
+  restart falls in the last cycle of a block's restart window, and a core reset, with the counters and
+  ``ALARM`` read after every block. The reference model and test cases section gives its content.
+
+On A1's RTL the mutant check catches 28 of 30 mutants over all modules and 18 of 20 in control logic, and
+the four survivors are those listed above. One drawn mutant lies in the new flag (its reset held on), and the
+``fac`` run catches it. ``alarm_a1`` was also run against five hand-made faults of the new logic (one flag
+for both tuners, a flag cleared by a restart, a flag updated by a block that a restart drops in its last
+cycle, a flag without reset, and the alarm cleared one cycle late), and it failed on each.

@@ -184,3 +184,42 @@ Not covered
 - The guard correlator's symbol timing is only checked through reads of ``TIMING``, because no other unit
   uses it. The reads fall after each window of the bg stream in mode D and after the fg windows that find the
   frame, not after every window of every run.
+
+Revision A1
+-----------
+
+A1's model and cases are patches to a copy of these files, which ``make a1-src`` builds in ``build/a1/src``.
+The model's FAC decoder keeps F_t for each tuner as the CRC and alarms section gives it. It is cleared with the
+rest of the core state at a core reset, and a restart or a dropped block never reaches it, because a dropped
+block returns before the CRC check. ``ID_VALUE`` is 0x5346_0101.
+
+With the A1 rule every failing block of the ``axi`` run is a single one, so its ``ALARM`` reads expect zero and
+its clears at the edge of a CRC alarm no longer meet a rise. The ``fac`` run keeps two rises on fg, from its
+noisy blocks, and none on bg. The new run ``alarm_a1`` takes over the clears at the alarm edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 10 10
+
+   * - run
+     - content
+     - finding
+     - cycles
+     - msc out
+   * - alarm_a1
+     - fg and bg in mode B, occupancy 0, with their blocks alternating, 22 reported blocks in all. The first
+       block of each tuner fails, and the failing frames then give two and three failures in a row, single
+       failures between passing blocks, and failures and passes of one tuner between those of the other.
+       bg's failing block of frame 9 is dropped at the front end by a gap in ``fft_symbol`` after a pass.
+       fg's passing block of frame 9 follows a failure and is dropped by a short burst whose restart falls
+       in the cycle before its ``fac_valid``, so the decoder has finished it. A core reset follows with both
+       F_t set, and every block after it fails. ``FAC_COUNT_FG``, ``FAC_COUNT_BG`` and ``ALARM`` are read
+       after every block, and ``ALARM`` is then cleared. fg's first CRC alarm is cleared at the edge that
+       raises it, and bg's one edge later.
+     -
+     - 91,945
+     - 38,493
+
+The run adds about 1.6 MB of case files, most of it cells and expected MSC words, because every block needs
+whole frames of both tuners. To check that the A1 cases match the A1 generator, run ``make a1-src`` and then
+``cd build/a1/src && python3 model/check_model.py --cases``.
