@@ -182,9 +182,10 @@ final-timing: $(STAMPS)/final.$(FINAL_KEY)
 	done
 
 # FLOORPLAN AND SCAN CHAINS OF THE ROUTED DESIGN
+FLOORPLAN_ARGS ?=
 floorplan-final: $(STAMPS)/final.$(FINAL_KEY)
 	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
-	  --placed $(CHECK_RESULTS)/6_final.def
+	  --placed $(CHECK_RESULTS)/6_final.def $(FLOORPLAN_ARGS)
 
 # BASE TIMING AT THE ECO PERIOD
 # Times the signed-off base at 8.474 ns with sign-off's own parasitics, as the ECO revision's starting point.
@@ -204,7 +205,7 @@ utilization: $(STAMPS)/final.$(FINAL_KEY)
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
 
 # SIGN-OFF
-# Both revisions are built and judged, and every check runs even after one has failed. The summary lists each
+# The three revisions are built and judged, and every check runs even after one has failed. The summary lists each
 # step with its outcome and each configuration with its verdict, and the target fails if anything failed. A
 # release passes SIGNOFF_FLAGS=--release.
 SIGNOFF_JOBS ?= 8
@@ -228,7 +229,12 @@ signoff: $(STAMPS)/final.$(FINAL_KEY)
 	  step "eco: make $$target" $(MAKE) --no-print-directory $$target CHECK_RESULTS=$(dir $(ECO_ODB)) THREADS=$(THREADS); \
 	done; \
 	step "eco: signoff run sardinia_fac_eco" signoff run signoff/sardinia_fac_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	for name in sardinia_fac sardinia_fac_eco; do \
+	step "a1: make a1-all (patch, route, GDS)" $(MAKE) --no-print-directory a1-all THREADS=$(THREADS); \
+	for target in xcheck scan-flush floorplan-final utilization clock-report; do \
+	  step "a1: make $$target" $(MAKE) --no-print-directory $$target $(A1_CHECK_ARGS) THREADS=$(THREADS); \
+	done; \
+	step "a1: signoff run sardinia_fac_a1" signoff run signoff/sardinia_fac_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	for name in sardinia_fac sardinia_fac_eco sardinia_fac_a1; do \
 	  python3 -c "import json, sys; report = json.load(open(sys.argv[1])); print(f'verdict {sys.argv[2]}: {report[\"verdict\"]}')" \
 	    $(BUILD)/signoff/$$name/report.json $$name >> $(SIGNOFF_SUMMARY) 2>/dev/null \
 	    || { echo "verdict $$name: no report" >> $(SIGNOFF_SUMMARY); status=1; }; \

@@ -332,6 +332,13 @@ class Netlist:
             if pin == "SCD":
                 found.append(mark + instance)
                 continue
+            # A plain flop is a scan cell behind a 2:1 mux whose A1 takes the chain.
+            if pin == "A1" and self.master(instance).startswith("sg13g2_mux2"):
+                output = self.pin_net.get((instance, "X"))
+                for flop, flop_pin in self.loads.get(output, []):
+                    if flop_pin == "D" and self.master(flop).startswith("sg13g2_dfrbp"):
+                        found.append(mark + flop)
+                continue
             output, inverts = self.repeater_output(instance, pin)
             if output and instance not in seen:
                 seen.add(instance)
@@ -359,6 +366,19 @@ class Netlist:
             net = self.pin_net.get((flops[0], "Q"))
         return chain, None
 
+    def port_behind(self, net):
+        """The input port that drives a net through buffers, or None."""
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            if (driver[0], "A") not in self.pin_net or not self.master(driver[0]).startswith("sg13g2_buf"):
+                return None
+            net = self.pin_net[(driver[0], "A")]
+        return None
+
     def pin_net_of_port(self, port):
         for net, connections in self.design.nets.items():
             if ("PIN", port) in connections:
@@ -366,15 +386,25 @@ class Netlist:
         return None
 
 
-def check_chains(design, failures):
+def check_chains(design, failures, scan_cells=()):
+    """scan_cells: (chain, flop) of plain flops that a metal-only revision has spliced into the chains."""
     netlist = Netlist(design)
     flops = [name for name, component in design.components.items() if component["master"].startswith("sg13g2_sdf")]
+    flops += [flop for chain, flop in scan_cells]
     plain = [name for name, component in design.components.items()
              if re.match(r"sg13g2_dfrbpq?_\d", component["master"]) and not name.startswith("spare_")]
     failures.check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
     stitched = set()
+    members = {}
     for index in range(CHAINS):
         chain, output = netlist.trace(index)
+        members[index] = set(chain)
+        for flop in chain:
+            if netlist.master(flop).startswith("sg13g2_dfrbp"):
+                mux = netlist.driver.get(netlist.pin_net.get((flop, "D")))
+                select = netlist.pin_net.get((mux[0], "S")) if mux else None
+                failures.check(select is not None and netlist.port_behind(select) == "scan_en",
+                               f"chain {index}: the mux before {flop} does not select on scan_en")
         domains = {netlist.clock_port(flop) for flop in chain}
         print(f"chain {index}: {len(chain)} flops, clocks {sorted(str(domain) for domain in domains)}")
         failures.check(output == f"scan_out[{index}]", f"chain {index} does not reach scan_out[{index}]")
@@ -385,6 +415,8 @@ def check_chains(design, failures):
             failures.check(not re.search(r"reset_sync\.stages.*\[0\]", chain[-1]),
                            f"chain {index} ends on a synchronizer's first stage")
         stitched.update(chain)
+    for chain, flop in scan_cells:
+        failures.check(flop in members.get(chain, ()), f"{flop} is not on chain {chain}")
     missing = [flop for flop in flops if flop not in stitched]
     failures.check(not missing, f"{len(missing)} scan flops are on no chain, such as {missing[:3]}")
 
@@ -412,8 +444,12 @@ def check_chains(design, failures):
                    f"{len(inverted_enables)} scan enables take scan_en inverted, such as {inverted_enables[:3]}")
 
 
-def check_spares(design, settings, failures):
+def check_spares(design, settings, failures, used=()):
+    """used: spare cells that a metal-only revision has taken; they are counted apart and not held to the
+    ties and open outputs of an unused spare."""
     netlist = Netlist(design)
+    used = set(used)
+    used_by_group = defaultdict(int)
     pitch_x = float(settings["SPARE_PITCH_X"])
     pitch_y = float(settings["SPARE_PITCH_Y"])
     core = [float(value) for value in settings["CORE_AREA"].split()]
@@ -434,6 +470,15 @@ def check_spares(design, settings, failures):
             if name in ties:
                 continue
             mix[master] += 1
+            if name in used:
+                used_by_group[(line, column)] += 1
+                for pin in ("X", "Y", "Q"):
+                    net = netlist.pin_net.get((name, pin))
+                    if pin in ("X", "Y", "Q") and (name, pin) in netlist.pin_net:
+                        failures.check(bool(netlist.loads.get(net)), f"{label}: used {name}/{pin} drives nothing")
+                if master == "sg13g2_dfrbp_1":
+                    failures.check(netlist.clock_port(name) == "core_clk", f"{label}: the spare flop is not on core_clk")
+                continue
             for pin in SPARE_GROUP.get(master, (0, []))[1]:
                 net = netlist.pin_net.get((name, pin))
                 driver = netlist.driver.get(net)
@@ -467,6 +512,13 @@ def check_spares(design, settings, failures):
             farthest = max(farthest, nearest)
     spares = sum(len(names) for names in groups.values())
     print(f"spare cells: {len(groups)} groups, {spares} cells with their ties, farthest register {farthest:.2f} pitches away")
+    missing = sorted(used - {name for names in groups.values() for name in names})
+    failures.check(not missing, f"used spares that are no spares: {missing[:3]}")
+    if used:
+        per_cell = sum(count for count, pins in SPARE_GROUP.values())
+        print(f"spare cells used: {len(used)}; " + ", ".join(
+            f"group {line}_{column} {count} used, {per_cell - count} left"
+            for (line, column), count in sorted(used_by_group.items())))
     failures.check(centres and farthest <= 1.0, f"a register lies {farthest:.2f} grid pitches from the nearest spare group")
 
 
@@ -501,6 +553,17 @@ def plant(fault, placed):
         placed.nets["planted_net"] = [("planted_inverter", "Y"), (flop, pin)]
     elif fault == "blockage":
         placed.blockages = [blockage for blockage in placed.blockages if blockage["partial"]]
+    elif fault == "scan-mux":
+        # The mux before a spliced flop selects on a tie net in place of scan_en.
+        mux = next(name for name in placed.components if re.match(r"spare_\d+_\d+_mux2_2", name)
+                   and any((name, "A1") in connections and len(connections) > 1 and not any(
+                       pin in ("L_LO", "L_HI") for instance, pin in connections)
+                       for connections in placed.nets.values()))
+        for net, connections in placed.nets.items():
+            if (mux, "S") in connections:
+                connections.remove((mux, "S"))
+        placed.nets.setdefault("planted_tie", []).extend([("planted_tie_cell", "L_LO"), (mux, "S")])
+        placed.components["planted_tie_cell"] = {"master": "sg13g2_tielo", "location": None, "orientation": None}
     elif fault == "spare":
         name = next(name for name in placed.components if re.match(r"spare_\d+_\d+_nand2_2", name))
         for net, connections in placed.nets.items():
@@ -513,7 +576,10 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--plant", choices=["orientation", "pin", "chain", "inverter", "enable", "blockage", "spare"])
+    parser.add_argument("--plant", choices=["orientation", "pin", "chain", "inverter", "enable", "blockage", "spare",
+                                                "scan-mux"])
+    parser.add_argument("--used-spares", help="patch table of a metal-only revision: its spare cells count as used")
+    parser.add_argument("--scan-cells", help="lines of 'chain flop' that a metal-only revision spliced into the chains")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -534,8 +600,16 @@ def main():
     row_boxes = check_macros(boxes, core, failures)
     check_blockages(placed, row_boxes, failures)
     check_pins(placed, settings, failures)
-    check_chains(placed, failures)
-    check_spares(placed, settings, failures)
+    used = set()
+    if arguments.used_spares:
+        with open(arguments.used_spares) as handle:
+            used = {line.split("\t")[0] for line in handle if line.startswith("spare_")}
+    scan_cells = []
+    if arguments.scan_cells:
+        with open(arguments.scan_cells) as handle:
+            scan_cells = [(int(line.split()[0]), line.split()[1]) for line in handle if line.strip()]
+    check_chains(placed, failures, scan_cells)
+    check_spares(placed, settings, failures, used)
     check_layers(placed, settings, failures)
 
     for failure in failures:

@@ -7,10 +7,11 @@ fail() {
   exit 1
 }
 
-[ $# -eq 3 ] || fail "usage: scripts/scan_flush.sh NETLIST STITCH_LOG RUN_LOG"
+[ $# -eq 3 ] || [ $# -eq 4 ] || fail "usage: scripts/scan_flush.sh NETLIST STITCH_LOG RUN_LOG [SCAN_CELLS]"
 netlist=$1
 stitch_log=$2
 run_log=$3
+scan_cells=${4:-}
 chains=16
 
 # INPUTS
@@ -26,6 +27,18 @@ while read -r chain count; do
 done < <(sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops$/\1 \2/p' "$stitch_log")
 [ ${#expected[@]} -eq $chains ] || fail "$stitch_log gives ${#expected[@]} chains, not $chains"
 scan_flops=$(grep -cE '^ *sg13g2_sdf[a-z]*_[0-9]+ ' "$netlist")
+
+# SPLICED CELLS
+# A metal-only revision may splice plain flops into chains, behind a mux: 'chain flop', a line each.
+if [ -n "$scan_cells" ]; then
+  [ -s "$scan_cells" ] || fail "no scan cell list at $scan_cells"
+  while read -r chain flop; do
+    [ -n "${expected[$chain]:-}" ] || fail "$scan_cells names chain $chain"
+    grep -qF " $flop " "$netlist" || fail "$flop of $scan_cells is not in $netlist"
+    expected[$chain]=$((expected[$chain] + 1))
+    scan_flops=$((scan_flops + 1))
+  done < "$scan_cells"
+fi
 
 # RESULT
 grep '^CHAIN' "$run_log"

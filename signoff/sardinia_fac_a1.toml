@@ -317,3 +317,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# GOALS
+# A1 ships at the base's 113.5 MHz. The patch reroutes its own nets and nothing else: 32 nets that are new or
+# lost a pin, routed whole, and 13 that only gained pins, each joined to its old wires by a tap
+# (runs/revision_a1.rst). It uses 19 spare cells of three groups; scripts/check_floorplan.py counts them.
+[[goal]]
+figure = "period_ns"
+max = 8.81
+
+[[goal]]
+figure = "nets_rerouted"
+min = 45
+max = 45
+
+[[goal]]
+figure = "touched_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0

@@ -66,6 +66,9 @@ $(A1_STAMPS)/layout.$(A1_KEY):
 	ODB_FILE=$(A1_DIR)/base/6_final.odb OUT_DIR=$(A1_PATCH_DIR) $(PNR_CMD) eco/a1/edit.tcl \
 	  > $(A1_PATCH_DIR)/edit.log 2>&1 || { tail -20 $(A1_PATCH_DIR)/edit.log; exit 1; }
 	grep -E "^(scan|A1 patch):" $(A1_PATCH_DIR)/edit.log
+	python3 scripts/scan_cells.py --def $(A1_DIR)/base/6_final.def --splices $(A1_PATCH_DIR)/scan.tsv \
+	  > $(A1_PATCH_DIR)/scan_cells.txt
+	cat $(A1_PATCH_DIR)/scan_cells.txt
 	DEF_FILE=$(A1_PATCH_DIR)/edit.def NETS_FILE=$(A1_PATCH_DIR)/routed_nets.txt TAPS_FILE=$(A1_PATCH_DIR)/taps.txt \
 	  OUT_DIR=$(A1_PATCH_DIR) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) PATCH_TOP_LAYER=$(A1_PATCH_TOP_LAYER) \
 	  $(PNR_CMD) eco/a1/route.tcl > $(A1_PATCH_DIR)/route.log 2>&1 || { tail -20 $(A1_PATCH_DIR)/route.log; exit 1; }
@@ -88,3 +91,16 @@ $(A1_STAMPS)/layout.$(A1_KEY):
 	  --config signoff/sardinia_fac_a1.toml
 	rm -f $(A1_STAMPS)/layout.*
 	touch $@
+
+# CHECKS OF THE A1 LAYOUT
+# The base's own checks, given A1's database, its used spares and its spliced scan cells.
+A1_ODB := $(A1_RESULTS)/6_final.odb
+A1_CHECK_ARGS := CHECK_RESULTS=$(A1_RESULTS)/ SCAN_FLUSH_ODB=$(A1_ODB) SCAN_CELLS=$(A1_PATCH_DIR)/scan_cells.txt \
+  FLOORPLAN_ARGS="--used-spares $(A1_PATCH_DIR)/patch.tsv --scan-cells $(A1_PATCH_DIR)/scan_cells.txt" \
+  XCHECK_RTL="$(A1_RTL)"
+
+.PHONY: a1-all a1-views
+a1-all: a1-src a1-synth a1
+
+a1-views:
+	$(MAKE) --no-print-directory views VIEW_NAME=a1 VIEW_ODB=$(A1_ODB) THREADS=$(THREADS)
