@@ -71,11 +71,12 @@ $(A1_STAMPS)/layout.$(A1_KEY):
 	cat $(A1_PATCH_DIR)/scan_cells.txt
 	DEF_FILE=$(A1_PATCH_DIR)/edit.def NETS_FILE=$(A1_PATCH_DIR)/routed_nets.txt TAPS_FILE=$(A1_PATCH_DIR)/taps.txt \
 	  OUT_DIR=$(A1_PATCH_DIR) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) PATCH_TOP_LAYER=$(A1_PATCH_TOP_LAYER) \
+	  SRAM_LEFS="$(ADDITIONAL_LEFS)" \
 	  $(PNR_CMD) eco/a1/route.tcl > $(A1_PATCH_DIR)/route.log 2>&1 || { tail -20 $(A1_PATCH_DIR)/route.log; exit 1; }
-	grep -E "^(held|to route|tap):" $(A1_PATCH_DIR)/route.log
+	grep -E "^(held|to route|tap|metal1 shapes outside pins):" $(A1_PATCH_DIR)/route.log
 	python3 scripts/splice_def.py --patched $(A1_PATCH_DIR)/edit.def --routed $(A1_PATCH_DIR)/route.def \
 	  --whole $(A1_PATCH_DIR)/routed_nets.txt --taps $(A1_PATCH_DIR)/taps.txt --out $(A1_PATCH_DIR)/spliced.def
-	DEF_FILE=$(A1_PATCH_DIR)/spliced.def OUTPUT_ODB=$(A1_RESULTS)/6_1_fill.odb OUT_DIR=$(A1_PATCH_DIR) \
+	DEF_FILE=$(A1_PATCH_DIR)/spliced.def OUTPUT_ODB=$(A1_RESULTS)/6_1_fill.odb OUT_DIR=$(A1_PATCH_DIR) SRAM_LEFS="$(ADDITIONAL_LEFS)" \
 	  $(PNR_CMD) eco/a1/final.tcl > $(A1_PATCH_DIR)/final.log 2>&1 || { tail -20 $(A1_PATCH_DIR)/final.log; exit 1; }
 	grep -E "^(antenna violations|wiring faults|router check):" $(A1_PATCH_DIR)/final.log
 	cp $(A1_DIR)/base/6_1_fill.sdc $(A1_RESULTS)/6_1_fill.sdc
@@ -104,3 +105,38 @@ a1-all: a1-src a1-synth a1
 
 a1-views:
 	$(MAKE) --no-print-directory views VIEW_NAME=a1 VIEW_ODB=$(A1_ODB) THREADS=$(THREADS)
+
+# TIMING OF THE PATCHED PATHS
+# With sign-off's parasitics of the A1 run, each corner and mode in a session of its own.
+A1_SIGNOFF_PARASITICS := $(BUILD)/signoff/sardinia_fac_a1/parasitics
+.PHONY: a1-patch-timing
+a1-patch-timing:
+	test -s $(A1_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef || { echo "no A1 sign-off parasitics: run the A1 sign-off first"; exit 1; }
+	: > $(A1_DIR)/patch_timing.tsv
+	for mode in func scan_shift; do for corner in slow fast; do \
+	  spef=$$(ls $(A1_SIGNOFF_PARASITICS)/$${corner}_*.spef); \
+	  ODB_FILE=$(A1_ODB) CORNER=$$corner SPEF_FILE=$$spef SDC_FILE=constraints/$$mode.sdc PERIOD=8.81 MODE=$$mode \
+	    PATCH_TABLE=$(A1_PATCH_DIR)/patch.tsv $(PNR_CMD) eco/a1/patch_timing.tcl > $(A1_DIR)/patch_timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(A1_DIR)/patch_timing_$${mode}_$$corner.log; exit 1; }; \
+	  grep -P '^(func|scan_shift)\t' $(A1_DIR)/patch_timing_$${mode}_$$corner.log >> $(A1_DIR)/patch_timing.tsv; \
+	done; done
+	column -t -s "$$(printf '\t')" $(A1_DIR)/patch_timing.tsv
+
+# MASK LIST
+# The layers whose shapes differ between the base's and A1's filled GDS are the masks that a metal respin
+# orders. Only the patch's routing layers and the vias on them may differ.
+A1_MASKS_MAY_CHANGE := Metal1,Via1,Metal2,Via2,Metal3
+.PHONY: a1-masks
+a1-masks:
+	python3 scripts/mask_diff.py --base $(RESULTS)/6_final_fill.gds --revised $(A1_RESULTS)/6_final_fill.gds \
+	  --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --threads $(THREADS) \
+	  --may-change $(A1_MASKS_MAY_CHANGE) | tee $(A1_DIR)/masks.txt
+
+# PICTURE OF THE PATCH
+# The window holds the three spare groups and the registers that they serve.
+A1_PICTURE_WINDOW := 1940 650 2340 900
+.PHONY: a1-picture
+a1-picture:
+	python3 scripts/patch_picture.py --base $(RESULTS)/6_final_fill.gds --revised $(A1_RESULTS)/6_final_fill.gds \
+	  --def $(A1_RESULTS)/6_final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --patch $(A1_PATCH_DIR)/patch.tsv --window "$(A1_PICTURE_WINDOW)" --output $(A1_DIR)/patch.png

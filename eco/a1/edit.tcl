@@ -321,3 +321,4 @@ foreach splice $::splices { puts $handle [join $splice \t] }
 close $handle
 puts "A1 patch: [llength $::moves] pins moved, [llength $routed] nets routed whole, [llength $taps] taps"
 write_def $out/edit.def
+write_db $out/edit.odb

@@ -5,12 +5,12 @@
 #   DEF_FILE     spliced DEF
 #   OUTPUT_ODB   database for the final stage
 #   OUT_DIR      where the reports go
+#   SRAM_LEFS    the LEF files of the SRAMs that the block holds
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 set out $::env(OUT_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach lef [lsort [glob $sram_lef/RM_IHPSG13_1P_*_c2_bm_bist.lef]] {
+foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)

@@ -8,13 +8,13 @@
 #   TAPS_FILE    the nets that only gained pins: net, instance and pin, one a line
 #   OUT_DIR      where route.def and the router's reports go
 #   MIN_ROUTING_LAYER, PATCH_TOP_LAYER   the layers that the patch may use
+#   SRAM_LEFS    the LEF files of the SRAMs that the block holds
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 set out $::env(OUT_DIR)
 file mkdir $out
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach lef [lsort [glob $sram_lef/RM_IHPSG13_1P_*_c2_bm_bist.lef]] {
+foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
@@ -219,7 +219,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength [$block getInsts]] != $cells_before} { fail "the global router added cells" }
+# Vias on the cells' Metal1 pins stay inside the pins, so that the Metal1 mask stays as it is.
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(PATCH_TOP_LAYER) \
+  -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1 \
   -droute_end_iter 64 -verbose 1 -skip_antennas -output_drc $out/route_drc.rpt
 if {[llength [$block getInsts]] != $cells_before} { fail "the detailed router added cells" }
 if {[file exists $out/route_drc.rpt] && [file size $out/route_drc.rpt] > 0} {
@@ -231,6 +233,88 @@ foreach name [concat [dict keys $patch] [dict keys $taps]] {
     fail "$name has no wire"
   }
 }
+# METAL1
+# Metal1 of the patch's wiring, via pads included, should lie inside the Metal1 pins that it joins, so that
+# the Metal1 mask stays as it is. The router keeps vias inside pins where it can; each pad that leaves its
+# pin is listed in metal1.txt, with the part that lies outside, and the mask list then names Metal1. In a
+# trial that barred such parts and routed the net again, the router took the pin's other bar, whose pad left
+# it too, and then found no way in at all (runs/revision_a1.rst).
+proc inside {box boxes} {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other a1 b1 a2 b2
+    if {$x1 >= $a1 && $y1 >= $b1 && $x2 <= $a2 && $y2 <= $b2} { return 1 }
+  }
+  return 0
+}
+# The parts of a box that lie outside the pin rectangle that it overlaps most.
+proc outside_parts {box boxes} {
+  lassign $box x1 y1 x2 y2
+  set best {}
+  set best_area -1
+  foreach other $boxes {
+    lassign $other a1 b1 a2 b2
+    set area [expr {max(0, min($x2, $a2) - max($x1, $a1)) * max(0, min($y2, $b2) - max($y1, $b1))}]
+    if {$area > $best_area} { set best_area $area; set best $other }
+  }
+  if {$best_area <= 0} { return [list $box] }
+  lassign $best a1 b1 a2 b2
+  set parts {}
+  if {$y1 < $b1} { lappend parts [list $x1 $y1 $x2 $b1] }
+  if {$y2 > $b2} { lappend parts [list $x1 $b2 $x2 $y2] }
+  if {$x1 < $a1} { lappend parts [list $x1 [expr {max($y1, $b1)}] $a1 [expr {min($y2, $b2)}]] }
+  if {$x2 > $a2} { lappend parts [list $a2 [expr {max($y1, $b1)}] $x2 [expr {min($y2, $b2)}]] }
+  return $parts
+}
+
+proc metal1_outside {names} {
+  set found {}
+  set shape [odb::dbShape]
+  foreach name $names {
+    set net [$::block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        if {[$layer getName] eq "Metal1"} { lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+      }
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set boxes {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set origin_box [$via getBBox]
+        set dx [expr {[$shape xMin] - [$origin_box xMin]}]
+        set dy [expr {[$shape yMin] - [$origin_box yMin]}]
+        foreach vbox [$via getBoxes] {
+          if {[[$vbox getTechLayer] getName] eq "Metal1"} {
+            lappend boxes [list [expr {[$vbox xMin] + $dx}] [expr {[$vbox yMin] + $dy}] [expr {[$vbox xMax] + $dx}] [expr {[$vbox yMax] + $dy}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "Metal1"} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        if {![inside $box $pins]} { lappend found [list $name $box [outside_parts $box $pins]] }
+      }
+    }
+  }
+  return $found
+}
+set outside [metal1_outside [concat [dict keys $patch] [dict keys $taps]]]
+set handle [open $out/metal1.txt w]
+foreach item $outside {
+  lassign $item name box parts
+  puts $handle "$name\tvia pad $box\toutside its pin $parts"
+}
+close $handle
+puts "metal1 shapes outside pins: [llength $outside]"
+
 # Only the patch's wiring leaves this session.
 foreach swire $held_wires {
   odb::dbSWire_destroy $swire
