@@ -14,6 +14,22 @@ sardinia_fac,setup_slack_ns,0.492745
 sardinia_fac,synth_cells,60255
 sardinia_fac,timed_endpoints,41433
 sardinia_fac,wire_length_um,3.51777e+06
+sardinia_fac_a1,bench_cell_latency_cycles,26
+sardinia_fac_a1,bench_cycles_per_cell,2
+sardinia_fac_a1,cell_area_um2,1.11059e+06
+sardinia_fac_a1,core_area_um2,4.47946e+06
+sardinia_fac_a1,die_area_um2,4.67052e+06
+sardinia_fac_a1,excepted_endpoints,10
+sardinia_fac_a1,exceptions,7
+sardinia_fac_a1,hold_slack_ns,0.056521
+sardinia_fac_a1,max_delays_ns,26.43
+sardinia_fac_a1,period_ns,8.81
+sardinia_fac_a1,power_mw,54.3479
+sardinia_fac_a1,setup_slack_ns,0.492745
+sardinia_fac_a1,synth_cells,59430
+sardinia_fac_a1,timed_endpoints,41437
+sardinia_fac_a1,touched_cells,0
+sardinia_fac_a1,wire_length_um,3.51976e+06
 sardinia_fac_eco,bench_cell_latency_cycles,26
 sardinia_fac_eco,bench_cycles_per_cell,2
 sardinia_fac_eco,cell_area_um2,1.11061e+06
