@@ -255,3 +255,42 @@ These were found while the units were written and placed. Each is fixed or expla
        command now installed, so the change came from the command, not from the layout or the sources
        (run record "Production layout"). The chip's share is now given with half the feeds as well.
      - ``make ir-sparse``, sign-off's ir check with every second TopMetal2 rail.
+   * - P17
+     - Revision A1's RTL, bench, model and cases, edited in place, would have moved the stage keys of the
+       frozen base and ECO revision, whose masks are fixed.
+     - serious
+     - A1's changes are patches in ``eco/a1``, which ``make a1-src`` applies to copies in ``build/a1/src``.
+       A1 has its own synthesis target, design file and sign-off configuration (run record "Revision A1").
+     - ``make signoff`` from a clean checkout: both released revisions rebuild with DEF byte for byte as
+       release 1.1, and sign off again.
+   * - P18
+     - The spare flop's RESET_B is tied low. Tied to the active-high reset it holds F_t at 0; an inverted
+       reset makes the register asynchronous, which fails equivalence with the RTL; the raw reset pin
+       bypasses the synchronizer and fails the crossing check.
+     - serious
+     - RESET_B is held high by the group's spare inverter on its own tie-low net, and the reset comes in
+       through D by the spare AOI21, as in every other register of the block.
+     - Sign-off's gatesim (from all ones and random starts), equiv, rtl and crossings on A1, and
+       ``make xcheck`` on A1's RTL.
+   * - P19
+     - The router's incremental mode moves neighbouring nets and the clock trunks whatever their wire type,
+       so a patch routed in place would change wires that were signed off.
+     - serious
+     - A scratch session from the patched DEF holds every other net as special wiring, routes the patch's
+       nets alone on Metal2 and Metal3, and its wiring is spliced into the DEF. Nets that only gain a pin
+       keep their wires and get a tap. No antenna diode is added.
+     - Sign-off's frozen check: 45 nets rerouted, the patch's own count; nothing from Via3 up changes.
+   * - P20
+     - A [frozen] list of the layers that may change would have proved nothing about the others.
+     - minor
+     - ``layers`` names the held ones: Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1. ``keep`` holds
+       outline, pins, pin order, ports, placement, base layers and clock tree.
+     - Sign-off's frozen check on A1, and ``make a1-masks`` on the filled GDS of both.
+   * - P21
+     - A spare flop sits on no scan chain, so A1's two new registers would have broken full scan.
+     - serious
+     - Each F_t flop takes its scan input through its group's spare multiplexer, selected by scan_en, and is
+       spliced into the nearest chain link that lies on Metal1 to Metal3: chains 9 and 7 grow to 520 flops.
+       The chain ends join their ports over Metal4 and Metal5, which a splice at the end would change.
+     - ``make scan-flush`` with A1's spliced cells, ``make floorplan-final``, which fails on a mux that does
+       not select on scan_en, and sign-off's scan_shift mode.
