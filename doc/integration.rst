@@ -117,6 +117,10 @@ Test
   A tester must therefore shift 519 cycles to load every chain. Chain 0 starts with the three stages of the
   core reset synchronizer and chain 15 with those of the AXI one, in stage order.
 - The lengths are those of the signed-off base. The ECO revision keeps every register and chain.
+- Revision A1 adds two scan cells, its F_t flops, each behind a spare multiplexer that selects the chain on
+  ``scan_en``: chain 9 gets one between ``u_status.st_fac_good[20]`` and ``[19]``, chain 7 one between
+  ``u_fac.u_front.index[24]`` and ``[27]``. Chains 7 and 9 then hold 520 flops, so an A1 tester shifts 520
+  cycles; the other chains keep their lengths.
 
 Spare cells
 -----------
@@ -129,37 +133,50 @@ follows:
 - Pick the group nearest the logic to change. Every register has one within 240 um across and 150 um up.
 - Cut the spare's input from its tie net and connect it to the signals it needs, and connect its open output
   to the load. Unused inputs stay on the tie nets, which reach every input of the group.
-- The spare flop is already on a leaf of the core_clk tree and held in reset by its tie (D and RESET_B low).
-  A fix moves RESET_B to the domain's reset net and D to its data, and uses Q.
-- The change is made in the routed database: the spare's pins are reconnected and only the touched nets
-  are routed again, on Metal2 to TopMetal1, with the routing steps of the timing revision's ECO rounds.
-  No cell moves, so the front-end layers and Metal1 keep their masks.
+- The spare flop is already on a leaf of the core_clk tree, with D and RESET_B tied low. Its reset pin is
+  asynchronous and the block's registers reset synchronously, so a fix holds RESET_B high with a spare
+  inverter on the group's tie-low net and brings the reset in through the logic before D. A flop that must
+  be scanned takes the group's multiplexer before D, selected by ``scan_en``, and is spliced into a chain.
+- The change is made in the routed database: the spares' pins are reconnected, and a scratch routing
+  session holds every other net as special wiring while it routes the patch's nets alone. Nets that only
+  gain a pin keep their wires and get a tap from them. No cell moves or is added, antenna diodes included,
+  so the front-end layers keep their masks. Revision A1 was made so (``make a1``), on Metal2 and Metal3.
 - The ECO revision's touched count includes the spare cells and their ties in its base (73,036 cells with
   the SRAMs), and leaves out fill and decap cells.
+- Revision A1 took 19 spares: eight each of groups 5_8 and 4_8, which keep their buffer, both NOR2 and the
+  XOR2, and three of group 5_9 (both NOR2 and an inverter), which keeps the other nine. The other 76 groups
+  are untouched.
 
 Revisions
 ---------
 
-Both revisions come from one frozen netlist and one routed base. The ECO revision is the base after a
+The three revisions come from one frozen netlist and one routed base. The ECO revision is the base after a
 timing ECO at 8.474 ns, which may only size cells and add buffers, and which sign-off holds to the base's
-outline, pins, pin order, clock tree and logic.
+outline, pins, pin order, clock tree and logic. Revision A1 is a metal-only functional change of the base on
+its spare cells: the CRC alarm rises on a tuner's second failing block, and ``ID`` reads 0x5346_0101
+(specification, CRC and alarms; interface, Revision A1). Software tells A1 from the others by ``ID``. The
+118.0 MHz ECO revision does not carry the change.
 
-=============================  ==========================  ==========================
-Item                           Base                        ECO
-=============================  ==========================  ==========================
-core_clk period                8.81 ns (113.5 MHz)         8.474 ns (118.0 MHz)
-axi_clk period                 17.62 ns                    16.948 ns
-Constraints                    func.sdc, PERIOD = 8.81     func.sdc, PERIOD = 8.474
-Setup slack, sign-off          +0.493 ns                   +0.157 ns
-Hold slack, sign-off           +0.057 ns                   +0.064 ns
-Power, workload at the period  54.3 mW                     56.5 mW
-Cells changed by the ECO       none                        1 resized, 3 added (hold)
-Outline, pins, grid, tree      as signed off               the base's, unchanged
-Decap and spare cells          as placed                   the base's, decap put back
-Scan chains                    16, as listed above         the same
-=============================  ==========================  ==========================
+=============================  ======================  ======================  ==========================
+Item                           Base                    ECO                     A1
+=============================  ======================  ======================  ==========================
+core_clk period                8.81 ns (113.5 MHz)     8.474 ns (118.0 MHz)    8.81 ns (113.5 MHz)
+axi_clk period                 17.62 ns                16.948 ns               17.62 ns
+Constraints                    func.sdc, PERIOD 8.81   func.sdc, PERIOD 8.474  func.sdc, PERIOD 8.81
+ID register                    0x5346_0100             0x5346_0100             0x5346_0101
+CRC alarm                      every failing block     every failing block     second failing block
+Setup slack, sign-off          +0.493 ns               +0.157 ns               +0.493 ns
+Hold slack, sign-off           +0.057 ns               +0.064 ns               +0.057 ns
+Power, workload at the period  54.3 mW                 56.5 mW                 54.3 mW
+Cells changed                  none                    1 resized, 3 added      none; 19 spares connected
+Masks that differ from base    none                    all (cells added)       Metal1 to Metal3, vias
+Outline, pins, grid, tree      as signed off           the base's, unchanged   the base's, unchanged
+Decap and spare cells          as placed               decap put back          as placed, 19 spares used
+Scan chains                    16, as listed above     the same                chains 7 and 9 of 520
+=============================  ======================  ======================  ==========================
 
-The port budgets are shares of the period, so the chip must time the ECO revision with its own views.
+The port budgets are shares of the period, so the chip must time the ECO revision with its own views. A1
+runs at the base's period, and its own views differ from the base's only by the patch (below).
 
 Hand-off views
 --------------
@@ -179,7 +196,8 @@ Building them
   make views VIEW_NAME=eco VIEW_PERIOD=8.474 \
     VIEW_ODB=build/flow/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
 
-``make views-all`` builds the views of both revisions, the ECO revision's database included.
+``make views-all`` builds the views of the base and ECO revisions, the ECO revision's database included.
+``make a1-views`` builds those of revision A1 into ``build/views/a1/``.
 The filled GDS (``6_final_fill.gds``) is taken from beside the database unless ``VIEW_GDS`` names another
 one, and ``VIEW_DIR`` moves the output folder. A run takes about 20 seconds on 4 threads. It fails if the abstract or the timing models do
 not pass their checks (below).
@@ -235,6 +253,14 @@ Using them
 - 38 inputs reach no cell and carry no antenna figures: ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``,
   ``s_axi_wdata[31:19]``, ``s_axi_wdata[15:12]``, ``s_axi_wdata[7:6]``, ``s_axi_wstrb[3]``, ``smp_i[6:0]``
   and ``smp_q[6:0]``.
+- Revision A1's views differ from the base's by the patch alone (``make a1-views``, compared line by line
+  with the base's). The abstract is the same, its pins in another order. The netlists differ in the 19
+  spare cells' connections, the parasitics on the 45 nets of the patch. The timing models differ where the
+  patch loads a port's path: at the slow corner the clock-to-output of ``fac_alarm_fg[0]`` is up to 0.155 ns
+  longer and that of ``fac_alarm_bg[0]`` 0.075 ns (their registers' outputs carry a new tap), the setup of
+  ``s_axi_awaddr[10]`` 0.112 ns longer, and at the fast corner the least axi_clk period 0.052 ns longer;
+  every other figure moves by less than 0.01 ns. The constraints are the same but for the registers that
+  they name as ``-reference_pin``. A chip that takes A1 takes A1's views, all of them.
 
 Checks
 ~~~~~~

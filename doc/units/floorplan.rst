@@ -243,8 +243,14 @@ sg13g2_tielo       3       ties, at most 8 inputs each
   their clock pins open, run record "Production layout"). We accept that for a clock tree that needs no
   change in a metal-only fix.
 
+- A flop's RESET_B is asynchronous and the block resets synchronously, so a fix holds RESET_B high by a
+  spare inverter on the group's tie-low net and brings the reset in through D; a flop that must be scanned
+  takes the group's multiplexer before D, selected by ``scan_en`` (revision A1, run record "Revision A1").
+
 ``scripts/check_floorplan.py`` holds the routed design to the group mix, the tie and open pins, the clock of
-each spare flop, the grid and the reach above (``make floorplan-final``).
+each spare flop, the grid and the reach above (``make floorplan-final``). Given a revision's patch table
+(``--used-spares``), it counts the spares that the patch took as used and holds the others to their ties;
+given its spliced scan cells (``--scan-cells``), it follows each through its multiplexer into its chain.
 
 Timing repair after placement
 -----------------------------

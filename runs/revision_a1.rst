@@ -1,0 +1,359 @@
+Revision A1
+===========
+
+Revision A1 is a metal-only functional change of the 113.5 MHz base of release 1.1 (commit ee4ad38), made on
+its spare cells. The CRC alarm of a tuner now rises on its second failing block in a row, and ``ID`` reads
+0x5346_0101 (specification, CRC and alarms, Revision A1; interface specification, Revision A1). The base and
+the ECO revision stay as released.
+
+Figures here come from ``make a1`` and the whole sign-off run ``signoff run signoff/sardinia_fac_a1.toml -j 8
+--record`` on the layout of commit 182ec09, and from the own checks on that layout. Commit 4572dcf changed
+only how the scratch sessions read the SRAM LEFs and what the routing session reports; ``make a1`` on it
+rebuilt the same DEF, byte for byte, and the mask list, patched-path timing, picture and views come from
+that rebuild.
+
+.. image:: images/a1_patch.png
+
+The patch (``make a1-picture``): A1's Metal2 in dark grey and Metal3 in light grey over 400 x 250 um, every
+shape of Metal1 to Metal3 and their vias that differs from the base in red, and the 19 spare cells in
+yellow. Group 5_8 is at the upper left, group 4_8 at the lower left and group 5_9 at the right.
+
+Sources
+-------
+
+``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and the synthesis script are those of the frozen base. A1's
+RTL, bench, model and cases are the patches in ``eco/a1``; ``make a1-src`` applies them to copies in
+``build/a1/src`` and ``make a1-synth`` synthesizes the copy (59,430 cells, against 60,255 for the base: the
+synthesis rebuilds the whole block, and a change of the ID constant alone moved it by 500 cells).
+``design_a1.json`` names the copies and adds the bench run ``alarm_a1`` to the base's eleven. No stage key
+of the base or the ECO revision depends on these files.
+
+The RTL change keeps ``crc_pass`` as one net (``keep``). Without it the first equivalence run left the next
+states of seven registers (``fac_alarm[0]`` to ``[4]`` and both new flags) undecided at the solver's limit
+of 50,000 conflicts, because A1's synthesis had folded the CRC comparison into the alarm logic with another
+order of its XOR trees. The same miter, given 2,000,000 conflicts by hand, proved all seven equal (336,648
+conflicts on average). With the net kept, equivalence passes.
+
+Derivation
+----------
+
+Sign-off's equivalence of the base's layout against A1's synthesis fails on exactly three registers:
+``u_axi.s_axi_rdata[0]``, ``u_fac.u_crc_alarm.fac_alarm[0]`` and ``fac_alarm[3]`` (run with
+``-D LAYOUT=build/flow/results/ihp-sg13g2/sardinia_fac/base``, its own ``--out``). Those and the two new
+flags are what the patch builds, and the failing run is the proof that the check sees the change.
+
+- Alarm bit 0 of tuner t. The base computes ``D = nor2(reset, a22oi(~pass, report_t, Q, ~clear_t))``, which
+  is F_t's own rule with Q in place of F_t. F_t goes on the group's spare flop:
+  ``F_t next = ~reset & (fail_t | F_t & ~clear_t)``, built from two NAND2 and the AOI21. The alarm register
+  takes ``old_D & (Q | F_t)`` through the OAI21 and an inverter: on a failing block old_D is 1 and the bit
+  rises only with F_t set; otherwise old_D is the base's next state. Only the register's D pin leaves its
+  net.
+- The spare flop's RESET_B is held high by the group's first inverter, whose input stays on its tie-low net,
+  and the reset comes in through D. The flop's D passes the group's multiplexer, selected by ``scan_en``.
+- ``ID``. ``rdata[0]`` takes ``old_D | (address 0x000 & load)`` through two NOR2 and an inverter, so the
+  new bit sits inside the read path's existing load, hold and reset. The address decode is the base's net
+  ``_005735_``; the patch script checks that its cone reads the ten word-address registers and nothing else.
+
+``eco/a1/edit.tcl`` finds every net and pin by query from the registers' names, fails on any cell that is
+not what it expects, and clears ``dont_touch`` only on the spares and tie nets that it uses.
+
+Spare cells used
+----------------
+
+Distance is from the spare to the register that it serves (alarm bit 0 of fg, of bg, ``rdata[0]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 40 10
+
+   * - spare
+     - cell
+     - function
+     - distance
+   * - spare_5_8_dfrbp_1_11
+     - dfrbp_1
+     - F_0, scan cell of chain 9
+     - 81 um
+   * - spare_5_8_inv_2_0
+     - inv_2
+     - RESET_B of F_0 held high
+     - 77 um
+   * - spare_5_8_nand2_2_3
+     - nand2_2
+     - ~fail_0 = nand(report_0, ~pass)
+     - 78 um
+   * - spare_5_8_nand2_2_4
+     - nand2_2
+     - nand(F_0, ~clear_0)
+     - 79 um
+   * - spare_5_8_a21oi_2_7
+     - a21oi_2
+     - F_0 next, with the reset
+     - 88 um
+   * - spare_5_8_mux2_2_9
+     - mux2_2
+     - scan mux before F_0
+     - 77 um
+   * - spare_5_8_o21ai_1_8
+     - o21ai_1
+     - ~(old_D & (Q | F_0))
+     - 80 um
+   * - spare_5_8_inv_2_1
+     - inv_2
+     - new D of ``fac_alarm[0]``
+     - 77 um
+   * - spare_4_8_dfrbp_1_11
+     - dfrbp_1
+     - F_1, scan cell of chain 7
+     - 46 um
+   * - spare_4_8_inv_2_0
+     - inv_2
+     - RESET_B of F_1 held high
+     - 57 um
+   * - spare_4_8_nand2_2_3
+     - nand2_2
+     - ~fail_1 = nand(report_1, ~pass)
+     - 57 um
+   * - spare_4_8_nand2_2_4
+     - nand2_2
+     - nand(F_1, ~clear_1)
+     - 57 um
+   * - spare_4_8_a21oi_2_7
+     - a21oi_2
+     - F_1 next, with the reset
+     - 51 um
+   * - spare_4_8_mux2_2_9
+     - mux2_2
+     - scan mux before F_1
+     - 54 um
+   * - spare_4_8_o21ai_1_8
+     - o21ai_1
+     - ~(old_D & (Q | F_1))
+     - 53 um
+   * - spare_4_8_inv_2_1
+     - inv_2
+     - new D of ``fac_alarm[3]``
+     - 57 um
+   * - spare_5_9_nor2_2_5
+     - nor2_2
+     - address 0x000 & load
+     - 56 um
+   * - spare_5_9_nor2_2_6
+     - nor2_2
+     - ~(old_D | that)
+     - 60 um
+   * - spare_5_9_inv_2_0
+     - inv_2
+     - new D of ``rdata[0]``
+     - 54 um
+
+Groups 5_8 and 4_8 keep a buffer, two NOR2 and the XOR2 each; group 5_9 keeps nine of its twelve cells; the
+other 76 groups are untouched (``make floorplan-final`` with A1's patch table).
+
+Nets
+----
+
+61 pins moved. 45 nets carry new wiring, which is sign-off's ``nets_rerouted``:
+
+- 32 routed whole: the 22 new nets (``a1_*``); the three D nets that lost their register's pin
+  (``_027978_``, ``_027985_``, ``_028818_``); the two scan links that lost their next flop
+  (``u_status.st_fac_good[20]``, ``u_fac.u_front.index[24]``); and seven tie nets of the three groups that
+  lost spare inputs. The script checks that the old wires of each lay on Metal1 to Metal3 alone.
+- 13 tapped: nets that only gained pins keep every old wire and get a tap from their nearest Metal2 or
+  Metal3 wire to the new pins, 25 to 92 um long: ``_005531_``, ``_005735_``, ``_015629_`` (two pins),
+  ``_016002_``, ``_016076_``, ``_027976_``, ``_027983_``, the alarm registers' Q (``net10000``,
+  ``net9997``), the reset buffers ``net12271`` and ``net12275``, and the scan-enable buffers ``net13899``
+  and ``net13895``.
+
+Scan
+----
+
+The chain ends reach their ports over Metal4 and Metal5 (chain 11's last flop drives its port buffer over a
+Metal5 wire of 155 um), so a splice at a chain's end would have changed two more masks. Each flop instead
+goes into the nearest chain link whose net lies on Metal1 to Metal3:
+
+- F_0: ``u_status.st_fac_good[20]`` -> F_0 -> ``u_status.st_fac_good[19]``, chain 9, 519 -> 520 flops.
+- F_1: ``u_fac.u_front.index[24]`` -> F_1 -> ``u_fac.u_front.index[27]``, chain 7, 519 -> 520 flops.
+
+``make scan-flush`` with the spliced cells: SCAN FLUSH PASS, 16 chains, 7,901 flops. Given chain 8 in place
+of chain 9 it failed (chain 8 shifts through 518 flops, 519 expected). ``make floorplan-final`` traces both
+flops through their multiplexers, and failed once on a planted multiplexer that selected on a tie net.
+
+Routing
+-------
+
+``eco/a1/route.tcl`` reads the patched DEF in a scratch session, makes every other net special (72,784 nets,
+1,095,702 shapes), routes the 45 nets on Metal2 and Metal3 alone and writes their wiring, which
+``scripts/splice_def.py`` puts into the patched DEF: 2,295 um of wire (1,385 on Metal2, 910 on Metal3) and
+262 vias. The router left no violation. The global router added one antenna diode to a tap in the scratch
+session during development, because a tap's pin there has no driver; the script now takes such cells out and
+fails if any is left, and the detailed router cures no antenna. On the spliced layout ``eco/a1/final.tcl``
+finds no antenna violation, no open or dead end (``check_wiring``) and no violation of the router's rules in
+the whole block.
+
+One via pad on Metal1 leaves its pin: the AOI21 output of group 5_8 is reached by a ``Via1_XY`` on the
+pin's 0.16 um strip, and its pad overhangs the strip by 0.05 um (0.015 um2). A trial that barred the
+overhang and routed the net again took the pin's other bar, whose pad overhung that bar too (by 0.03 um
+across and 0.045 um at its end), and with both barred the router found no way into the pin. The overhang
+stays, and the mask list names Metal1.
+
+Frozen and mask list
+--------------------
+
+Sign-off's frozen check against the released base DEF (``build/a1/base/6_final.def``): outline, pins, pin
+order, ports, placement, base layers and clock tree unchanged, and Via3, Metal4, Via4, Metal5, TopVia1 and
+TopMetal1 unchanged. cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 45.
+
+``make a1-masks`` compares the filled GDS files of the base and A1, layer by layer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16
+
+   * - layer
+     - base shapes
+     - XOR shapes
+     - XOR area (um2)
+   * - Metal1.drawing
+     - 23,856,298
+     - 1
+     - 0.015
+   * - Via1.drawing
+     - 8,969,151
+     - 45
+     - 1.493
+   * - Metal2.drawing
+     - 10,597,712
+     - 136
+     - 285.863
+   * - Metal2.filler
+     - 151,155
+     - 192
+     - 546.745
+   * - Via2.drawing
+     - 4,211,656
+     - 165
+     - 5.822
+   * - Metal3.drawing
+     - 4,123,814
+     - 81
+     - 179.099
+   * - Metal3.filler
+     - 139,960
+     - 88
+     - 225.460
+
+Every other layer is identical: Activ, GatPoly, Cont, the implants and wells and their fill, and Via3 to
+TopMetal1 with their fill. A metal respin of A1 orders five masks: Metal1, Via1, Metal2, Via2 and Metal3.
+
+Timing of the patched paths
+---------------------------
+
+``make a1-patch-timing`` times each corner and mode in a session of its own, with sign-off's parasitics of
+the A1 run, and gives the worst slack (ns) into every register pin that the patch reconnected: setup and
+hold in the func mode at 8.81 ns, and hold in the scan_shift mode at the fast corner. The setup paths into
+the flops' D come from ``scan_en`` through their multiplexers, within the port's budget; those into the alarm
+registers start at the traceback word, through the CRC. The hold paths into the spliced links start at the
+new flops' own Q, 0.19 ns at the fast corner with no hold buffer. Every slack is positive, and none is the
+block's worst (setup +0.493 ns, hold +0.057 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11
+
+   * - register pin
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+     - shift hold fast
+   * - ``spare_5_8_dfrbp_1_11/D``
+     - 2.278
+     - 3.889
+     - 0.643
+     - 0.231
+     - 0.232
+   * - ``u_fac.u_crc_alarm.fac_alarm[0]$_SDFF_PP0_/D``
+     - 3.795
+     - 6.737
+     - 0.741
+     - 0.269
+     - 0.269
+   * - ``spare_4_8_dfrbp_1_11/D``
+     - 2.767
+     - 4.087
+     - 0.553
+     - 0.197
+     - 0.198
+   * - ``u_fac.u_crc_alarm.fac_alarm[3]$_SDFF_PP0_/D``
+     - 3.574
+     - 6.663
+     - 0.740
+     - 0.274
+     - 0.274
+   * - ``u_status.st_fac_good[19]$_SDFFE_PP0P_/SCD``
+     - 7.785
+     - 8.239
+     - 0.538
+     - 0.188
+     - 0.188
+   * - ``u_fac.u_front.index[27]$_DFF_P_/SCD``
+     - 7.787
+     - 8.240
+     - 0.536
+     - 0.187
+     - 0.187
+   * - ``u_axi.s_axi_rdata[0]$_SDFFE_PP0P_/D``
+     - 3.643
+     - 6.605
+     - 0.864
+     - 0.234
+     - 0.234
+
+Sign-off
+--------
+
+``signoff run signoff/sardinia_fac_a1.toml -j 8 --record``: SIGNOFF PASS, 30 passed; not applicable:
+rebuilt, levels, faults, record.
+
+::
+
+  PASS  frozen       13 of 13 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+        note: not a full proof: 303 of 26565 compare points rest on 20000 random cycles
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          12 of 12 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  goals        8 of 8 items passed
+  figures: power_mw=54.348 period_ns=8.81 setup_slack_ns=0.49274 hold_slack_ns=0.056521 touched_cells=0
+  SIGNOFF PASS sardinia_fac_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.493 ns, hold +0.057 ns (fast corner), power 54.35 mW, IR drop VDD 0.106 % and VSS 0.038 %, DRC 0
+(extra rules left out, as at a release), LVS clean. Every figure is within 1 ps, 0.1 mW or 0.001 % of the
+base's, since the worst paths, the drop's worst points and the activity lie outside the patch. The new
+flops toggle only with FAC blocks.
+
+Own checks on the A1 layout, with ``A1_CHECK_ARGS`` (``make signoff`` runs them):
+
+- ``make xcheck`` on A1's RTL: XCHECK PASS.
+- ``make scan-flush``: SCAN FLUSH PASS, 16 chains, 7,901 flops.
+- ``make floorplan-final``: passed; 19 spares used, chains 7 and 9 of 520.
+- ``make utilization``: 54.1 %, 73,025 cells.
+- ``make clock-report``: run; the trees are the base's (sign-off's clock_tree item).
+- Power sources: VDD 387, VSS 396, as in the base.
+- ``make a1-views``: views compare passed, the timing models within 0.7 ps of the block.
+- ``make a1-masks``: MASK DIFF PASS. Allowed only Metal2, Via2 and Metal3, it failed on Metal1 and Via1.
+
+Weak points
+-----------
+
+- The bench's ``axi`` run no longer sees a CRC alarm rise, since its failing blocks are single ones in A1;
+  ``alarm_a1`` carries the clears at the alarm's edge. ``alarm_a1`` restarts a tuner by a symbol gap, a short
+  burst and a core reset, not by a loss of sync or a mode change with failing blocks around it.
+- The A1 cases add 1.7 MB to ``eco/a1/cases.patch``, mostly the new run's stimulus and expected output.
+- The rtl check rests 303 compare points on random cycles, as for the base (the guard correlator's products).
+- The Metal1 overhang above costs a mask that a router with a choice of via could have spared.
