@@ -257,9 +257,9 @@ Using them
   with the base's). The abstract is the same, its pins in another order. The netlists differ in the 19
   spare cells' connections, the parasitics on the 45 nets of the patch. The timing models differ where the
   patch loads a port's path: at the slow corner the clock-to-output of ``fac_alarm_fg[0]`` is up to 0.155 ns
-  longer and that of ``fac_alarm_bg[0]`` 0.075 ns (their registers' outputs carry a new tap), the setup of
-  ``s_axi_awaddr[10]`` 0.112 ns longer, and at the fast corner the least axi_clk period 0.052 ns longer;
-  every other figure moves by less than 0.01 ns. The constraints are the same but for the registers that
+  longer and that of ``fac_alarm_bg[0]`` 0.075 ns (their registers' outputs carry a new tap), one entry of
+  the setup table of ``s_axi_awaddr[10]`` 0.112 ns (its worst path in the block moves by 1 ps), and at the
+  fast corner the least axi_clk period 0.052 ns; every other figure moves by less than 0.01 ns. The constraints are the same but for the registers that
   they name as ``-reference_pin``. A chip that takes A1 takes A1's views, all of them.
 
 Checks

@@ -348,6 +348,19 @@ Own checks on the A1 layout, with ``A1_CHECK_ARGS`` (``make signoff`` runs them)
 - ``make a1-views``: views compare passed, the timing models within 0.7 ps of the block.
 - ``make a1-masks``: MASK DIFF PASS. Allowed only Metal2, Via2 and Metal3, it failed on Metal1 and Via1.
 
+Worse figures
+-------------
+
+- Wire: 3,519,758 um against the base's 3,517,770 (+1,988 um), the patch's 2,295 um less the old wires of
+  the nets routed whole.
+- Power: 54.348 mW against 54.347 mW; the new flops and gates switch only with FAC blocks and ID reads.
+- Timing models: the clock-to-output of ``fac_alarm_fg[0]`` is up to 0.155 ns longer at the slow corner and
+  that of ``fac_alarm_bg[0]`` 0.075 ns, since their registers' outputs now also drive a tap to the spare
+  OAI21 and NAND2 of their group. The least axi_clk period at the fast corner is 0.052 ns longer. One entry
+  of the setup table of ``s_axi_awaddr[10]`` moves by 0.112 ns, while the worst path from that port in the
+  block moves by 1 ps; the table was not traced further. The port budgets hold at sign-off (output setup
+  +1.686 ns at the slow corner).
+
 Weak points
 -----------
 

@@ -184,8 +184,20 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0 (density: TM2.c only, the chip's)
      - 1,110,591
      - production_layout.rst
+   * - revision A1: metal-only patch on 19 spare cells of the routed base, 45 nets rerouted on Metal2 and Metal3
+     - a57e964 with eco/a1 patches
+     - GDS, SIGNOFF PASS
+     - 8.81
+     - +0.493 (sign-off)
+     - 0
+     - +0.057
+     - 0 short
+     - 0 (masks Metal1 to Metal3 and Via1, Via2 differ from the base)
+     - 1,110,591
+     - revision_a1.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of
 that commit, those of release 1.0 with the flow of commit 787c09b, and the production layout with the flow
-of commit 08b3cab (rebuilt byte for byte at 95469f0).
+of commit 08b3cab (rebuilt byte for byte at 95469f0 and at 7554e3e). Revision A1 was patched with the
+scripts of commit 182ec09 (rebuilt byte for byte at 4572dcf).

@@ -4,41 +4,44 @@ Sardinia-FAC is the DRM acquisition, channel-estimation and FAC-decoding block o
 from SystemVerilog RTL to layout in IHP SG13G2. It finds mode, symbol timing, frame start and frequency offset
 for a foreground and a background tuner, estimates the channel of every cell with a 26-cycle latency, and
 decodes the fast access channel with a 64-state Viterbi decoder. Eleven SRAM macros hold the delay lines, cell
-stores, pilot estimates, time-reference products and Viterbi decisions. One frozen netlist gives two
-revisions: the base at 113.5 MHz, and a revision at 118.0 MHz made by a timing ECO on the routed base.
+stores, pilot estimates, time-reference products and Viterbi decisions. One frozen netlist gives three
+revisions: the base at 113.5 MHz, a revision at 118.0 MHz made by a timing ECO on the routed base, and
+revision A1 of the 113.5 MHz stepping, a metal-only functional change on the base's spare cells (the CRC
+alarm on a tuner's second failing block, ID 0x5346_0101).
 
 ![Base revision: logic, decap, spare cells and SRAMs](runs/images/production_cells.png)
 
 ## Targets and results
 
-Release 1.1 is commit ee4ad38. It adds decap cells in every free site, a grid of spare cells and the GDS
-fill to the layout of release 1.0, from the same frozen netlist (RTL frozen at a57e964). Its design, flow
-and sign-off files are those of commit 95469f0, on which `make signoff SIGNOFF_FLAGS=--release` ran from a
-clean checkout in 72 minutes: it rebuilt both revisions to GDS (both DEF files byte for byte as signed off)
-and gave SIGNOFF PASS on `signoff/sardinia_fac.toml` and `signoff/sardinia_fac_eco.toml` with the release
-bars, with every own check passing (runs/release.rst). The figures below come from those runs and from the
-run record runs/production_layout.rst (layout of commit 08b3cab, the same DEF). Release 1.0 is commit
-93ee060, with its figures in runs/release.rst.
+Release 1.2 is commit REL12. It adds revision A1 to release 1.1, whose base and ECO revision it keeps
+unchanged: their RTL, flow and layouts are those of release 1.1 (commit ee4ad38), and both rebuilt with
+their DEF byte for byte as released. Its design, flow and sign-off files are those of commit 7554e3e, on
+which `make signoff SIGNOFF_FLAGS=--release` ran from a clean checkout in RELTIME minutes: it rebuilt the
+three revisions to GDS and gave SIGNOFF PASS on `signoff/sardinia_fac.toml`, `signoff/sardinia_fac_eco.toml`
+and `signoff/sardinia_fac_a1.toml` with the release bars, with every own check passing (runs/release.rst).
+The A1 figures below come from the run record runs/revision_a1.rst (layout of commit 182ec09, the same DEF),
+the others from release 1.1's runs (runs/production_layout.rst, layout of commit 08b3cab, the same DEF).
+Release 1.1 is commit ee4ad38 and release 1.0 commit 93ee060, with their figures in runs/release.rst.
 The block is implemented flat, as one level, so timing across a hierarchy of partitions does not apply.
 
-| target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | run |
-|---|---|---|---|
-| core clock period, setup at 1.08 V 125 C with 5% OCV | 8.81 ns, setup +0.493 ns | 8.474 ns, setup +0.157 ns | production_layout |
-| hold at the slow and fast corners | +0.057 ns | +0.064 ns | production_layout |
-| ECO touches at most 3% of instances | | 4 of 73,036 (0.005 %, spare cells counted, fill and decap not): one hold cell resized, three hold buffers added | production_layout |
-| logic equal to the frozen netlist | RTL check and equivalence pass | equivalence with the base passes (sign-off and `make eco-equiv`) | production_layout |
-| cell latency at most 26 cycles, every mode | 26 cycles | 26 cycles | sign-off bench |
-| output rate, one cell every two cycles | 2.0 cycles per cell | 2.0 cycles per cell | sign-off bench |
-| about 32,000 cells (size bar 1.5 x 64,000) | 57,724 logic cells at FI_TAPS = 2 | the same | first_synthesis |
-| outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um = 4,670,520 um2, 52.9% at the floorplan, 54.1% routed with the spare cells | the same outline | base_outline, production_layout |
-| static IR drop at most 3% per rail | VDD 0.106%, VSS 0.038% (with half the feeds: 0.107%, 0.043%) | VDD 0.111%, VSS 0.039% | production_layout |
-| DRC and LVS, no waiver, on the filled GDS | 0 markers (extra rules left out, as at a release), LVS clean | the same | production_layout |
-| density rules of the kit | every layer that the block draws passes (Activ 40.97%); TopMetal2 is the chip's (TM2.c) | the same | production_layout |
-| decoupling and spare cells | 5.23 nF of decap, droop 6.4% for a whole cycle's charge; 79 spare groups (948 cells) | the same cells | production_layout |
-| power in the sustained workload | 54.3 mW | 56.5 mW | production_layout |
-| coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | the same | sign-off coverage |
-| mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | the same | sign-off mutants |
-| placed timing within 5% of the period | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | | base_outline |
+| target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | run |
+|---|---|---|---|---|
+| core clock period, setup at 1.08 V 125 C with 5% OCV | 8.81 ns, setup +0.493 ns | 8.474 ns, setup +0.157 ns | 8.81 ns, setup +0.493 ns | production_layout, revision_a1 |
+| hold at the slow and fast corners | +0.057 ns | +0.064 ns | +0.057 ns | production_layout, revision_a1 |
+| ECO touches at most 3% of instances | | 4 of 73,036 (0.005 %, spare cells counted, fill and decap not): one hold cell resized, three hold buffers added | no cell added, removed, resized or moved; 19 spare cells connected, 45 nets rerouted, masks Metal1 to Metal3 with Via1 and Via2 | production_layout, revision_a1 |
+| logic equal to the frozen netlist | RTL check and equivalence pass | equivalence with the base passes (sign-off and `make eco-equiv`) | equal to A1's RTL and synthesis (sign-off rtl and equiv); differs from the base in 3 registers, as meant | revision_a1 |
+| cell latency at most 26 cycles, every mode | 26 cycles | 26 cycles | 26 cycles | sign-off bench |
+| output rate, one cell every two cycles | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | sign-off bench |
+| about 32,000 cells (size bar 1.5 x 64,000) | 57,724 logic cells at FI_TAPS = 2 | the same | the base's cells | first_synthesis |
+| outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um = 4,670,520 um2, 52.9% at the floorplan, 54.1% routed with the spare cells | the same outline | the same outline | base_outline, production_layout |
+| static IR drop at most 3% per rail | VDD 0.106%, VSS 0.038% (with half the feeds: 0.107%, 0.043%) | VDD 0.111%, VSS 0.039% | VDD 0.106%, VSS 0.038% | production_layout, revision_a1 |
+| DRC and LVS, no waiver, on the filled GDS | 0 markers (extra rules left out, as at a release), LVS clean | the same | the same | production_layout, revision_a1 |
+| density rules of the kit | every layer that the block draws passes (Activ 40.97%); TopMetal2 is the chip's (TM2.c) | the same | not run on A1; its fill differs from the base's only on Metal2 and Metal3 | production_layout |
+| decoupling and spare cells | 5.23 nF of decap, droop 6.4% for a whole cycle's charge; 79 spare groups (948 cells) | the same cells | the same cells; 19 spares used, 929 left | production_layout, revision_a1 |
+| power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | production_layout, revision_a1 |
+| coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | the same | 99.5% and 98.1% on A1's RTL | sign-off coverage |
+| mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | the same | 28 of 30 and 18 of 20 on A1's RTL | sign-off mutants |
+| placed timing within 5% of the period | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | | | base_outline |
 
 The base meets 8.474 ns at sign-off too (+0.156 ns with sign-off's parasitics, no failing endpoint). Setup
 is 0.26 ns and power 2.2 mW worse than in release 1.0: the spare groups changed the legalized placement and
@@ -77,6 +80,15 @@ Closed:
   fall from 0.39% to 0.06% between earlier runs (the sign-off command's version, not the layout).
 - Mutants: 28 of 30 over all modules and 18 of 20 in control logic are caught; the four survivors are
   explained in the testbench section.
+- Revision A1 (runs/revision_a1.rst): its specification (CRC and alarms, Revision A1; interface, Revision
+  A1), its RTL, bench, model and cases as patches in eco/a1 applied to copies in build/a1 (`make a1-src`),
+  its synthesis (`make a1-synth`), and the bench run `alarm_a1`, with coverage and mutants on A1's RTL.
+- A1's layout by a scripted metal-only patch on the routed base (`make a1`): 19 spare cells of three groups,
+  45 nets routed in a scratch session with every other net held, no cell added, removed, moved or resized.
+  SIGNOFF PASS on `signoff/sardinia_fac_a1.toml`, its [frozen] table holding every layer from Via3 up, with
+  the own checks (four-state reset on A1's RTL, scan flush with the two new scan cells, floorplan and spare
+  check with the used spares, utilization, clock report, power sources), the mask list (`make a1-masks`),
+  the timing of the patched paths (`make a1-patch-timing`) and A1's views (`make a1-views`).
 
 Open:
 
@@ -85,6 +97,13 @@ Open:
   against the standard's own tables (DRM parameters section).
 - The ECO's own setup repair was tried only at 7.9 ns, where it stopped at about -0.1 ns on the SRAM read
   paths. A later base that misses 8.474 ns might need more than sizing.
+- A1 orders five masks, Metal1 among them: one via pad on a spare AOI21's output overhangs its pin by 0.05
+  um, and the router found no other way into that pin. A1's two scan cells sit inside chains 7 and 9, not
+  at a chain's end, because the chain ends reach their ports over Metal4 and Metal5.
+- A1's bench restarts a tuner with failing blocks around it by a symbol gap, a short burst and a core reset,
+  not by a loss of sync or a mode change; its `axi` run no longer sees a CRC alarm rise.
+- The equivalence proof of A1 against its synthesis closes only with the CRC result kept as one net in A1's
+  RTL; without it seven alarm registers stayed undecided at the sign-off command's solver limit.
 - The clock tree of this layout draws 1.56 mW more than that of release 1.0. Clocking the spare flops
   accounts for 0.94 mW of it. The rest comes with stronger leaves that the tree builder chose on the new
   placement, for a reason not traced inside the builder.
@@ -98,10 +117,11 @@ The test command, run by `.ci/run`:
 It runs the sign-off checks that need only the sources (`signoff run signoff/sardinia_fac.toml --only
 lock,design,bench,coverage,mutants`), the flow through global placement with its checks, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed design, the floorplan and scan check and
-the power-source check.
+the power-source check. It also builds A1's patched copies, checks A1's cases against A1's generator and runs
+A1's bench (`signoff run signoff/sardinia_fac_a1.toml --only design,bench`).
 
-A release is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which runs both whole
-sign-offs with the release bars.
+A release is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which builds the three revisions
+and runs their whole sign-offs with the release bars.
 
 Other targets:
 
@@ -112,9 +132,12 @@ Other targets:
 | `make place` | global placement, scan stitching, legalization and timing repair |
 | `make checks` | flow checks, placed timing at 8.81 and 8.474 ns, floorplan and scan check |
 | `make cts`, `make route`, `make final` | clock trees, decap cells, routing, fill cells, GDS and GDS fill |
-| `make signoff` | rebuilds both revisions to GDS, runs the sign-off command on both and the project's own checks, and prints a summary |
+| `make signoff` | rebuilds the three revisions to GDS, runs the sign-off command on each and the project's own checks, and prints a summary |
 | `make eco` | the timing ECO rounds at 8.474 ns on the routed base, the ECO's GDS and the touched count |
 | `make eco-equiv` | equivalence of the ECO netlist with the base's |
+| `make a1-src`, `make a1-synth` | A1's patched copies of RTL, bench, model and cases in build/a1/src, and their synthesis |
+| `make a1` | revision A1: patch on the spare cells, routing of the patch's nets alone, splice, checks, GDS and fill (`make a1-all` with the two above) |
+| `make a1-masks`, `make a1-patch-timing`, `make a1-picture`, `make a1-views` | A1's mask list against the base, timing of the patched paths (after an A1 sign-off), picture of the patch, hand-off views |
 | `make base-at-eco-period` | the base timed at 8.474 ns with sign-off's parasitics (after a sign-off run) |
 | `make views`, `make views-all` | hand-off views of the base, or of both revisions, in build/views/ (doc/integration.rst) |
 | `make decap-budget` | decap of each band and channel against the charge of a cycle (after a sign-off run) |
