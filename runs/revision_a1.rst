@@ -348,6 +348,23 @@ Own checks on the A1 layout, with ``A1_CHECK_ARGS`` (``make signoff`` runs them)
 - ``make a1-views``: views compare passed, the timing models within 0.7 ps of the block.
 - ``make a1-masks``: MASK DIFF PASS. Allowed only Metal2, Via2 and Metal3, it failed on Metal1 and Via1.
 
+Density
+-------
+
+The kit's density rules ran once on A1's filled GDS, from a copy of its configuration with
+``density = true`` and an output folder of its own, as for the base (production_layout.rst)::
+
+  FAIL  drc          3 of 4 items passed, 1135 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1366.80, 854.28)
+
+  Activ      Density % = 40.97%      Metal3     Density % = 38.81%
+  GatPoly    Density % = 25.81%      Metal4     Density % = 38.63%
+  Metal1     Density % = 43.07%      Metal5     Density % = 41.71%
+  Metal2     Density % = 37.84%      TopMetal1  Density % = 36.66%
+
+As in the base, only TopMetal2, which is the chip's, misses its minimum; every layer that the block draws
+passes, its windows included, with the base's figures to the hundredth.
+
 Worse figures
 -------------
 

@@ -36,7 +36,7 @@ The block is implemented flat, as one level, so timing across a hierarchy of par
 | outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um = 4,670,520 um2, 52.9% at the floorplan, 54.1% routed with the spare cells | the same outline | the same outline | base_outline, production_layout |
 | static IR drop at most 3% per rail | VDD 0.106%, VSS 0.038% (with half the feeds: 0.107%, 0.043%) | VDD 0.111%, VSS 0.039% | VDD 0.106%, VSS 0.038% | production_layout, revision_a1 |
 | DRC and LVS, no waiver, on the filled GDS | 0 markers (extra rules left out, as at a release), LVS clean | the same | the same | production_layout, revision_a1 |
-| density rules of the kit | every layer that the block draws passes (Activ 40.97%); TopMetal2 is the chip's (TM2.c) | the same | not run on A1; its fill differs from the base's only on Metal2 and Metal3 | production_layout |
+| density rules of the kit | every layer that the block draws passes (Activ 40.97%); TopMetal2 is the chip's (TM2.c) | the same | the same figures; only TM2.c, the chip's, fails | production_layout, revision_a1 |
 | decoupling and spare cells | 5.23 nF of decap, droop 6.4% for a whole cycle's charge; 79 spare groups (948 cells) | the same cells | the same cells; 19 spares used, 929 left | production_layout, revision_a1 |
 | power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | production_layout, revision_a1 |
 | coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | the same | 99.5% and 98.1% on A1's RTL | sign-off coverage |
