@@ -5,6 +5,73 @@ Each release is named by its commit. The design, flow and sign-off files of a re
 commit on which ``make signoff`` ran from a clean checkout. Later commits of the release add only the
 records.
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit that adds this section. It adds revision A1, a metal-only
+functional change of the 113.5 MHz base on its spare cells (revision_a1.rst), to the two revisions of
+release 1.1, which stay as released. Its design, flow and sign-off files are those of commit 7554e3e.
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of 7554e3e with an empty build folder and
+the locked limits beside it, rebuilt the three revisions to GDS and judged them with the release bars, in
+111 minutes on this machine:
+
+::
+
+  base: make xcheck                            pass
+  base: make scan-flush                        pass
+  base: make floorplan-final                   pass
+  base: make utilization                       pass
+  base: make clock-report                      pass
+  base: make final-timing                      pass
+  base: signoff run sardinia_fac               pass
+  base: timing at 8.474 ns                     pass
+  base: make decap-budget                      pass
+  eco: make eco (rounds, touched count)        pass
+  eco: make eco-equiv                          pass
+  eco: make scan-flush                         pass
+  eco: make floorplan-final                    pass
+  eco: make utilization                        pass
+  eco: make clock-report                       pass
+  eco: signoff run sardinia_fac_eco            pass
+  a1: make a1-all (patch, route, GDS)          pass
+  a1: make xcheck                              pass
+  a1: make scan-flush                          pass
+  a1: make floorplan-final                     pass
+  a1: make utilization                         pass
+  a1: make clock-report                        pass
+  a1: signoff run sardinia_fac_a1              pass
+  verdict sardinia_fac: PASS
+  verdict sardinia_fac_eco: PASS
+  verdict sardinia_fac_a1: PASS
+
+  SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+All three runs passed the lock and record checks, so their figures lie within 2 % of runs/signoff.csv. The
+rebuilt DEF files are the same, byte for byte, as those of the signed-off runs: the base's and the ECO
+revision's as those of release 1.1 (``ed3975c8...`` and ``0b62a056...`` by SHA-256), A1's as that of its
+own sign-off (``1dc25a7a...``). The filled GDS files of the base and of A1 differ in their bytes, since the
+stream writer stamps the time, but ``scripts/mask_diff.py`` finds no shape that differs on any layer of
+either pair.
+
+=====================================  ======================  ======================  ======================
+Figure (sign-off)                      Base                    ECO                     A1
+=====================================  ======================  ======================  ======================
+Period                                 8.81 ns                 8.474 ns                8.81 ns
+Setup slack, slow corner               +0.493 ns               +0.157 ns               +0.493 ns
+Hold slack                             +0.057 ns               +0.064 ns               +0.057 ns
+Power, workload                        54.3 mW                 56.5 mW                 54.3 mW
+IR drop, VDD                           0.106 %                 0.111 %                 0.106 %
+Cells touched                                                  4 of 73,036             0; 19 spares used
+Nets rerouted                                                                          45
+Masks that differ from the base                                all                     Metal1 to Metal3, vias
+=====================================  ======================  ======================  ======================
+
+Unchecked in release 1.2: the kit's extra DRC rules (left out over 10,000 cells, as at every release), the
+DRM tables against the standard's own tables, a loss of sync or mode change with failing blocks around it in
+A1's bench, and the ECO's setup repair below 8.474 ns.
+
 Release 1.1
 -----------
 

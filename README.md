@@ -13,10 +13,10 @@ alarm on a tuner's second failing block, ID 0x5346_0101).
 
 ## Targets and results
 
-Release 1.2 is commit REL12. It adds revision A1 to release 1.1, whose base and ECO revision it keeps
+Release 1.2 is the commit that records it in runs/release.rst. It adds revision A1 to release 1.1, whose base and ECO revision it keeps
 unchanged: their RTL, flow and layouts are those of release 1.1 (commit ee4ad38), and both rebuilt with
 their DEF byte for byte as released. Its design, flow and sign-off files are those of commit 7554e3e, on
-which `make signoff SIGNOFF_FLAGS=--release` ran from a clean checkout in RELTIME minutes: it rebuilt the
+which `make signoff SIGNOFF_FLAGS=--release` ran from a clean checkout in 111 minutes: it rebuilt the
 three revisions to GDS and gave SIGNOFF PASS on `signoff/sardinia_fac.toml`, `signoff/sardinia_fac_eco.toml`
 and `signoff/sardinia_fac_a1.toml` with the release bars, with every own check passing (runs/release.rst).
 The A1 figures below come from the run record runs/revision_a1.rst (layout of commit 182ec09, the same DEF),
