@@ -8,7 +8,7 @@ records.
 Release 1.2
 -----------
 
-Release 1.2 is the commit that adds this section. It adds revision A1, a metal-only
+Release 1.2 is commit 130d47e, the commit that added this section. It adds revision A1, a metal-only
 functional change of the 113.5 MHz base on its spare cells (revision_a1.rst), to the two revisions of
 release 1.1, which stay as released. Its design, flow and sign-off files are those of commit 7554e3e.
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of 7554e3e with an empty build folder and

@@ -13,7 +13,7 @@ alarm on a tuner's second failing block, ID 0x5346_0101).
 
 ## Targets and results
 
-Release 1.2 is the commit that records it in runs/release.rst. It adds revision A1 to release 1.1, whose base and ECO revision it keeps
+Release 1.2 is commit 130d47e. It adds revision A1 to release 1.1, whose base and ECO revision it keeps
 unchanged: their RTL, flow and layouts are those of release 1.1 (commit ee4ad38), and both rebuilt with
 their DEF byte for byte as released. Its design, flow and sign-off files are those of commit 7554e3e, on
 which `make signoff SIGNOFF_FLAGS=--release` ran from a clean checkout in 111 minutes: it rebuilt the
