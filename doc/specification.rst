@@ -175,6 +175,120 @@ the core), the frozen netlist gives a core of 2,693.28 x 1,663.20 um and a die o
 (4,670,520 um2, 1.600:1) with the present margins. The base is signed off on this outline (floorplan
 section).
 
+Low-power derivative: clocking
+------------------------------
+
+LP is the base's function on a new netlist and layout for a later stepping, clocked at 8.474 ns (AXI
+16.948 ns) like the 118.0 MHz stepping. Ports, modes, outline, pin places, macro places and grid are the
+base's. Its targets are the specification's, with sign-off power in the sustained workload at most 48.0 mW
+and idle power at most half of the ECO revision's on the same run (both at 8.474 ns).
+
+Where the power goes. Sign-off power of the ECO revision in the sustained workload, 56.50 mW, by group
+(scripts/power_groups.py, from the ECO sign-off run of release 1.2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - group
+     - cells
+     - mW
+   * - registers on the free clock
+     - 4,786
+     - 22.07
+   * - registers behind the base's seven gates
+     - 3,113
+     - 8.25
+   * - clock tree (buffers, inverters, gates)
+     - 1,610
+     - 14.27
+   * - SRAM macros
+     - 11
+     - 4.80
+   * - logic
+     - 59,243
+     - 6.49
+   * - spare cells
+     - 1,185
+     - 0.50
+   * - decap, fill, antenna, tie
+     - 188,191
+     - 0.12
+
+Register power is clock-pin power: a flop on the free clock draws about 5 uW at 8.474 ns whether it loads
+or not, and its leaf of the tree adds about 1.8 uW. Of the registers' 30.32 mW, 11.7 mW sit in groups that
+load in fewer than 5% of the workload's cycles, and 23.1 mW in idle; only the estimator's gate closes in
+idle. The FAC block buffer is 1,040 flops (two tuners, 130 slots of 4 bits), loaded one slot at a time in
+1.7% of the cycles.
+
+Gating plan. Estimated savings are upper bounds from the power report and each group's load duty: the
+flops' clock power and their leaf share, times the fraction of cycles their gate stays closed, less the
+gate's own power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 15 15
+
+   * - unit
+     - gates
+     - workload mW
+     - idle mW
+   * - FAC front end, Viterbi, traceback, CRC
+     - one gate per 5-slot bank of the block buffer and tuner, fine gates on the product, write, read and
+       soft-group registers, the Viterbi control and metrics, the traceback and the FAC word
+     - 6.5
+     - 7.9
+   * - gain reference, cell store, frequency interpolator
+     - fine gates per pipeline stage, queue, context and request bank, inside the estimator's coarse gate,
+       and a gate on the interpolator's taps
+     - 4.0
+     - 0.1
+   * - guard correlator
+     - fine gates per stage and per tuner's position, pending and lock banks
+     - 2.9
+     - 3.9
+   * - time-reference correlator
+     - fine gates per stage, on the test and best registers and on the sweep control
+     - 2.3
+     - 3.7
+   * - pilot tracker, frame sync
+     - gates on the pilots, the job's steps, the previous pilots, loop and correction words; the frame
+       sync's delay line and per-tuner context
+     - 3.0
+     - 4.0
+   * - status, input stage, AXI slave, SRAM read registers
+     - gates on the FAC words, counters and alarms, the input words, the AXI configuration and read data,
+       and each SRAM wrapper's read register
+     - 3.5
+     - 4.0
+
+Rules.
+
+- Every gate is ``sf_clock_gate``. Its enable holds the module's synchronous reset, so the gate is open in
+  reset, and ``scan_en`` holds it open in shift.
+- A fine gate's enable is exactly its bank's load condition, and the bank loses its hold multiplexer. A
+  pipeline register that loads every cycle may load only under its stage's valid where no port sees the
+  difference in any cycle.
+- A gate's enable is the OR of every load condition of every register behind it, events from other units
+  and from the AXI domain included: restart, mode change, loss of sync, the sweep result, burst end, tuner
+  enable and the AXI clear requests. A register loaded by such an event stays on the free clock unless its
+  gate's enable holds the event. The first register of each stream, the frame sync's event outputs, the
+  alarm registers and the clear-request crossing stay on the free clock.
+- SRAM chip enables are active only on an access, as in the base. The macros' clock pins stay on the free
+  clock: their Liberty gives no clock energy without an access.
+- LP's function equals the base's at every port in every cycle. The locked bench judges it at the valids;
+  a lock-step simulation of LP beside the base on all twelve runs judges every port in every cycle.
+
+Clock tree. The tree is built by the flow from the gates: each gate sits among its registers, the trunk
+reaches the gates and the free leaves, and each gate drives the leaves of its own registers, with the
+base's leaf size and skew bound. Gated leaves aim at the free leaves' mean insertion, so that port registers
+behind a gate stay within the clocks check's spread and paths from free to gated registers lose no setup to
+skew. Insertion and skew of gated and free leaves, buffer count and clock power are reported for each run.
+
+Timing. A gate's enable arrives earlier than a register's data by the tree's depth below the gate. The
+enable paths are timed in both modes at both corners and listed in the run record. Latency (26 cycles) and
+throughput (one cell every two cycles) do not move.
+
 Unit sections
 -------------
 
