@@ -44,7 +44,7 @@ def fac_word_reads(case, cycle, tuner):
     return cycle + 48
 
 
-def samples(case, tuner, mode, occupancy, seed, start, count, spacing=16, frequency=0.0, noise=40.0):
+def sample_stream(tuner, mode, occupancy, seed, count, frequency=0.0, noise=40.0):
     """Time-domain stream of one tuner with a cyclic prefix, quantized to 16 bits."""
     source = TunerSource(tuner, mode, occupancy, seed, Channel(), frame_pos=seed % drm.SYMBOLS_PER_FRAME[mode])
     generator = numpy.random.default_rng(seed)
@@ -57,8 +57,11 @@ def samples(case, tuner, mode, occupancy, seed, start, count, spacing=16, freque
         stream.extend(time_symbol(mode, values, frequency, offset))
         offset += drm.USEFUL_SAMPLES[mode] + drm.GUARD_SAMPLES[mode]
     lead = seed % 700
-    quantized = quantize_samples(stream[lead:lead + count], 420.0, noise, generator)
-    for index, (i, q) in enumerate(quantized):
+    return quantize_samples(stream[lead:lead + count], 420.0, noise, generator)
+
+
+def samples(case, tuner, mode, occupancy, seed, start, count, spacing=16, frequency=0.0, noise=40.0):
+    for index, (i, q) in enumerate(sample_stream(tuner, mode, occupancy, seed, count, frequency, noise)):
         case.schedule.sample(start + spacing * index, tuner, i, q)
 
 
@@ -405,6 +408,87 @@ def run_tracker():
     return case
 
 
+# IDLE
+# One sample per tuner every 2,458 cycles is DRM's 48 kHz at 118.0 MHz. The power window is reported at
+# that clock.
+IDLE_SPACING = 2458
+IDLE_SAMPLES = 24
+IDLE_PERIOD_PS = 8474
+BENCH_LEAD = 42     # cycle 0 opens 42 clock periods into the bench's run
+
+
+def synced(case, tuner):
+    return case.receiver.acquisition.tuners[tuner].synced and case.receiver.gc_status[tuner]["locked"]
+
+
+def run_idle():
+    case = Case("idle")
+    case.configure(FG, mode=C, occupancy=3)
+    case.configure(BG, mode=D, occupancy=3)
+    case.sources[FG] = TunerSource(FG, C, 3, 141, Channel(gain=1.0, phase=0.6, slope=0.02, noise=0.01, seed=22),
+                                   frame_pos=0, symbol=7)
+    case.sources[BG] = TunerSource(BG, D, 3, 142, Channel(gain=0.9, phase=-0.8, slope=-0.02, noise=0.01, seed=23),
+                                   frame_pos=0, symbol=21)
+    case.idle(100)
+
+    # Sync at the fastest rates
+    # Modes C and D lock the guard correlator after two windows of samples. A and B need a third, because
+    # their deepest tap spans the whole window. Each tuner's first burst is its time reference, so the first
+    # sweep syncs it.
+    start = case.schedule.now
+    fast = 2 * 1280
+    streams = [sample_stream(FG, C, 3, 143, fast + IDLE_SAMPLES), sample_stream(BG, D, 3, 144, fast + IDLE_SAMPLES)]
+    for index in range(fast):
+        for tuner in (FG, BG):
+            i, q = streams[tuner][index]
+            case.schedule.sample(start + 32 * index + 16 * tuner, tuner, i, q)
+    case.burst(FG)
+    case.burst(BG)
+    settled = start + 32 * fast + 100
+    case.advance(settled)
+    if not (synced(case, FG) and synced(case, BG)):
+        raise CaseError("idle: a tuner is not synced after %d samples" % fast)
+    case.schedule.at(status_reads(case, settled))
+    case.read(registers.ADDRESS_TIMING[FG])
+    case.read(registers.ADDRESS_TIMING[BG])
+
+    # Window of real-rate samples alone
+    # The first sample of each slot comes a quarter of the spacing after the slot opens, so the window holds
+    # whole sample periods of both tuners and no sample lies on its edges.
+    case.idle(256)
+    window_start = case.schedule.now
+    for index in range(IDLE_SAMPLES):
+        for tuner in (FG, BG):
+            i, q = streams[tuner][fast + index]
+            cycle = window_start + IDLE_SPACING * index + IDLE_SPACING // 4 + IDLE_SPACING // 2 * tuner
+            case.schedule.sample(cycle, tuner, i, q)
+    window_end = window_start + IDLE_SPACING * IDLE_SAMPLES
+
+    # One symbol of each tuner after the idle, still in sync
+    case.schedule.at(window_end + 200)
+    case.burst(FG)
+    case.burst(BG)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
+    case.finish()
+
+    receiver = case.receiver
+    busy = [entry[0] for entry in receiver.msc + receiver.fac + receiver.corr + receiver.control]
+    busy += [cycle for burst in case.schedule.bursts for cycle in burst.cycles]
+    if any(window_start - 64 <= cycle < window_end for cycle in busy):
+        raise CaseError("idle: cells, accesses or outputs inside the window")
+    if not (synced(case, FG) and synced(case, BG)):
+        raise CaseError("idle: a tuner lost sync")
+    case.window = (window_start, window_end)
+    return case
+
+
+def window_text(start, end):
+    times = ["%d.%03d" % divmod((cycle + BENCH_LEAD) * IDLE_PERIOD_PS, 1000) for cycle in (start, end)]
+    return ("start_cycle = %d\nend_cycle = %d\nperiod_ns = %d.%03d\nfrom_ns = %s\nto_ns = %s\n"
+            % ((start, end) + divmod(IDLE_PERIOD_PS, 1000) + tuple(times)))
+
+
 def build_axi(extra, accesses):
     case = Case("axi")
     shifts(case)
@@ -498,6 +582,7 @@ RUNS = {
     "mode_c_channel": run_mode_c_channel,
     "mode_d_min_gap": run_mode_d_min_gap,
     "acquisition": run_acquisition,
+    "idle": run_idle,
     "fac": run_fac,
     "reset_core": run_reset_core,
     "reset_axi": run_reset_axi,
@@ -512,6 +597,11 @@ README = """Test cases
 
 Every folder here is written by ``model/gen_cases.py``, one per bench run, in the format of the testbench
 section. Nothing in it is edited by hand: change the generator and run it again.
+
+The idle run syncs both tuners and then sends samples alone, one per tuner every 2,458 cycles, with the AXI
+port quiet. Its folder also holds ``window.toml``, which gives that window's first cycle and the cycle after
+its last, and both as times in ns from the start of simulation at 8.474 ns (``from_ns`` and ``to_ns`` of a
+sign-off power window). The testbench does not read it.
 """
 
 
@@ -529,8 +619,14 @@ def main():
         if not hasattr(case, "end_cycle"):
             case.finish()
         summary = case.write_files(arguments.out)
+        window = getattr(case, "window", None)
+        if window is not None:
+            with open(os.path.join(arguments.out, name, "window.toml"), "w") as handle:
+                handle.write(window_text(*window))
         print("%-15s cycles %7d  cells in %6d  msc out %6d  fac out %2d  corr out %4d"
               % (name, summary["cycles"], summary["cells"], summary["msc"], summary["fac"], summary["corr"]))
+        if window is not None:
+            print("%-15s window cycles %d to %d" % (name, window[0], window[1]))
 
 
 if __name__ == "__main__":
