@@ -1,0 +1,567 @@
+// Four-symbol cell delay, burst counting and the MSC output register.
+module sf_cell_store
+  import sf_pkg::*;
+  import sf_estimator_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    gated_clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+
+  // CELL BUS
+  input  logic                    c_valid,
+  input  logic                    c_tuner,
+  input  logic [4:0]              c_symbol,
+  input  logic [9:0]              c_carrier,
+  input  logic [11:0]             c_i,
+  input  logic [11:0]             c_q,
+  input  logic                    c_first,
+  input  logic                    c_last,
+  input  logic                    burst_end,
+  input  logic                    burst_end_tuner,
+  input  logic                    burst_complete,
+
+  // TUNER CONTEXT
+  input  logic [1:0][1:0]         fs_mode,
+  input  logic [1:0][2:0]         cfg_occupancy,
+  input  logic [1:0]              fs_synced,
+  input  logic [1:0][4:0]         fs_frame_pos,
+  input  logic [1:0]              fs_restart,
+
+  // SHARED CONTROL OF THE ESTIMATOR
+  output logic                    gate_enable,
+  output logic [1:0]              context_load,
+  output logic [1:0][3:0]         slot_position,
+  output logic [STREAM_TAPS-1:0]  stream_valid,
+  output logic [STREAM_TAPS-1:0]  stream_tuner,
+  output logic [STREAM_TAPS-1:0]  stream_first,
+  output logic                    interp_tuner,
+  output logic [8:0]              interp_offset,
+
+  // ESTIMATE AT THE OUTPUT STAGE
+  input  logic [15:0]             estimate_i,
+  input  logic [15:0]             estimate_q,
+  input  logic [7:0]              csi,
+
+  // CELL MEMORIES
+  // Bits 63:48 of a cell word are not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  output logic                    cm0_fg_en,
+  output logic                    cm0_fg_we,
+  output logic [8:0]              cm0_fg_addr,
+  output logic [63:0]             cm0_fg_wdata,
+  input  logic [63:0]             cm0_fg_rdata,
+  output logic                    cm1_fg_en,
+  output logic                    cm1_fg_we,
+  output logic [8:0]              cm1_fg_addr,
+  output logic [63:0]             cm1_fg_wdata,
+  input  logic [63:0]             cm1_fg_rdata,
+  output logic                    cm0_bg_en,
+  output logic                    cm0_bg_we,
+  output logic [8:0]              cm0_bg_addr,
+  output logic [63:0]             cm0_bg_wdata,
+  input  logic [63:0]             cm0_bg_rdata,
+  output logic                    cm1_bg_en,
+  output logic                    cm1_bg_we,
+  output logic [8:0]              cm1_bg_addr,
+  output logic [63:0]             cm1_bg_wdata,
+  input  logic [63:0]             cm1_bg_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // MSC OUT
+  output logic                    msc_valid,
+  output logic                    msc_tuner,
+  output logic [4:0]              msc_symbol,
+  output logic [9:0]              msc_carrier,
+  output logic [11:0]             msc_cell_i,
+  output logic [11:0]             msc_cell_q,
+  output logic [15:0]             msc_est_i,
+  output logic [15:0]             msc_est_q,
+  output logic [7:0]              msc_csi
+);
+
+  // Break of a burst, per tuner, from the check of the cell bus below
+  logic [1:0]  burst_break;
+  logic        break_clk;
+
+  // PER-TUNER BURST STATE
+  logic [1:0][4:0]          active_count;
+  logic [1:0][1:0]          context_mode;
+  logic [1:0][2:0]          context_occupancy;
+  logic [1:0]               burst_valid;
+  logic [1:0][4:0]          output_symbol;
+  logic [1:0][9:0]          write_base;
+  logic [1:0][9:0]          read_base;
+  logic [1:0][9:0]          context_kmin;
+  logic [1:0]               broken_late;
+  logic [1:0]               first_seen;
+  logic [1:0][7:0]          broken_history;
+
+  for (genvar tuner = 0; tuner < 2; tuner++) begin : g_burst
+    logic        cell_here;
+    logic        first_here;
+    logic        end_here;
+    logic [8:0]  words;
+    logic [4:0]  frame_length;
+    logic [3:0]  count;
+    logic [3:0]  count_now;
+    logic        armed;
+    logic [9:0]  ring_base;
+    logic [4:0]  burst_symbol;
+    logic [4:0]  last_symbol;
+    logic [1:0]  counted_mode;
+    logic [2:0]  counted_occupancy;
+    logic        broken;
+    logic [6:0]  broken_delay;
+    logic [9:0]  live_kmin;
+    logic        context_change;
+    logic        context_enable;
+    logic        context_clk;
+    logic        burst_enable;
+    logic        burst_clk;
+
+    assign cell_here = c_valid && c_tuner == 1'(tuner);
+    assign first_here = cell_here && c_first;
+    assign end_here = burst_end && burst_end_tuner == 1'(tuner);
+    assign words = symbol_words(context_mode[tuner], context_occupancy[tuner]);
+    assign frame_length = symbols_per_frame(context_mode[tuner]);
+    assign context_load[tuner] = active_count[tuner] == 5'd0 && !cell_here;
+    assign live_kmin = carrier_min(fs_mode[tuner], cfg_occupancy[tuner]);
+
+    // A burst in a new mode or occupancy starts the count again
+    always_comb begin
+      if (context_mode[tuner] == counted_mode && context_occupancy[tuner] == counted_occupancy)
+        count_now = count;
+      else
+        count_now = 4'd0;
+    end
+
+    // Every load of the count is inside the estimator gate's enable
+    always_ff @(posedge gated_clk) begin
+      if (reset)
+        active_count[tuner] <= '0;
+      else if (cell_here)
+        active_count[tuner] <= ACTIVE_CYCLES;
+      else if (active_count[tuner] != 5'd0)
+        active_count[tuner] <= active_count[tuner] - 5'd1;
+    end
+
+    // Mode and occupancy are taken while the tuner is idle, so that a burst keeps
+    // the values with which the input stage flagged its first cell. The gate opens only
+    // for a load that changes a bit, because an idle tuner loads in every cycle.
+    assign context_change = {context_mode[tuner], context_occupancy[tuner], context_kmin[tuner]}
+                            != {fs_mode[tuner], cfg_occupancy[tuner], live_kmin};
+    assign context_enable = reset || (context_load[tuner] && context_change);
+
+    sf_clock_gate u_context_gate (.clk(clk), .enable(context_enable), .scan_en(scan_en), .gated_clk(context_clk));
+
+    always_ff @(posedge context_clk) begin
+      if (reset) begin
+        context_mode[tuner] <= MODE_A;
+        context_occupancy[tuner] <= 3'd3;
+        context_kmin[tuner] <= '0;
+      end else begin
+        context_mode[tuner] <= fs_mode[tuner];
+        context_occupancy[tuner] <= cfg_occupancy[tuner];
+        context_kmin[tuner] <= live_kmin;
+      end
+    end
+
+    // BURST CLOCK
+    // Restart, first cell and burst end load the burst state. The restart comes from frame
+    // sync while the estimator gate may be closed, so this gate takes it in its own enable.
+    assign burst_enable = reset || fs_restart[tuner] || first_here || end_here;
+
+    sf_clock_gate u_burst_gate (.clk(clk), .enable(burst_enable), .scan_en(scan_en), .gated_clk(burst_clk));
+
+    always_ff @(posedge burst_clk) begin
+      if (reset) begin
+        count <= '0;
+        armed <= 1'b0;
+        burst_valid[tuner] <= 1'b0;
+        slot_position[tuner] <= '0;
+        ring_base <= '0;
+        last_symbol <= '0;
+        counted_mode <= MODE_A;
+        counted_occupancy <= 3'd3;
+      end else if (fs_restart[tuner]) begin
+        count <= '0;
+        armed <= 1'b0;
+        burst_valid[tuner] <= 1'b0;
+        slot_position[tuner] <= '0;
+      end else if (first_here) begin
+        count <= count_now;
+        armed <= 1'b1;
+        burst_valid[tuner] <= fs_synced[tuner] && count_now >= valid_burst_count(context_mode[tuner])
+                              && c_symbol == last_symbol + 5'd1;
+      end else if (end_here) begin
+        armed <= 1'b0;
+        if (!burst_complete)
+          count <= '0;
+        if (burst_complete && armed) begin
+          if (count != 4'd15)
+            count <= count + 4'd1;
+          if (slot_position[tuner] == slot_cycle(context_mode[tuner]) - 4'd1)
+            slot_position[tuner] <= '0;
+          else
+            slot_position[tuner] <= slot_position[tuner] + 4'd1;
+          ring_base <= ring_base + 10'(words);
+          last_symbol <= burst_symbol;
+          counted_mode <= context_mode[tuner];
+          counted_occupancy <= context_occupancy[tuner];
+        end
+      end
+    end
+
+    always_ff @(posedge burst_clk) begin
+      if (first_here) begin
+        burst_symbol <= c_symbol;
+        write_base[tuner] <= ring_base;
+        read_base[tuner] <= ring_base - 10'({words, 2'b00});
+        if (fs_frame_pos[tuner] >= 5'd4)
+          output_symbol[tuner] <= fs_frame_pos[tuner] - 5'd4;
+        else
+          output_symbol[tuner] <= fs_frame_pos[tuner] + frame_length - 5'd4;
+      end
+    end
+
+    // Cells after a break lose their window, so outputs up to eight carriers below it
+    // are dropped. The delay lines the flag up with the output stage.
+    always_ff @(posedge break_clk) begin
+      if (reset)
+        broken <= 1'b0;
+      else if (burst_break[tuner])
+        broken <= 1'b1;
+      else if (first_here)
+        broken <= 1'b0;
+    end
+
+    always_ff @(posedge break_clk) begin
+      if (reset)
+        broken_delay <= '0;
+      else
+        broken_delay <= {broken_delay[5:0], broken};
+    end
+
+    assign broken_late[tuner] = broken_delay[6];
+    assign first_seen[tuner] = first_here;
+    assign broken_history[tuner] = {broken_delay, broken};
+  end
+
+  assign gate_enable = reset || c_valid || active_count[0] != 5'd0 || active_count[1] != 5'd0;
+
+  // BURST CHECK ON THE CELL BUS
+  logic        expect_pending;
+  logic        expect_due;
+  logic        expect_tuner;
+  logic [9:0]  expect_carrier;
+  logic        expected_cell;
+  logic [1:0]  delay_moving;
+  logic        break_enable;
+
+  // A shift changes nothing once every bit of the delay line equals the flag, so the gate
+  // opens only while the line still moves.
+  assign delay_moving[0] = broken_history[0] != {8{broken_history[0][0]}};
+  assign delay_moving[1] = broken_history[1] != {8{broken_history[1][0]}};
+  assign break_enable = reset || burst_break != 2'b00 || first_seen != 2'b00 || delay_moving != 2'b00;
+
+  sf_clock_gate u_break_gate (.clk(clk), .enable(break_enable), .scan_en(scan_en), .gated_clk(break_clk));
+
+  assign expected_cell = c_valid && !c_first && c_tuner == expect_tuner && c_carrier == expect_carrier;
+
+  always_comb begin
+    burst_break = '0;
+    if (expect_due && !expected_cell)
+      burst_break[expect_tuner] = 1'b1;
+    if (c_valid && !c_first && !(expect_due && expected_cell))
+      burst_break[c_tuner] = 1'b1;
+    if (c_valid && expect_pending) begin
+      burst_break[expect_tuner] = 1'b1;
+      burst_break[c_tuner] = 1'b1;
+    end
+  end
+
+  // Both flags are clear from the 3rd cycle after a cell, long before the gate closes
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      expect_pending <= 1'b0;
+      expect_due <= 1'b0;
+    end else begin
+      expect_pending <= c_valid && !c_last;
+      expect_due <= expect_pending;
+    end
+  end
+
+  // CELL CLOCK
+  logic  cell_enable;
+  logic  cell_clk;
+
+  assign cell_enable = reset || c_valid;
+
+  sf_clock_gate u_cell_gate (.clk(clk), .enable(cell_enable), .scan_en(scan_en), .gated_clk(cell_clk));
+
+  always_ff @(posedge cell_clk) begin
+    if (c_valid) begin
+      expect_tuner <= c_tuner;
+      expect_carrier <= c_carrier + 10'd1;
+    end
+  end
+
+  // CELL STREAM
+  assign stream_valid[0] = c_valid;
+  assign stream_tuner[0] = c_tuner;
+  assign stream_first[0] = c_first;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset)
+      stream_valid[STREAM_TAPS-1:1] <= '0;
+    else
+      stream_valid[STREAM_TAPS-1:1] <= stream_valid[STREAM_TAPS-2:0];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stream_tuner[STREAM_TAPS-1:1] <= stream_tuner[STREAM_TAPS-2:0];
+    stream_first[STREAM_TAPS-1:1] <= stream_first[STREAM_TAPS-2:0];
+  end
+
+  // WRITE OF A CELL PAIR
+  logic [8:0]   bus_offset;
+  logic [8:0]   bus_offset_now;
+  logic [23:0]  pair_cell;
+  logic [7:0]   pair_index;
+  logic         pair_tuner;
+  logic [1:0]   pair_pending;
+  logic [23:0]  pair_second;
+  logic         pair_load;
+  logic         pair_enable;
+  logic         pair_clk;
+
+  assign bus_offset_now = c_first ? 9'd0 : bus_offset + 9'd1;
+
+  always_ff @(posedge cell_clk) begin
+    if (reset)
+      bus_offset <= '0;
+    else
+      bus_offset <= bus_offset_now;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset)
+      pair_pending <= '0;
+    else
+      pair_pending <= {pair_pending[0], c_valid && !bus_offset_now[0]};
+  end
+
+  assign pair_load = c_valid && !bus_offset_now[0];
+  assign pair_enable = reset || pair_load;
+
+  sf_clock_gate u_pair_gate (.clk(clk), .enable(pair_enable), .scan_en(scan_en), .gated_clk(pair_clk));
+
+  always_ff @(posedge pair_clk) begin
+    if (pair_load) begin
+      pair_cell <= {c_i, c_q};
+      pair_index <= bus_offset_now[8:1];
+      pair_tuner <= c_tuner;
+    end
+  end
+
+  // The pair's second carrier is on the bus two cycles after its first, unless the burst ended.
+  assign pair_second = (c_valid && !c_first && c_tuner == pair_tuner) ? {c_i, c_q} : 24'd0;
+
+  // READ FOR THE OUTPUT
+  logic [8:0]  interp_offset_count;
+  logic [8:0]  output_offset;
+  logic        interp_enable;
+  logic        interp_clk;
+
+  assign interp_tuner = stream_tuner[TAP_INTERP];
+  assign interp_offset = stream_first[TAP_INTERP] ? 9'd0 : interp_offset_count + 9'd1;
+  assign interp_enable = reset || stream_valid[TAP_INTERP];
+
+  sf_clock_gate u_interp_gate (.clk(clk), .enable(interp_enable), .scan_en(scan_en), .gated_clk(interp_clk));
+
+  always_ff @(posedge interp_clk) begin
+    if (reset)
+      interp_offset_count <= '0;
+    else
+      interp_offset_count <= interp_offset;
+  end
+
+  // CELL MEMORY REQUESTS
+  logic [1:0]       request_first;      // cm0
+  logic [1:0]       request_second;     // cm1
+  logic [1:0]       request_write;
+  logic [1:0][8:0]  request_address;
+  logic [63:0]      request_data;
+  logic [1:0]       read_select;
+  logic [1:0]       data_select;
+
+  for (genvar tuner = 0; tuner < 2; tuner++) begin : g_request
+    logic        write_now;
+    logic        read_now;
+    logic [9:0]  write_address;
+    logic [9:0]  read_address;
+    logic        read_issued;
+    logic        address_enable;
+    logic        address_clk;
+
+    assign write_now = pair_pending[1] && pair_tuner == 1'(tuner);
+    assign read_now = stream_valid[TAP_INTERP] && interp_tuner == 1'(tuner) && !interp_offset[0];
+    assign write_address = write_base[tuner] + 10'(pair_index);
+    assign read_address = read_base[tuner] + 10'(interp_offset[8:1]);
+
+    always_ff @(posedge gated_clk) begin
+      if (reset) begin
+        request_first[tuner] <= 1'b0;
+        request_second[tuner] <= 1'b0;
+        request_write[tuner] <= 1'b0;
+      end else if (write_now) begin
+        request_first[tuner] <= !write_address[9];
+        request_second[tuner] <= write_address[9];
+        request_write[tuner] <= 1'b1;
+      end else if (read_now) begin
+        request_first[tuner] <= !read_address[9];
+        request_second[tuner] <= read_address[9];
+        request_write[tuner] <= 1'b0;
+      end else begin
+        request_first[tuner] <= 1'b0;
+        request_second[tuner] <= 1'b0;
+        request_write[tuner] <= 1'b0;
+      end
+    end
+
+    assign address_enable = reset || write_now || read_now;
+
+    sf_clock_gate u_address_gate (.clk(clk), .enable(address_enable), .scan_en(scan_en), .gated_clk(address_clk));
+
+    always_ff @(posedge address_clk) begin
+      if (write_now)
+        request_address[tuner] <= write_address[8:0];
+      else if (read_now)
+        request_address[tuner] <= read_address[8:0];
+    end
+
+    // Which macro the wrapper's read register holds, tracked like its pipeline
+    assign read_issued = (request_first[tuner] || request_second[tuner]) && !request_write[tuner];
+
+    always_ff @(posedge gated_clk) begin
+      if (read_issued)
+        read_select[tuner] <= request_second[tuner];
+    end
+
+    logic read_arriving;
+
+    always_ff @(posedge gated_clk) begin
+      if (reset)
+        read_arriving <= 1'b0;
+      else
+        read_arriving <= read_issued;
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (read_arriving)
+        data_select[tuner] <= read_select[tuner];
+    end
+  end
+
+  logic  data_enable;
+  logic  data_clk;
+
+  assign data_enable = reset || pair_pending[1];
+
+  sf_clock_gate u_data_gate (.clk(clk), .enable(data_enable), .scan_en(scan_en), .gated_clk(data_clk));
+
+  always_ff @(posedge data_clk) begin
+    if (pair_pending[1])
+      request_data <= {16'd0, pair_second, pair_cell};
+  end
+
+  assign cm0_fg_en = request_first[0];
+  assign cm0_fg_we = request_write[0];
+  assign cm0_fg_addr = request_address[0];
+  assign cm0_fg_wdata = request_data;
+  assign cm1_fg_en = request_second[0];
+  assign cm1_fg_we = request_write[0];
+  assign cm1_fg_addr = request_address[0];
+  assign cm1_fg_wdata = request_data;
+  assign cm0_bg_en = request_first[1];
+  assign cm0_bg_we = request_write[1];
+  assign cm0_bg_addr = request_address[1];
+  assign cm0_bg_wdata = request_data;
+  assign cm1_bg_en = request_second[1];
+  assign cm1_bg_we = request_write[1];
+  assign cm1_bg_addr = request_address[1];
+  assign cm1_bg_wdata = request_data;
+
+  // OUTPUT REGISTER
+  logic        output_tuner;
+  logic        output_valid;
+  logic [8:0]  output_offset_now;
+  logic [47:0] output_word;
+  logic [23:0] output_cell;
+  logic        offset_enable;
+  logic        offset_clk;
+  logic        msc_enable;
+  logic        msc_clk;
+
+  assign output_tuner = stream_tuner[TAP_OUTPUT];
+  assign output_offset_now = stream_first[TAP_OUTPUT] ? 9'd0 : output_offset + 9'd1;
+  assign output_valid = stream_valid[TAP_OUTPUT] && burst_valid[output_tuner] && fs_synced[output_tuner]
+                        && !fs_restart[output_tuner] && !broken_late[output_tuner];
+
+  always_comb begin
+    case ({output_tuner, data_select[output_tuner]})
+      2'b00:   output_word = cm0_fg_rdata[47:0];
+      2'b01:   output_word = cm1_fg_rdata[47:0];
+      2'b10:   output_word = cm0_bg_rdata[47:0];
+      default: output_word = cm1_bg_rdata[47:0];
+    endcase
+  end
+
+  assign output_cell = output_offset_now[0] ? output_word[47:24] : output_word[23:0];
+
+  assign offset_enable = reset || stream_valid[TAP_OUTPUT];
+
+  sf_clock_gate u_offset_gate (.clk(clk), .enable(offset_enable), .scan_en(scan_en), .gated_clk(offset_clk));
+
+  always_ff @(posedge offset_clk) begin
+    if (reset)
+      output_offset <= '0;
+    else
+      output_offset <= output_offset_now;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset)
+      msc_valid <= 1'b0;
+    else
+      msc_valid <= output_valid;
+  end
+
+  assign msc_enable = reset || output_valid;
+
+  sf_clock_gate u_msc_gate (.clk(clk), .enable(msc_enable), .scan_en(scan_en), .gated_clk(msc_clk));
+
+  always_ff @(posedge msc_clk) begin
+    if (reset) begin
+      msc_tuner <= 1'b0;
+      msc_symbol <= '0;
+      msc_carrier <= '0;
+      msc_cell_i <= '0;
+      msc_cell_q <= '0;
+      msc_est_i <= '0;
+      msc_est_q <= '0;
+      msc_csi <= '0;
+    end else begin
+      msc_tuner <= output_tuner;
+      msc_symbol <= output_symbol[output_tuner];
+      msc_carrier <= context_kmin[output_tuner] + 10'(output_offset_now);
+      msc_cell_i <= output_cell[23:12];
+      msc_cell_q <= output_cell[11:0];
+      msc_est_i <= estimate_i;
+      msc_est_q <= estimate_q;
+      msc_csi <= csi;
+    end
+  end
+
+endmodule
