@@ -35,6 +35,13 @@ GRT_KEY := $(call key,flow/grt_post.tcl tools/route_gate.py,$(CTS_KEY))
 ROUTE_KEY := $(call key,flow/write_def.tcl flow/decap.tcl,$(GRT_KEY))
 FINAL_KEY := $(call key,flow/write_def.tcl fill.mk scripts/fill_gds.py,$(ROUTE_KEY))
 
+# CHECKS OF A ROUTED REVISION
+# The base by default. The other revisions pass their own results folder, and LP its own finished stage,
+# floorplan and stitch log.
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_STAGE ?= $(STAMPS)/final.$(FINAL_KEY)
+CHECK_FLOORPLAN ?= $(RESULTS)/2_floorplan.def
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 
@@ -156,19 +163,18 @@ ir-sparse: $(STAMPS)/final.$(FINAL_KEY)
 # DECAP AGAINST THE CHARGE OF A CYCLE
 # Reads each instance's power from the last whole sign-off run of the base.
 .PHONY: decap-budget
-decap-budget: $(STAMPS)/final.$(FINAL_KEY)
-	test -s $(BUILD)/signoff/sardinia_fac/power/instances.tsv || { echo "no sign-off power: run make signoff first"; exit 1; }
-	python3 scripts/decap_budget.py --def $(RESULTS)/6_final.def --instances $(BUILD)/signoff/sardinia_fac/power/instances.tsv \
-	  --settings flow/config.mk --period 8.81 --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+DECAP_POWER ?= $(BUILD)/signoff/sardinia_fac/power/instances.tsv
+DECAP_PERIOD ?= 8.81
+decap-budget: $(CHECK_STAGE)
+	test -s $(DECAP_POWER) || { echo "no sign-off power: run make signoff first"; exit 1; }
+	python3 scripts/decap_budget.py --def $(CHECK_RESULTS)/6_final.def --instances $(DECAP_POWER) \
+	  --settings flow/config.mk --period $(DECAP_PERIOD) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(addprefix --lef ,$(ADDITIONAL_LEFS))
 
-# CHECKS OF A ROUTED REVISION
-# The base by default. The ECO revision passes its own results folder.
-CHECK_RESULTS ?= $(RESULTS)
 CLOCK_REPORT = $(REPORTS)/clock_report_$(notdir $(patsubst %/,%,$(CHECK_RESULTS))).rpt
 
 # CLOCK TREES AT THE PORT AND CROSSING REGISTERS
-clock-report: $(STAMPS)/final.$(FINAL_KEY)
+clock-report: $(CHECK_STAGE)
 	ODB_FILE=$(CHECK_RESULTS)/6_final.odb SPEF_FILE=$(CHECK_RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \
 	  $(PNR_CMD) flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1 || { tail -5 $(CLOCK_REPORT); exit 1; }
 	sed -n '/^PORT REGISTERS/,$$p' $(CLOCK_REPORT)
@@ -183,8 +189,8 @@ final-timing: $(STAMPS)/final.$(FINAL_KEY)
 
 # FLOORPLAN AND SCAN CHAINS OF THE ROUTED DESIGN
 FLOORPLAN_ARGS ?=
-floorplan-final: $(STAMPS)/final.$(FINAL_KEY)
-	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
+floorplan-final: $(CHECK_STAGE)
+	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(CHECK_FLOORPLAN) \
 	  --placed $(CHECK_RESULTS)/6_final.def $(FLOORPLAN_ARGS)
 
 # BASE TIMING AT THE ECO PERIOD
@@ -200,41 +206,62 @@ base-at-eco-period: $(STAMPS)/final.$(FINAL_KEY)
 
 # UTILIZATION OF THE ROUTED DESIGN
 UTILIZATION_MAX := 60
-utilization: $(STAMPS)/final.$(FINAL_KEY)
+utilization: $(CHECK_STAGE)
 	python3 scripts/utilization.py --def $(CHECK_RESULTS)/6_final.def --core "$(CORE_AREA)" --max $(UTILIZATION_MAX) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
 
 # SIGN-OFF
-# The three revisions are built and judged, and every check runs even after one has failed. The summary lists each
-# step with its outcome and each configuration with its verdict, and the target fails if anything failed. A
-# release passes SIGNOFF_FLAGS=--release.
+# The revisions named in SIGNOFF_CONFIGS (all four unless told) are built and judged, and every check runs
+# even after one has failed. The summary lists each step with its outcome and each configuration with its
+# verdict, and the target fails if anything failed. A release passes SIGNOFF_FLAGS=--release.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS ?= base eco a1 lp
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+SIGNOFF_NAMES := $(patsubst %,sardinia_fac_%,$(filter-out base,$(SIGNOFF_CONFIGS))) $(if $(filter base,$(SIGNOFF_CONFIGS)),sardinia_fac)
 ECO_ODB := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
-signoff: $(STAMPS)/final.$(FINAL_KEY)
-	@: > $(SIGNOFF_SUMMARY); status=0; \
+signoff: $(if $(filter base eco a1,$(SIGNOFF_CONFIGS)),$(STAMPS)/final.$(FINAL_KEY))
+	@mkdir -p $(BUILD); : > $(SIGNOFF_SUMMARY); status=0; \
 	step() { label=$$1; shift; if "$$@"; then result=pass; else result=FAIL; status=1; fi; \
 	  printf '%-44s %s\n' "$$label" $$result >> $(SIGNOFF_SUMMARY); }; \
-	for target in xcheck scan-flush floorplan-final utilization clock-report final-timing; do \
-	  step "base: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
-	done; \
-	step "base: signoff run sardinia_fac" signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	step "base: timing at 8.474 ns" $(MAKE) --no-print-directory base-at-eco-period THREADS=$(THREADS); \
-	step "base: make decap-budget" $(MAKE) --no-print-directory decap-budget THREADS=$(THREADS); \
-	step "eco: make eco (rounds, touched count)" $(MAKE) --no-print-directory eco THREADS=$(THREADS); \
-	step "eco: make eco-equiv" $(MAKE) --no-print-directory eco-equiv THREADS=$(THREADS); \
-	step "eco: make scan-flush" $(MAKE) --no-print-directory scan-flush SCAN_FLUSH_ODB=$(ECO_ODB) THREADS=$(THREADS); \
-	for target in floorplan-final utilization clock-report; do \
-	  step "eco: make $$target" $(MAKE) --no-print-directory $$target CHECK_RESULTS=$(dir $(ECO_ODB)) THREADS=$(THREADS); \
-	done; \
-	step "eco: signoff run sardinia_fac_eco" signoff run signoff/sardinia_fac_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	step "a1: make a1-all (patch, route, GDS)" $(MAKE) --no-print-directory a1-all THREADS=$(THREADS); \
-	for target in xcheck scan-flush floorplan-final utilization clock-report; do \
-	  step "a1: make $$target" $(MAKE) --no-print-directory $$target $(A1_CHECK_ARGS) THREADS=$(THREADS); \
-	done; \
-	step "a1: signoff run sardinia_fac_a1" signoff run signoff/sardinia_fac_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	for name in sardinia_fac sardinia_fac_eco sardinia_fac_a1; do \
+	case " $(SIGNOFF_CONFIGS) " in *" base "*) \
+	  for target in xcheck scan-flush floorplan-final utilization clock-report final-timing; do \
+	    step "base: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
+	  done; \
+	  step "base: signoff run sardinia_fac" signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  step "base: timing at 8.474 ns" $(MAKE) --no-print-directory base-at-eco-period THREADS=$(THREADS); \
+	  step "base: make decap-budget" $(MAKE) --no-print-directory decap-budget THREADS=$(THREADS);; \
+	esac; \
+	case " $(SIGNOFF_CONFIGS) " in *" eco "*) \
+	  step "eco: make eco (rounds, touched count)" $(MAKE) --no-print-directory eco THREADS=$(THREADS); \
+	  step "eco: make eco-equiv" $(MAKE) --no-print-directory eco-equiv THREADS=$(THREADS); \
+	  step "eco: make scan-flush" $(MAKE) --no-print-directory scan-flush SCAN_FLUSH_ODB=$(ECO_ODB) THREADS=$(THREADS); \
+	  for target in floorplan-final utilization clock-report; do \
+	    step "eco: make $$target" $(MAKE) --no-print-directory $$target CHECK_RESULTS=$(dir $(ECO_ODB)) THREADS=$(THREADS); \
+	  done; \
+	  step "eco: signoff run sardinia_fac_eco" signoff run signoff/sardinia_fac_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS);; \
+	esac; \
+	case " $(SIGNOFF_CONFIGS) " in *" a1 "*) \
+	  step "a1: make a1-all (patch, route, GDS)" $(MAKE) --no-print-directory a1-all THREADS=$(THREADS); \
+	  for target in xcheck scan-flush floorplan-final utilization clock-report; do \
+	    step "a1: make $$target" $(MAKE) --no-print-directory $$target $(A1_CHECK_ARGS) THREADS=$(THREADS); \
+	  done; \
+	  step "a1: signoff run sardinia_fac_a1" signoff run signoff/sardinia_fac_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS);; \
+	esac; \
+	case " $(SIGNOFF_CONFIGS) " in *" lp "*) \
+	  for target in $(LP_SIGNOFF_STEPS); do \
+	    step "lp: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
+	  done; \
+	  for target in xcheck scan-flush floorplan-final utilization clock-report; do \
+	    step "lp: make $$target" $(MAKE) --no-print-directory $$target $(LP_CHECK_ARGS) THREADS=$(THREADS); \
+	  done; \
+	  step "lp: signoff run sardinia_fac_lp" signoff run signoff/sardinia_fac_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  for target in $(LP_AFTER_SIGNOFF_STEPS); do \
+	    step "lp: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
+	  done; \
+	  step "lp: make decap-budget" $(MAKE) --no-print-directory decap-budget $(LP_CHECK_ARGS) THREADS=$(THREADS);; \
+	esac; \
+	for name in $(SIGNOFF_NAMES); do \
 	  python3 -c "import json, sys; report = json.load(open(sys.argv[1])); print(f'verdict {sys.argv[2]}: {report[\"verdict\"]}')" \
 	    $(BUILD)/signoff/$$name/report.json $$name >> $(SIGNOFF_SUMMARY) 2>/dev/null \
 	    || { echo "verdict $$name: no report" >> $(SIGNOFF_SUMMARY); status=1; }; \
@@ -245,7 +272,11 @@ include tools/equiv.mk
 include checks.mk
 include eco/eco.mk
 include eco/a1/a1.mk
+include lp/lp.mk
 include views.mk
+include tools/lockstep.mk
+include tools/lp_equiv.mk
+include tools/load_duty.mk
 
 # MAP OF LOGIC, DECAP, FILL AND SPARE CELLS
 cell-map: $(STAMPS)/final.$(FINAL_KEY)

@@ -5,15 +5,16 @@
 SCAN_FLUSH_DIR := $(BUILD)/checks/scan_flush
 SCAN_FLUSH_ODB ?= $(RESULTS)/6_final.odb
 SCAN_CELLS ?=
+SCAN_STITCH_LOG ?= $(LOGS)/3_1_place_gp_skip_io.log
 
 .PHONY: scan-flush
-scan-flush: $(STAMPS)/final.$(FINAL_KEY)
+scan-flush: $(CHECK_STAGE)
 	rm -rf $(SCAN_FLUSH_DIR)
 	mkdir -p $(SCAN_FLUSH_DIR)
 	ODB_FILE=$(SCAN_FLUSH_ODB) NETLIST_FILE=$(SCAN_FLUSH_DIR)/netlist.v $(PNR_CMD) flow/write_verilog.tcl \
 	  > $(SCAN_FLUSH_DIR)/netlist.log 2>&1 || { tail -5 $(SCAN_FLUSH_DIR)/netlist.log; echo "SCAN FLUSH FAIL: no netlist"; exit 1; }
 	$(call scan_shift_sim,$(SCAN_FLUSH_DIR)/netlist.v,$(SCAN_FLUSH_DIR))
-	scripts/scan_flush.sh $(SCAN_FLUSH_DIR)/netlist.v $(LOGS)/3_1_place_gp_skip_io.log $(SCAN_FLUSH_DIR)/run.log $(SCAN_CELLS)
+	scripts/scan_flush.sh $(SCAN_FLUSH_DIR)/netlist.v $(SCAN_STITCH_LOG) $(SCAN_FLUSH_DIR)/run.log $(SCAN_CELLS)
 
 include tools/xcheck.mk
 include tools/scan_flush.mk

@@ -1,0 +1,136 @@
+# LOW-POWER DERIVATIVE: SOURCES AND SYNTHESIS
+# design_lp.json names LP's module files in lp/rtl in place of the base's, and the rest of rtl/. LP is
+# synthesized by the base's script against the stepping's clock, and laid out by the base's flow as the
+# variant lp, so no base stage key moves.
+LP_DIR := $(BUILD)/lp
+LP_STAMPS := $(LP_DIR)/stamps
+LP_DESIGN := design_lp.json
+LP_RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(LP_DESIGN))
+LP_NETLIST := $(LP_DIR)/synth/sardinia_fac.v
+LP_PERIOD := 8.474
+LP_CONFIG := lp/config.mk
+LP_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/lp
+LP_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/sardinia_fac/lp
+LP_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/lp
+
+LP_SYNTH_KEY := $(call key,tools/synth.tcl tools/tools.mk $(LP_DESIGN) $(LP_RTL) $(CONSTRAINTS),$(LP_RTL) $(LP_PERIOD))
+LP_FLOORPLAN_KEY := $(call key,$(LP_CONFIG) flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl \
+  flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(LP_SYNTH_KEY))
+LP_PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl flow/repair_timing.tcl,$(LP_FLOORPLAN_KEY))
+LP_CTS_KEY := $(call key,flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk $(CONSTRAINTS),$(LP_PLACE_KEY))
+LP_GRT_KEY := $(call key,flow/grt_post.tcl tools/route_gate.py,$(LP_CTS_KEY))
+LP_ROUTE_KEY := $(call key,flow/write_def.tcl flow/decap.tcl,$(LP_GRT_KEY))
+LP_FINAL_KEY := $(call key,flow/write_def.tcl fill.mk scripts/fill_gds.py,$(LP_ROUTE_KEY))
+
+LP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LP_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(LP_NETLIST) FLOW_VARIANT=lp \
+  PERIOD=$(LP_PERIOD)
+
+.PHONY: lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-final lp
+lp-synth: $(LP_STAMPS)/synth.$(LP_SYNTH_KEY)
+lp-floorplan: $(LP_STAMPS)/floorplan.$(LP_FLOORPLAN_KEY)
+lp-place: $(LP_STAMPS)/place.$(LP_PLACE_KEY)
+lp-cts: $(LP_STAMPS)/cts.$(LP_CTS_KEY)
+lp-grt: $(LP_STAMPS)/grt.$(LP_GRT_KEY)
+lp-route: $(LP_STAMPS)/route.$(LP_ROUTE_KEY)
+lp-final: $(LP_STAMPS)/final.$(LP_FINAL_KEY)
+lp: lp-final
+
+# SYNTHESIS
+$(LP_STAMPS)/synth.$(LP_SYNTH_KEY):
+	mkdir -p $(LP_DIR)/synth $(LP_RESULTS) $(LP_LOGS) $(LP_REPORTS) $(LP_STAMPS)
+	PERIOD=$(LP_PERIOD) $(SYNTH_CMD) $(LP_NETLIST) $(LP_RTL) > $(LP_DIR)/synth/synth.log 2>&1 \
+	  || { tail -20 $(LP_DIR)/synth/synth.log; exit 1; }
+	cp $(LP_NETLIST) $(LP_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(LP_RESULTS)/1_2_yosys.sdc
+	$(LP_ORFS) do-1_synth
+	rm -f $(LP_STAMPS)/synth.*
+	touch $@
+
+# FLOORPLAN, PINS, MACROS, SCAN REPLACEMENT AND GRID
+$(LP_STAMPS)/floorplan.$(LP_FLOORPLAN_KEY): $(LP_STAMPS)/synth.$(LP_SYNTH_KEY)
+	$(LP_ORFS) do-floorplan
+	ODB_FILE=$(LP_RESULTS)/2_floorplan.odb DEF_FILE=$(LP_RESULTS)/2_floorplan.def $(PNR_CMD) flow/write_def.tcl
+	rm -f $(LP_STAMPS)/floorplan.*
+	touch $@
+
+# PLACEMENT, SCAN STITCH AND SETUP REPAIR
+$(LP_STAMPS)/place.$(LP_PLACE_KEY): $(LP_STAMPS)/floorplan.$(LP_FLOORPLAN_KEY)
+	$(LP_ORFS) do-place
+	ODB_FILE=$(LP_RESULTS)/3_3_place_gp.odb DEF_FILE=$(LP_RESULTS)/3_3_place_gp.def $(PNR_CMD) flow/write_def.tcl
+	ODB_FILE=$(LP_RESULTS)/3_5_place_dp.odb OUTPUT_ODB=$(LP_RESULTS)/3_6_place_repair_timing.odb \
+	  SDC_FILE=constraints/func.sdc PERIOD=$(LP_PERIOD) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN) $(PNR_CMD) flow/repair_timing.tcl \
+	  > $(LP_LOGS)/3_6_place_repair_timing.log 2>&1 || { tail -20 $(LP_LOGS)/3_6_place_repair_timing.log; exit 1; }
+	cp $(LP_RESULTS)/3_6_place_repair_timing.odb $(LP_RESULTS)/3_place.odb
+	ODB_FILE=$(LP_RESULTS)/3_place.odb DEF_FILE=$(LP_RESULTS)/3_place.def $(PNR_CMD) flow/write_def.tcl
+	ODB_FILE=$(LP_RESULTS)/3_place.odb SDC_FILE=constraints/func.sdc PERIOD=$(LP_PERIOD) $(PNR_CMD) flow/report_timing.tcl \
+	  > $(LP_REPORTS)/timing_place.rpt 2>&1 || exit 1
+	grep -E '^(period|worst|tns|corner)' $(LP_REPORTS)/timing_place.rpt
+	rm -f $(LP_STAMPS)/place.*
+	touch $@
+
+# CLOCK TREES, HOLD AND SETUP REPAIR
+$(LP_STAMPS)/cts.$(LP_CTS_KEY): $(LP_STAMPS)/place.$(LP_PLACE_KEY)
+	$(LP_ORFS) do-cts
+	ODB_FILE=$(LP_RESULTS)/4_cts.odb DEF_FILE=$(LP_RESULTS)/4_cts.def $(PNR_CMD) flow/write_def.tcl
+	rm -f $(LP_STAMPS)/cts.*
+	touch $@
+
+# GLOBAL ROUTE AND ANTENNAS
+$(LP_STAMPS)/grt.$(LP_GRT_KEY): $(LP_STAMPS)/cts.$(LP_CTS_KEY)
+	$(LP_ORFS) do-grt
+	ODB_FILE=$(LP_RESULTS)/5_1_grt.odb DEF_FILE=$(LP_RESULTS)/5_1_grt.def $(PNR_CMD) flow/write_def.tcl
+	$(ROUTE_GATE) $(LP_LOGS)/5_1_grt.log
+	rm -f $(LP_STAMPS)/grt.*
+	touch $@
+
+# DETAILED ROUTE AND FILL CELLS
+$(LP_STAMPS)/route.$(LP_ROUTE_KEY): $(LP_STAMPS)/grt.$(LP_GRT_KEY)
+	$(LP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB_FILE=$(LP_RESULTS)/5_route.odb DEF_FILE=$(LP_RESULTS)/5_route.def $(PNR_CMD) flow/write_def.tcl
+	rm -f $(LP_STAMPS)/route.*
+	touch $@
+
+# FINAL REPORT AND GDS
+$(LP_STAMPS)/final.$(LP_FINAL_KEY): $(LP_STAMPS)/route.$(LP_ROUTE_KEY)
+	$(LP_ORFS) do-finish
+	$(LP_ORFS) do-gds
+	$(call fill_gds,$(LP_RESULTS)/6_final.gds,$(LP_RESULTS)/6_final_fill.gds)
+	rm -f $(LP_STAMPS)/final.*
+	touch $@
+
+# CHECKS OF THE LP LAYOUT
+# The base's own checks, given LP's database, floorplan, stitch log, RTL and sign-off power.
+LP_ODB := $(LP_RESULTS)/6_final.odb
+LP_CHECK_ARGS := CHECK_RESULTS=$(LP_RESULTS)/ CHECK_STAGE=$(LP_STAMPS)/final.$(LP_FINAL_KEY) \
+  CHECK_FLOORPLAN=$(LP_RESULTS)/2_floorplan.def SCAN_FLUSH_ODB=$(LP_ODB) SCAN_STITCH_LOG=$(LP_LOGS)/3_1_place_gp_skip_io.log \
+  XCHECK_RTL="$(LP_RTL)" DECAP_POWER=$(BUILD)/signoff/sardinia_fac_lp/power/instances.tsv DECAP_PERIOD=$(LP_PERIOD)
+LP_SIGNOFF_STEPS := lp lp-lockstep lp-gate-report
+LP_AFTER_SIGNOFF_STEPS := lp-idle-power
+
+# GATED AND FREE LEAVES
+# Each clock gate's registers against the free registers of core_clk, at both corners, with the flow's own
+# extraction.
+.PHONY: lp-gate-report
+lp-gate-report: $(LP_STAMPS)/final.$(LP_FINAL_KEY)
+	ODB_FILE=$(LP_ODB) SPEF_FILE=$(LP_RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc PERIOD=$(LP_PERIOD) \
+	  $(PNR_CMD) lp/flow/gate_report.tcl > $(LP_REPORTS)/gate_report.rpt 2>&1 || { tail -5 $(LP_REPORTS)/gate_report.rpt; exit 1; }
+	sed -n '/^CLOCK GATES/,$$p' $(LP_REPORTS)/gate_report.rpt | grep -v '^u_\|^[a-z]*_[fb]g\.\|^vit\.' 
+
+# IDLE POWER
+# Sign-off's power check on copies of the ECO revision's and LP's configurations whose workload is the idle
+# run at 8.474 ns, over the window that the generator wrote. Each copy runs in a folder of its own, and LP
+# must draw at most half of the ECO revision's power.
+LP_IDLE_DIR := $(BUILD)/idle_power
+.PHONY: lp-idle-power
+lp-idle-power:
+	rm -rf $(LP_IDLE_DIR)
+	mkdir -p $(LP_IDLE_DIR)
+	for name in sardinia_fac_eco sardinia_fac_lp; do \
+	  python3 scripts/idle_config.py --config signoff/$$name.toml --window tests/cases/idle/window.toml \
+	    --out $(LP_IDLE_DIR)/$$name.toml || exit 1; \
+	  signoff run $(LP_IDLE_DIR)/$$name.toml --only power -j $(SIGNOFF_JOBS) --out $(LP_IDLE_DIR)/$$name \
+	    > $(LP_IDLE_DIR)/$$name.log 2>&1; tail -3 $(LP_IDLE_DIR)/$$name.log; \
+	done
+	python3 scripts/idle_config.py --compare $(LP_IDLE_DIR)/sardinia_fac_eco/report.json $(LP_IDLE_DIR)/sardinia_fac_lp/report.json \
+	  --max-ratio 0.5
