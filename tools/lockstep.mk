@@ -68,16 +68,18 @@ lp-lockstep:
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # CHECK OF THE LOCK-STEP RUN
-# The base stands in for LP, with its alarm register behind a gate that misses loss of sync and mode change.
-# The bench passes that copy, because it reads the alarms only with a FAC word, so only the comparison can
-# fail it, and it must.
+# By default the base stands in for LP, with its alarm register behind a gate that misses loss of sync and
+# mode change. The bench passes that copy, because it reads the alarms only with a FAC word, so only the
+# comparison can fail it, and it must. With LOCKSTEP_NEGATIVE_DESIGN=design_lp.json and
+# lp/lockstep/burst_restart_lost.patch, LP's own burst gate in the cell store loses the restart.
+LOCKSTEP_NEGATIVE_DESIGN ?= design.json
 LOCKSTEP_NEGATIVE_PATCH ?= lp/lockstep/alarm_sync_lost.patch
 LOCKSTEP_NEGATIVE_RUNS ?= restart
 
 .PHONY: lp-lockstep-negative
 lp-lockstep-negative:
 	@log=$(BUILD)/lp/lockstep_negative.log; mkdir -p $(BUILD)/lp; \
-	if $(MAKE) --no-print-directory lp-lockstep LOCKSTEP_DIR=$(BUILD)/lp/lockstep_negative LOCKSTEP_DESIGN=design.json \
+	if $(MAKE) --no-print-directory lp-lockstep LOCKSTEP_DIR=$(BUILD)/lp/lockstep_negative LOCKSTEP_DESIGN=$(LOCKSTEP_NEGATIVE_DESIGN) \
 	  LOCKSTEP_PATCH=$(LOCKSTEP_NEGATIVE_PATCH) LOCKSTEP_RUNS="$(LOCKSTEP_NEGATIVE_RUNS)" > $$log 2>&1; then \
 	  echo "LOCKSTEP NEGATIVE FAIL: the wrong copy passed, see $$log"; exit 1; \
 	fi; \
