@@ -417,12 +417,12 @@ module sf_gain_ref
 
     // Stages s1 to s5 follow one grid carrier from t + 2 to t + 6
     logic [5:1]   stage_valid;
-    logic [7:0]   stage_grid [1:5];
-    logic [2:0]   stage_distance [1:4];
+    logic [5:1][7:0] stage_grid;
+    logic [4:1][2:0] stage_distance;
     logic [5:1]   stage_arriving;
     logic [4:1]   stage_early_second;   // mode A reads E second
     logic [1:0]   stage_late_slot;
-    logic [1:0]   stage_new_slot [1:5];
+    logic [5:1][1:0] stage_new_slot;
 
     always_ff @(posedge gated_clk) begin
       if (reset)

@@ -159,12 +159,12 @@ module sf_guard_corr
   // The write data is stable from cycle 12 to 15, so it needs no register of its own.
   assign gdl_wdata = {x_i, x_q, pending[sample_tuner][2], pending[sample_tuner][1], pending[sample_tuner][0]};
 
-  logic       read_valid [3];
-  logic       read_tuner [3];
-  logic [1:0] read_mode  [3];
-  logic [1:0] read_tap   [3];
-  logic [1:0] read_lane  [3];
-  logic       read_known [3];
+  logic [2:0]      read_valid;
+  logic [2:0]      read_tuner;
+  logic [2:0][1:0] read_mode;
+  logic [2:0][1:0] read_tap;
+  logic [2:0][1:0] read_lane;
+  logic [2:0]      read_known;
 
   always_ff @(posedge address_clk) begin
     if (reset) begin

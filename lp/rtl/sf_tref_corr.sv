@@ -652,8 +652,8 @@ module sf_tref_corr
   logic        take_sweep;
   logic        test_check   [2];
   logic        test_sweep   [2];
-  logic        test_lowest  [2];
-  logic signed [3:0] test_offset [2];
+  logic [1:0]  test_lowest;
+  logic [1:0][3:0] test_offset;
   logic signed [21:0] test_sum_i;
   logic signed [21:0] test_sum_q;
   logic [21:0] test_energy;
