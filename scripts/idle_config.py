@@ -24,7 +24,7 @@ def write_copy(config, window, out):
     workload = re.compile(r'^workload = .*$', re.MULTILINE)
     if len(workload.findall(text)) != 1:
         fail(f"{config} has no single workload line")
-    line = (f'workload = "test=idle +period_ns={limits["period_ns"]}"\n'
+    line = (f'workload = "+test=idle +period_ns={limits["period_ns"]}"\n'
             f'from_ns = {limits["from_ns"]}\n'
             f'to_ns = {limits["to_ns"]}')
     text = workload.sub(line, text)

@@ -54,6 +54,7 @@ proc source_of {net} {
 }
 
 set free_pins {}
+set axi_free 0
 array set gated_pins {}
 array set gate_depth {}
 set tree_cells 0
@@ -71,6 +72,8 @@ foreach inst [$block getInsts] {
   if {$kind eq "port"} {
     if {$name eq "core_clk"} {
       lappend free_pins $pin
+    } else {
+      incr axi_free
     }
   } else {
     lappend gated_pins($name) $pin
@@ -114,8 +117,8 @@ foreach gate [array names gated_pins] {
   incr gated_total [llength $gated_pins($gate)]
 }
 puts "CLOCK GATES"
-puts [format "core_clk registers: %d free, %d behind %d gates; %d tree buffers and inverters on clock nets" \
-  [llength $free_pins] $gated_total [llength [array names gated_pins]] $tree_cells]
+puts [format "core_clk registers: %d free, %d behind %d gates; axi_clk: %d free; %d tree buffers and inverters on clock nets" \
+  [llength $free_pins] $gated_total [llength [array names gated_pins]] $axi_free $tree_cells]
 
 foreach corner {slow fast} {
   lassign [stats $free_pins $corner] free_mean free_low free_high
@@ -123,7 +126,17 @@ foreach corner {slow fast} {
   puts [format "%-5s free leaves: mean %.3f ns, %.3f to %.3f" $corner $free_mean $free_low $free_high]
 }
 
-puts "\n[format {%-56s %5s %5s %8s %8s %8s %8s %8s %8s} gate flops depth gate_slw mean_slw off_slw gate_fst mean_fst off_fst]"
+# ENABLE SLACK
+# Setup of each gate's enable at the slow corner and hold at the fast one, at its GATE pin.
+proc enable_slack {gate delay corner} {
+  set paths [find_timing_paths -to [get_pins "$gate/GATE"] -path_delay $delay -corner $corner]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+puts "\n[format {%-64s %5s %5s %8s %8s %8s %8s %8s %8s %8s %8s} gate flops depth gate_slw mean_slw off_slw gate_fst mean_fst off_fst en_setup en_hold]"
 set worst_off(slow) 0.0
 set worst_off(fast) 0.0
 set weighted(slow) 0.0
@@ -131,7 +144,7 @@ set weighted(fast) 0.0
 foreach gate [lsort [array names gated_pins]] {
   set pins $gated_pins($gate)
   set depth [tcl::mathfunc::max {*}$gate_depth($gate)]
-  set row [format "%-56s %5d %5d" $gate [llength $pins] $depth]
+  set row [format "%-64s %5d %5d" [string map {\\ {}} $gate] [llength $pins] $depth]
   foreach corner {slow fast} {
     set gate_arrival [arrival "$gate/CLK" $corner]
     lassign [stats $pins $corner] mean low high
@@ -142,6 +155,7 @@ foreach gate [lsort [array names gated_pins]] {
     set weighted($corner) [expr {$weighted($corner) + $mean * [llength $pins]}]
     append row [format " %8.3f %8.3f %8.3f" $gate_arrival $mean $off]
   }
+  append row [format " %8s %8s" [enable_slack $gate max slow] [enable_slack $gate min fast]]
   puts $row
 }
 foreach corner {slow fast} {
