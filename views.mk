@@ -86,10 +86,11 @@ views-compare:
 	  --tolerance-ps $(VIEW_TOLERANCE_PS) > $(VIEW_DIR)/compare.txt; \
 	  status=$$?; cat $(VIEW_DIR)/compare.txt; exit $$status
 
-# BOTH REVISIONS
+# BASE, ECO REVISION AND LP
 .PHONY: views-all
 views-all: $(STAMPS)/final.$(FINAL_KEY)
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views VIEW_NAME=eco VIEW_PERIOD=8.474 \
 	  VIEW_ODB=$(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
+	$(MAKE) --no-print-directory lp-views

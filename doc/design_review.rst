@@ -129,6 +129,42 @@ Findings
      - The integration notes state a maximum skew of 100 ps between the two clock ports. The constraints add
        it to the inter-clock setup and hold uncertainty in both directions, for base and ECO.
      - Timing sign-off in mode func (inter-clock paths), at the base and the ECO period.
+   * - LP-1
+     - LP, fg acquires in mode A. The frame sweep ends about 166 cycles after the last cell and pulses the
+       restart a cycle later, when the estimator's coarse gate has closed. A burst count behind that gate
+       keeps its pre-sync value, and the first synced burst leaves with msc_valid high on gain-reference
+       words written before sync. Loss of sync and mode change would miss a CRC and alarm unit gated
+       between FAC blocks the same way, and the bench reads fac_alarm only at fac_valid.
+     - serious
+     - A gate's enable is the OR of every load condition of its registers, events from other units and from
+       the AXI domain included. The cell store's burst state has a gate of its own whose enable holds
+       restart, first cell and burst end; the alarm registers, the frame sync's event outputs and the
+       clear-request crossing stay on the free clock.
+     - ``make lp-lockstep``: LP beside the base on all twelve runs, every output in every cycle. It fails
+       when LP's burst gate loses the restart (lp/lockstep/burst_restart_lost.patch: acquisition fails on
+       msc_valid from cycle 20169) and when the alarm registers are gated by the FAC report alone
+       (alarm_sync_lost.patch: restart fails on fac_alarm_bg, while the bench passes). Both in CI.
+   * - LP-2
+     - LP, signed off at 8.81 ns for a later stepping that runs at 118.0 MHz: setup at 8.474 ns unchecked,
+       and a power goal met at 113.5 MHz says nothing at the stepping's clock.
+     - serious
+     - LP is synthesized, repaired and signed off at 8.474 ns, and its workload runs at 8.474 ns. The locked
+       limits add period_ns at most 8.474 and power_mw at most 48.0. Idle power is compared with the ECO
+       revision's at the same clock.
+     - Whole sign-off of sardinia_fac_lp (slack, clocks, power and goals), and ``make lp-idle-power``.
+   * - LP-3
+     - LP, the idle case kept outside tests/cases: the locked bench fails on a missing control file.
+     - minor
+     - tests/cases/idle, written by model/gen_cases.py, which also writes its power window
+       (window.toml). Every other case is unchanged.
+     - LP's bench runs idle; the generator check in CI passes for every case.
+   * - LP-4
+     - LP, port registers behind a gate whose subtree arrives early lose setup on free-to-gated paths and
+       break the clocks check's spread.
+     - minor
+     - The tree builder balances every gate's leaves against the free leaves. The gate report gives each
+       gate's leaves against the free leaves' mean at both corners; port registers may sit behind gates.
+     - Sign-off's clocks check (port skew per corner) and ``make lp-gate-report``.
 
 Findings of the project's own
 -----------------------------
@@ -294,3 +330,20 @@ These were found while the units were written and placed. Each is fixed or expla
        The chain ends join their ports over Metal4 and Metal5, which a splice at the end would change.
      - ``make scan-flush`` with A1's spliced cells, ``make floorplan-final``, which fails on a mux that does
        not select on scan_en, and sign-off's scan_shift mode.
+   * - P22
+     - LP's fine gates split some arrays of registers over several gates (the guard correlator's read
+       stages, the time-reference test stages, the gain reference's stage tags). Read as RTL, each became a
+       memory with write ports on several clocks, which sign-off's RTL check and its mutant prover cannot
+       model: survivors were not tried for equivalence, and the RTL check could not run.
+     - minor
+     - LP's RTL declares those arrays packed. The function and the netlist's registers are unchanged.
+     - Sign-off's rtl and mutants checks on LP, the bench and ``make lp-lockstep``.
+   * - P23
+     - In LP the flow's clock report counts a gate's own clock pin among the port registers, because a port
+       reaches the gate's enable. The gates sit one to four levels higher in the tree, so the report's
+       spread at the port registers reads 0.67 ns at the slow corner, where the flops alone lie within
+       0.11 ns of their mean.
+     - minor
+     - The shared report is left as it is, so the released revisions keep their figures. LP's gates and
+       their leaves are reported by lp/flow/gate_report.tcl, and sign-off's clocks check judges the flops.
+     - ``make lp-gate-report`` and sign-off's clocks check.

@@ -9,6 +9,9 @@ LP_RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sy
 LP_NETLIST := $(LP_DIR)/synth/sardinia_fac.v
 LP_PERIOD := 8.474
 LP_CONFIG := lp/config.mk
+LP_ECO_ROUNDS := 3
+LP_ECO_SETUP_MARGIN := 0.1
+LP_ECO_HOLD_MARGIN := 0
 LP_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/lp
 LP_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/sardinia_fac/lp
 LP_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/lp
@@ -20,7 +23,8 @@ LP_PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl fl
 LP_CTS_KEY := $(call key,flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk $(CONSTRAINTS),$(LP_PLACE_KEY))
 LP_GRT_KEY := $(call key,flow/grt_post.tcl tools/route_gate.py,$(LP_CTS_KEY))
 LP_ROUTE_KEY := $(call key,flow/write_def.tcl flow/decap.tcl,$(LP_GRT_KEY))
-LP_FINAL_KEY := $(call key,flow/write_def.tcl fill.mk scripts/fill_gds.py,$(LP_ROUTE_KEY))
+LP_FINAL_KEY := $(call key,flow/write_def.tcl fill.mk scripts/fill_gds.py eco/round.tcl,$(LP_ROUTE_KEY) $(LP_ECO_ROUNDS) \
+  $(LP_ECO_SETUP_MARGIN) $(LP_ECO_HOLD_MARGIN))
 
 LP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LP_CONFIG) \
   WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(LP_NETLIST) FLOW_VARIANT=lp \
@@ -91,9 +95,39 @@ $(LP_STAMPS)/route.$(LP_ROUTE_KEY): $(LP_STAMPS)/grt.$(LP_GRT_KEY)
 	rm -f $(LP_STAMPS)/route.*
 	touch $@
 
-# FINAL REPORT AND GDS
+# TIMING ECO, FINAL REPORT AND GDS
+# The flow extracts with nominal capacitance, and sign-off with 12 % more at the slow corner. Enable paths
+# that cross the die into a gate high in the tree are long, weakly driven and felt that difference most:
+# one missed sign-off by 5 ps where the flow read +0.64 ns. The base's ECO round (eco/round.tcl) therefore
+# runs on the filled database with sign-off's extraction and sizes or buffers what fails, before the report
+# and the GDS. A round that finds nothing failing changes nothing.
+LP_ECO_DIR := $(LP_DIR)/eco
 $(LP_STAMPS)/final.$(LP_FINAL_KEY): $(LP_STAMPS)/route.$(LP_ROUTE_KEY)
-	$(LP_ORFS) do-finish
+	$(LP_ORFS) do-6_1_fill do-6_1_fill.sdc
+	rm -rf $(LP_ECO_DIR)
+	mkdir -p $(LP_ECO_DIR)
+	cp $(LP_RESULTS)/6_1_fill.odb $(LP_ECO_DIR)/routed.odb
+	printf 'round\twhen\tsetup_wns\tsetup_tns\thold_wns_slow\thold_wns_fast\tsetup_ends\thold_ends\tresized\tadded\tremoved\tmoved\tseconds\tstatus\n' \
+	  > $(LP_ECO_DIR)/rounds.tsv
+	input=$(LP_ECO_DIR)/routed.odb; \
+	for round in $$(seq 1 $(LP_ECO_ROUNDS)); do \
+	  ODB_FILE=$$input OUTPUT_ODB=$(LP_ECO_DIR)/round_$$round.odb ROUND=$$round ROUND_DIR=$(LP_ECO_DIR)/round_$$round \
+	    ROUNDS_TABLE=$(LP_ECO_DIR)/rounds.tsv SDC_FILE=constraints/func.sdc PERIOD=$(LP_PERIOD) \
+	    SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN) \
+	    $(PNR_CMD) eco/round.tcl > $(LP_ECO_DIR)/round_$$round.log 2>&1 \
+	    || { tail -20 $(LP_ECO_DIR)/round_$$round.log; exit 1; }; \
+	  grep -E "^round $$round (before|after|changes)" $(LP_ECO_DIR)/round_$$round.log; \
+	  input=$(LP_ECO_DIR)/round_$$round.odb; \
+	  case $$(cat $(LP_ECO_DIR)/round_$$round/status) in \
+	    closed) break ;; \
+	    stuck) echo "LP: ECO round $$round gained nothing on the failing ends"; exit 1 ;; \
+	  esac; \
+	  if [ $$round -eq $(LP_ECO_ROUNDS) ]; then echo "LP: ends still fail after $(LP_ECO_ROUNDS) rounds"; exit 1; fi; \
+	done; \
+	cp $$input $(LP_RESULTS)/6_1_fill.odb; \
+	cp $${input%.odb}.sdc $(LP_RESULTS)/6_1_fill.sdc
+	column -t $(LP_ECO_DIR)/rounds.tsv
+	$(LP_ORFS) do-6_final.sdc do-6_report
 	$(LP_ORFS) do-gds
 	$(call fill_gds,$(LP_RESULTS)/6_final.gds,$(LP_RESULTS)/6_final_fill.gds)
 	rm -f $(LP_STAMPS)/final.*
@@ -134,3 +168,15 @@ lp-idle-power:
 	done
 	python3 scripts/idle_config.py --compare $(LP_IDLE_DIR)/sardinia_fac_eco/report.json $(LP_IDLE_DIR)/sardinia_fac_lp/report.json \
 	  --max-ratio 0.5
+
+# HAND-OFF VIEWS
+.PHONY: lp-views lp-picture
+lp-views: $(LP_STAMPS)/final.$(LP_FINAL_KEY)
+	$(MAKE) --no-print-directory views VIEW_NAME=lp VIEW_PERIOD=$(LP_PERIOD) VIEW_ODB=$(LP_ODB) THREADS=$(THREADS)
+
+# PICTURES
+lp-picture: $(LP_STAMPS)/final.$(LP_FINAL_KEY)
+	DEF_FILE=$(LP_RESULTS)/6_final.def IMAGE_FILE=$(LP_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+	python3 scripts/cell_map.py --def $(LP_RESULTS)/6_final.def --output $(LP_REPORTS)/cell_map.png \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))

@@ -26,16 +26,32 @@ if {$model} {
     }
   }
 } else {
+  # Clock gates' enables count as data pins, as the model's period check counts them.
+  set gate_cells [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]
   foreach clock $clocks {
+    set gate_pins {}
+    foreach cell $gate_cells {
+      set clock_pin [get_pins [get_full_name $cell]/CLK]
+      if {[lsearch -exact [lmap c [get_property $clock_pin clocks] {get_full_name $c}] $clock] >= 0} {
+        lappend gate_pins [get_pins [get_full_name $cell]/GATE]
+      }
+    }
     set path [find_timing_paths -from [all_registers -clock $clock -clock_pins] \
-                -to [all_registers -clock $clock -data_pins] -path_delay max]
+                -to [concat [all_registers -clock $clock -data_pins] $gate_pins] -path_delay max]
     if {$path eq ""} {
       puts "missing $clock period: no register to register path"
       continue
     }
+    # Gate enables come back as a path group of their own, so the worst of the groups counts.
+    set worst [lindex $path 0]
+    foreach candidate $path {
+      if {[get_property $candidate slack] < [get_property $worst slack]} {
+        set worst $candidate
+      }
+    }
     set period [get_property [get_clocks $clock] period]
-    puts [format "figure %s period %.4f %s" $clock [expr {$period - [get_property $path slack]}] \
-      [get_full_name [get_property $path endpoint]]]
+    puts [format "figure %s period %.4f %s" $clock [expr {$period - [get_property $worst slack]}] \
+      [get_full_name [get_property $worst endpoint]]]
   }
 }
 
