@@ -178,6 +178,35 @@ Scan chains                    16, as listed above     the same                c
 The port budgets are shares of the period, so the chip must time the ECO revision with its own views. A1
 runs at the base's period, and its own views differ from the base's only by the patch (below).
 
+Low-power derivative
+~~~~~~~~~~~~~~~~~~~~
+
+LP is a new netlist and a full new layout of the base's function for a later stepping, with 166 clock gates
+in place of the base's seven (runs/low_power.rst). It runs at the ECO revision's clocks and takes the
+ECO revision's place in a chip clocked at 118.0 MHz. For the chip nothing at the ports differs from the
+base: the same ports, pins, pin order, outline, macro places, grid and power sources, the same ``ID``
+(0x5346_0100), modes, reset behaviour, latency and throughput, and the same 16 scan chains (lengths 518 to
+519 and 123, the order of the flops within a chain differs). Figures of LP's sign-off at 8.474 ns:
+
+=========================  =====================  =====================  =====================
+Figure                     Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
+=========================  =====================  =====================  =====================
+core_clk insertion         1.899 ns               1.200 ns               0.803 ns
+core_clk port skew         0.161 ns               0.094 ns               0.064 ns
+axi_clk insertion          1.967 ns               1.226 ns               0.817 ns
+axi_clk port skew          0.028 ns               0.019 ns               0.014 ns
+=========================  =====================  =====================  =====================
+
+- Setup slack +0.171 ns (a clock gate's enable), hold +0.094 ns, at 8.474 ns.
+- Power at 8.474 ns: 25.2 mW in the sustained workload, against 56.5 mW of the ECO revision, and 4.7 mW
+  between symbols (the idle run: both tuners synced, samples at the real rate, no cells, AXI quiet), against
+  35.1 mW. The chip's supply sees the difference as a load step when a burst of cells starts: the
+  block's own decap and grid are the base's, and the static drop stays within the base's figures.
+- Insertion is about 0.1 ns longer than the base's at the slow corner, because the gates add a stage. A chip
+  that balanced its tree to the ECO revision must balance it again to LP's views.
+- LP's views (``make lp-views``, ``build/views/lp/``) replace all of the ECO revision's: netlist, SPEF and
+  Liberty differ throughout, since the cells differ. The LEF abstract has the same pins and obstructions.
+
 Hand-off views
 --------------
 
@@ -196,7 +225,10 @@ Building them
   make views VIEW_NAME=eco VIEW_PERIOD=8.474 \
     VIEW_ODB=build/flow/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
 
-``make views-all`` builds the views of the base and ECO revisions, the ECO revision's database included.
+``make views-all`` builds the views of the base and ECO revisions, the ECO revision's database included,
+and LP's. ``make lp-views`` builds those of LP alone into ``build/views/lp/``. The block's least period
+counts the clock gates' enable checks, as the timing model's minimum period does; LP's least period at the
+slow corner is 8.327 ns (8.461 ns before the final stage's ECO round sized that gate's enable path).
 ``make a1-views`` builds those of revision A1 into ``build/views/a1/``.
 The filled GDS (``6_final_fill.gds``) is taken from beside the database unless ``VIEW_GDS`` names another
 one, and ``VIEW_DIR`` moves the output folder. A run takes about 20 seconds on 4 threads. It fails if the abstract or the timing models do

@@ -16,7 +16,7 @@ LP_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/lp
 LP_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/sardinia_fac/lp
 LP_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/lp
 
-LP_SYNTH_KEY := $(call key,tools/synth.tcl tools/tools.mk $(LP_DESIGN) $(LP_RTL) $(CONSTRAINTS),$(LP_RTL) $(LP_PERIOD))
+LP_SYNTH_KEY := $(call key,lp/lp.mk tools/synth.tcl tools/tools.mk $(LP_DESIGN) $(LP_RTL) $(CONSTRAINTS),$(LP_RTL) $(LP_PERIOD))
 LP_FLOORPLAN_KEY := $(call key,$(LP_CONFIG) flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(LP_SYNTH_KEY))
 LP_PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl flow/repair_timing.tcl,$(LP_FLOORPLAN_KEY))
@@ -180,3 +180,21 @@ lp-picture: $(LP_STAMPS)/final.$(LP_FINAL_KEY)
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 	python3 scripts/cell_map.py --def $(LP_RESULTS)/6_final.def --output $(LP_REPORTS)/cell_map.png \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
+
+# DENSITY
+# The kit's density rules on LP's filled GDS, from a copy of the configuration with density on, in a folder
+# of its own. TopMetal2 is the chip's, so TM2.c fails in the block, as for the base; any other failing
+# rule fails the target.
+LP_DENSITY_DIR := $(BUILD)/density_lp
+.PHONY: lp-density
+lp-density: $(LP_STAMPS)/final.$(LP_FINAL_KEY)
+	rm -rf $(LP_DENSITY_DIR)
+	mkdir -p $(LP_DENSITY_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = false\ndensity = true/' signoff/sardinia_fac_lp.toml > $(LP_DENSITY_DIR)/sardinia_fac_lp.toml
+	grep -q '^density = true$$' $(LP_DENSITY_DIR)/sardinia_fac_lp.toml || { echo "LP density: no [decks] table to change"; exit 1; }
+	-signoff run $(LP_DENSITY_DIR)/sardinia_fac_lp.toml --only drc -j $(SIGNOFF_JOBS) --out $(LP_DENSITY_DIR)/signoff \
+	  > $(LP_DENSITY_DIR)/signoff.log 2>&1
+	grep -E '^(PASS|FAIL|ERROR) +drc|fail rule/' $(LP_DENSITY_DIR)/signoff.log
+	@grep -qE '^(PASS|FAIL) +drc' $(LP_DENSITY_DIR)/signoff.log || { echo "LP density: the drc check did not run"; exit 1; }
+	@! grep 'fail ' $(LP_DENSITY_DIR)/signoff.log | grep -v 'fail rule/TM2.c:' \
+	  || { echo "LP density: a rule other than TM2.c fails"; exit 1; }
