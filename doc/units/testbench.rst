@@ -186,3 +186,29 @@ the four survivors are those listed above. One drawn mutant lies in the new flag
 ``fac`` run catches it. ``alarm_a1`` was also run against five hand-made faults of the new logic (one flag
 for both tuners, a flag cleared by a restart, a flag updated by a block that a restart drops in its last
 cycle, a flag without reset, and the alarm cleared one cycle late), and it failed on each.
+
+Low-power derivative
+--------------------
+
+LP is judged by this bench as it stands, with ``idle`` as its twelfth run (reference model and test cases
+section). The bench compares some outputs only at their valid, so LP's function is also judged by a lock-step
+simulation (``make lp-lockstep``): a top named ``sardinia_fac`` holds LP and the base, renamed, drives both
+from the bench's inputs, hands LP's outputs to the bench and compares all 27 outputs in four states at every
+rising edge of ``core_clk`` from the first reset on. A run passes with ``BENCH PASS``, no differing output and
+exit 0. Its own wrong copies in lp/lockstep make it fail: LP's cell-store burst gate without the restart, and
+the base with its alarm registers gated by the FAC report alone, which the bench passes.
+
+On LP's RTL the mutant check catches 27 of 30 over all modules (two more proved equivalent) and 19 of 20 in
+control logic (three more proved equivalent). Survivors:
+
+- ``reset`` left out of the soft-group gate's enable in the FAC front end. The gate opens a cycle after reset
+  through ``soft_refresh``, and the lock-step run with this change finds no output differing in any cycle of
+  the twelve runs.
+- A constant bit of the frequency interpolator's zero-coefficient test (bit 13 of the compare). Not traced.
+- The clock of the tracker's CORDIC gate inverted at the gate's clock pin. Not traced; the registers behind
+  it would load on the falling edge inside a job of 30 steps.
+- In control logic, loss of sync on bg held off (``lose_now[1]``). No run shows a loss of sync on bg at an
+  output; the same change on both tuners fails ``restart`` in the bench and in the lock-step run.
+
+The bench already holds twelve runs, the most that sign-off allows, and every case but ``idle`` stays as
+released, so none of these gets a new run.

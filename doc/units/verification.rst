@@ -223,3 +223,33 @@ noisy blocks, and none on bg. The new run ``alarm_a1`` takes over the clears at 
 The run adds about 1.6 MB of case files, most of it cells and expected MSC words, because every block needs
 whole frames of both tuners. To check that the A1 cases match the A1 generator, run ``make a1-src`` and then
 ``cd build/a1/src && python3 model/check_model.py --cases``.
+
+Low-power derivative
+--------------------
+
+The base's model and generator write one more case, ``idle``, for LP's twelfth bench run; every other case is
+unchanged, and the generator check covers ``idle`` too. The run brings fg up in mode C and bg in mode D at
+occupancy 3, each with 2 x 1,280 samples at one every 16 cycles and one burst, its time-reference symbol, so
+that the first sweep syncs both at offset 0; the generator stops if either tuner is not synced and locked.
+Status, alarm and timing of both tuners are then read. The window follows: 58,992 cycles (24 x 2,458) with
+one sample per tuner every 2,458 cycles, the two tuners interleaved, no cell, no access and no output, which
+the generator checks from 64 cycles before the window on. After it each tuner sends one burst, the status
+reads show both still synced and locked. ``window.toml`` in the case's folder gives the window's first
+cycle and the cycle after its last (82,568 and 141,560), and both as times from the start of simulation at
+8.474 ns (700,037.140 and 1,199,935.348 ns), which the idle power copies of the sign-off configurations read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 10 10 10
+
+   * - run
+     - content
+     - finding
+     - cycles
+     - msc out
+   * - idle
+     - both tuners synced, then 24 samples per tuner at the real rate with no cells and the AXI port quiet,
+       then a burst per tuner and status reads. No loss of sync, mode change, FAC block or MSC output.
+     - LP-3
+     - 142,916
+     - 0
