@@ -5,6 +5,70 @@ Each release is named by its commit. The design, flow and sign-off files of a re
 commit on which ``make signoff`` ran from a clean checkout. Later commits of the release add only the
 records.
 
+Release 1.3 (open)
+------------------
+
+Release 1.3 adds the low-power derivative LP (low_power.rst) and keeps the three revisions of release 1.2.
+It ran in two parts from one clean checkout, with an empty build folder and the locked limits beside it.
+
+``make signoff SIGNOFF_CONFIGS="base eco a1" SIGNOFF_FLAGS=--release`` on commit 2265ad5, 121 minutes::
+
+  base: make xcheck                            pass
+  base: make scan-flush                        pass
+  base: make floorplan-final                   pass
+  base: make utilization                       pass
+  base: make clock-report                      pass
+  base: make final-timing                      pass
+  base: signoff run sardinia_fac               pass
+  base: timing at 8.474 ns                     pass
+  base: make decap-budget                      pass
+  eco: make eco (rounds, touched count)        pass
+  eco: make eco-equiv                          pass
+  eco: make scan-flush                         pass
+  eco: make floorplan-final                    pass
+  eco: make utilization                        pass
+  eco: make clock-report                       pass
+  eco: signoff run sardinia_fac_eco            pass
+  a1: make a1-all (patch, route, GDS)          pass
+  a1: make xcheck                              pass
+  a1: make scan-flush                          pass
+  a1: make floorplan-final                     pass
+  a1: make utilization                         pass
+  a1: make clock-report                        pass
+  a1: signoff run sardinia_fac_a1              pass
+  verdict sardinia_fac_eco: PASS
+  verdict sardinia_fac_a1: PASS
+  verdict sardinia_fac: PASS
+
+Each run passed with the release bars: sardinia_fac 30 passed (frozen, rebuilt, levels, faults N/A),
+sardinia_fac_eco and sardinia_fac_a1 31 passed (rebuilt, levels, faults N/A). The rebuilt DEF files are the
+same, byte for byte, as release 1.2's: ``ed3975c8...`` (base), ``0b62a056...`` (ECO), ``1dc25a7a...`` (A1).
+
+The same checkout, moved to commit 36829e4, then ran ``make signoff SIGNOFF_CONFIGS=lp SIGNOFF_FLAGS="--release
+--record"`` in 13 minutes. Between the two commits no file changed that the three revisions build or judge
+in ``make signoff`` (``git diff --stat 2265ad5 36829e4`` over their sources, flow, constraints,
+configurations and scripts shows only ``flow/views/port_timing.tcl``, which the views use)::
+
+  lp: make lp                                  pass
+  lp: make lp-lockstep                         pass
+  lp: make lp-gate-report                      pass
+  lp: make xcheck                              pass
+  lp: make scan-flush                          pass
+  lp: make floorplan-final                     pass
+  lp: make utilization                         pass
+  lp: make clock-report                        pass
+  lp: signoff run sardinia_fac_lp              FAIL
+  lp: make lp-idle-power                       pass
+  lp: make decap-budget                        FAIL
+  verdict sardinia_fac_lp: no report
+
+LP rebuilt with DEF ``ef759f86...``, the same as the working copy's, and every own check of LP passed, as did
+the idle comparison (4.69 mW against 35.12 mW). The sign-off step stopped at once: the command refuses
+``--record`` with ``--release`` ("CI and releases compare figures with the record"), and the decap budget,
+which reads that run's power, failed after it. LP's whole sign-off with ``--record`` ran on the same DEF in
+the working copy (low_power.rst). The release run of LP with ``--release`` alone is the open step of release
+1.3, and the release is not named until it passes.
+
 Release 1.2
 -----------
 

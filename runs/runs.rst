@@ -195,9 +195,43 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0 (masks Metal1 to Metal3 and Via1, Via2 differ from the base)
      - 1,110,591
      - revision_a1.rst
+   * - LP, first layout: 159 new clock gates, base floorplan, repaired at 8.474 ns; power 25.13 mW in the workload
+     - e84fe48 (lp/rtl)
+     - GDS; sign-off power only
+     - 8.474
+     - +0.891 (placed), +0.568 (global route)
+     - 0
+     - +0.150
+     - 0 short
+     - 
+     - 
+     - low_power.rst
+   * - LP, packed arrays for the RTL check and the mutant prover; sign-off misses one gate enable by 5 ps
+     - f6f387b
+     - GDS; sign-off without decks
+     - 8.474
+     - -0.005 (sign-off), +0.380 on the first layout
+     - 0
+     - +0.094
+     - 0 short
+     - 
+     - 1,103,800
+     - low_power.rst
+   * - LP with the final ECO round (1 cell resized, 5 buffers), signed off
+     - f6f387b
+     - GDS, SIGNOFF PASS
+     - 8.474
+     - +0.171 (sign-off)
+     - 0
+     - +0.094
+     - 0 short
+     - 0
+     - @LP_AREA@
+     - low_power.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of
 that commit, those of release 1.0 with the flow of commit 787c09b, and the production layout with the flow
 of commit 08b3cab (rebuilt byte for byte at 95469f0 and at 7554e3e). Revision A1 was patched with the
-scripts of commit 182ec09 (rebuilt byte for byte at 4572dcf).
+scripts of commit 182ec09 (rebuilt byte for byte at 4572dcf). LP's layouts were built with the flow of
+the commit in their RTL column and the lp files of release 1.3.

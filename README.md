@@ -7,41 +7,45 @@ decodes the fast access channel with a 64-state Viterbi decoder. Eleven SRAM mac
 stores, pilot estimates, time-reference products and Viterbi decisions. One frozen netlist gives three
 revisions: the base at 113.5 MHz, a revision at 118.0 MHz made by a timing ECO on the routed base, and
 revision A1 of the 113.5 MHz stepping, a metal-only functional change on the base's spare cells (the CRC
-alarm on a tuner's second failing block, ID 0x5346_0101).
+alarm on a tuner's second failing block, ID 0x5346_0101). A low-power derivative (LP) for a later stepping
+is a new netlist and layout of the base's function at 118.0 MHz, with clock gates on 98.7% of its flops.
 
 ![Base revision: logic, decap, spare cells and SRAMs](runs/images/production_cells.png)
 
 ## Targets and results
 
-Release 1.2 is commit 130d47e. It adds revision A1 to release 1.1, whose base and ECO revision it keeps
-unchanged: their RTL, flow and layouts are those of release 1.1 (commit ee4ad38), and both rebuilt with
-their DEF byte for byte as released. Its design, flow and sign-off files are those of commit 7554e3e, on
-which `make signoff SIGNOFF_FLAGS=--release` ran from a clean checkout in 111 minutes: it rebuilt the
-three revisions to GDS and gave SIGNOFF PASS on `signoff/sardinia_fac.toml`, `signoff/sardinia_fac_eco.toml`
-and `signoff/sardinia_fac_a1.toml` with the release bars, with every own check passing (runs/release.rst).
-The A1 figures below come from the run record runs/revision_a1.rst (layout of commit 182ec09, the same DEF),
-the others from release 1.1's runs (runs/production_layout.rst, layout of commit 08b3cab, the same DEF).
-Release 1.1 is commit ee4ad38 and release 1.0 commit 93ee060, with their figures in runs/release.rst.
-The block is implemented flat, as one level, so timing across a hierarchy of partitions does not apply.
+Release 1.3 is open. It adds the low-power derivative LP (runs/low_power.rst) to release 1.2, whose three
+revisions it keeps: `make signoff SIGNOFF_CONFIGS="base eco a1" SIGNOFF_FLAGS=--release` ran from a clean
+checkout of commit 2265ad5 in 121 minutes, rebuilt the base, the ECO revision and A1 with their DEF byte for
+byte as release 1.2, and gave SIGNOFF PASS on all three with the release bars and every own check passing.
+From 2265ad5 to the LP commit 36829e4 no file that those three revisions build or judge changed but the
+views' period script. LP's part, `make signoff SIGNOFF_CONFIGS=lp` from a clean checkout of 36829e4,
+rebuilt LP (DEF `ef759f86...`, the same as the working copy's) and passed every own check of LP, the
+lock-step run and the idle power comparison, but its sign-off step refused `--release` with `--record`
+together, so LP's release run is still to be made (runs/release.rst). LP's figures below come from its
+whole sign-off run with `--record` on the same layout (runs/low_power.rst). Release 1.2 is commit 130d47e,
+1.1 commit ee4ad38 and 1.0 commit 93ee060 (runs/release.rst). The A1 figures come from runs/revision_a1.rst,
+the base and ECO figures from runs/production_layout.rst (layout of commit 08b3cab, the same DEF). The block
+is implemented flat, as one level, so timing across a hierarchy of partitions does not apply.
 
-| target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | run |
-|---|---|---|---|---|
-| core clock period, setup at 1.08 V 125 C with 5% OCV | 8.81 ns, setup +0.493 ns | 8.474 ns, setup +0.157 ns | 8.81 ns, setup +0.493 ns | production_layout, revision_a1 |
-| hold at the slow and fast corners | +0.057 ns | +0.064 ns | +0.057 ns | production_layout, revision_a1 |
-| ECO touches at most 3% of instances | | 4 of 73,036 (0.005 %, spare cells counted, fill and decap not): one hold cell resized, three hold buffers added | no cell added, removed, resized or moved; 19 spare cells connected, 45 nets rerouted, masks Metal1 to Metal3 with Via1 and Via2 | production_layout, revision_a1 |
-| logic equal to the frozen netlist | RTL check and equivalence pass | equivalence with the base passes (sign-off and `make eco-equiv`) | equal to A1's RTL and synthesis (sign-off rtl and equiv); differs from the base in 3 registers, as meant | revision_a1 |
-| cell latency at most 26 cycles, every mode | 26 cycles | 26 cycles | 26 cycles | sign-off bench |
-| output rate, one cell every two cycles | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | sign-off bench |
-| about 32,000 cells (size bar 1.5 x 64,000) | 57,724 logic cells at FI_TAPS = 2 | the same | the base's cells | first_synthesis |
-| outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um = 4,670,520 um2, 52.9% at the floorplan, 54.1% routed with the spare cells | the same outline | the same outline | base_outline, production_layout |
-| static IR drop at most 3% per rail | VDD 0.106%, VSS 0.038% (with half the feeds: 0.107%, 0.043%) | VDD 0.111%, VSS 0.039% | VDD 0.106%, VSS 0.038% | production_layout, revision_a1 |
-| DRC and LVS, no waiver, on the filled GDS | 0 markers (extra rules left out, as at a release), LVS clean | the same | the same | production_layout, revision_a1 |
-| density rules of the kit | every layer that the block draws passes (Activ 40.97%); TopMetal2 is the chip's (TM2.c) | the same | the same figures; only TM2.c, the chip's, fails | production_layout, revision_a1 |
-| decoupling and spare cells | 5.23 nF of decap, droop 6.4% for a whole cycle's charge; 79 spare groups (948 cells) | the same cells | the same cells; 19 spares used, 929 left | production_layout, revision_a1 |
-| power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | production_layout, revision_a1 |
-| coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | the same | 99.5% and 98.1% on A1's RTL | sign-off coverage |
-| mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | the same | 28 of 30 and 18 of 20 on A1's RTL | sign-off mutants |
-| placed timing within 5% of the period | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | | | base_outline |
+| target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | LP, 118.0 MHz | run |
+|---|---|---|---|---|---|
+| core clock period, setup at 1.08 V 125 C with 5% OCV | 8.81 ns, setup +0.493 ns | 8.474 ns, setup +0.157 ns | 8.81 ns, setup +0.493 ns | 8.474 ns, setup +0.171 ns | production_layout, revision_a1, low_power |
+| hold at the slow and fast corners | +0.057 ns | +0.064 ns | +0.057 ns | +0.094 ns | production_layout, revision_a1, low_power |
+| ECO touches at most 3% of instances | | 4 of 73,036 (0.005 %, spare cells counted, fill and decap not): one hold cell resized, three hold buffers added | no cell added, removed, resized or moved; 19 spare cells connected, 45 nets rerouted, masks Metal1 to Metal3 with Via1 and Via2 |  | production_layout, revision_a1 |
+| logic equal to the frozen netlist | RTL check and equivalence pass | equivalence with the base passes (sign-off and `make eco-equiv`) | equal to A1's RTL and synthesis (sign-off rtl and equiv); differs from the base in 3 registers, as meant | equal to LP's RTL (rtl, equiv); LP's RTL equal to the base's at every output in every cycle of the twelve runs (`make lp-lockstep`) | revision_a1, low_power |
+| cell latency at most 26 cycles, every mode | 26 cycles | 26 cycles | 26 cycles | 26 cycles | sign-off bench, low_power |
+| output rate, one cell every two cycles | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | sign-off bench, low_power |
+| about 32,000 cells (size bar 1.5 x 64,000) | 57,724 logic cells at FI_TAPS = 2 | the same | the base's cells | 58,095 synthesized cells, 7,903 flops, 166 clock gates | first_synthesis, low_power |
+| outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um = 4,670,520 um2, 52.9% at the floorplan, 54.1% routed with the spare cells | the same outline | the same outline | the same outline, 53.9% routed | base_outline, production_layout, low_power |
+| static IR drop at most 3% per rail | VDD 0.106%, VSS 0.038% (with half the feeds: 0.107%, 0.043%) | VDD 0.111%, VSS 0.039% | VDD 0.106%, VSS 0.038% | VDD 0.054%, VSS 0.041% (sign-off ir before the final ECO round, whose five buffers move it little) | production_layout, revision_a1, low_power |
+| DRC and LVS, no waiver, on the filled GDS | 0 markers (extra rules left out, as at a release), LVS clean | the same | the same | 0 markers, LVS clean (sign-off drc and lvs on this layout) | production_layout, revision_a1, low_power |
+| density rules of the kit | every layer that the block draws passes (Activ 40.97%); TopMetal2 is the chip's (TM2.c) | the same | the same figures; only TM2.c, the chip's, fails | only TM2.c, the chip's, fails; Activ 40.98% (`make lp-density`) | production_layout, revision_a1, low_power |
+| decoupling and spare cells | 5.23 nF of decap, droop 6.4% for a whole cycle's charge; 79 spare groups (948 cells) | the same cells | the same cells; 19 spares used, 929 left | the base's decap scheme and 79 spare groups | production_layout, revision_a1, low_power |
+| power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | 25.2 mW at 8.474 ns (goal 48.0); idle 4.7 mW against the ECO revision's 35.1 mW | production_layout, revision_a1, low_power |
+| coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | the same | 99.5% and 98.1% on A1's RTL | 99.5% of lines, 97.3% of branches on LP's RTL | sign-off coverage, low_power |
+| mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | the same | 28 of 30 and 18 of 20 on A1's RTL | 27 of 30 (2 more proved equivalent) and 19 of 20 on LP's RTL | sign-off mutants, low_power |
+| placed timing within 5% of the period | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | | | +0.891 ns at 8.474 ns | base_outline |
 
 The base meets 8.474 ns at sign-off too (+0.156 ns with sign-off's parasitics, no failing endpoint). Setup
 is 0.26 ns and power 2.2 mW worse than in release 1.0: the spare groups changed the legalized placement and
@@ -89,6 +93,17 @@ Closed:
   the own checks (four-state reset on A1's RTL, scan flush with the two new scan cells, floorplan and spare
   check with the used spares, utilization, clock report, power sources), the mask list (`make a1-masks`),
   the timing of the patched paths (`make a1-patch-timing`) and A1's views (`make a1-views`).
+- The low-power derivative LP (runs/low_power.rst): a power report of the routed base and ECO revision by
+  unit and group with each register group's load duty (`make power-groups load-duty`), the gating plan in
+  the specification, LP's RTL in lp/rtl with 159 new clock gates through the base's wrapper
+  (design_lp.json), the bench run `idle` from the model's generator, and LP's layout on the base's
+  floorplan, pins, macros and grid through the whole flow with a final timing ECO round (`make lp`).
+- LP's function: the locked bench's twelve runs, and a lock-step simulation of LP beside the base that
+  compares every output in every cycle of all twelve runs (`make lp-lockstep`), seen failing on an enable
+  that loses the restart and on alarms gated by the FAC report; both in CI.
+- LP's power: 25.2 mW in the sustained workload at 8.474 ns (goal 48.0 mW; ECO revision 56.5 mW) and 4.7 mW
+  in idle against the ECO revision's 35.1 mW on the same run (`make lp-idle-power`); gating coverage and the
+  tree's gated and free leaves (`make lp-gate-report`, scripts/gate_duty.py); LP's views (`make lp-views`).
 
 Open:
 
@@ -107,6 +122,16 @@ Open:
 - The clock tree of this layout draws 1.56 mW more than that of release 1.0. Clocking the spare flops
   accounts for 0.94 mW of it. The rest comes with stronger leaves that the tree builder chose on the new
   placement, for a reason not traced inside the builder.
+- LP's equivalence with the base is not proved: with gates taken as enables the proof ends inconclusive,
+  because LP's valid-gated pipeline registers hold other values than the base's between valids. The
+  lock-step simulation over the twelve runs stands in, and it compares only what those runs reach.
+- LP's mutants leave three survivors over all modules and one in control logic (runs/low_power.rst); the
+  locked bench already holds twelve runs, the most it may, so no run can be added for them.
+- LP's idle figure is the floor between symbols: the idle run has no burst of cells and no close of the
+  guard correlator's window inside its power window.
+- Release 1.3 is not yet named: LP's `signoff run --release` was not made, because the release step asked
+  for `--release` and `--record` together, which the sign-off command refuses. Its other steps in the clean
+  checkout passed, and LP's whole sign-off with `--record` stands in the working copy on the same DEF.
 
 ## Running it
 
@@ -118,10 +143,13 @@ It runs the sign-off checks that need only the sources (`signoff run signoff/sar
 lock,design,bench,coverage,mutants`), the flow through global placement with its checks, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed design, the floorplan and scan check and
 the power-source check. It also builds A1's patched copies, checks A1's cases against A1's generator and runs
-A1's bench (`signoff run signoff/sardinia_fac_a1.toml --only design,bench`).
+A1's bench (`signoff run signoff/sardinia_fac_a1.toml --only design,bench`), LP's bench, coverage and
+mutants (`signoff run signoff/sardinia_fac_lp.toml --only design,bench,coverage,mutants`), and the lock-step
+comparison of LP with the base on all twelve runs with both of its wrong copies.
 
-A release is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which builds the three revisions
-and runs their whole sign-offs with the release bars.
+A release is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which builds the four
+configurations and runs their whole sign-offs with the release bars and every own check.
+`SIGNOFF_CONFIGS` picks some of `base eco a1 lp`.
 
 Other targets:
 
@@ -132,12 +160,17 @@ Other targets:
 | `make place` | global placement, scan stitching, legalization and timing repair |
 | `make checks` | flow checks, placed timing at 8.81 and 8.474 ns, floorplan and scan check |
 | `make cts`, `make route`, `make final` | clock trees, decap cells, routing, fill cells, GDS and GDS fill |
-| `make signoff` | rebuilds the three revisions to GDS, runs the sign-off command on each and the project's own checks, and prints a summary |
+| `make signoff` | rebuilds the four configurations to GDS, runs the sign-off command on each and the project's own checks, and prints a summary (`SIGNOFF_CONFIGS` for some) |
 | `make eco` | the timing ECO rounds at 8.474 ns on the routed base, the ECO's GDS and the touched count |
 | `make eco-equiv` | equivalence of the ECO netlist with the base's |
 | `make a1-src`, `make a1-synth` | A1's patched copies of RTL, bench, model and cases in build/a1/src, and their synthesis |
 | `make a1` | revision A1: patch on the spare cells, routing of the patch's nets alone, splice, checks, GDS and fill (`make a1-all` with the two above) |
 | `make a1-masks`, `make a1-patch-timing`, `make a1-picture`, `make a1-views` | A1's mask list against the base, timing of the patched paths (after an A1 sign-off), picture of the patch, hand-off views |
+| `make lp-synth`, `make lp` | LP's synthesis from design_lp.json, and its layout to GDS and fill with the final timing ECO round (variant lp) |
+| `make lp-lockstep`, `make lp-lockstep-negative` | LP beside the base under the locked bench, every output in every cycle; the check's own wrong copies |
+| `make lp-gate-report`, `make lp-idle-power`, `make lp-density` | gated against free leaves and enable slack; idle power of the ECO revision and LP; the kit's density rules on LP |
+| `make lp-views`, `make lp-picture`, `make lp-equiv` | LP's hand-off views, pictures, and the proof against the base with gates as enables |
+| `make power-groups load-duty` | power by unit and group of the base and ECO revision, and each register group's load duty |
 | `make base-at-eco-period` | the base timed at 8.474 ns with sign-off's parasitics (after a sign-off run) |
 | `make views`, `make views-all` | hand-off views of the base, or of both revisions, in build/views/ (doc/integration.rst) |
 | `make decap-budget` | decap of each band and channel against the charge of a cycle (after a sign-off run) |
