@@ -247,7 +247,7 @@ Cells and area
 =========================================  ====================  ====================
 Figure                                     ECO revision          LP
 =========================================  ====================  ====================
-Synthesized cells                          60,255                58,095
+Synthesized cells                          60,255                58,084
 Flops                                      7,899                 7,903
 Clock gates                                7                     166
 Placed cells (logic, tree, repair, spares) 73,028                71,546
@@ -309,7 +309,28 @@ Function
 Sign-off
 --------
 
-@SIGNOFF@
+``signoff run signoff/sardinia_fac_lp.toml --record -j 14`` on this layout, in the working copy, 23
+minutes (the locked limits beside it; runs/signoff.csv takes LP's rows)::
+
+  PASS  lock         3 of 3        PASS  slack       30 of 30      PASS  drc          3 of 3
+  PASS  design      14 of 14       PASS  clocks      16 of 16      PASS  lvs         12 of 12
+  PASS  bench       16 of 16       PASS  electrical  19 of 19      PASS  ir           2 of 2
+  PASS  coverage     3 of 3        PASS  sdc         21 of 21      PASS  power        4 of 4
+  PASS  mutants      2 of 2        PASS  constrained 19 of 19      PASS  routing      6 of 6
+  PASS  gatesim     24 of 24       PASS  exceptions   3 of 3       PASS  antenna      1 of 1
+  PASS  equiv        6 of 6        PASS  corners     12 of 12      PASS  placement    3 of 3
+  PASS  rtl          7 of 7        PASS  parasitics   3 of 3       PASS  macros      15 of 15
+  PASS  structure    7 of 7        PASS  crossings    3 of 3       PASS  grid         7 of 7
+  PASS  size         2 of 2        PASS  goals        6 of 6
+  figures: synth_cells=58084 cell_area_um2=1.1038e+06 wire_length_um=3.6432e+06 power_mw=25.196
+           period_ns=8.474 setup_slack_ns=0.17123 hold_slack_ns=0.094231
+  goals: period_ns 8.474 (at most 8.474), power_mw 25.196 (at most 48)
+  ir: VDD 0.054 %, VSS 0.041 % (at most 3)
+  SIGNOFF PASS sardinia_fac_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check is not applicable in the run that writes the record. The release run of LP with
+``--release`` is still to be made (release.rst): the release step of ``make signoff`` asked for
+``--release`` and ``--record`` together, which the command refuses.
 
 Own checks
 ----------
@@ -326,7 +347,9 @@ On LP's layout, each from its make target with LP's database, floorplan, stitch 
 - Utilization: 53.9 % (71,546 cells, 1,103,790 um2, with the macros over the core), against 60 % at most.
 - Clock report (``make clock-report``) and gate report (``make lp-gate-report``): above.
 - Power sources: the configuration's 387 VDD and 396 VSS points lie on LP's straps.
-- Decap budget (``make decap-budget`` with LP's sign-off power): @DECAP@
+- Decap budget (``make decap-budget`` with LP's sign-off power at 8.474 ns): PASS. The whole block draws a
+  cycle's charge of 177.9 pC from 5.26 nF of decap (153,873 cells), a droop of 33.8 mV (2.8 %), and the
+  upper band, the worst region, 5.0 %; the base read 6.4 % for the block at its own power.
 - Density (``make lp-density``, the kit's density rules on the filled GDS, once): only TM2.c, the chip's
   TopMetal2, fails. Activ 40.98 %, GatPoly 25.87 %, Metal1 43.09 %, Metal2 38.23 %, Metal3 39.21 %, Metal4
   38.57 %, Metal5 41.00 %, TopMetal1 36.63 %: the base's figures within 0.6 points.
@@ -337,7 +360,7 @@ Figures that got worse
 - Clock insertion at the slow corner is 1.899 ns against the ECO revision's 1.791: the gates add a stage.
   Port skew is 0.161 ns against 0.083, still a third of sign-off's bound.
 - Cell count after placement and the tree: 249 more tree buffers for the subtrees below the gates; the
-  hold multiplexers that the fine gates removed give back more (58,095 synthesized cells against 60,255).
+  hold multiplexers that the fine gates removed give back more (58,084 synthesized cells against 60,255).
 - The spare flops' share of the tree rose from 0.27 to 0.81 mW (above).
 - The idle run's power is the floor between symbols. A real symbol adds a burst of cells and, once per
   1,280 samples, the guard correlator's window close; the idle run has neither in its window.

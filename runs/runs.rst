@@ -226,7 +226,7 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - +0.094
      - 0 short
      - 0
-     - @LP_AREA@
+     - 1,103,790
      - low_power.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows

@@ -23,7 +23,7 @@ views' period script. LP's part, `make signoff SIGNOFF_CONFIGS=lp` from a clean 
 rebuilt LP (DEF `ef759f86...`, the same as the working copy's) and passed every own check of LP, the
 lock-step run and the idle power comparison, but its sign-off step refused `--release` with `--record`
 together, so LP's release run is still to be made (runs/release.rst). LP's figures below come from its
-whole sign-off run with `--record` on the same layout (runs/low_power.rst). Release 1.2 is commit 130d47e,
+whole sign-off run with `--record` on the same layout, SIGNOFF PASS (29 passed; runs/low_power.rst). Release 1.2 is commit 130d47e,
 1.1 commit ee4ad38 and 1.0 commit 93ee060 (runs/release.rst). The A1 figures come from runs/revision_a1.rst,
 the base and ECO figures from runs/production_layout.rst (layout of commit 08b3cab, the same DEF). The block
 is implemented flat, as one level, so timing across a hierarchy of partitions does not apply.
@@ -36,9 +36,9 @@ is implemented flat, as one level, so timing across a hierarchy of partitions do
 | logic equal to the frozen netlist | RTL check and equivalence pass | equivalence with the base passes (sign-off and `make eco-equiv`) | equal to A1's RTL and synthesis (sign-off rtl and equiv); differs from the base in 3 registers, as meant | equal to LP's RTL (rtl, equiv); LP's RTL equal to the base's at every output in every cycle of the twelve runs (`make lp-lockstep`) | revision_a1, low_power |
 | cell latency at most 26 cycles, every mode | 26 cycles | 26 cycles | 26 cycles | 26 cycles | sign-off bench, low_power |
 | output rate, one cell every two cycles | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | sign-off bench, low_power |
-| about 32,000 cells (size bar 1.5 x 64,000) | 57,724 logic cells at FI_TAPS = 2 | the same | the base's cells | 58,095 synthesized cells, 7,903 flops, 166 clock gates | first_synthesis, low_power |
+| about 32,000 cells (size bar 1.5 x 64,000) | 57,724 logic cells at FI_TAPS = 2 | the same | the base's cells | 58,084 synthesized cells, 7,903 flops, 166 clock gates | first_synthesis, low_power |
 | outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um = 4,670,520 um2, 52.9% at the floorplan, 54.1% routed with the spare cells | the same outline | the same outline | the same outline, 53.9% routed | base_outline, production_layout, low_power |
-| static IR drop at most 3% per rail | VDD 0.106%, VSS 0.038% (with half the feeds: 0.107%, 0.043%) | VDD 0.111%, VSS 0.039% | VDD 0.106%, VSS 0.038% | VDD 0.054%, VSS 0.041% (sign-off ir before the final ECO round, whose five buffers move it little) | production_layout, revision_a1, low_power |
+| static IR drop at most 3% per rail | VDD 0.106%, VSS 0.038% (with half the feeds: 0.107%, 0.043%) | VDD 0.111%, VSS 0.039% | VDD 0.106%, VSS 0.038% | VDD 0.054%, VSS 0.041% | production_layout, revision_a1, low_power |
 | DRC and LVS, no waiver, on the filled GDS | 0 markers (extra rules left out, as at a release), LVS clean | the same | the same | 0 markers, LVS clean (sign-off drc and lvs on this layout) | production_layout, revision_a1, low_power |
 | density rules of the kit | every layer that the block draws passes (Activ 40.97%); TopMetal2 is the chip's (TM2.c) | the same | the same figures; only TM2.c, the chip's, fails | only TM2.c, the chip's, fails; Activ 40.98% (`make lp-density`) | production_layout, revision_a1, low_power |
 | decoupling and spare cells | 5.23 nF of decap, droop 6.4% for a whole cycle's charge; 79 spare groups (948 cells) | the same cells | the same cells; 19 spares used, 929 left | the base's decap scheme and 79 spare groups | production_layout, revision_a1, low_power |
@@ -101,6 +101,10 @@ Closed:
 - LP's function: the locked bench's twelve runs, and a lock-step simulation of LP beside the base that
   compares every output in every cycle of all twelve runs (`make lp-lockstep`), seen failing on an enable
   that loses the restart and on alarms gated by the FAC report; both in CI.
+- LP's whole sign-off: SIGNOFF PASS on `signoff/sardinia_fac_lp.toml` at 8.474 ns (29 passed, goals
+  period_ns and power_mw included; with `--record`, its `--release` run still open), and its own checks:
+  four-state reset, scan flush on 16 chains, floorplan and spares, utilization, clock and gate reports,
+  power sources, decap budget and density (`make lp-density`, only the chip's TM2.c fails).
 - LP's power: 25.2 mW in the sustained workload at 8.474 ns (goal 48.0 mW; ECO revision 56.5 mW) and 4.7 mW
   in idle against the ECO revision's 35.1 mW on the same run (`make lp-idle-power`); gating coverage and the
   tree's gated and free leaves (`make lp-gate-report`, scripts/gate_duty.py); LP's views (`make lp-views`).
