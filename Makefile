@@ -174,10 +174,38 @@ decap-budget: $(CHECK_STAGE)
 CLOCK_REPORT = $(REPORTS)/clock_report_$(notdir $(patsubst %/,%,$(CHECK_RESULTS))).rpt
 
 # CLOCK TREES AT THE PORT AND CROSSING REGISTERS
+# The bound is the constraints' setup uncertainty of core_clk (3 % of 8.81 ns).
+PORT_SKEW_BOUND ?= 0.265
 clock-report: $(CHECK_STAGE)
 	ODB_FILE=$(CHECK_RESULTS)/6_final.odb SPEF_FILE=$(CHECK_RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \
+	  PORT_SKEW_BOUND=$(PORT_SKEW_BOUND) \
 	  $(PNR_CMD) flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1 || { tail -5 $(CLOCK_REPORT); exit 1; }
 	sed -n '/^PORT REGISTERS/,$$p' $(CLOCK_REPORT)
+
+# CHECK OF THE CLOCK REPORT
+# A copy of the routed base with one core_clk port register behind two delay cells, about 1 ns late at the
+# slow corner. The report must fail on that register and on no other.
+CLOCK_NEGATIVE_DIR := $(BUILD)/checks/clock_report_negative
+CLOCK_NEGATIVE_FLOP := u_input.s_valid$$_SDFF_PP0_
+CLOCK_NEGATIVE_REPORT := $(REPORTS)/clock_report_$(notdir $(CLOCK_NEGATIVE_DIR)).rpt
+.PHONY: clock-report-negative
+clock-report-negative: $(STAMPS)/final.$(FINAL_KEY)
+	rm -rf $(CLOCK_NEGATIVE_DIR); mkdir -p $(CLOCK_NEGATIVE_DIR)
+	ODB_FILE=$(RESULTS)/6_final.odb OUTPUT_ODB=$(CLOCK_NEGATIVE_DIR)/6_final.odb INSTANCE='$(CLOCK_NEGATIVE_FLOP)' \
+	  DELAY_CELL=sg13g2_dlygate4sd3_1 STAGES=2 $(PNR_CMD) flow/delay_clock_pin.tcl > $(CLOCK_NEGATIVE_DIR)/delay.log 2>&1 \
+	  || { tail -5 $(CLOCK_NEGATIVE_DIR)/delay.log; exit 1; }
+	ln -s $(abspath $(RESULTS))/6_final.spef $(CLOCK_NEGATIVE_DIR)/6_final.spef
+	@if $(MAKE) --no-print-directory clock-report CHECK_RESULTS=$(CLOCK_NEGATIVE_DIR)/ THREADS=$(THREADS) \
+	  > $(CLOCK_NEGATIVE_DIR)/make.log 2>&1; then \
+	  echo "CLOCK REPORT NEGATIVE FAIL: the delayed register passed, see $(CLOCK_NEGATIVE_REPORT)"; exit 1; \
+	fi; \
+	grep -E 'off the [a-z_]+ mean by|CLOCK REPORT FAIL' $(CLOCK_NEGATIVE_REPORT); \
+	if ! grep -q 'CLOCK REPORT FAIL' $(CLOCK_NEGATIVE_REPORT) \
+	  || ! grep -qF '$(CLOCK_NEGATIVE_FLOP)/CLK off the core_clk mean by' $(CLOCK_NEGATIVE_REPORT) \
+	  || grep -E 'off the [a-z_]+ mean by' $(CLOCK_NEGATIVE_REPORT) | grep -qvF '$(CLOCK_NEGATIVE_FLOP)/CLK'; then \
+	  echo "CLOCK REPORT NEGATIVE FAIL: the report failed for another reason, see $(CLOCK_NEGATIVE_REPORT)"; exit 1; \
+	fi; \
+	echo 'CLOCK REPORT NEGATIVE PASS: $(CLOCK_NEGATIVE_FLOP) caught'
 
 # ROUTED TIMING AT BOTH PERIODS
 final-timing: $(STAMPS)/final.$(FINAL_KEY)
@@ -225,7 +253,7 @@ signoff: $(if $(filter base eco a1,$(SIGNOFF_CONFIGS)),$(STAMPS)/final.$(FINAL_K
 	step() { label=$$1; shift; if "$$@"; then result=pass; else result=FAIL; status=1; fi; \
 	  printf '%-44s %s\n' "$$label" $$result >> $(SIGNOFF_SUMMARY); }; \
 	case " $(SIGNOFF_CONFIGS) " in *" base "*) \
-	  for target in xcheck scan-flush floorplan-final utilization clock-report final-timing; do \
+	  for target in xcheck scan-flush floorplan-final utilization clock-report clock-report-negative final-timing; do \
 	    step "base: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
 	  done; \
 	  step "base: signoff run sardinia_fac" signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \

@@ -10,16 +10,26 @@ if {[info exists ::env(SPEF_FILE)]} {
 }
 
 # CLOCK PINS
+# Only flops count as registers. A clock gate's own clock pin is judged by its gating check, and the gates sit
+# higher in the tree than their flops, so they are counted apart. Any other kind of endpoint stops the report.
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+  dict set flops [get_full_name $cell] 1
+}
+set gates_seen {}
+
 proc clock_pin_of {pin} {
+  global flops gates_seen
   set inst [get_cells -of_objects [get_pins $pin]]
   set name [get_full_name $inst]
-  foreach candidate {CLK A_CLK} {
-    set clock [get_pins -quiet "$name/$candidate"]
-    if {$clock ne ""} {
-      return $clock
-    }
+  if {[get_pins -quiet "$name/GCLK"] ne ""} {
+    dict set gates_seen $name 1
+    return ""
   }
-  error "no clock pin on $name"
+  if {![dict exists $flops $name] || [get_pins -quiet "$name/CLK"] eq ""} {
+    error "$name ([get_property $inst ref_name]) is neither a flop nor a clock gate"
+  }
+  return [get_pins "$name/CLK"]
 }
 
 # Late arrival of the rising clock edge at a clock pin.
@@ -60,14 +70,21 @@ foreach port [all_inputs] {
 }
 set port_pins {}
 foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_pins [get_full_name [clock_pin_of [get_property $path endpoint]]]
+  set clock_pin [clock_pin_of [get_property $path endpoint]]
+  if {$clock_pin ne ""} {
+    lappend port_pins [get_full_name $clock_pin]
+  }
 }
 foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
   set start [get_property $path startpoint]
   if {[llength [get_ports -quiet [get_full_name $start]]] == 0} {
-    lappend port_pins [get_full_name [clock_pin_of $start]]
+    set clock_pin [clock_pin_of $start]
+    if {$clock_pin ne ""} {
+      lappend port_pins [get_full_name $clock_pin]
+    }
   }
 }
+set port_gates [dict size $gates_seen]
 foreach clock {core_clk axi_clk} {
   set clock_pins($clock) {}
 }
@@ -80,10 +97,21 @@ foreach name [lsort -unique $port_pins] {
   lappend clock_pins([get_full_name [lindex $clocks 0]]) $pin
 }
 
-puts "PORT REGISTERS"
+# A port register further than the bound from its clock's mean takes more than the constraints' setup
+# uncertainty from a port budget that counts from the mean.
+set bound $::env(PORT_SKEW_BOUND)
+set misses 0
+puts "PORT REGISTERS (flops; $port_gates clock gates on port paths left out, bound $bound ns off the mean)"
 foreach corner {slow fast} {
   foreach clock {core_clk axi_clk} {
-    summary "$clock port registers" $clock_pins($clock) $corner
+    set mean [summary "$clock port registers" $clock_pins($clock) $corner]
+    foreach pin $clock_pins($clock) {
+      set off [expr {[arrival $pin $corner] - $mean}]
+      if {abs($off) > $bound} {
+        puts [format "%-6s %s off the %s mean by %+.3f ns" $corner [get_full_name $pin] $clock $off]
+        incr misses
+      }
+    }
   }
 }
 
@@ -98,8 +126,12 @@ foreach corner {slow fast} {
                     -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
       set start [get_property $path startpoint]
       if {[llength [get_ports -quiet [get_full_name $start]]] == 0} {
-        lappend starts [get_full_name [clock_pin_of $start]]
-        lappend ends [get_full_name [clock_pin_of [get_property $path endpoint]]]
+        set start_pin [clock_pin_of $start]
+        set end_pin [clock_pin_of [get_property $path endpoint]]
+        if {$start_pin ne "" && $end_pin ne ""} {
+          lappend starts [get_full_name $start_pin]
+          lappend ends [get_full_name $end_pin]
+        }
       }
     }
     if {[llength $starts] == 0 || [llength $ends] == 0} {
@@ -112,3 +144,9 @@ foreach corner {slow fast} {
       $corner $launch $capture [expr {$launch_mean - $capture_mean}]]
   }
 }
+
+if {$misses > 0} {
+  puts "\nCLOCK REPORT FAIL: $misses port register pins more than $bound ns off their clock's mean"
+  exit 1
+}
+puts "\nclock report passed: every port register within $bound ns of its clock's mean"
