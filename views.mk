@@ -94,3 +94,27 @@ views-all: $(STAMPS)/final.$(FINAL_KEY)
 	$(MAKE) --no-print-directory views VIEW_NAME=eco VIEW_PERIOD=8.474 \
 	  VIEW_ODB=$(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
 	$(MAKE) --no-print-directory lp-views
+
+# VIEWS AGAINST AN EARLIER RELEASE
+# The base's, the ECO revision's and A1's views, written by this commit's scripts and by those of an earlier
+# release from the same databases, must match file by file. The earlier scripts run from an archive of that
+# commit, so the repository's history must hold it.
+VIEWS_OLD_COMMIT ?= 130d47e
+VIEWS_OLD_DIR := $(BUILD)/views_$(VIEWS_OLD_COMMIT)
+VIEWS_COMPARED := base:8.81:$(RESULTS)/6_final.odb eco:8.474:$(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb \
+  a1:8.81:$(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/a1/6_final.odb
+.PHONY: views-release-compare
+views-release-compare:
+	rm -rf $(VIEWS_OLD_DIR)
+	mkdir -p $(VIEWS_OLD_DIR)/src
+	git archive $(VIEWS_OLD_COMMIT) | tar -x -C $(VIEWS_OLD_DIR)/src
+	@status=0; for entry in $(VIEWS_COMPARED); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; period=$${rest%%:*}; odb=$$(realpath -m $${rest#*:}); \
+	  $(MAKE) --no-print-directory views VIEW_NAME=$$name VIEW_PERIOD=$$period VIEW_ODB=$$odb THREADS=$(THREADS) \
+	    > $(VIEWS_OLD_DIR)/$$name.new.log 2>&1 || { echo "$$name: views of this commit failed"; status=1; continue; }; \
+	  $(MAKE) --no-print-directory -C $(VIEWS_OLD_DIR)/src views VIEW_NAME=$$name VIEW_PERIOD=$$period VIEW_ODB=$$odb \
+	    VIEW_DIR=$(abspath $(VIEWS_OLD_DIR))/$$name THREADS=$(THREADS) \
+	    > $(VIEWS_OLD_DIR)/$$name.old.log 2>&1 || { echo "$$name: views of $(VIEWS_OLD_COMMIT) failed"; status=1; continue; }; \
+	  echo "== $$name: $(VIEWS_OLD_COMMIT) against $$(git rev-parse --short HEAD)"; \
+	  python3 scripts/view_sets.py --old $(VIEWS_OLD_DIR)/$$name --new $(BUILD)/views/$$name --expect-same || status=1; \
+	done; exit $$status

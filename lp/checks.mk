@@ -5,7 +5,7 @@ LP_CHECK_ARGS := CHECK_RESULTS=$(LP_RESULTS)/ CHECK_STAGE=$(LP_STAMPS)/final.$(L
   CHECK_FLOORPLAN=$(LP_RESULTS)/2_floorplan.def SCAN_FLUSH_ODB=$(LP_ODB) SCAN_STITCH_LOG=$(LP_LOGS)/3_1_place_gp_skip_io.log \
   XCHECK_RTL="$(LP_RTL)" DECAP_POWER=$(BUILD)/signoff/sardinia_fac_lp/power/instances.tsv DECAP_PERIOD=$(LP_PERIOD)
 LP_SIGNOFF_STEPS := lp lp-lockstep lp-gate-report
-LP_AFTER_SIGNOFF_STEPS := lp-idle-power
+LP_AFTER_SIGNOFF_STEPS := lp-idle-power lp-views
 
 # GATED AND FREE LEAVES
 # Each clock gate's registers against the free registers of core_clk, at both corners, with the flow's own
