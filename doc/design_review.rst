@@ -344,6 +344,24 @@ These were found while the units were written and placed. Each is fixed or expla
        spread at the port registers reads 0.67 ns at the slow corner, where the flops alone lie within
        0.11 ns of their mean.
      - minor
-     - The shared report is left as it is, so the released revisions keep their figures. LP's gates and
-       their leaves are reported by lp/flow/gate_report.tcl, and sign-off's clocks check judges the flops.
-     - ``make lp-gate-report`` and sign-off's clocks check.
+     - The report counts flops only, at the port registers and at the crossing registers, and lists how many
+       gates it left out. A gate's clock pin is judged by its gating check. It also fails when a port register
+       lies more than 0.265 ns (the setup uncertainty) off its clock's mean at either corner. On LP the
+       port-register spread now reads 0.112 ns. The base, the ECO revision and A1 keep their port-register
+       figures, and only their core_clk registers capturing from axi_clk moved, because one of them was
+       a gate (runs/release.rst, release 1.3).
+     - ``make clock-report`` on the four revisions, and ``make clock-report-negative``: a copy of the routed
+       base with one port register behind two delay cells, on which the report fails (+1.225 ns slow,
+       +0.525 ns fast).
+   * - P24
+     - The views' own comparison of block and model (flow/views/port_timing.tcl) began to count clock-gate
+       enables in the block's period for LP, after the base, the ECO revision and A1 had been released with
+       views written by the earlier scripts. Their views were not written again, so nothing showed whether
+       a chip team taking the later release would get different views.
+     - minor
+     - The change is in the comparison only, not in the scripts that write the views. Written again from the
+       same databases by both sets of scripts, every view of the three revisions is the same file, and their
+       block periods in the comparison did not move, since no gate enable is the worst path of those
+       revisions.
+     - ``make views-release-compare`` (release 1.2's scripts against the release commit's, file by file,
+       with the Liberty periods and arcs), run by ``make signoff``.

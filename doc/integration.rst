@@ -293,6 +293,13 @@ Using them
   the setup table of ``s_axi_awaddr[10]`` 0.112 ns (its worst path in the block moves by 1 ps), and at the
   fast corner the least axi_clk period 0.052 ns; every other figure moves by less than 0.01 ns. The constraints are the same but for the registers that
   they name as ``-reference_pin``. A chip that takes A1 takes A1's views, all of them.
+- Release 1.3 hands off the same views of the base, the ECO revision and A1 as release 1.2. Since 1.2 the
+  views' own comparison of block and model counts clock-gate enables in the block's least period, but the
+  scripts that write the views did not change. Written from the same databases by release 1.2's scripts and
+  by release 1.3's (``make views-release-compare``), each of the three revisions' eleven views is the same file,
+  and the least periods in their comparison did not move (8.426 ns for core_clk and 8.295 ns for axi_clk at
+  the slow corner in the base, 8.296 ns for axi_clk in A1), because no gate enable is the worst path of those
+  revisions. LP's views are new in release 1.3.
 
 Checks
 ~~~~~~

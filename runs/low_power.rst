@@ -213,6 +213,22 @@ placer put them among their registers.
   registers (``fac_word``, ``corr_word``, ``msc_*``, ``s_axi_rdata``) may sit behind gates.
 - Sign-off's clocks check: port skew 0.161 / 0.094 / 0.064 ns (slow / typical / fast) on core_clk and 0.028
   / 0.019 / 0.014 ns on axi_clk, clock-pin slew 53.2 ps at most (limit 150).
+- The flow's clock report (``make clock-report``, the flow's extraction) counted the gates' own clock pins
+  among the registers until commit 331fe15, and read 0.67 ns of spread at the port registers. Run again
+  at that commit on the same layout, it counts flops only and leaves out 6 gates on port paths:
+
+  ===================================  ============================  ============================
+  Registers, slow corner               before                        flops only
+  ===================================  ============================  ============================
+  core_clk port registers              306, 1.261 to 1.995, 0.666    304, 1.820 to 1.995, 0.112
+  axi_clk port registers               125, 1.355 to 2.054, 0.671    121, 2.022 to 2.054, 0.020
+  core_clk capturing from axi_clk      444, 1.166 to 2.007, 0.753    428, 1.819 to 2.007, 0.119
+  tree skew axi_clk to core_clk        +0.122 ns                     +0.102 ns
+  ===================================  ============================  ============================
+
+  Each row gives the count, the insertion range and the largest distance from the mean in ns. At the fast
+  corner the port registers now lie within 0.048 ns (core_clk) and 0.011 ns (axi_clk) of their means,
+  against 0.284 and 0.286 ns before, and the tree skew from axi_clk to core_clk is +0.029 ns (+0.037).
 - Leaf drive: the builder again chose buf_4 for most leaves of up to 7 sinks, and buf_8 where a leaf
   drives a gate's subtree as well; the worst clock-pin slew is a third of Liberty's and sign-off's limits.
   Why the builder picks buf_4 over buf_2 was not traced inside it.
@@ -376,5 +392,3 @@ Open
 - The flow's own extraction differs from sign-off's by up to 0.65 ns on long enable paths
   into gates high in the tree; the final ECO round closes it with 0.1 ns of margin, measured on one layout.
 - The tree builder's choice of buf_4 and buf_8 leaves was not traced inside the builder.
-- The flow's clock report counts the gates' own clock pins among the port registers (review row P23), so its
-  port-register spread on LP reads 0.67 ns where sign-off's port skew is 0.161 ns.

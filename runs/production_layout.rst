@@ -266,6 +266,25 @@ The figures that got worse, and why:
 - IR drop on VDD, 0.6 mV, at the east edge of the core (see above).
 - Hold, 0.03 ns, on an SRAM data input at the fast corner (``cm1_fg`` A_DIN), as in release 1.0.
 
+Clock report, flops only
+------------------------
+
+The clock report first counted a clock gate's own clock pin as a register. From commit 331fe15 it counts
+flops only, and fails on a port register more than 0.265 ns off its clock's mean. Run again at that commit on
+both revisions' layouts (DEF as release 1.2), the port registers keep their figures, and only the core_clk
+registers that capture from axi_clk moved, because one of them was a gate high in the tree. The base and
+the ECO revision read alike:
+
+====================================================  ============================  ============================
+Figure (flow's extraction)                            before                        flops only
+====================================================  ============================  ============================
+core_clk port registers, slow: count, range, off      300, 1.721 to 1.861, 0.073    the same
+axi_clk port registers, slow: count, range, off       121, 1.855 to 1.873, 0.013    the same
+core_clk capturing from axi_clk, slow                 429, 1.100 to 1.854, 0.705    428, 1.716 to 1.854, 0.091
+core_clk capturing from axi_clk, fast                 429, 0.478 to 0.792, 0.291    428, 0.743 to 0.792, 0.028
+tree skew axi_clk to core_clk, slow / fast            +0.063 / +0.033 ns            +0.062 / +0.032 ns
+====================================================  ============================  ============================
+
 Unchecked
 ---------
 

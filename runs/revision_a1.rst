@@ -343,7 +343,11 @@ Own checks on the A1 layout, with ``A1_CHECK_ARGS`` (``make signoff`` runs them)
 - ``make scan-flush``: SCAN FLUSH PASS, 16 chains, 7,901 flops.
 - ``make floorplan-final``: passed; 19 spares used, chains 7 and 9 of 520.
 - ``make utilization``: 54.1 %, 73,025 cells.
-- ``make clock-report``: run; the trees are the base's (sign-off's clock_tree item).
+- ``make clock-report``: run; the trees are the base's (sign-off's clock_tree item). Run again at commit
+  331fe15, which counts flops only (production_layout.rst, clock report), the port registers keep their
+  figures (core_clk 300, 0.073 ns off the mean at the slow corner). The core_clk registers capturing from
+  axi_clk lost one gate (429 to 428, 0.705 to 0.091 ns off the mean at the slow corner), and the tree skew
+  from axi_clk to core_clk went from +0.063 to +0.061 ns (slow) and +0.033 to +0.032 ns (fast).
 - Power sources: VDD 387, VSS 396, as in the base.
 - ``make a1-views``: views compare passed, the timing models within 0.7 ps of the block.
 - ``make a1-masks``: MASK DIFF PASS. Allowed only Metal2, Via2 and Metal3, it failed on Metal1 and Via1.

@@ -330,7 +330,7 @@ them west would save at most the 350 um of free edge east of vit, about 0.1 ns, 
 rest of the south edge.
 
 ``make clock-report`` gives insertion and skew at the port registers and the skew between the two trees at
-the registers where paths cross between them. In the signed-off base, with the flow's extraction:
+the registers where paths cross between them. In the signed-off base, with the flow's extraction (commit 331fe15):
 
 =========================================  ==================  ==================
 Registers                                  Slow corner (ns)    Fast corner (ns)
@@ -341,9 +341,12 @@ core_clk to axi_clk, tree skew             -0.04               -0.02
 axi_clk to core_clk, tree skew             +0.06               +0.03
 =========================================  ==================  ==================
 
-The tree skew is the launching registers' mean arrival less the capturing registers' mean arrival. Some
-core_clk registers that capture from axi_clk sit behind clock gates and are clocked up to 0.7 ns earlier
-than the rest.
+The tree skew is the launching registers' mean arrival less the capturing registers' mean arrival. Only
+flops count as registers. A clock gate's own clock pin sits higher in the tree and is judged by its gating
+check, so the report leaves the gates out and says how many. It fails when a port register lies more than
+0.265 ns (the setup uncertainty) off its clock's mean at either corner, so that a port budget counted from
+the mean never loses more than the uncertainty. ``make clock-report-negative`` delays one port register
+of a copy of the routed base by two delay cells and sees the report fail on it alone.
 
 Routing
 -------

@@ -176,12 +176,14 @@ Other targets:
 | `make lp-views`, `make lp-picture`, `make lp-equiv` | LP's hand-off views, pictures, and the proof against the base with gates as enables |
 | `make power-groups load-duty` | power by unit and group of the base and ECO revision, and each register group's load duty |
 | `make base-at-eco-period` | the base timed at 8.474 ns with sign-off's parasitics (after a sign-off run) |
-| `make views`, `make views-all` | hand-off views of the base, or of both revisions, in build/views/ (doc/integration.rst) |
+| `make views`, `make views-all` | hand-off views of the base, or of the base, the ECO revision and LP, in build/views/ (doc/integration.rst) |
+| `make views-release-compare` | the base's, ECO revision's and A1's views by this commit's scripts and by release 1.2's, file by file |
 | `make decap-budget` | decap of each band and channel against the charge of a cycle (after a sign-off run) |
 | `make ir-sparse` | sign-off's IR drop with every second TopMetal2 rail as a feed |
 | `make cell-map` | picture of logic, decap, fill and spare cells (`CHECK_RESULTS` for the ECO revision) |
 | `make power-sources` | holds sign-off's power source lists to the floorplan's straps |
-| `make utilization`, `make clock-report`, `make final-timing` | routed utilization, clock trees, timing at both periods (`CHECK_RESULTS` for the ECO revision) |
+| `make utilization`, `make clock-report`, `make final-timing` | routed utilization, clock trees at the flops of port and crossing paths, timing at both periods (`CHECK_RESULTS` for the ECO revision) |
+| `make clock-report-negative` | the clock report on a copy of the routed base with one port register's clock delayed, which it must fail |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make floorplan-check`, `make floorplan-final` | holds the placed or routed design to the floorplan, scan and spare-cell targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
