@@ -365,3 +365,13 @@ These were found while the units were written and placed. Each is fixed or expla
        revisions.
      - ``make views-release-compare`` (release 1.2's scripts against the release commit's, file by file,
        with the Liberty periods and arcs), run by ``make signoff``.
+   * - P25
+     - Four mutants survived on LP's RTL, two of them not traced, and the record of the bg loss-of-sync
+       survivor described another change (the whole loss branch held off) than the one drawn (only the bg
+       candidate symbol not loaded at a loss).
+     - minor
+     - Each was traced to the registers that read it (testbench section, Low-power derivative). By the
+       traces no legal input shows any of them at an output, so no test could be added, and they stay open
+       without a finished proof. The bounded proof of the interpolator's survivor found no difference in
+       five cycles, and its unbounded proof ran out of time.
+     - ``make lp-lockstep`` with each wrong copy in lp/lockstep/survivors: twelve runs, no output differing.

@@ -386,7 +386,8 @@ Open
 
 - LP's equivalence with the base rests on the lock-step simulation of twelve runs, not on a proof: the
   proof with gates as enables ends inconclusive on the valid-gated pipeline registers (Function).
-- Four mutants survive on LP's RTL, and the locked bench cannot take a run for them (testbench section).
+- Four mutants survive on LP's RTL. By their traces no legal input shows them at an output, and none has a
+  finished proof (testbench section).
 - The idle figure leaves out what a real symbol brings between the windows: one burst of cells per symbol
   and the guard correlator's window close every 1,280 samples.
 - The flow's own extraction differs from sign-off's by up to 0.65 ns on long enable paths

@@ -199,16 +199,31 @@ exit 0. Its own wrong copies in lp/lockstep make it fail: LP's cell-store burst 
 the base with its alarm registers gated by the FAC report alone, which the bench passes.
 
 On LP's RTL the mutant check catches 27 of 30 over all modules (two more proved equivalent) and 19 of 20 in
-control logic (three more proved equivalent). Survivors:
+control logic (three more proved equivalent). Each survivor was traced to the registers that read it, and
+each was run as a wrong copy of LP's RTL through the lock-step comparison of all twelve runs, which found
+no output differing in any cycle. By the traces, no legal input can show any of them at an output, so no
+test can be given for them. None has a finished proof, and they stay open. The wrong copies are kept in
+lp/lockstep/survivors (``make lp-lockstep LOCKSTEP_PATCH=lp/lockstep/survivors/mutant_99.patch``):
 
-- ``reset`` left out of the soft-group gate's enable in the FAC front end. The gate opens a cycle after reset
-  through ``soft_refresh``, and the lock-step run with this change finds no output differing in any cycle of
-  the twelve runs.
-- A constant bit of the frequency interpolator's zero-coefficient test (bit 13 of the compare). Not traced.
-- The clock of the tracker's CORDIC gate inverted at the gate's clock pin. Not traced; the registers behind
-  it would load on the falling edge inside a job of 30 steps.
-- In control logic, loss of sync on bg held off (``lose_now[1]``). No run shows a loss of sync on bg at an
-  output; the same change on both tuners fails ``restart`` in the bench and in the lock-step run.
-
-The bench already holds twelve runs, the most that sign-off allows, and every case but ``idle`` stays as
-released, so none of these gets a new run.
+- ``reset`` left out of the soft-group gate's enable in the FAC front end. The gate then misses only the
+  first edge of a reset, because ``soft_refresh`` is the reset delayed by one cycle and opens the gate at the
+  next edge. In that cycle only the branch-metric register can take the stale soft group, and only while
+  the reset is still high. A decision that it reaches is loaded again at the first trellis step, before the
+  decision memory is written, and the reset clears the path metrics.
+- Bit 13 of the value that the frequency interpolator loads into its first tap when the coefficient is zero.
+  The tap then holds 8192 instead of 0, but only when the coefficient loaded at the same edge is zero, and
+  the tap is read only in the product with that coefficient. A bounded proof of the module with and
+  without the change found no difference in five cycles; the unbounded proof ran out of time.
+- The clock of the tracker's CORDIC gate inverted at the gate's clock pin. The registers behind it then load
+  at the falling edge, with the same enable and data, because the step count, the pilot sums and the
+  iteration count change only at rising edges. The loop terms read the CORDIC's angle and zero flag only at
+  step 28, when no load is pending. In a netlist this would be a half-cycle path, which static timing
+  covers.
+- In control logic, the bg tuner's candidate symbol not loaded at a loss of sync (the mux of
+  ``candidate_symbol[1]`` under ``lose_now[1]``). The loss itself, its alarm and its restart are unchanged.
+  The candidate is read only when a sweep finds the frame at offset 0, and the sweep that a loss requests
+  tests offset 0 on the same stored products with the same threshold as the burst's check that failed. The
+  next sweep that can find the frame comes from an unsynced burst, which loads the candidate again. Only a
+  write of the time-reference threshold during the sweep could reach the stale value, and the interface
+  specification gives such a write unspecified results. The ``restart`` run already holds a loss of sync on
+  bg alone and passes with this change, so a further case of that kind would not catch it either.

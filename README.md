@@ -129,8 +129,9 @@ Open:
 - LP's equivalence with the base is not proved: with gates taken as enables the proof ends inconclusive,
   because LP's valid-gated pipeline registers hold other values than the base's between valids. The
   lock-step simulation over the twelve runs stands in, and it compares only what those runs reach.
-- LP's mutants leave three survivors over all modules and one in control logic (runs/low_power.rst); the
-  locked bench already holds twelve runs, the most it may, so no run can be added for them.
+- LP's mutants leave three survivors over all modules and one in control logic. Each is traced to why no
+  run sees it, and by the traces no legal input can show any of them at an output, so no test can catch
+  them; none has a finished proof (testbench section, Low-power derivative).
 - LP's idle figure is the floor between symbols: the idle run has no burst of cells and no close of the
   guard correlator's window inside its power window.
 - Release 1.3 is not yet named: LP's `signoff run --release` was not made, because the release step asked
