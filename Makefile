@@ -304,6 +304,7 @@ include checks.mk
 include eco/eco.mk
 include eco/a1/a1.mk
 include lp/lp.mk
+include s125/s125.mk
 include views.mk
 include tools/lockstep.mk
 include tools/lp_equiv.mk

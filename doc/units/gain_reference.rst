@@ -205,3 +205,44 @@ Lambda = 16 - 2 H x:
 Arriving pilots wait for their write, and in mode A for the bypass, in a queue of three per tuner. With
 Lambda = 0 the queue is skipped and the pilot goes straight from the division pipeline to T1 and to the
 write. No schedule reaches a cycle before the burst, so the memories need no fetch in the gap between bursts.
+
+Pipeline of the 125 MHz speed grade
+-----------------------------------
+
+At 8.0 ns the phasor lookup with its boost scaling, the phase sum and the products of the pilot estimate do
+not each fit in a cycle. The speed grade's own copy of the unit (s125/rtl/sf_gain_ref.sv) therefore splits
+the division into seven stages, each carrying the pilot flag and the tuner with its data:
+
+=====  ===========================================================================================
+Stage  Holds
+=====  ===========================================================================================
+PH1    position p, p^2, (1 + s) Q1024, W1024, Z256, override phase, boost flag, cell
+PRD    p W1024 and p^2 (1 + s) Q1024, each modulo 1024
+PH2    theta
+LUT    the two quarter-wave magnitudes, quadrant, boost flag
+ROM    C and S after boost scaling, the cell's operands with their signs
+MUL    the four 26-bit products
+SUM    P_I and P_Q
+=====  ===========================================================================================
+
+A pilot enters the queue three cycles later than in the base, and the schedule does not change. The wait in
+the queue, from the pilot estimate to its write or to the bypass, shortens by three cycles in every mode:
+
+==========================  ====  ====  ====  ====
+FI_TAPS = 2 or 3            A     B     C     D
+==========================  ====  ====  ====  ====
+base                        8     10    9     15
+speed grade                 5     7     6     12
+==========================  ====  ====  ====  ====
+
+Every output is therefore the base's in every cycle, and the latency stays 26 cycles. With FI_TAPS of 4
+and more mode A has no lag, and a pilot is needed four cycles after its cell, so the speed grade's copy
+stops at elaboration for those values. The block is built with FI_TAPS = 2.
+
+The lock-step comparison of the speed grade beside the base (``make s125-lockstep``) finds no output
+differing in any cycle of the eleven runs. A unit-level random comparison of the two copies within the
+stream contract (at least 32 cycles between bursts of one tuner, about 3.3 million cycles) found no
+difference. Outside the contract, a burst cut short and followed within about 12 cycles by the same tuner's
+next burst makes the write data differ: the tail of the cut burst reads a queue word that the base still
+holds and the speed grade has already dropped. The cell store restarts a tuner on such a burst, and whether
+any of this reaches an output was not checked at block level.
