@@ -240,9 +240,9 @@ and more mode A has no lag, and a pilot is needed four cycles after its cell, so
 stops at elaboration for those values. The block is built with FI_TAPS = 2.
 
 The lock-step comparison of the speed grade beside the base (``make s125-lockstep``) finds no output
-differing in any cycle of the eleven runs. A unit-level random comparison of the two copies within the
-stream contract (at least 32 cycles between bursts of one tuner, about 3.3 million cycles) found no
-difference. Outside the contract, a burst cut short and followed within about 12 cycles by the same tuner's
-next burst makes the write data differ: the tail of the cut burst reads a queue word that the base still
-holds and the speed grade has already dropped. The cell store restarts a tuner on such a burst, and whether
-any of this reaches an output was not checked at block level.
+differing in any cycle of the eleven runs. One weakness is known from a unit-level random comparison of the
+two copies whose bench was not kept, so it is not a test of the project: outside the stream contract, a
+burst cut short and followed within about 12 cycles by the same tuner's next burst gave other write data
+(unknown in the speed grade) where the tail of the cut burst reads a queue word that the base still holds
+and the speed grade never stored. The cell store restarts a tuner on such a burst, and whether any of
+this reaches an output was not checked at block level.
