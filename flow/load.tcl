@@ -22,4 +22,9 @@ foreach name [lsort -unique $macro_names] {
 }
 
 # WIRES
-source $platform/setRC.tcl
+# A variant may give wire and via values of its own, per corner.
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $platform/setRC.tcl
+}
