@@ -8,6 +8,11 @@ export FLOW_VARIANT = s125
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/s125/synth/sardinia_fac.v
 export LAYER_PARASITICS_FILE = $(S125_SETTINGS)flow/layer_rc.tcl
 
+# PINS
+# The base's slot in the chip: every pin at the base's place, layer and size, written from the base's
+# routed DEF by scripts/pin_places.py. The placer's pin step then finds nothing left to place.
+export IO_CONSTRAINTS = $(S125_SETTINGS)flow/pins.tcl
+
 # SETUP REPAIR AT 125.0 MHZ
 export PLACE_REPAIR_PERIOD = 8.0
 
