@@ -183,10 +183,13 @@ Low-power derivative
 
 LP is a new netlist and a full new layout of the base's function for a later stepping, with 166 clock gates
 in place of the base's seven (runs/low_power.rst). It runs at the ECO revision's clocks and takes the
-ECO revision's place in a chip clocked at 118.0 MHz. For the chip nothing at the ports differs from the
-base: the same ports, pins, pin order, outline, macro places, grid and power sources, the same ``ID``
-(0x5346_0100), modes, reset behaviour, latency and throughput, and the same 16 scan chains (lengths 518 to
-519 and 123, the order of the flops within a chain differs). Figures of LP's sign-off at 8.474 ns:
+ECO revision's place in a chip clocked at 118.0 MHz. It has the base's ports on the same edges and layers,
+outline, macro places, obstructions, TopMetal1 straps and power sources, the same ``ID`` (0x5346_0100),
+modes, reset behaviour, latency and throughput, and the same 16 scan chains (lengths 518 to 519 and 123, the
+order of the flops within a chain differs). Its pins do not sit at the base's places: LP's pin step placed
+each pin along its edge for LP's own placement, so 387 of the 430 signal pins lie elsewhere on the same
+edge (``scripts/compare_slot.py`` on the two abstracts and DEFs). A chip that takes LP in the ECO
+revision's slot must route to LP's own pin places. Figures of LP's sign-off at 8.474 ns:
 
 =========================  =====================  =====================  =====================
 Figure                     Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
@@ -205,7 +208,8 @@ axi_clk port skew          0.028 ns               0.019 ns               0.014 n
 - Insertion is about 0.1 ns longer than the base's at the slow corner, because the gates add a stage. A chip
   that balanced its tree to the ECO revision must balance it again to LP's views.
 - LP's views (``make lp-views``, ``build/views/lp/``) replace all of the ECO revision's: netlist, SPEF and
-  Liberty differ throughout, since the cells differ. The LEF abstract has the same pins and obstructions.
+  Liberty differ throughout, since the cells differ. The LEF abstract has the same pin names, layers,
+  sizes and obstructions, but 387 pins at other places along their edges (above).
 
 Hand-off views
 --------------

@@ -2,9 +2,10 @@ Low-power derivative
 ====================
 
 LP is the base's function on a new netlist and a full new layout for a later stepping, clocked like the
-118.0 MHz stepping: 8.474 ns core, 16.948 ns AXI, scan shift at 25 MHz. Ports, modes, outline, pin places,
-macro places and power grid are the base's (specification, Low-power derivative: clocking). The base, the ECO
-revision and A1 stay as released.
+118.0 MHz stepping: 8.474 ns core, 16.948 ns AXI, scan shift at 25 MHz. Ports, modes, outline, macro places
+and power grid are the base's (specification, Low-power derivative: clocking). The pin places, which the
+specification also asks to be the base's, are not: see the open items below. The base, the ECO revision and
+A1 stay as released.
 
 Figures here come from LP's layout as ``make lp`` builds it at commit 36829e4 (a clean checkout of that
 commit rebuilt the same DEF, SHA-256 ``ef759f86...``), the whole sign-off run ``signoff run
@@ -386,6 +387,12 @@ Open
 
 - LP's equivalence with the base rests on the lock-step simulation of twelve runs, not on a proof: the
   proof with gates as enables ends inconclusive on the valid-gated pipeline registers (Function).
+- LP misses the specification's target of the base's pin places. The flow constrains each pin only to its
+  edge, and LP's pin step placed the pins for LP's own placement, so 387 of the 430 signal pins sit at other
+  places on the same edges, layers and sizes (``scripts/compare_slot.py`` against the base's abstract and
+  DEF, run after release 1.3's sign-off; edges, layers, obstructions and straps are the same). A later LP
+  layout can take the base's places as the speed grade does (``s125/flow/pins.tcl``); until then a chip
+  routes to LP's own places.
 - Four mutants survive on LP's RTL. By their traces no legal input shows them at an output, and none has a
   finished proof (testbench section).
 - The idle figure leaves out what a real symbol brings between the windows: one burst of cells per symbol
