@@ -302,9 +302,8 @@ signoff: $(if $(filter base eco a1,$(SIGNOFF_CONFIGS)),$(STAMPS)/final.$(FINAL_K
 	  done; \
 	  step "s125: make decap-budget" $(MAKE) --no-print-directory decap-budget $(S125_CHECK_ARGS) THREADS=$(THREADS);; \
 	esac; \
-	case " $(SIGNOFF_CONFIGS) " in *" base "*" eco "*" a1 "*) \
-	  step "views: make views-release-compare" $(MAKE) --no-print-directory views-release-compare THREADS=$(THREADS);; \
-	esac; \
+	$(if $(and $(filter base,$(SIGNOFF_CONFIGS)),$(filter eco,$(SIGNOFF_CONFIGS)),$(filter a1,$(SIGNOFF_CONFIGS))), \
+	  step "views: make views-release-compare" $(MAKE) --no-print-directory views-release-compare THREADS=$(THREADS);) \
 	for name in $(SIGNOFF_NAMES); do \
 	  python3 -c "import json, sys; report = json.load(open(sys.argv[1])); print(f'verdict {sys.argv[2]}: {report[\"verdict\"]}')" \
 	    $(BUILD)/signoff/$$name/report.json $$name >> $(SIGNOFF_SUMMARY) 2>/dev/null \

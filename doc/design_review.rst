@@ -375,3 +375,13 @@ These were found while the units were written and placed. Each is fixed or expla
        without a finished proof. The bounded proof of the interpolator's survivor found no difference in
        five cycles, and its unbounded proof ran out of time.
      - ``make lp-lockstep`` with each wrong copy in lp/lockstep/survivors: twelve runs, no output differing.
+   * - P26
+     - The flow constrains each pin to its edge only, and the pin step places it for the layout's own
+       placement. LP's pins therefore lie at other places than the base's (387 of 430), although the
+       specification gives LP the base's pin places, and its records said the pins were the same.
+     - minor for the base's revisions, a miss for LP
+     - The speed grade places every pin at the base's place, layer and size from the base's routed DEF
+       (scripts/pin_places.py). LP stays as signed off, its records and the integration notes say where its
+       pins differ, and the miss stays open.
+     - ``scripts/compare_slot.py`` (``make s125-slot``): 0 differences on the ECO revision and on s125, 387
+       pins on LP.

@@ -5,19 +5,21 @@ Each release is named by its commit. The design, flow and sign-off files of a re
 commit on which ``make signoff`` ran from a clean checkout. Later commits of the release add only the
 records.
 
-Release 1.3 (open)
-------------------
+Release 1.3
+-----------
 
-Release 1.3 adds the low-power derivative LP (low_power.rst) and keeps the three revisions of release 1.2.
-It ran in two parts from one clean checkout, with an empty build folder and the locked limits beside it.
-
-``make signoff SIGNOFF_CONFIGS="base eco a1" SIGNOFF_FLAGS=--release`` on commit 2265ad5, 121 minutes::
+Release 1.3 is commit 39c6921. It adds the low-power derivative LP (low_power.rst) and keeps the three
+revisions of release 1.2, with the clock report counting flops only, the views compared against release 1.2's,
+and LP's mutant survivors traced (doc/design_review.rst, P23 to P25). ``make signoff SIGNOFF_FLAGS=--release``
+ran from a clean checkout of that commit, with an empty build folder and the locked limits beside it, in
+163 minutes::
 
   base: make xcheck                            pass
   base: make scan-flush                        pass
   base: make floorplan-final                   pass
   base: make utilization                       pass
   base: make clock-report                      pass
+  base: make clock-report-negative             pass
   base: make final-timing                      pass
   base: signoff run sardinia_fac               pass
   base: timing at 8.474 ns                     pass
@@ -36,19 +38,6 @@ It ran in two parts from one clean checkout, with an empty build folder and the 
   a1: make utilization                         pass
   a1: make clock-report                        pass
   a1: signoff run sardinia_fac_a1              pass
-  verdict sardinia_fac_eco: PASS
-  verdict sardinia_fac_a1: PASS
-  verdict sardinia_fac: PASS
-
-Each run passed with the release bars: sardinia_fac 30 passed (frozen, rebuilt, levels, faults N/A),
-sardinia_fac_eco and sardinia_fac_a1 31 passed (rebuilt, levels, faults N/A). The rebuilt DEF files are the
-same, byte for byte, as release 1.2's: ``ed3975c8...`` (base), ``0b62a056...`` (ECO), ``1dc25a7a...`` (A1).
-
-The same checkout, moved to commit 36829e4, then ran ``make signoff SIGNOFF_CONFIGS=lp SIGNOFF_FLAGS="--release
---record"`` in 13 minutes. Between the two commits no file changed that the three revisions build or judge
-in ``make signoff`` (``git diff --stat 2265ad5 36829e4`` over their sources, flow, constraints,
-configurations and scripts shows only ``flow/views/port_timing.tcl``, which the views use)::
-
   lp: make lp                                  pass
   lp: make lp-lockstep                         pass
   lp: make lp-gate-report                      pass
@@ -57,17 +46,47 @@ configurations and scripts shows only ``flow/views/port_timing.tcl``, which the 
   lp: make floorplan-final                     pass
   lp: make utilization                         pass
   lp: make clock-report                        pass
-  lp: signoff run sardinia_fac_lp              FAIL
+  lp: signoff run sardinia_fac_lp              pass
   lp: make lp-idle-power                       pass
-  lp: make decap-budget                        FAIL
-  verdict sardinia_fac_lp: no report
+  lp: make lp-views                            pass
+  lp: make decap-budget                        pass
+  verdict sardinia_fac_eco: PASS
+  verdict sardinia_fac_a1: PASS
+  verdict sardinia_fac_lp: PASS
+  verdict sardinia_fac: PASS
 
-LP rebuilt with DEF ``ef759f86...``, the same as the working copy's, and every own check of LP passed, as did
-the idle comparison (4.69 mW against 35.12 mW). The sign-off step stopped at once: the command refuses
-``--record`` with ``--release`` ("CI and releases compare figures with the record"), and the decap budget,
-which reads that run's power, failed after it. LP's whole sign-off with ``--record`` ran on the same DEF in
-the working copy (low_power.rst). The release run of LP with ``--release`` alone is the open step of release
-1.3, and the release is not named until it passes.
+::
+
+  SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_a1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  lp-lockstep: 12 passed, 0 failed
+  IDLE POWER PASS: 4.69 mW against 35.12 mW, ratio 0.134 (at most 0.5)
+  CLOCK REPORT NEGATIVE PASS: u_input.s_valid$_SDFF_PP0_ caught
+
+The rebuilt DEF files are the same, byte for byte, as the signed-off ones: ``ed3975c8...`` (base),
+``0b62a056...`` (ECO) and ``1dc25a7a...`` (A1) as in release 1.2, and ``ef759f86...`` as LP's whole sign-off.
+The clock reports of the four revisions read exactly the figures restated in their records.
+
+The views comparison against release 1.2 (``make views-release-compare``) did not run inside ``make
+signoff``: the release commit chose it by a shell pattern that could not match the list of configurations,
+so the step was left out without a line in the summary. It was run right after, in the same checkout of
+39c6921, on the same databases, and passed (the Makefile now chooses it by make's own functions)::
+
+  == base: 130d47e against 39c6921
+  view sets: 11 views, 0 differing
+  == eco: 130d47e against 39c6921
+  view sets: 11 views, 0 differing
+  == a1: 130d47e against 39c6921
+  view sets: 11 views, 0 differing
+
+Every view of the base, the ECO revision and A1 that release 1.3 hands off is the file that release 1.2's
+scripts write from the same database, so no view changed. LP's views are new.
+
+An earlier attempt at release 1.3 ran in two parts from two commits (2265ad5 for the base, the ECO revision
+and A1, 121 minutes, all three SIGNOFF PASS with the DEF of release 1.2; 36829e4 for LP, whose sign-off step
+refused ``--release`` with ``--record`` together). A release is one commit, so it was not named.
 
 Release 1.2
 -----------

@@ -14,16 +14,12 @@ is a new netlist and layout of the base's function at 118.0 MHz, with clock gate
 
 ## Targets and results
 
-Release 1.3 is open. It adds the low-power derivative LP (runs/low_power.rst) to release 1.2, whose three
-revisions it keeps: `make signoff SIGNOFF_CONFIGS="base eco a1" SIGNOFF_FLAGS=--release` ran from a clean
-checkout of commit 2265ad5 in 121 minutes, rebuilt the base, the ECO revision and A1 with their DEF byte for
-byte as release 1.2, and gave SIGNOFF PASS on all three with the release bars and every own check passing.
-From 2265ad5 to the LP commit 36829e4 no file that those three revisions build or judge changed but the
-views' period script. LP's part, `make signoff SIGNOFF_CONFIGS=lp` from a clean checkout of 36829e4,
-rebuilt LP (DEF `ef759f86...`, the same as the working copy's) and passed every own check of LP, the
-lock-step run and the idle power comparison, but its sign-off step refused `--release` with `--record`
-together, so LP's release run is still to be made (runs/release.rst). LP's figures below come from its
-whole sign-off run with `--record` on the same layout, SIGNOFF PASS (29 passed; runs/low_power.rst). Release 1.2 is commit 130d47e,
+Release 1.3 is commit 39c6921. It adds the low-power derivative LP (runs/low_power.rst) to release 1.2,
+whose three revisions it keeps: `make signoff SIGNOFF_FLAGS=--release` ran from a clean checkout of that
+commit in 163 minutes, rebuilt the base, the ECO revision and A1 with their DEF byte for byte as release 1.2
+and LP with the DEF of its signed-off layout, and gave SIGNOFF PASS on all four with the release bars and
+every own check passing. Their views are the files that release 1.2's scripts write (runs/release.rst).
+LP's figures below come from its whole sign-off run with `--record` on the same layout, SIGNOFF PASS (29 passed; runs/low_power.rst). Release 1.2 is commit 130d47e,
 1.1 commit ee4ad38 and 1.0 commit 93ee060 (runs/release.rst). The A1 figures come from runs/revision_a1.rst,
 the base and ECO figures from runs/production_layout.rst (layout of commit 08b3cab, the same DEF). The block
 is implemented flat, as one level, so timing across a hierarchy of partitions does not apply.
@@ -134,9 +130,12 @@ Open:
   them; none has a finished proof (testbench section, Low-power derivative).
 - LP's idle figure is the floor between symbols: the idle run has no burst of cells and no close of the
   guard correlator's window inside its power window.
-- Release 1.3 is not yet named: LP's `signoff run --release` was not made, because the release step asked
-  for `--release` and `--record` together, which the sign-off command refuses. Its other steps in the clean
-  checkout passed, and LP's whole sign-off with `--record` stands in the working copy on the same DEF.
+- LP misses its specification's target of the base's pin places: the flow fixes only each pin's edge, and
+  387 of LP's 430 signal pins sit at other places on the same edges (runs/low_power.rst). A later LP layout
+  can take the base's places as the speed grade does.
+- In release 1.3's run the views comparison against release 1.2 was left out of `make signoff` by a pattern
+  that could not match; it ran right after from the same checkout and passed (runs/release.rst). The
+  Makefile now chooses that step correctly.
 
 ## Running it
 
