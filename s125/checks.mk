@@ -46,3 +46,10 @@ s125-density: $(S125_STAMPS)/final.$(S125_FINAL_KEY)
 	@grep -qE '^(PASS|FAIL) +drc' $(S125_DENSITY_DIR)/signoff.log || { echo "s125 density: the drc check did not run"; exit 1; }
 	@! grep 'fail ' $(S125_DENSITY_DIR)/signoff.log | grep -v 'fail rule/TM2.c:' \
 	  || { echo "s125 density: a rule other than TM2.c fails"; exit 1; }
+
+# ALL OWN CHECKS BEFORE SIGN-OFF
+.PHONY: s125-checks
+s125-checks: $(S125_STAMPS)/final.$(S125_FINAL_KEY)
+	for target in xcheck scan-flush floorplan-final utilization clock-report; do \
+	  $(MAKE) --no-print-directory $$target $(S125_CHECK_ARGS) THREADS=$(THREADS) || exit 1; \
+	done
