@@ -61,3 +61,18 @@ sardinia_fac_lp,setup_slack_ns,0.17123
 sardinia_fac_lp,synth_cells,58084
 sardinia_fac_lp,timed_endpoints,41926
 sardinia_fac_lp,wire_length_um,3.64318e+06
+sardinia_fac_s125,bench_cell_latency_cycles,26
+sardinia_fac_s125,bench_cycles_per_cell,2
+sardinia_fac_s125,cell_area_um2,1.12168e+06
+sardinia_fac_s125,core_area_um2,4.47946e+06
+sardinia_fac_s125,die_area_um2,4.67052e+06
+sardinia_fac_s125,excepted_endpoints,8
+sardinia_fac_s125,exceptions,7
+sardinia_fac_s125,hold_slack_ns,0.0768
+sardinia_fac_s125,max_delays_ns,24
+sardinia_fac_s125,period_ns,8
+sardinia_fac_s125,power_mw,59.9917
+sardinia_fac_s125,setup_slack_ns,0.05464
+sardinia_fac_s125,synth_cells,60148
+sardinia_fac_s125,timed_endpoints,42537
+sardinia_fac_s125,wire_length_um,3.72081e+06
