@@ -165,6 +165,32 @@ Findings
      - The tree builder balances every gate's leaves against the free leaves. The gate report gives each
        gate's leaves against the free leaves' mean at both corners; port registers may sit behind gates.
      - Sign-off's clocks check (port skew per corner) and ``make lp-gate-report``.
+   * - S125-1
+     - s125, the worst logic ends at 8.0 ns are in the gain reference's division (ph2_theta to rom_sin, -0.317
+       ns at sign-off on the base's layout at 8.0 ns), not in the SRAM reads, and the plan held that no stage
+       could be added.
+     - serious
+     - Three stages between PH1 and MUL in s125's own module file; the pilot queue's wait shortens by three
+       cycles in every mode, and FI_TAPS of 4 and more are refused at elaboration (gain reference section).
+     - ``make s125-lockstep`` (eleven runs, no output differing; seen failing with the pilot flag one stage
+       early), the bench's latency 26 in every mode, and sign-off's slack on s125 (+0.055 ns, the division's
+       ends no longer among the worst).
+   * - S125-2
+     - s125, one set of wire values fitted to the slow corner and the flow's own extraction would leave the
+       flow's slack off sign-off's, hold most of all.
+     - serious
+     - Per-corner layer and via values fitted net by net to sign-off's extraction, routed figures from the ECO
+       round's extraction, and a hold margin of 0.10 ns from the endpoint comparison (runs/speed_grade.rst).
+       On the routed base the ECO round's extraction still reads setup 0.084 ns pessimistic; on s125's
+       layout it agreed within 0.004 ns.
+     - ``make s125-correlation`` on the routed base (fails its 0.05 ns setup target on the flow's extraction,
+       as recorded) and sign-off's slack against the ECO round's on s125.
+   * - S125-3
+     - s125, placed timing within 5 % of 8.0 ns lets a layout reach routing that cannot close.
+     - serious
+     - Routing starts only when post-tree timing with propagated clocks meets setup. Each run records
+       placed, post-tree, routed and sign-off slack.
+     - The runs table of runs/speed_grade.rst (run 2: +0.248, +0.056, +0.059, +0.055 ns).
 
 Findings of the project's own
 -----------------------------

@@ -211,6 +211,37 @@ axi_clk port skew          0.028 ns               0.019 ns               0.014 n
   Liberty differ throughout, since the cells differ. The LEF abstract has the same pin names, layers,
   sizes and obstructions, but 387 pins at other places along their edges (above).
 
+Speed grade at 125.0 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+s125 is a new netlist and layout of the base's function clocked at 8.0 ns (AXI 16.0 ns), for a chip whose
+PLL runs the block at 125.0 MHz (runs/speed_grade.rst). It takes the base's slot: the outline, every pin's
+place, layer and size, the obstructions, the TopMetal1 straps and the supply points are the base's
+(``make s125-slot``). The ``ID`` (0x5346_0100), modes, resets, latency (26 cycles) and throughput are the
+base's. What differs for the chip:
+
+==============================  ======================================================================
+Figure                          s125
+==============================  ======================================================================
+core_clk, axi_clk               8.0 ns and 16.0 ns, from the same PLL as in the base
+stream inputs (smp, fft)        3.2 ns of 8.0 ns for the chip (40 %)
+MSC and FAC outputs             3.6 ns (45 %)
+correction outputs (corr)       4.4 ns (55 %)
+AXI inputs and outputs          8.0 ns of the 16.0 ns AXI period (50 %)
+scan ports in func mode         inputs 3.2 ns, outputs 3.6 ns; in shift 10 ns of 40 ns
+core_clk insertion              1.652 / 1.061 / 0.726 ns (slow / typical / fast; base 1.791 / 1.127 / 0.751)
+axi_clk insertion               1.751 / 1.098 / 0.746 ns (base 1.816 / 1.139 / 0.773)
+port skew                       0.114 ns at the worst corner (sign-off's clocks check; base 0.083)
+antenna figures of the pins     differ from the base's on 392 of the 432 pins, as the nets inside differ
+scan                            16 chains, 8,120 flops (533 to 534, one of 123); the order differs
+power, sustained workload       60.0 mW at 8.0 ns (base 54.3 mW at 8.81 ns, ECO 56.5 mW at 8.474 ns)
+==============================  ======================================================================
+
+Every view of s125 (``make s125-views``, ``build/views/s125/``) replaces the base's: netlist, SPEF, Liberty
+and the LEF's antenna figures differ throughout, while the LEF's pins and obstructions are the base's. A chip
+balanced to the base's insertion must balance again to s125's views, 0.14 ns earlier on core_clk at the
+slow corner. The figures come from s125's whole sign-off (runs/speed_grade.rst).
+
 Hand-off views
 --------------
 

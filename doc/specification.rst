@@ -289,6 +289,21 @@ Timing. A gate's enable arrives earlier than a register's data by the tree's dep
 enable paths are timed in both modes at both corners and listed in the run record. Latency (26 cycles) and
 throughput (one cell every two cycles) do not move.
 
+Speed grade at 125.0 MHz
+------------------------
+
+s125 is the base's function on a new netlist and layout for a platform whose PLL clocks the block at
+125.0 MHz: 8.0 ns core, 16.0 ns AXI, scan shift at 25 MHz. It takes the base's slot in the chip, with the
+base's outline, pin shapes, places and layers, TopMetal1 straps and supply points. Its targets are the
+specification's, with the period at most 8.0 ns and the base's 0.265 ns setup uncertainty (3.3 % of 8.0 ns).
+Latency and throughput are cycle counts and do not move. Power is reported in the workload at 8.0 ns and has
+no goal.
+
+The gain reference's division takes three more stages (gain reference section, Pipeline of the 125 MHz
+speed grade), in s125's own copy of that unit, and every output equals the base's in every cycle. The flow's
+estimates take wire and via values fitted to sign-off's extraction of the routed base, and repair keeps the
+hold margin measured there. Every pin is placed at the base's place, layer and size.
+
 Unit sections
 -------------
 
