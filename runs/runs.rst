@@ -228,10 +228,33 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,103,790
      - low_power.rst
+   * - s125, run 1: division in seven stages, fitted wire values, pins by the flow's pin step
+     - 72ba8d1 (s125/rtl)
+     - GDS; sign-off slack and clocks only
+     - 8.0
+     - +0.269 (placed), +0.136 (tree), +0.107 (sign-off)
+     - 0
+     - +0.077
+     - 0 short
+     - 
+     - 
+     - speed_grade.rst
+   * - s125, run 2: every pin at the base's place, signed off
+     - 72ba8d1 (s125/rtl)
+     - GDS, SIGNOFF PASS
+     - 8.0
+     - +0.248 (placed), +0.056 (tree), +0.055 (sign-off)
+     - 0
+     - +0.077
+     - 0 short
+     - 0
+     - 1,121,682
+     - speed_grade.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of
 that commit, those of release 1.0 with the flow of commit 787c09b, and the production layout with the flow
 of commit 08b3cab (rebuilt byte for byte at 95469f0 and at 7554e3e). Revision A1 was patched with the
 scripts of commit 182ec09 (rebuilt byte for byte at 4572dcf). LP's layouts were built with the flow of
-the commit in their RTL column and the lp files of release 1.3.
+the commit in their RTL column and the lp files of release 1.3, s125's with the flow and s125 files of
+commit fa31f70.

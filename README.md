@@ -8,7 +8,8 @@ stores, pilot estimates, time-reference products and Viterbi decisions. One froz
 revisions: the base at 113.5 MHz, a revision at 118.0 MHz made by a timing ECO on the routed base, and
 revision A1 of the 113.5 MHz stepping, a metal-only functional change on the base's spare cells (the CRC
 alarm on a tuner's second failing block, ID 0x5346_0101). A low-power derivative (LP) for a later stepping
-is a new netlist and layout of the base's function at 118.0 MHz, with clock gates on 98.7% of its flops.
+is a new netlist and layout of the base's function at 118.0 MHz, with clock gates on 98.7% of its flops. A speed grade
+(s125) is a new netlist and layout of the base's function at 125.0 MHz in the base's slot of the chip.
 
 ![Base revision: logic, decap, spare cells and SRAMs](runs/images/production_cells.png)
 
@@ -21,27 +22,29 @@ and LP with the DEF of its signed-off layout, and gave SIGNOFF PASS on all four 
 every own check passing. Their views are the files that release 1.2's scripts write (runs/release.rst).
 LP's figures below come from its whole sign-off run with `--record` on the same layout, SIGNOFF PASS (29 passed; runs/low_power.rst). Release 1.2 is commit 130d47e,
 1.1 commit ee4ad38 and 1.0 commit 93ee060 (runs/release.rst). The A1 figures come from runs/revision_a1.rst,
-the base and ECO figures from runs/production_layout.rst (layout of commit 08b3cab, the same DEF). The block
+the base and ECO figures from runs/production_layout.rst (layout of commit 08b3cab, the same DEF), the s125
+figures from runs/speed_grade.rst (whole sign-off with `--record` of the layout of commit fa31f70; s125 is
+not yet in a release). The block
 is implemented flat, as one level, so timing across a hierarchy of partitions does not apply.
 
-| target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | LP, 118.0 MHz | run |
-|---|---|---|---|---|---|
-| core clock period, setup at 1.08 V 125 C with 5% OCV | 8.81 ns, setup +0.493 ns | 8.474 ns, setup +0.157 ns | 8.81 ns, setup +0.493 ns | 8.474 ns, setup +0.171 ns | production_layout, revision_a1, low_power |
-| hold at the slow and fast corners | +0.057 ns | +0.064 ns | +0.057 ns | +0.094 ns | production_layout, revision_a1, low_power |
-| ECO touches at most 3% of instances | | 4 of 73,036 (0.005 %, spare cells counted, fill and decap not): one hold cell resized, three hold buffers added | no cell added, removed, resized or moved; 19 spare cells connected, 45 nets rerouted, masks Metal1 to Metal3 with Via1 and Via2 |  | production_layout, revision_a1 |
-| logic equal to the frozen netlist | RTL check and equivalence pass | equivalence with the base passes (sign-off and `make eco-equiv`) | equal to A1's RTL and synthesis (sign-off rtl and equiv); differs from the base in 3 registers, as meant | equal to LP's RTL (rtl, equiv); LP's RTL equal to the base's at every output in every cycle of the twelve runs (`make lp-lockstep`) | revision_a1, low_power |
-| cell latency at most 26 cycles, every mode | 26 cycles | 26 cycles | 26 cycles | 26 cycles | sign-off bench, low_power |
-| output rate, one cell every two cycles | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | sign-off bench, low_power |
-| about 32,000 cells (size bar 1.5 x 64,000) | 57,724 logic cells at FI_TAPS = 2 | the same | the base's cells | 58,084 synthesized cells, 7,903 flops, 166 clock gates | first_synthesis, low_power |
-| outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um = 4,670,520 um2, 52.9% at the floorplan, 54.1% routed with the spare cells | the same outline | the same outline | the same outline, 53.9% routed | base_outline, production_layout, low_power |
-| static IR drop at most 3% per rail | VDD 0.106%, VSS 0.038% (with half the feeds: 0.107%, 0.043%) | VDD 0.111%, VSS 0.039% | VDD 0.106%, VSS 0.038% | VDD 0.054%, VSS 0.041% | production_layout, revision_a1, low_power |
-| DRC and LVS, no waiver, on the filled GDS | 0 markers (extra rules left out, as at a release), LVS clean | the same | the same | 0 markers, LVS clean (sign-off drc and lvs on this layout) | production_layout, revision_a1, low_power |
-| density rules of the kit | every layer that the block draws passes (Activ 40.97%); TopMetal2 is the chip's (TM2.c) | the same | the same figures; only TM2.c, the chip's, fails | only TM2.c, the chip's, fails; Activ 40.98% (`make lp-density`) | production_layout, revision_a1, low_power |
-| decoupling and spare cells | 5.23 nF of decap, droop 6.4% for a whole cycle's charge; 79 spare groups (948 cells) | the same cells | the same cells; 19 spares used, 929 left | the base's decap scheme and 79 spare groups | production_layout, revision_a1, low_power |
-| power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | 25.2 mW at 8.474 ns (goal 48.0); idle 4.7 mW against the ECO revision's 35.1 mW | production_layout, revision_a1, low_power |
-| coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | the same | 99.5% and 98.1% on A1's RTL | 99.5% of lines, 97.3% of branches on LP's RTL | sign-off coverage, low_power |
-| mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | the same | 28 of 30 and 18 of 20 on A1's RTL | 27 of 30 (2 more proved equivalent) and 19 of 20 on LP's RTL | sign-off mutants, low_power |
-| placed timing within 5% of the period | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | | | +0.891 ns at 8.474 ns | base_outline |
+| target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | LP, 118.0 MHz | s125, 125.0 MHz | run |
+|---|---|---|---|---|---|---|
+| core clock period, setup at 1.08 V 125 C with 5% OCV | 8.81 ns, setup +0.493 ns | 8.474 ns, setup +0.157 ns | 8.81 ns, setup +0.493 ns | 8.474 ns, setup +0.171 ns | 8.0 ns, setup +0.055 ns | production_layout, revision_a1, low_power, speed_grade |
+| hold at the slow and fast corners | +0.057 ns | +0.064 ns | +0.057 ns | +0.094 ns | +0.077 ns | production_layout, revision_a1, low_power, speed_grade |
+| ECO touches at most 3% of instances | | 4 of 73,036 (0.005 %, spare cells counted, fill and decap not): one hold cell resized, three hold buffers added | no cell added, removed, resized or moved; 19 spare cells connected, 45 nets rerouted, masks Metal1 to Metal3 with Via1 and Via2 |  | a new layout; its final timing round added 6 buffers | production_layout, revision_a1 |
+| logic equal to the frozen netlist | RTL check and equivalence pass | equivalence with the base passes (sign-off and `make eco-equiv`) | equal to A1's RTL and synthesis (sign-off rtl and equiv); differs from the base in 3 registers, as meant | equal to LP's RTL (rtl, equiv); LP's RTL equal to the base's at every output in every cycle of the twelve runs (`make lp-lockstep`) | equal to s125's RTL (rtl, equiv); s125's RTL equal to the base's at every output in every cycle of the eleven runs (`make s125-lockstep`) | revision_a1, low_power, speed_grade |
+| cell latency at most 26 cycles, every mode | 26 cycles | 26 cycles | 26 cycles | 26 cycles | 26 cycles | sign-off bench, low_power, speed_grade |
+| output rate, one cell every two cycles | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | 2.0 cycles per cell | sign-off bench, low_power, speed_grade |
+| about 32,000 cells (size bar 1.5 x 64,000) | 57,724 logic cells at FI_TAPS = 2 | the same | the base's cells | 58,084 synthesized cells, 7,903 flops, 166 clock gates | 60,148 synthesized cells | first_synthesis, low_power, speed_grade |
+| outline 1.6:1 at 53% starting utilization (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um = 4,670,520 um2, 52.9% at the floorplan, 54.1% routed with the spare cells | the same outline | the same outline | the same outline, 53.9% routed | the same outline, pins, straps and supply points (`make s125-slot`), 53.2% at the floorplan, 54.3% routed | base_outline, production_layout, low_power, speed_grade |
+| static IR drop at most 3% per rail | VDD 0.106%, VSS 0.038% (with half the feeds: 0.107%, 0.043%) | VDD 0.111%, VSS 0.039% | VDD 0.106%, VSS 0.038% | VDD 0.054%, VSS 0.041% | 0.101% (1.21 mV) on the worst rail | production_layout, revision_a1, low_power, speed_grade |
+| DRC and LVS, no waiver, on the filled GDS | 0 markers (extra rules left out, as at a release), LVS clean | the same | the same | 0 markers, LVS clean (sign-off drc and lvs on this layout) | 0 markers, LVS clean (sign-off drc and lvs on this layout) | production_layout, revision_a1, low_power, speed_grade |
+| density rules of the kit | every layer that the block draws passes (Activ 40.97%); TopMetal2 is the chip's (TM2.c) | the same | the same figures; only TM2.c, the chip's, fails | only TM2.c, the chip's, fails; Activ 40.98% (`make lp-density`) | only TM2.c, the chip's, fails (`make s125-density`) | production_layout, revision_a1, low_power, speed_grade |
+| decoupling and spare cells | 5.23 nF of decap, droop 6.4% for a whole cycle's charge; 79 spare groups (948 cells) | the same cells | the same cells; 19 spares used, 929 left | the base's decap scheme and 79 spare groups | the base's decap scheme (5.21 nF, droop 6.4%) and 79 spare groups | production_layout, revision_a1, low_power, speed_grade |
+| power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | 25.2 mW at 8.474 ns (goal 48.0); idle 4.7 mW against the ECO revision's 35.1 mW | 60.0 mW at 8.0 ns (no goal) | production_layout, revision_a1, low_power, speed_grade |
+| coverage, 90% of lines and branches | 99.5% of lines, 98.1% of branches | the same | 99.5% and 98.1% on A1's RTL | 99.5% of lines, 97.3% of branches on LP's RTL | 99.5% of lines, 98.3% of branches on s125's RTL | sign-off coverage, low_power, speed_grade |
+| mutants, 85% over all modules and 70% in control | 93% (28 of 30) and 90% (18 of 20) | the same | 28 of 30 and 18 of 20 on A1's RTL | 27 of 30 (2 more proved equivalent) and 19 of 20 on LP's RTL | 28 of 30 and 18 of 20 on s125's RTL (the base's four survivors) | sign-off mutants, low_power, speed_grade |
+| placed timing within 5% of the period | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | | | +0.891 ns at 8.474 ns | +0.248 ns at 8.0 ns (fitted wire values) | base_outline, speed_grade |
 
 The base meets 8.474 ns at sign-off too (+0.156 ns with sign-off's parasitics, no failing endpoint). Setup
 is 0.26 ns and power 2.2 mW worse than in release 1.0: the spare groups changed the legalized placement and
@@ -105,6 +108,12 @@ Closed:
   in idle against the ECO revision's 35.1 mW on the same run (`make lp-idle-power`); gating coverage and the
   tree's gated and free leaves (`make lp-gate-report`, scripts/gate_duty.py); LP's views (`make lp-views`).
 
+- The speed grade s125 at 125.0 MHz (runs/speed_grade.rst): the wire correlation on the routed base
+  (`make s125-correlation`), s125's gain reference with the division in seven stages (design_s125.json), its
+  function in lock-step with the base on every run and in CI, its layout in the base's slot with the base's
+  pin places, and SIGNOFF PASS on `signoff/sardinia_fac_s125.toml` at 8.0 ns (29 passed, setup +0.055 ns,
+  hold +0.077 ns, 60.0 mW; with `--record`) with its own checks.
+
 Open:
 
 - TopMetal2 density (TM2.c) is the chip's and fails in the block's own density run, as it must.
@@ -133,6 +142,13 @@ Open:
 - LP misses its specification's target of the base's pin places: the flow fixes only each pin's edge, and
   387 of LP's 430 signal pins sit at other places on the same edges (runs/low_power.rst). A later LP layout
   can take the base's places as the speed grade does.
+- Release 1.4 (the five configurations, s125 among them, in one release run from one commit) was not made.
+  s125's figures come from its whole sign-off with `--record` on the layout of commit fa31f70.
+- The flow's own extraction, which the ECO rounds use, reads setup 0.084 ns more pessimistic than sign-off
+  on the routed base, beyond the 0.05 ns that s125's correlation asks, so `make s125-correlation` fails
+  its setup target; on s125's own layout the two agreed within 0.004 ns.
+- s125's RTL differs from the base's outside the stream contract (a burst cut short and restarted within
+  about 12 cycles): whether that reaches an output was not checked (gain reference section).
 - In release 1.3's run the views comparison against release 1.2 was left out of `make signoff` by a pattern
   that could not match; it ran right after from the same checkout and passed (runs/release.rst). The
   Makefile now chooses that step correctly.
@@ -164,7 +180,7 @@ Other targets:
 | `make place` | global placement, scan stitching, legalization and timing repair |
 | `make checks` | flow checks, placed timing at 8.81 and 8.474 ns, floorplan and scan check |
 | `make cts`, `make route`, `make final` | clock trees, decap cells, routing, fill cells, GDS and GDS fill |
-| `make signoff` | rebuilds the four configurations to GDS, runs the sign-off command on each and the project's own checks, and prints a summary (`SIGNOFF_CONFIGS` for some) |
+| `make signoff` | rebuilds the five configurations to GDS, runs the sign-off command on each and the project's own checks, and prints a summary (`SIGNOFF_CONFIGS` for some) |
 | `make eco` | the timing ECO rounds at 8.474 ns on the routed base, the ECO's GDS and the touched count |
 | `make eco-equiv` | equivalence of the ECO netlist with the base's |
 | `make a1-src`, `make a1-synth` | A1's patched copies of RTL, bench, model and cases in build/a1/src, and their synthesis |
@@ -174,6 +190,11 @@ Other targets:
 | `make lp-lockstep`, `make lp-lockstep-negative` | LP beside the base under the locked bench, every output in every cycle; the check's own wrong copies |
 | `make lp-gate-report`, `make lp-idle-power`, `make lp-density` | gated against free leaves and enable slack; idle power of the ECO revision and LP; the kit's density rules on LP |
 | `make lp-views`, `make lp-picture`, `make lp-equiv` | LP's hand-off views, pictures, and the proof against the base with gates as enables |
+| `make s125-correlation`, `make s125-fit-negative` | the flow's timing in six views against sign-off's on the routed base, the wire values fitted to sign-off's extraction, and the fit's own check |
+| `make s125-synth`, `make s125` | the speed grade's synthesis from design_s125.json and its layout to GDS and fill at 8.0 ns (variant s125) |
+| `make s125-lockstep`, `make s125-lockstep-negative` | s125's RTL beside the base under the locked bench, every output in every cycle; the check's wrong copy |
+| `make s125-checks`, `make s125-slot`, `make s125-power-sources`, `make s125-density` | s125's own checks, its abstract and straps against the base's slot, power sources and the kit's density rules |
+| `make s125-views`, `make s125-picture` | s125's hand-off views and picture |
 | `make power-groups load-duty` | power by unit and group of the base and ECO revision, and each register group's load duty |
 | `make base-at-eco-period` | the base timed at 8.474 ns with sign-off's parasitics (after a sign-off run) |
 | `make views`, `make views-all` | hand-off views of the base, or of the base, the ECO revision and LP, in build/views/ (doc/integration.rst) |
