@@ -8,6 +8,8 @@ LOCKSTEP_DIR := $(BUILD)/lp/lockstep
 LOCKSTEP_DESIGN ?= design_lp.json
 LOCKSTEP_RUNS ?=
 LOCKSTEP_PATCH ?=
+# Runs that no design file lists, made with every design file's runs: the incomplete bursts of both tuners.
+LOCKSTEP_EXTRA_RUNS ?= +test=cut_bursts
 LOCKSTEP_THREADS ?= 2
 LOCKSTEP_CASES := tests/cases
 LOCKSTEP_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -22,7 +24,8 @@ lp-lockstep:
 	rm -rf $(LOCKSTEP_DIR)
 	mkdir -p $(LOCKSTEP_DIR)/runs
 	python3 lp/lockstep/prepare.py --base design.json --lp $(LOCKSTEP_DESIGN) \
-	  --top lp/lockstep/sardinia_fac_lockstep.sv --out $(LOCKSTEP_DIR) $(if $(LOCKSTEP_PATCH),--patch $(LOCKSTEP_PATCH))
+	  --top lp/lockstep/sardinia_fac_lockstep.sv --out $(LOCKSTEP_DIR) $(if $(LOCKSTEP_PATCH),--patch $(LOCKSTEP_PATCH)) \
+	  $(addprefix --extra-run ,$(LOCKSTEP_EXTRA_RUNS))
 	printf '%s\n' +define+FUNCTIONAL -nospecify $(LOCKSTEP_MODELS) > $(LOCKSTEP_DIR)/files.f
 	cat $(LOCKSTEP_DIR)/sources.txt >> $(LOCKSTEP_DIR)/files.f
 	@summary=$(LOCKSTEP_DIR)/summary.txt; : > $$summary; passed=0; failed=0; \
@@ -51,8 +54,13 @@ lp-lockstep:
 	  [ -z "$$differing" ] || verdict="$$verdict, outputs differ: $$differing"; \
 	  [ -n "$$cycles" ] && [ "$$cycles" != 0 ] || verdict="$$verdict, no cycle compared"; \
 	  [ $$code -eq 0 ] || verdict="$$verdict, exit $$code"; \
+	  writes=$$(sed -n 's/^LOCKSTEP unknown gain-reference writes: //p' $$log); \
+	  [ -n "$$writes" ] || verdict="$$verdict, no count of unknown memory writes"; \
+	  ports=$$(sed -n 's/^LOCKSTEP gain-reference ports: //p' $$log); \
+	  [ -n "$$ports" ] || verdict="$$verdict, no gain-reference port comparison"; \
 	  if [ -z "$$verdict" ]; then \
-	    printf '%-16s PASS %8s cycles %5s s\n' $$name $$cycles $$((tenths / 10)).$$((tenths % 10)) | tee -a $$summary; \
+	    printf '%-16s PASS %8s cycles %5s s, unknown gain-reference writes %s; gain-reference ports %s\n' \
+	      $$name $$cycles $$((tenths / 10)).$$((tenths % 10)) "$$writes" "$$ports" | tee -a $$summary; \
 	    passed=$$((passed + 1)); \
 	  else \
 	    printf '%-16s FAIL %s (%s s)\n' $$name "$${verdict#, }" $$((tenths / 10)).$$((tenths % 10)) | tee -a $$summary; \
