@@ -18,3 +18,16 @@ scan-flush: $(CHECK_STAGE)
 
 include tools/xcheck.mk
 include tools/scan_flush.mk
+
+# THE BASE'S PIN PLACES
+# flow/slot_pins.tcl holds every signal pin of the base's routed layout as a place_pin command, for the
+# layouts that take the base's slot in the chip (LP and s125). slot-pins writes it again from the base's DEF;
+# slot-pins-check fails when the committed file is not what the generator writes from that DEF.
+.PHONY: slot-pins slot-pins-check
+slot-pins: $(STAMPS)/final.$(FINAL_KEY)
+	python3 scripts/pin_places.py --def $(RESULTS)/6_final.def --output flow/slot_pins.tcl
+
+slot-pins-check: $(STAMPS)/final.$(FINAL_KEY)
+	python3 scripts/pin_places.py --def $(RESULTS)/6_final.def --output $(BUILD)/slot_pins.tcl
+	cmp $(BUILD)/slot_pins.tcl flow/slot_pins.tcl || { echo "SLOT PINS FAIL: flow/slot_pins.tcl is not the base's pins"; exit 1; }
+	@echo "SLOT PINS PASS: flow/slot_pins.tcl holds the base's $$(grep -c '^place_pin' flow/slot_pins.tcl) signal pins"

@@ -5,7 +5,7 @@ LP_CHECK_ARGS := CHECK_RESULTS=$(LP_RESULTS)/ CHECK_STAGE=$(LP_STAMPS)/final.$(L
   CHECK_FLOORPLAN=$(LP_RESULTS)/2_floorplan.def SCAN_FLUSH_ODB=$(LP_ODB) SCAN_STITCH_LOG=$(LP_LOGS)/3_1_place_gp_skip_io.log \
   XCHECK_RTL="$(LP_RTL)" DECAP_POWER=$(BUILD)/signoff/sardinia_fac_lp/power/instances.tsv DECAP_PERIOD=$(LP_PERIOD)
 LP_SIGNOFF_STEPS := lp lp-lockstep lp-gate-report
-LP_AFTER_SIGNOFF_STEPS := lp-idle-power lp-views
+LP_AFTER_SIGNOFF_STEPS := lp-idle-power lp-views lp-slot
 
 # GATED AND FREE LEAVES
 # Each clock gate's registers against the free registers of core_clk, at both corners, with the flow's own
@@ -40,6 +40,17 @@ lp-idle-power:
 .PHONY: lp-views lp-picture
 lp-views: $(LP_STAMPS)/final.$(LP_FINAL_KEY)
 	$(MAKE) --no-print-directory views VIEW_NAME=lp VIEW_PERIOD=$(LP_PERIOD) VIEW_ODB=$(LP_ODB) THREADS=$(THREADS)
+
+# THE BASE'S SLOT
+# LP's abstract and straps against the base's, by the speed grade's comparison: outline, every pin's shape,
+# place and layer, the obstructions and the TopMetal1 straps must be the same. Antenna figures may differ and
+# are counted.
+.PHONY: lp-slot
+lp-slot: $(LP_STAMPS)/final.$(LP_FINAL_KEY)
+	test -s $(BUILD)/views/base/$(DESIGN_NAME).lef || $(MAKE) --no-print-directory views THREADS=$(THREADS)
+	test -s $(BUILD)/views/lp/$(DESIGN_NAME).lef || $(MAKE) --no-print-directory lp-views THREADS=$(THREADS)
+	python3 scripts/compare_slot.py --base-lef $(BUILD)/views/base/$(DESIGN_NAME).lef \
+	  --lef $(BUILD)/views/lp/$(DESIGN_NAME).lef --base-def $(RESULTS)/6_final.def --def $(LP_RESULTS)/6_final.def
 
 # PICTURES
 lp-picture: $(LP_STAMPS)/final.$(LP_FINAL_KEY)

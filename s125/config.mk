@@ -10,8 +10,8 @@ export LAYER_PARASITICS_FILE = $(S125_SETTINGS)flow/layer_rc.tcl
 
 # PINS
 # The base's slot in the chip: every pin at the base's place, layer and size, written from the base's
-# routed DEF by scripts/pin_places.py. The placer's pin step then finds nothing left to place.
-export IO_CONSTRAINTS = $(S125_SETTINGS)flow/pins.tcl
+# routed DEF by scripts/pin_places.py (make slot-pins). The placer's pin step then finds nothing left to place.
+export IO_CONSTRAINTS = $(FLOW_SETTINGS)slot_pins.tcl
 
 # SETUP REPAIR AT 125.0 MHZ
 export PLACE_REPAIR_PERIOD = 8.0
