@@ -408,6 +408,88 @@ def run_tracker():
     return case
 
 
+# INCOMPLETE BURSTS
+# Each tuner's bursts are cut short at several places, one just after a gain pilot, and the same tuner's next
+# burst follows 2 to 30 cycles after the cut one's last cell. The interface specification's cell stream rules
+# make both incomplete: the cut one has too few cells, the next one comes too soon. Each tuner restarts, and
+# complete bursts follow until both tuners are synced again and have given valid output cells. The four
+# rounds take the tuners through all four modes.
+CUT_ROUNDS = (
+    # (fg cut, fg gap, bg cut, bg gap): a cut is a share of the burst's cells, or "pilot" for the cell just
+    # after the gain pilot nearest the middle of the burst
+    ("pilot", 2, 0.5, 30),
+    (0.02, 12, "pilot", 6),
+    (0.97, 30, 0.1, 2),
+    ("pilot", 20, "pilot", 16),
+)
+CUT_MODES = ((A, C), (A, C), (B, D), (B, D))
+
+
+def cut_keep(source, where):
+    kmin, kmax = drm.carrier_range(source.mode, source.occupancy)
+    if where == "pilot":
+        pilots = drm.gain_carriers(source.mode, source.occupancy, source.frame_pos)
+        return pilots[len(pilots) // 2] - kmin + 1
+    return max(1, int((kmax - kmin + 1) * where))
+
+
+def output_cells(case, tuner, since):
+    return sum(1 for entry in case.receiver.msc if entry[1] == tuner and entry[0] > since)
+
+
+def run_cut_bursts():
+    case = Case("cut_bursts")
+    shifts(case)
+    case.configure(BG, mode=C, occupancy=3)
+    fg = TunerSource(FG, A, 3, 151, Channel(gain=1.0, phase=0.4, slope=0.02, noise=0.01, seed=24),
+                     frame_pos=12, symbol=3)
+    bg = TunerSource(BG, C, 3, 152, Channel(gain=0.9, phase=-0.6, slope=0.03, noise=0.01, seed=25),
+                     frame_pos=17, symbol=25)
+    case.sources[FG] = fg
+    case.sources[BG] = bg
+    sources = (fg, bg)
+    case.idle(100)
+    for index, (round_plan, modes) in enumerate(zip(CUT_ROUNDS, CUT_MODES)):
+        if (fg.mode, bg.mode) != modes:
+            case.idle(80)
+            case.configure(FG, mode=modes[0], occupancy=3)
+            case.configure(BG, mode=modes[1], occupancy=3)
+            case.idle(80)
+            fg.set_mode(modes[0], 3, frame_pos=9)
+            bg.set_mode(modes[1], 3, frame_pos=11)
+        # Synced with valid output first
+        since = case.schedule.now
+        for _ in range(80):
+            case.pairs(1)
+            if all(case.receiver.acquisition.tuners[tuner].synced and output_cells(case, tuner, since) > 0
+                   for tuner in (FG, BG)):
+                break
+        else:
+            raise CaseError("cut_bursts: round %d: the tuners did not sync" % index)
+        case.pairs(2)
+        # Cut, then the next burst too soon
+        for tuner in (FG, BG):
+            where, gap = round_plan[2 * tuner], round_plan[2 * tuner + 1]
+            cut = case.burst(tuner, keep=cut_keep(sources[tuner], where))
+            case.burst(tuner, start=cut.end + gap, check=False)
+            if case.schedule.bursts[-1].start - cut.end != gap:
+                raise CaseError("cut_bursts: round %d: tuner %d followed after %d cycles, not %d"
+                                % (index, tuner, case.schedule.bursts[-1].start - cut.end, gap))
+    # Synced with valid output again at the end
+    since = case.schedule.now
+    for _ in range(80):
+        case.pairs(1)
+        if all(case.receiver.acquisition.tuners[tuner].synced and output_cells(case, tuner, since) > 0
+               for tuner in (FG, BG)):
+            break
+    else:
+        raise CaseError("cut_bursts: the tuners did not sync at the end")
+    case.pairs(6)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
+    return case
+
+
 # IDLE
 # One sample per tuner every 2,458 cycles is DRM's 48 kHz at 118.0 MHz. The power window is reported at
 # that clock.
@@ -589,6 +671,7 @@ RUNS = {
     "restart": run_restart,
     "axi": run_axi,
     "tracker": run_tracker,
+    "cut_bursts": run_cut_bursts,
 }
 
 

@@ -7,7 +7,7 @@ S125_DESIGN := design_s125.json
 # The lock-step comparison of LP serves s125 as well: s125 beside the base under the locked bench, every
 # output in every cycle of every run. Its wrong copy takes the pilot flag one stage early into the sum.
 S125_LOCKSTEP_RUNS ?=
-.PHONY: s125-lockstep s125-lockstep-negative
+.PHONY: s125-lockstep s125-lockstep-negative s125-lockstep-cut-negative s125-unit-compare
 s125-lockstep:
 	$(MAKE) --no-print-directory lp-lockstep LOCKSTEP_DESIGN=$(S125_DESIGN) LOCKSTEP_DIR=$(S125_DIR)/lockstep \
 	  LOCKSTEP_RUNS="$(S125_LOCKSTEP_RUNS)"
@@ -15,6 +15,28 @@ s125-lockstep:
 s125-lockstep-negative:
 	$(MAKE) --no-print-directory lp-lockstep-negative LOCKSTEP_NEGATIVE_DESIGN=$(S125_DESIGN) \
 	  LOCKSTEP_NEGATIVE_PATCH=s125/lockstep/pilot_early.patch LOCKSTEP_NEGATIVE_RUNS=workload
+
+# The incomplete bursts' wrong copy: s125's pilot queue no longer cleared at a tuner's first cell. Only a
+# burst cut short or a restart leaves pilots in the queue, so the run of incomplete bursts must fail it.
+s125-lockstep-cut-negative:
+	$(MAKE) --no-print-directory lp-lockstep-negative LOCKSTEP_NEGATIVE_DESIGN=$(S125_DESIGN) \
+	  LOCKSTEP_NEGATIVE_PATCH=s125/lockstep/queue_clear_lost.patch LOCKSTEP_NEGATIVE_RUNS=cut_bursts
+
+# THE GAIN REFERENCE AT ITS OWN PORTS
+# The lock-step runs also compare both copies' gain-reference outputs (memory requests and grid data) in four
+# states. The unit comparison passes only when every run of s125's lock-step finds no difference there.
+s125-unit-compare: s125-lockstep
+	@summary=$(S125_DIR)/lockstep/summary.txt; test -s $$summary || { echo "UNIT COMPARE FAIL: no $$summary"; exit 1; }; \
+	runs=$$(grep -c ' PASS ' $$summary); \
+	differing=$$(grep ' PASS ' $$summary | grep -v 'gain-reference ports 0 differences' || true); \
+	unparsed=$$(grep ' PASS ' $$summary | grep -cv 'gain-reference ports [0-9]* differences' || true); \
+	[ "$$unparsed" = 0 ] || { echo "UNIT COMPARE FAIL: $$unparsed runs without a port comparison"; exit 1; }; \
+	[ "$$runs" -gt 0 ] || { echo "UNIT COMPARE FAIL: no run passed the lock-step"; exit 1; }; \
+	if [ -n "$$differing" ]; then \
+	  echo "UNIT COMPARE FAIL: the gain reference's ports differ from the base's in these runs:"; \
+	  printf '%s\n' "$$differing" | sed 's/^\([a-z_]*\) .*gain-reference ports /  \1: /'; exit 1; \
+	fi; \
+	echo "UNIT COMPARE PASS: $$runs runs, no difference at the gain reference's ports"
 
 # SOURCES AND SYNTHESIS
 # s125 is synthesized by the base's script at 8.0 ns and laid out by the base's flow as the variant s125,
@@ -33,7 +55,7 @@ S125_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/sardinia_fac/s125
 S125_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/s125
 
 S125_SYNTH_KEY := $(call key,s125/s125.mk tools/synth.tcl tools/tools.mk $(S125_DESIGN) $(S125_RTL) $(CONSTRAINTS),$(S125_RTL) $(S125_PERIOD))
-S125_FLOORPLAN_KEY := $(call key,$(S125_CONFIG) $(S125_LAYER_RC) s125/flow/pins.tcl flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
+S125_FLOORPLAN_KEY := $(call key,$(S125_CONFIG) $(S125_LAYER_RC) flow/slot_pins.tcl flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(S125_SYNTH_KEY))
 S125_PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl flow/repair_timing.tcl,$(S125_FLOORPLAN_KEY))
 S125_CTS_KEY := $(call key,flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk $(CONSTRAINTS),$(S125_PLACE_KEY))

@@ -106,6 +106,8 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--patch', help='a patch applied to LP before renaming')
     parser.add_argument('--lp-sources', help='also list LP\'s sources as they are, patched but not renamed')
+    parser.add_argument('--extra-run', action='append', default=[],
+                        help='plusargs of a run that the design file does not list, such as +test=cut_bursts')
     args = parser.parse_args()
 
     base = load_design(args.base)
@@ -177,7 +179,7 @@ def main():
     # RUNS
     # As in sign-off, every run gets the first clock's period last.
     period = f'+period_ns={lp["clocks"][0]["period_ns"]}'
-    runs = [(run_name(plusargs), plusargs) for plusargs in lp['bench']['plusargs']]
+    runs = [(run_name(plusargs), plusargs) for plusargs in lp['bench']['plusargs'] + args.extra_run]
     if len({name for name, _ in runs}) != len(runs):
         fail('two runs of the same name')
     (out / 'runs.txt').write_text(''.join(f'{name} {plusargs} {period}\n' for name, plusargs in runs))

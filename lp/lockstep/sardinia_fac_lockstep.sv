@@ -148,7 +148,8 @@ module sardinia_fac #(
   // settled by then as well. axi_clk rises with every other core edge.
   // Outputs are arbitrary until the first reset reaches them, so the comparison starts once both reset ports
   // have been low for RESET_EDGES core edges, and then runs to the end, through every later reset. Values are
-  // compared in four states, so an unknown bit on one side only is a mismatch too.
+  // compared in four states, and an unknown bit on either side is a mismatch too, even where both sides hold
+  // the same unknown.
   localparam int RESET_EDGES = 8;      // three synchronizer stages and the output register, in AXI cycles
   localparam int PRINT_LIMIT = 40;     // beyond it, only the first mismatch of each output is printed
 
@@ -160,7 +161,7 @@ module sardinia_fac #(
   longint output_first_cycle [string];
 
   task automatic compare(input string name, input logic [71:0] lp, input logic [71:0] base);
-    if (lp === base)
+    if (lp === base && !$isunknown(base))
       return;
     mismatches++;
     if (!output_mismatches.exists(name)) begin
@@ -210,8 +211,80 @@ module sardinia_fac #(
     end
   end
 
+  // UNKNOWN MEMORY WRITES
+  // Writes of an unknown address or word into either tuner's gain-reference memory, counted for each design
+  // over the compared cycles. They fail no run by themselves: an unknown word that a later output reads shows
+  // at that output, where the comparison fails it.
+  longint unknown_writes_lp = 0;
+  longint unknown_writes_base = 0;
+  longint first_unknown_write_lp = 0;
+
+  always @(posedge core_clk) begin
+    if (compare_from != 0 && cycle >= compare_from) begin
+      if ((u_lp.u_estimator.u_gain_ref.gr_fg_en && u_lp.u_estimator.u_gain_ref.gr_fg_we
+           && $isunknown({u_lp.u_estimator.u_gain_ref.gr_fg_addr, u_lp.u_estimator.u_gain_ref.gr_fg_wdata}))
+          || (u_lp.u_estimator.u_gain_ref.gr_bg_en && u_lp.u_estimator.u_gain_ref.gr_bg_we
+           && $isunknown({u_lp.u_estimator.u_gain_ref.gr_bg_addr, u_lp.u_estimator.u_gain_ref.gr_bg_wdata}))) begin
+        if (unknown_writes_lp == 0)
+          first_unknown_write_lp = cycle;
+        unknown_writes_lp++;
+      end
+      if ((u_base.u_estimator.u_gain_ref.gr_fg_en && u_base.u_estimator.u_gain_ref.gr_fg_we
+           && $isunknown({u_base.u_estimator.u_gain_ref.gr_fg_addr, u_base.u_estimator.u_gain_ref.gr_fg_wdata}))
+          || (u_base.u_estimator.u_gain_ref.gr_bg_en && u_base.u_estimator.u_gain_ref.gr_bg_we
+           && $isunknown({u_base.u_estimator.u_gain_ref.gr_bg_addr, u_base.u_estimator.u_gain_ref.gr_bg_wdata})))
+        unknown_writes_base++;
+    end
+  end
+
+  // GAIN-REFERENCE PORTS
+  // The unit's own comparison: both copies' gain-reference outputs in every compared cycle, in four states, so
+  // an unknown bit on one side only is a difference. The request's address is compared while it is enabled,
+  // its word while it writes, and the grid data while it is valid. A difference here fails no run by itself;
+  // make s125-unit-compare judges it.
+  longint unit_differences = 0;
+  longint first_unit_difference = 0;
+  string  unit_fields = "";
+
+  task automatic unit_compare(input string name, input logic [63:0] lp, input logic [63:0] base);
+    if (lp === base)
+      return;
+    if (unit_differences == 0) begin
+      first_unit_difference = cycle;
+      unit_fields = name;
+    end
+    unit_differences++;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (compare_from != 0 && cycle >= compare_from) begin
+      unit_compare("gr_fg_en/we", {u_lp.u_estimator.u_gain_ref.gr_fg_en, u_lp.u_estimator.u_gain_ref.gr_fg_we},
+                   {u_base.u_estimator.u_gain_ref.gr_fg_en, u_base.u_estimator.u_gain_ref.gr_fg_we});
+      unit_compare("gr_bg_en/we", {u_lp.u_estimator.u_gain_ref.gr_bg_en, u_lp.u_estimator.u_gain_ref.gr_bg_we},
+                   {u_base.u_estimator.u_gain_ref.gr_bg_en, u_base.u_estimator.u_gain_ref.gr_bg_we});
+      if (u_base.u_estimator.u_gain_ref.gr_fg_en !== 1'b0)
+        unit_compare("gr_fg_addr", u_lp.u_estimator.u_gain_ref.gr_fg_addr, u_base.u_estimator.u_gain_ref.gr_fg_addr);
+      if (u_base.u_estimator.u_gain_ref.gr_bg_en !== 1'b0)
+        unit_compare("gr_bg_addr", u_lp.u_estimator.u_gain_ref.gr_bg_addr, u_base.u_estimator.u_gain_ref.gr_bg_addr);
+      if (u_base.u_estimator.u_gain_ref.gr_fg_en !== 1'b0 && u_base.u_estimator.u_gain_ref.gr_fg_we !== 1'b0)
+        unit_compare("gr_fg_wdata", u_lp.u_estimator.u_gain_ref.gr_fg_wdata, u_base.u_estimator.u_gain_ref.gr_fg_wdata);
+      if (u_base.u_estimator.u_gain_ref.gr_bg_en !== 1'b0 && u_base.u_estimator.u_gain_ref.gr_bg_we !== 1'b0)
+        unit_compare("gr_bg_wdata", u_lp.u_estimator.u_gain_ref.gr_bg_wdata, u_base.u_estimator.u_gain_ref.gr_bg_wdata);
+      unit_compare("grid_valid", u_lp.u_estimator.u_gain_ref.grid_valid, u_base.u_estimator.u_gain_ref.grid_valid);
+      for (int tuner = 0; tuner < 2; tuner++)
+        if (u_base.u_estimator.u_gain_ref.grid_valid[tuner] !== 1'b0)
+          unit_compare(tuner == 0 ? "grid_fg" : "grid_bg",
+                       {u_lp.u_estimator.u_gain_ref.grid_i[tuner], u_lp.u_estimator.u_gain_ref.grid_q[tuner]},
+                       {u_base.u_estimator.u_gain_ref.grid_i[tuner], u_base.u_estimator.u_gain_ref.grid_q[tuner]});
+    end
+  end
+
   // SUMMARY
   final begin
+    $display("LOCKSTEP gain-reference ports: %0d differences (first in cycle %0d%s)", unit_differences,
+             first_unit_difference, unit_differences == 0 ? "" : {", ", unit_fields});
+    $display("LOCKSTEP unknown gain-reference writes: %0d of the second design (first in cycle %0d), %0d of the base",
+             unknown_writes_lp, first_unknown_write_lp, unknown_writes_base);
     $display("LOCKSTEP %0d cycles compared from cycle %0d, %0d mismatches",
              compare_from == 0 ? 0 : cycle - compare_from + 1, compare_from, mismatches);
     foreach (output_mismatches[name])

@@ -43,7 +43,9 @@ class Case:
     def advance(self, cycle):
         self.receiver.advance(self.schedule, cycle)
 
-    def burst(self, tuner, gap=2, same_gap=SAME_TUNER_GAP, start=None, skip=0):
+    def burst(self, tuner, gap=2, same_gap=SAME_TUNER_GAP, start=None, skip=0, keep=None, check=True):
+        # keep cuts the burst after its first keep cells, and check=False lets the burst follow the same
+        # tuner's last one closer than the stream contract allows: both make incomplete bursts.
         schedule = self.schedule
         source = self.sources[tuner]
         if start is None:
@@ -57,7 +59,9 @@ class Case:
         if self.feedback[tuner]:
             source.correction = self.receiver.acquisition.corr_word[tuner] / 65536.0
         symbol, position, cells = source.burst(skip)
-        burst = schedule.burst(tuner, symbol, cells, start=start)
+        if keep is not None:
+            cells = cells[:keep]
+        burst = schedule.burst(tuner, symbol, cells, start=start, check=check)
         burst.position = position
         return burst
 

@@ -92,6 +92,7 @@ class TunerEstimator:
         self.history = {}
         self.last_counted = None
         self.current = None
+        self.decisions = []             # (cycle, output_base) of the tuner's last first cells
 
 
 class Estimator:
@@ -128,6 +129,7 @@ class Estimator:
             burst.output_base = (state.count >= 4 + FIRST_VALID[mode] and fields.synced == 1
                                  and last is not None and record.symbol == (last.symbol + 1) % 32)
             state.current = burst
+            state.decisions = state.decisions[-3:] + [(cycle, burst.output_base)]
         if burst is None or burst.record is not record:
             return
 
@@ -162,6 +164,12 @@ class Estimator:
         if core.restart_between(tuner, burst.first_cycle, cycle - 1):
             return
         if not core.synced_in(tuner, cycle - 1):
+            return
+        # The output's validity is decided per tuner at each first cell (cell store, output validity), so a
+        # cell that leaves two cycles or more after the tuner's next first cell takes that burst's decision.
+        # Only a burst that follows a cut one closer than the stream contract allows comes so soon.
+        later = [valid for first, valid in self.tuners[tuner].decisions if burst.first_cycle < first <= cycle - 2]
+        if later and not later[-1]:
             return
         if burst.proper_until is None or burst.proper_until < min(carrier + LOOKAHEAD, burst.kmax):
             return
