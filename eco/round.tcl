@@ -14,8 +14,12 @@ read_sdc $::env(SDC_FILE)
 # PARASITICS
 # Sign-off extracts with the kit's nominal rules and scales all capacitance by 1.12 at the slow corner and
 # by 0.88 at the fast one. Each round extracts the same way, so that its slack can be set beside sign-off's.
+# EXTRACTION_SETUP may name a file of extractor settings, sourced ahead of each extraction (the speed grade's).
 proc extract_corners {name} {
   global platform work
+  if {[info exists ::env(EXTRACTION_SETUP)] && $::env(EXTRACTION_SETUP) ne ""} {
+    source $::env(EXTRACTION_SETUP)
+  }
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $work/$name.spef
   foreach {corner scale} {slow 1.12 fast 0.88} {

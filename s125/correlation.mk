@@ -47,14 +47,26 @@ s125-correlation:
 	cat $(S125_CORRELATION_DIR)/fit.txt
 
 # EXTRACTION
-	ODB_FILE=$(RESULTS)/6_final.odb SPEF_PREFIX=$(S125_CORRELATION_DIR)/extracted $(PNR_CMD) s125/flow/extract.tcl \
-	  > $(S125_CORRELATION_DIR)/extract.log 2>&1 || { tail -5 $(S125_CORRELATION_DIR)/extract.log; exit 1; }
+# With s125's extractor settings, as its ECO rounds extract, and with the main engine, as the released
+# revisions' rounds do. Each is set against sign-off's SPEF net by net and layer by layer at the slow corner.
+	ODB_FILE=$(RESULTS)/6_final.odb SPEF_PREFIX=$(S125_CORRELATION_DIR)/extracted EXTRACTION_SETUP=$(CURDIR)/$(S125_EXTRACTION_SETUP) \
+	  $(PNR_CMD) s125/flow/extract.tcl > $(S125_CORRELATION_DIR)/extract.log 2>&1 || { tail -5 $(S125_CORRELATION_DIR)/extract.log; exit 1; }
+	ODB_FILE=$(RESULTS)/6_final.odb SPEF_PREFIX=$(S125_CORRELATION_DIR)/extracted_main_engine $(PNR_CMD) s125/flow/extract.tcl \
+	  > $(S125_CORRELATION_DIR)/extract_main_engine.log 2>&1 || { tail -5 $(S125_CORRELATION_DIR)/extract_main_engine.log; exit 1; }
+	for name in extracted extracted_main_engine; do \
+	  python3 scripts/compare_extraction.py --flow $(S125_CORRELATION_DIR)/$${name}_slow.spef \
+	    --signoff $(S125_PARASITICS)/slow_1p08V_125C.spef --wires $(S125_CORRELATION_DIR)/wires.tsv \
+	    > $(S125_CORRELATION_DIR)/$$name.compare 2>&1 || { cat $(S125_CORRELATION_DIR)/$$name.compare; exit 1; }; \
+	  echo "== $$name against sign-off, slow corner"; sed -n '/^sum/,/^resistance sum\|^$$/p' $(S125_CORRELATION_DIR)/$$name.compare; \
+	done
 
 # TIMING
 	for period in $(S125_PERIODS); do \
 	  $(call s125_time,signoff_spef,spef,,SLOW_SPEF=$(S125_PARASITICS)/slow_1p08V_125C.spef \
 	    FAST_SPEF=$(S125_PARASITICS)/fast_1p32V_m40C.spef); \
 	  $(call s125_time,extracted,spef,,SLOW_SPEF=$(S125_CORRELATION_DIR)/extracted_slow.spef FAST_SPEF=$(S125_CORRELATION_DIR)/extracted_fast.spef); \
+	  $(call s125_time,extracted_main_engine,spef,,SLOW_SPEF=$(S125_CORRELATION_DIR)/extracted_main_engine_slow.spef \
+	    FAST_SPEF=$(S125_CORRELATION_DIR)/extracted_main_engine_fast.spef); \
 	  $(call s125_time,placement_platform,placement,,); \
 	  $(call s125_time,placement_fitted,placement,$(S125_LAYER_RC),); \
 	  $(call s125_time,global_routing_platform,global_routing,,); \

@@ -50,6 +50,9 @@ S125_LAYER_RC := s125/flow/layer_rc.tcl
 S125_ECO_ROUNDS := 3
 S125_ECO_SETUP_MARGIN := 0.05
 S125_ECO_HOLD_MARGIN := 0
+# The ECO rounds' extraction with the engine that splits ground and coupling capacitance as sign-off does
+# (runs/speed_grade.rst, extraction against sign-off's)
+S125_EXTRACTION_SETUP := tools/extraction_signoff.tcl
 S125_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/s125
 S125_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/sardinia_fac/s125
 S125_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/s125
@@ -61,7 +64,7 @@ S125_PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl 
 S125_CTS_KEY := $(call key,flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk $(CONSTRAINTS),$(S125_PLACE_KEY))
 S125_GRT_KEY := $(call key,flow/grt_post.tcl tools/route_gate.py,$(S125_CTS_KEY))
 S125_ROUTE_KEY := $(call key,flow/write_def.tcl flow/decap.tcl,$(S125_GRT_KEY))
-S125_FINAL_KEY := $(call key,flow/write_def.tcl fill.mk scripts/fill_gds.py eco/round.tcl,$(S125_ROUTE_KEY) $(S125_ECO_ROUNDS) \
+S125_FINAL_KEY := $(call key,flow/write_def.tcl fill.mk scripts/fill_gds.py eco/round.tcl $(S125_EXTRACTION_SETUP),$(S125_ROUTE_KEY) $(S125_ECO_ROUNDS) \
   $(S125_ECO_SETUP_MARGIN) $(S125_ECO_HOLD_MARGIN))
 
 S125_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(S125_CONFIG) \
@@ -148,7 +151,7 @@ $(S125_STAMPS)/final.$(S125_FINAL_KEY): $(S125_STAMPS)/route.$(S125_ROUTE_KEY)
 	for round in $$(seq 1 $(S125_ECO_ROUNDS)); do \
 	  ODB_FILE=$$input OUTPUT_ODB=$(S125_ECO_DIR)/round_$$round.odb ROUND=$$round ROUND_DIR=$(S125_ECO_DIR)/round_$$round \
 	    ROUNDS_TABLE=$(S125_ECO_DIR)/rounds.tsv SDC_FILE=constraints/func.sdc PERIOD=$(S125_PERIOD) \
-	    SETUP_MARGIN=$(S125_ECO_SETUP_MARGIN) HOLD_MARGIN=$(S125_ECO_HOLD_MARGIN) \
+	    SETUP_MARGIN=$(S125_ECO_SETUP_MARGIN) HOLD_MARGIN=$(S125_ECO_HOLD_MARGIN) EXTRACTION_SETUP=$(CURDIR)/$(S125_EXTRACTION_SETUP) \
 	    $(PNR_CMD) eco/round.tcl > $(S125_ECO_DIR)/round_$$round.log 2>&1 \
 	    || { tail -20 $(S125_ECO_DIR)/round_$$round.log; exit 1; }; \
 	  grep -E "^round $$round (before|after|changes)" $(S125_ECO_DIR)/round_$$round.log; \

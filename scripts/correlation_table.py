@@ -9,6 +9,7 @@ import numpy as np
 VIEWS = {
     "signoff_spef": ("sign-off's parasitics", True),
     "extracted": ("flow extraction", True),
+    "extracted_main_engine": ("flow extraction, main engine", False),
     "placement_platform": ("placement, platform RC", False),
     "placement_fitted": ("placement, fitted RC", False),
     "global_routing_platform": ("global routes, platform RC", False),
