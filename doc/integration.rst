@@ -183,33 +183,32 @@ Low-power derivative
 
 LP is a new netlist and a full new layout of the base's function for a later stepping, with 166 clock gates
 in place of the base's seven (runs/low_power.rst). It runs at the ECO revision's clocks and takes the
-ECO revision's place in a chip clocked at 118.0 MHz. It has the base's ports on the same edges and layers,
-outline, macro places, obstructions, TopMetal1 straps and power sources, the same ``ID`` (0x5346_0100),
-modes, reset behaviour, latency and throughput, and the same 16 scan chains (lengths 518 to 519 and 123, the
-order of the flops within a chain differs). Its pins do not sit at the base's places: LP's pin step placed
-each pin along its edge for LP's own placement, so 387 of the 430 signal pins lie elsewhere on the same
-edge (``scripts/compare_slot.py`` on the two abstracts and DEFs). A chip that takes LP in the ECO
-revision's slot must route to LP's own pin places. Figures of LP's sign-off at 8.474 ns:
+ECO revision's place in a chip clocked at 118.0 MHz. It has the base's outline, every pin at the base's
+place, layer and size, the base's macro places, obstructions, TopMetal1 straps and power sources, the same
+``ID`` (0x5346_0100), modes, reset behaviour, latency and throughput, and the same 16 scan chains (lengths 518
+to 519 and 123, the order of the flops within a chain differs). ``make lp-slot`` compares LP's abstract and
+DEF with the base's and finds no difference; the antenna figures differ on 386 pins. Figures of LP's
+sign-off at 8.474 ns (runs/low_power.rst, layout at the base's pin places):
 
 =========================  =====================  =====================  =====================
 Figure                     Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
 =========================  =====================  =====================  =====================
-core_clk insertion         1.899 ns               1.200 ns               0.803 ns
-core_clk port skew         0.161 ns               0.094 ns               0.064 ns
-axi_clk insertion          1.967 ns               1.226 ns               0.817 ns
-axi_clk port skew          0.028 ns               0.019 ns               0.014 ns
+core_clk insertion         2.033 ns               1.282 ns               0.851 ns
+core_clk port skew         0.144 ns               0.071 ns               0.049 ns
+axi_clk insertion          2.093 ns               1.292 ns               0.844 ns
+axi_clk port skew          0.058 ns               0.037 ns               0.019 ns
 =========================  =====================  =====================  =====================
 
-- Setup slack +0.171 ns (a clock gate's enable), hold +0.094 ns, at 8.474 ns.
-- Power at 8.474 ns: 25.2 mW in the sustained workload, against 56.5 mW of the ECO revision, and 4.7 mW
+- Setup slack +0.076 ns (the core reset to an MSC output register), hold +0.061 ns, at 8.474 ns.
+- Power at 8.474 ns: 24.9 mW in the sustained workload, against 56.5 mW of the ECO revision, and 4.6 mW
   between symbols (the idle run: both tuners synced, samples at the real rate, no cells, AXI quiet), against
   35.1 mW. The chip's supply sees the difference as a load step when a burst of cells starts: the
   block's own decap and grid are the base's, and the static drop stays within the base's figures.
-- Insertion is about 0.1 ns longer than the base's at the slow corner, because the gates add a stage. A chip
-  that balanced its tree to the ECO revision must balance it again to LP's views.
+- Insertion is about 0.24 ns longer than the ECO revision's at the slow corner, because the gates add a
+  stage. A chip that balanced its tree to the ECO revision must balance it again to LP's views.
 - LP's views (``make lp-views``, ``build/views/lp/``) replace all of the ECO revision's: netlist, SPEF and
-  Liberty differ throughout, since the cells differ. The LEF abstract has the same pin names, layers,
-  sizes and obstructions, but 387 pins at other places along their edges (above).
+  Liberty differ throughout, since the cells differ. The LEF abstract has the same pin names, places,
+  layers, sizes and obstructions.
 
 Speed grade at 125.0 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,20 +2,73 @@ Low-power derivative
 ====================
 
 LP is the base's function on a new netlist and a full new layout for a later stepping, clocked like the
-118.0 MHz stepping: 8.474 ns core, 16.948 ns AXI, scan shift at 25 MHz. Ports, modes, outline, macro places
-and power grid are the base's (specification, Low-power derivative: clocking). The pin places, which the
-specification also asks to be the base's, are not: see the open items below. The base, the ECO revision and
-A1 stay as released.
+118.0 MHz stepping: 8.474 ns core, 16.948 ns AXI, scan shift at 25 MHz. Ports, modes, outline, pin places,
+macro places and power grid are the base's (specification, Low-power derivative: clocking). The base, the
+ECO revision and A1 stay as released.
 
-Figures here come from LP's layout as ``make lp`` builds it at commit 36829e4 (a clean checkout of that
-commit rebuilt the same DEF, SHA-256 ``ef759f86...``), the whole sign-off run ``signoff run
-signoff/sardinia_fac_lp.toml --record`` on it, ``make lp-idle-power``, the gate report
-and the own checks on that layout. The ECO revision's workload figures are those of its sign-off in
-release 1.2, and its idle figure comes from the same ``make lp-idle-power`` run as LP's.
+LP's signed-off layout is its second one, with every pin at the base's place. Its figures come from the layout
+that ``make lp`` builds at commit de51569 (DEF ``709abd7c...``), the whole sign-off run ``signoff run
+signoff/sardinia_fac_lp.toml --record`` on it, and the own checks of ``make signoff SIGNOFF_CONFIGS=lp`` on
+the same layout (Layout at the base's pin places, below). The sections on the power report, the gating plan
+and gating coverage were written on LP's first layout (commit 36829e4, DEF ``ef759f86...``), whose pins the
+flow's pin step had placed; the RTL and netlist are the same, and the table below gives what moved. The ECO
+revision's workload figures are those of its sign-off in release 1.2, and its idle figure comes from the same
+``make lp-idle-power`` run as LP's.
 
 .. image:: images/lp_final.png
 
 The routed LP (``make lp-picture``, 3 um a pixel). Floorplan, macros, pins and grid as the base's.
+
+Layout at the base's pin places
+-------------------------------
+
+LP's first layout left each pin to the flow's pin step, which fixes only the edge, so 387 of its 430 signal
+pins lay elsewhere on their edges. The second layout reads flow/slot_pins.tcl, which ``make slot-pins``
+writes from the base's routed DEF (every signal pin's place, layer and size, the file that s125 reads), and
+changes nothing else: the RTL, the synthesized netlist (58,084 cells), the floorplan, the grid and every
+other setting are those of the first layout. ``make lp-slot`` then finds LP's abstract in the base's slot::
+
+  slot: outline 2733.6 x 1708.56, 432 pins, 77 TopMetal1 stripes, antenna figures differ on 386 pins
+  (reported in the integration notes), 0 differences
+
+=========================================  ====================  ====================
+Figure (sign-off unless said)              first layout          base's pin places
+=========================================  ====================  ====================
+Setup at 8.474 ns, slow corner             +0.171 ns             +0.076 ns
+Hold, fast corner                          +0.094 ns             +0.061 ns
+Power, sustained workload                  25.20 mW              24.94 mW
+Power, idle (``make lp-idle-power``)       4.69 mW               4.64 mW
+core_clk arrival, slow / typ / fast        1.899 / 1.200 / 0.803 2.033 / 1.282 / 0.851
+axi_clk arrival, slow / typ / fast         1.967 / 1.226 / 0.817 2.093 / 1.292 / 0.844
+core_clk port skew, slow                   0.161 ns              0.144 ns
+Tree buffers and inverters                 1,852                 1,876
+Gated leaves against free, slow / fast     +0.076 / +0.024 ns    +0.037 / +0.006 ns
+Worst gate against free, slow / fast       +0.208 / +0.070 ns    +0.192 / +0.047 ns
+Cells, cell area (utilization)             71,546, 1,103,790 um2 71,191, 1,104,924 um2
+                                           (53.9 %)              (54.0 %)
+Wire length                                3.643 m               3.720 m
+IR drop, VDD / VSS                         0.054 / 0.041 %       0.059 / 0.038 %
+Decap droop, block / worst region          2.8 / 5.0 %           2.8 / 4.7 %
+=========================================  ====================  ====================
+
+What moved and why:
+
+- The pins now sit where the base's floorplan put them for the base's placement, away from some of the
+  registers that LP's own pin step had pulled them to, so the port logic lies farther apart: wire length
+  grows by 2.1 % and the tree by 24 cells. The worst setup end is now the core reset's synchronizer
+  (``u_core_reset_sync.stages[2]``, by ``core_rst_n`` on the bottom edge) to the MSC output register
+  ``msc_cell_q[0]`` by its pin on the east edge (+0.076 ns), where the first layout's worst end was a clock
+  gate's enable (+0.171 ns). The final ECO round resized two cells and added one buffer.
+- Clock arrival rose by about 0.13 ns at the slow corner. The tree is built from the ``core_clk`` pin at
+  the base's place (2,474.4 um on the bottom edge, near the east corner), and the builder's choices from
+  there were not traced. Port skew fell to 0.144 ns, and the gated leaves sit closer to the free ones.
+- Hold fell to +0.061 ns at the fast corner (ECO revision +0.064 ns), and every slack item of both modes
+  and three corners passes.
+- Power fell by 0.26 mW (1 %). The split by unit and group was not run again on this layout.
+
+Everything else of the sign-off and the own checks is as before (Sign-off, Own checks). LP's function is
+unchanged, so its lock-step results still hold, and ``make lp-lockstep`` passes again on this commit with
+the incomplete-burst run added (thirteen runs, no output differing, no unknown at any output).
 
 Power report of the base
 ------------------------
@@ -326,8 +379,8 @@ Function
 Sign-off
 --------
 
-``signoff run signoff/sardinia_fac_lp.toml --record -j 14`` on this layout, in the working copy, 23
-minutes (the locked limits beside it; runs/signoff.csv takes LP's rows)::
+``signoff run signoff/sardinia_fac_lp.toml --record -j 8`` on the layout at the base's pin places, in the
+working copy of commit b87f7bb, 28 minutes (the locked limits beside it; runs/signoff.csv takes LP's rows)::
 
   PASS  lock         3 of 3        PASS  slack       30 of 30      PASS  drc          3 of 3
   PASS  design      14 of 14       PASS  clocks      16 of 16      PASS  lvs         12 of 12
@@ -339,44 +392,53 @@ minutes (the locked limits beside it; runs/signoff.csv takes LP's rows)::
   PASS  rtl          7 of 7        PASS  parasitics   3 of 3       PASS  macros      15 of 15
   PASS  structure    7 of 7        PASS  crossings    3 of 3       PASS  grid         7 of 7
   PASS  size         2 of 2        PASS  goals        6 of 6
-  figures: synth_cells=58084 cell_area_um2=1.1038e+06 wire_length_um=3.6432e+06 power_mw=25.196
-           period_ns=8.474 setup_slack_ns=0.17123 hold_slack_ns=0.094231
-  goals: period_ns 8.474 (at most 8.474), power_mw 25.196 (at most 48)
-  ir: VDD 0.054 %, VSS 0.041 % (at most 3)
+  figures: synth_cells=58084 cell_area_um2=1.1049e+06 wire_length_um=3.7197e+06 power_mw=24.941
+           period_ns=8.474 setup_slack_ns=0.076221 hold_slack_ns=0.060956
+  setup/func/slow_1p08V_125C: 0.076221 ns, u_core_reset_sync.stages[2]$_DFF_P_/Q to
+           u_estimator.u_cell_store.msc_cell_q[0]$_SDFF_PP0_/D
+  goals: period_ns 8.474 (at most 8.474), power_mw 24.941 (at most 48)
+  ir: VDD 0.059 %, VSS 0.038 % (at most 3)
   SIGNOFF PASS sardinia_fac_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The record check is not applicable in the run that writes the record. The release run of LP with
-``--release`` is still to be made (release.rst): the release step of ``make signoff`` asked for
-``--release`` and ``--record`` together, which the command refuses.
+An earlier run of the same command on this layout failed only its lock check, because the locked limits of
+another configuration had not been copied in yet; every other check passed with the same figures. The first
+layout's sign-off (commit 27ff75b, DEF ``ef759f86...``) read setup +0.171 ns, hold +0.094 ns and 25.196 mW.
 
 Own checks
 ----------
 
-On LP's layout, each from its make target with LP's database, floorplan, stitch log and RTL
-(``LP_CHECK_ARGS``):
+On LP's layout at the base's pin places, each from its make target with LP's database, floorplan, stitch
+log and RTL (``LP_CHECK_ARGS``), in ``make signoff SIGNOFF_CONFIGS=lp``:
 
 - Four-state reset (``make xcheck`` on LP's RTL): no control output unknown after reset, 54,032 cycles.
-- Scan flush (``make scan-flush``): 16 chains, 7,903 flops, no broken chain; 15 chains of 518 or 519 flops
-  and the AXI chain of 123. Every gate opens with ``scan_en``, so the gated flops shift.
+- Scan flush (``make scan-flush``): 16 chains, 7,903 flops, no broken chain. Every gate opens with
+  ``scan_en``, so the gated flops shift.
 - Floorplan and spare check (``make floorplan-final``): pins, macros and rows as the floorplan; 79 spare
-  groups, 1,185 cells with their ties, the farthest register 0.95 pitches from a group; scan_en tree of
-  1,734 buffers and inverters, largest fanout 8.
-- Utilization: 53.9 % (71,546 cells, 1,103,790 um2, with the macros over the core), against 60 % at most.
-- Clock report (``make clock-report``) and gate report (``make lp-gate-report``): above.
-- Power sources: the configuration's 387 VDD and 396 VSS points lie on LP's straps.
-- Decap budget (``make decap-budget`` with LP's sign-off power at 8.474 ns): PASS. The whole block draws a
-  cycle's charge of 177.9 pC from 5.26 nF of decap (153,873 cells), a droop of 33.8 mV (2.8 %), and the
-  upper band, the worst region, 5.0 %; the base read 6.4 % for the block at its own power.
-- Density (``make lp-density``, the kit's density rules on the filled GDS, once): only TM2.c, the chip's
-  TopMetal2, fails. Activ 40.98 %, GatPoly 25.87 %, Metal1 43.09 %, Metal2 38.23 %, Metal3 39.21 %, Metal4
-  38.57 %, Metal5 41.00 %, TopMetal1 36.63 %: the base's figures within 0.6 points.
+  groups, 1,185 cells with their ties, the farthest register 0.97 pitches from a group; scan_en tree of
+  1,714 buffers and inverters, largest fanout 8.
+- Utilization: 54.0 % (71,191 cells, 1,104,924 um2, with the macros over the core), against 60 % at most.
+- Clock report (``make clock-report``): core_clk port registers within 0.062 ns of their mean at the slow
+  corner, axi_clk within 0.052 ns. Gate report (``make lp-gate-report``): above.
+- Slot (``make lp-slot``): 0 differences from the base's abstract, DEF pins and straps.
+- Idle power (``make lp-idle-power``): 4.64 mW against the ECO revision's 35.12 mW, ratio 0.132.
+- Power sources: the configuration's 387 VDD and 396 VSS points lie on LP's straps (sign-off's ir check).
+- Decap budget (``make decap-budget`` with LP's sign-off power at 8.474 ns): PASS. The block draws a
+  cycle's charge of 176.1 pC from 5.26 nF of decap (153,792 cells), a droop of 33.5 mV (2.8 %), and the
+  upper band, the worst region, 4.7 %.
+- Density (``make lp-density``) was run on the first layout only: only TM2.c, the chip's TopMetal2, failed.
+  Activ 40.98 %, GatPoly 25.87 %, Metal1 43.09 %, Metal2 38.23 %, Metal3 39.21 %, Metal4 38.57 %, Metal5
+  41.00 %, TopMetal1 36.63 %. Sign-off's drc check on the second layout (density left out, as configured)
+  passes.
 
 Figures that got worse
 ----------------------
 
-- Clock insertion at the slow corner is 1.899 ns against the ECO revision's 1.791: the gates add a stage.
-  Port skew is 0.161 ns against 0.083, still a third of sign-off's bound.
-- Cell count after placement and the tree: 249 more tree buffers for the subtrees below the gates; the
+- Clock insertion at the slow corner is 2.033 ns against the ECO revision's 1.791: the gates add a stage,
+  and the tree from the base's pin place added 0.13 ns more (Layout at the base's pin places). Port skew is
+  0.144 ns against 0.083, still under a third of sign-off's bound.
+- Setup is +0.076 ns against the ECO revision's +0.157 ns, on the core reset's path to an MSC output
+  register between the base's pin places of ``core_rst_n`` and ``msc_cell_q[0]``.
+- Cell count after placement and the tree: 273 more tree buffers for the subtrees below the gates; the
   hold multiplexers that the fine gates removed give back more (58,084 synthesized cells against 60,255).
 - The spare flops' share of the tree rose from 0.27 to 0.81 mW (above).
 - The idle run's power is the floor between symbols. A real symbol adds a burst of cells and, once per
@@ -385,14 +447,8 @@ Figures that got worse
 Open
 ----
 
-- LP's equivalence with the base rests on the lock-step simulation of twelve runs, not on a proof: the
+- LP's equivalence with the base rests on the lock-step simulation of thirteen runs, not on a proof: the
   proof with gates as enables ends inconclusive on the valid-gated pipeline registers (Function).
-- LP misses the specification's target of the base's pin places. The flow constrains each pin only to its
-  edge, and LP's pin step placed the pins for LP's own placement, so 387 of the 430 signal pins sit at other
-  places on the same edges, layers and sizes (``scripts/compare_slot.py`` against the base's abstract and
-  DEF, run after release 1.3's sign-off; edges, layers, obstructions and straps are the same). A later LP
-  layout can take the base's places as the speed grade does (``s125/flow/pins.tcl``); until then a chip
-  routes to LP's own places.
 - Four mutants survive on LP's RTL. By their traces no legal input shows them at an output, and none has a
   finished proof (testbench section).
 - The idle figure leaves out what a real symbol brings between the windows: one burst of cells per symbol
