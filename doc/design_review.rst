@@ -407,7 +407,50 @@ These were found while the units were written and placed. Each is fixed or expla
        specification gives LP the base's pin places, and its records said the pins were the same.
      - minor for the base's revisions, a miss for LP
      - The speed grade places every pin at the base's place, layer and size from the base's routed DEF
-       (scripts/pin_places.py). LP stays as signed off, its records and the integration notes say where its
-       pins differ, and the miss stays open.
+       (scripts/pin_places.py). LP's first layout stayed as signed off in release 1.3; its second layout
+       takes the base's places (P28).
      - ``scripts/compare_slot.py`` (``make s125-slot``): 0 differences on the ECO revision and on s125, 387
        pins on LP.
+   * - P27
+     - The gain reference section called a burst that is cut short and followed soon by the same tuner's
+       next burst outside the stream contract, although the interface specification defines it (both
+       bursts are incomplete and the tuner restarts). A unit comparison had shown the speed grade writing a
+       queue word that it never stored, and no block-level run looked at the case.
+     - serious
+     - The generator writes ``cut_bursts`` (four cuts a tuner in all four modes, one just after a gain pilot,
+       the next burst 2 to 30 cycles later). The lock-step comparison counts an unknown on either side as a
+       difference and also compares the gain reference at its ports. No output of s125 or LP differs from
+       the base's in any cycle, and none is unknown, so s125's RTL stays as signed off. At its ports s125
+       writes other data than the base in three runs (280, 8 and 8 writes), always a word that no valid
+       output reads; ``make s125-unit-compare`` fails on them and stays open. Writing the case showed that
+       the model kept up to three valid cells that the base drops when the next burst comes within 6 cycles;
+       the cell store's validity rule now says how the base decides, and the model follows it.
+     - ``make s125-lockstep`` and ``make lp-lockstep`` (``cut_bursts`` with every run),
+       ``make s125-lockstep-cut-negative`` (queue not cleared, fails on ``cut_bursts``), all in CI;
+       ``make s125-unit-compare`` (fails, listed).
+   * - P28
+     - LP did not sit at the base's pin places (P26).
+     - serious
+     - LP's second layout reads the base's pin places from flow/slot_pins.tcl, which ``make slot-pins``
+       writes from the base's routed DEF for LP and s125 alike. Setup +0.076 ns, hold +0.061 ns, 24.9 mW.
+     - ``make lp-slot``: 0 differences. SIGNOFF PASS on ``signoff/sardinia_fac_lp.toml`` with ``--record``
+       (runs/low_power.rst).
+   * - P29
+     - The flow's own extraction read 4.6 % more capacitance than sign-off's on the routed base, and setup
+       0.084 ns more pessimistic, with no cause named.
+     - minor
+     - Both use the same rules file, corner factors and coupling threshold. The router's main extraction
+       engine splits capacitance otherwise (1.76 times sign-off's coupling, 0.77 times its ground); its
+       older engine matches sign-off's coupling within 0.3 % and reads 2.2 % more in all, mostly on Metal2
+       and TopMetal1. s125's ECO rounds now take the older engine, and s125 was laid out and signed off
+       again. The flow's via resistance stays at the platform's 2 ohm against sign-off's 20 ohm.
+     - ``make s125-correlation`` (PASS: setup -0.029 ns, hold -0.018 ns on the routed base),
+       scripts/compare_extraction.py, runs/speed_grade.rst.
+   * - P30
+     - The README had grown to 22,600 characters and disagreed with itself on the configurations that
+       ``make signoff`` builds and on what CI runs.
+     - minor
+     - The README keeps the opening, the picture, the targets table, the release line and one line for each
+       open item. The make targets moved to doc/targets.rst, the full account of what is closed and open to
+       runs/status.rst.
+     - Reading.

@@ -113,7 +113,10 @@ Output validity
 ---------------
 
 The output during a burst is the symbol counted four bursts earlier. It is decided at the burst's first cell,
-from the count b reached before that burst. Cell k of the burst leaves with ``msc_valid`` high when all of the
+from the count b reached before that burst. The decision is held for the tuner, not for the burst, so a cell
+of a cut burst that leaves two cycles or more after the same tuner's next first cell takes that burst's
+decision. Only a next burst that comes within 6 cycles of a cut one, which the stream contract forbids, is so
+early, and it then drops up to three of the cut burst's last valid cells. Cell k of the burst leaves with ``msc_valid`` high when all of the
 following hold:
 
 #. b >= 4 + F, with F = 4, 2, 1 and 2 (first valid symbol) in modes A to D.

@@ -240,9 +240,30 @@ and more mode A has no lag, and a pilot is needed four cycles after its cell, so
 stops at elaboration for those values. The block is built with FI_TAPS = 2.
 
 The lock-step comparison of the speed grade beside the base (``make s125-lockstep``) finds no output
-differing in any cycle of the eleven runs. One weakness is known from a unit-level random comparison of the
-two copies whose bench was not kept, so it is not a test of the project: outside the stream contract, a
-burst cut short and followed within about 12 cycles by the same tuner's next burst gave other write data
-(unknown in the speed grade) where the tail of the cut burst reads a queue word that the base still holds
-and the speed grade never stored. The cell store restarts a tuner on such a burst, and whether any of
-this reaches an output was not checked at block level.
+differing in any cycle of the eleven bench runs and of ``cut_bursts``. That case, written by the model's
+generator, cuts bursts of both tuners at four places in every mode, one cut just after a gain pilot, and sends
+the same tuner's next burst 2 to 30 cycles after the cut one's last cell. The interface specification's
+cell stream rules make both bursts incomplete, so each tuner restarts and syncs again. The comparison counts
+an unknown bit on either side as a difference, in every output and every cycle.
+
+The same runs compare the two copies at the unit's own ports (memory requests and grid data, four states).
+Here they differ in three runs, always in write data:
+
+==============  ==================  ===========================  ===========================
+run             differing writes    unknown words, speed grade   unknown words, base
+==============  ==================  ===========================  ===========================
+fac             8                   8                            0
+reset_axi       8                   8                            0
+cut_bursts      280                 36                           18
+restart         0                   10                           10
+==============  ==================  ===========================  ===========================
+
+After a restart or an incomplete burst with pilots in flight, the write schedule still runs while the queue
+is empty. The base then writes the stale word that its queue register still holds, and the speed grade
+writes a queue word that it never stored, which the simulator shows as unknown. In silicon both are stale
+register contents. No valid output reads any of these words, because the validity rule only lets an output
+use words written after the restart, and the block-level comparison shows no unknown at any output. The
+speed grade's RTL was therefore kept as signed off, and ``make s125-unit-compare``, which demands equal
+ports in every run, fails and stays listed. The wrong copy s125/lockstep/queue_clear_lost.patch (queue not
+cleared at a tuner's first cell) passes nine runs and fails ``cut_bursts`` and ``reset_axi``
+(``make s125-lockstep-cut-negative``).

@@ -194,8 +194,12 @@ LP is judged by this bench as it stands, with ``idle`` as its twelfth run (refer
 section). The bench compares some outputs only at their valid, so LP's function is also judged by a lock-step
 simulation (``make lp-lockstep``): a top named ``sardinia_fac`` holds LP and the base, renamed, drives both
 from the bench's inputs, hands LP's outputs to the bench and compares all 27 outputs in four states at every
-rising edge of ``core_clk`` from the first reset on. A run passes with ``BENCH PASS``, no differing output and
-exit 0. Its own wrong copies in lp/lockstep make it fail: LP's cell-store burst gate without the restart, and
+rising edge of ``core_clk`` from the first reset on. An unknown bit on either side counts as a difference,
+even where both sides hold the same unknown. A run passes with ``BENCH PASS``, no differing output and
+exit 0. Besides the design's own runs, every lock-step run also makes ``cut_bursts`` (reference model and test
+cases section, Incomplete bursts). Each run also counts the writes of an unknown address or word into either
+tuner's gain-reference memory and compares both copies' gain-reference outputs, which fails no run by itself
+(gain reference section, Pipeline of the 125 MHz speed grade). Its own wrong copies in lp/lockstep make it fail: LP's cell-store burst gate without the restart, and
 the base with its alarm registers gated by the FAC report alone, which the bench passes.
 
 On LP's RTL the mutant check catches 27 of 30 over all modules (two more proved equivalent) and 19 of 20 in

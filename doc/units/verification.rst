@@ -181,6 +181,8 @@ Not covered
 - Every noisy FAC block is fg's and bg's blocks decode cleanly, so a fault that lets fg's soft values into
   bg's buffer shows only where it changes a clean decode.
 - No run uses two or three interpolator taps.
+- The locked bench runs have no incomplete burst followed closely by the next; ``cut_bursts`` has them but
+  only the lock-step comparisons run it.
 - The guard correlator's symbol timing is only checked through reads of ``TIMING``, because no other unit
   uses it. The reads fall after each window of the bg stream in mode D and after the fg windows that find the
   frame, not after every window of every run.
@@ -253,3 +255,45 @@ cycle and the cycle after its last (82,568 and 141,560), and both as times from 
      - LP-3
      - 142,916
      - 0
+
+Incomplete bursts
+-----------------
+
+The generator writes ``cut_bursts`` for the lock-step comparisons of LP and the speed grade against the base;
+it is no run of the locked bench list, and every other case is unchanged. fg starts in mode A and bg in mode C
+at occupancy 3. In each of four rounds both tuners first sync and give output cells, then each tuner's burst
+is cut and its next burst follows too soon. The last two rounds are in modes B and D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - round
+     - modes fg / bg
+     - fg cut, next burst after
+     - bg cut, next burst after
+   * - 1
+     - A / C
+     - just after the middle gain pilot, 2 cycles
+     - half the burst, 30 cycles
+   * - 2
+     - A / C
+     - 2% of the burst, 12 cycles
+     - just after the middle gain pilot, 6 cycles
+   * - 3
+     - B / D
+     - 97% of the burst, 30 cycles
+     - 10% of the burst, 2 cycles
+   * - 4
+     - B / D
+     - just after the middle gain pilot, 20 cycles
+     - just after the middle gain pilot, 16 cycles
+
+The case ends with both tuners synced again and six more pairs of bursts: 52,606 cycles, 25,732 cells and
+9,791 output cells. The generator stops if a tuner does not sync within 80 pairs or a next burst does not come
+at its planned distance.
+
+Writing it showed that the model kept the cut burst's last valid cells where the base drops them, when the
+same tuner's next burst comes within 6 cycles. The base holds the output decision for the tuner and takes the
+next burst's decision at its first cell, as the cell store's output validity rule now says, and the model does
+the same. No other case changed (``python3 model/check_model.py --cases``).
