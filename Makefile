@@ -253,7 +253,7 @@ signoff: $(if $(filter base eco a1,$(SIGNOFF_CONFIGS)),$(STAMPS)/final.$(FINAL_K
 	step() { label=$$1; shift; if "$$@"; then result=pass; else result=FAIL; status=1; fi; \
 	  printf '%-44s %s\n' "$$label" $$result >> $(SIGNOFF_SUMMARY); }; \
 	case " $(SIGNOFF_CONFIGS) " in *" base "*) \
-	  for target in xcheck scan-flush floorplan-final utilization clock-report clock-report-negative final-timing; do \
+	  for target in xcheck scan-flush floorplan-final utilization clock-report clock-report-negative final-timing slot-pins-check; do \
 	    step "base: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
 	  done; \
 	  step "base: signoff run sardinia_fac" signoff run signoff/sardinia_fac.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \

@@ -5,7 +5,7 @@ S125_CHECK_ARGS := CHECK_RESULTS=$(S125_RESULTS)/ CHECK_STAGE=$(S125_STAMPS)/fin
   CHECK_FLOORPLAN=$(S125_RESULTS)/2_floorplan.def SCAN_FLUSH_ODB=$(S125_ODB) \
   SCAN_STITCH_LOG=$(S125_LOGS)/3_1_place_gp_skip_io.log XCHECK_RTL="$(S125_RTL)" \
   DECAP_POWER=$(BUILD)/signoff/sardinia_fac_s125/power/instances.tsv DECAP_PERIOD=$(S125_PERIOD)
-S125_SIGNOFF_STEPS := s125 s125-lockstep
+S125_SIGNOFF_STEPS := s125 s125-lockstep s125-lockstep-cut-negative
 S125_AFTER_SIGNOFF_STEPS := s125-views s125-slot s125-power-sources
 
 # THE BASE'S SLOT
