@@ -17,7 +17,8 @@ revision's workload figures are those of its sign-off in release 1.2, and its id
 
 .. image:: images/lp_final.png
 
-The routed LP (``make lp-picture``, 3 um a pixel). Floorplan, macros, pins and grid as the base's.
+The routed LP at the base's pin places (``make lp-picture``, halved, about 3.8 um a pixel). Floorplan,
+macros, pins and grid as the base's.
 
 Layout at the base's pin places
 -------------------------------

@@ -250,11 +250,34 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,121,682
      - speed_grade.rst
+   * - LP at the base's pin places (flow/slot_pins.tcl), final ECO round 2 resized, 1 buffer, signed off
+     - f6f387b
+     - GDS, SIGNOFF PASS
+     - 8.474
+     - +0.076 (sign-off)
+     - 0
+     - +0.061
+     - 0 short
+     - 0
+     - 1,104,924
+     - low_power.rst
+   * - s125, run 3: run 2 with the final ECO round on the older extraction engine, signed off
+     - 72ba8d1 (s125/rtl)
+     - GDS, SIGNOFF PASS
+     - 8.0
+     - +0.248 (placed), +0.056 (tree), +0.055 (sign-off)
+     - 0
+     - +0.077
+     - 0 short
+     - 0
+     - 1,121,682
+     - speed_grade.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of
 that commit, those of release 1.0 with the flow of commit 787c09b, and the production layout with the flow
 of commit 08b3cab (rebuilt byte for byte at 95469f0 and at 7554e3e). Revision A1 was patched with the
-scripts of commit 182ec09 (rebuilt byte for byte at 4572dcf). LP's layouts were built with the flow of
-the commit in their RTL column and the lp files of release 1.3, s125's with the flow and s125 files of
-commit fa31f70.
+scripts of commit 182ec09 (rebuilt byte for byte at 4572dcf). LP's first layouts were built with the flow of
+the commit in their RTL column and the lp files of release 1.3, its layout at the base's pin places with the
+flow of commit de51569 (rebuilt byte for byte at 30b3035); s125's runs 1 and 2 with the flow and s125 files
+of commit fa31f70, and run 3 with those of commit 30b3035.
