@@ -426,10 +426,12 @@ log and RTL (``LP_CHECK_ARGS``), in ``make signoff SIGNOFF_CONFIGS=lp``:
 - Decap budget (``make decap-budget`` with LP's sign-off power at 8.474 ns): PASS. The block draws a
   cycle's charge of 176.1 pC from 5.26 nF of decap (153,792 cells), a droop of 33.5 mV (2.8 %), and the
   upper band, the worst region, 4.7 %.
-- Density (``make lp-density``) was run on the first layout only: only TM2.c, the chip's TopMetal2, failed.
-  Activ 40.98 %, GatPoly 25.87 %, Metal1 43.09 %, Metal2 38.23 %, Metal3 39.21 %, Metal4 38.57 %, Metal5
-  41.00 %, TopMetal1 36.63 %. Sign-off's drc check on the second layout (density left out, as configured)
-  passes.
+- Density (``make lp-density``, the kit's density rules on the filled GDS, 23 minutes at -j 4): only TM2.c,
+  the chip's TopMetal2, fails, as on the first layout, where Activ read 40.98 %, GatPoly 25.87 %, Metal1
+  43.09 %, Metal2 38.23 %, Metal3 39.21 %, Metal4 38.57 %, Metal5 41.00 % and TopMetal1 36.63 %::
+
+    FAIL  drc          3 of 4 items passed, 1373 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1366.80, 854.28)
 
 Figures that got worse
 ----------------------
