@@ -8,7 +8,7 @@
  from sardinia_model.source import TunerSource
  from sardinia_model.transmitter import quantize_samples, time_symbol
  
-@@ -492,6 +493,116 @@
+@@ -658,6 +659,116 @@
      return case
  
  
@@ -125,10 +125,10 @@
  RUNS = {
      "workload": run_workload,
      "modes": run_modes,
-@@ -504,6 +615,7 @@
-     "restart": run_restart,
+@@ -672,6 +783,7 @@
      "axi": run_axi,
      "tracker": run_tracker,
+     "cut_bursts": run_cut_bursts,
 +    "alarm_a1": run_alarm_a1,
  }
  
