@@ -1,0 +1,96 @@
+Make targets
+============
+
+Every target builds what it needs first, and build/ holds every generated file (it may be a link to a cache
+folder). A stage runs again when the content of its inputs changes. ``THREADS`` sets the threads of a layout
+run and ``SIGNOFF_JOBS`` those of the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - what it does
+   * - ``make synth``
+     - synthesis, netlist in build/synth
+   * - ``make floorplan``
+     - floorplan, pins, macros, scan replacement and power grid
+   * - ``make place``
+     - global placement, scan stitching, legalization and timing repair
+   * - ``make checks``
+     - flow checks, placed timing at 8.81 and 8.474 ns, floorplan and scan check
+   * - ``make cts``, ``make route``, ``make final``
+     - clock trees, decap cells, routing, fill cells, GDS and GDS fill
+   * - ``make signoff``
+     - rebuilds the five configurations to GDS, runs the sign-off command on each and the project's own checks, and prints a summary (``SIGNOFF_CONFIGS`` for some)
+   * - ``make eco``
+     - the timing ECO rounds at 8.474 ns on the routed base, the ECO's GDS and the touched count
+   * - ``make eco-equiv``
+     - equivalence of the ECO netlist with the base's
+   * - ``make a1-src``, ``make a1-synth``
+     - A1's patched copies of RTL, bench, model and cases in build/a1/src, and their synthesis
+   * - ``make a1``
+     - revision A1: patch on the spare cells, routing of the patch's nets alone, splice, checks, GDS and fill (``make a1-all`` with the two above)
+   * - ``make a1-masks``, ``make a1-patch-timing``, ``make a1-picture``, ``make a1-views``
+     - A1's mask list against the base, timing of the patched paths (after an A1 sign-off), picture of the patch, hand-off views
+   * - ``make lp-synth``, ``make lp``
+     - LP's synthesis from design_lp.json, and its layout to GDS and fill with the final timing ECO round (variant lp)
+   * - ``make lp-lockstep``, ``make lp-lockstep-negative``
+     - LP beside the base under the locked bench, every output in every cycle of its runs and of
+       ``cut_bursts``; the check's own wrong copies
+   * - ``make lp-gate-report``, ``make lp-idle-power``, ``make lp-density``
+     - gated against free leaves and enable slack; idle power of the ECO revision and LP; the kit's density rules on LP
+   * - ``make lp-slot``
+     - LP's abstract and straps against the base's slot (outline, pins, obstructions, TopMetal1 straps)
+   * - ``make lp-views``, ``make lp-picture``, ``make lp-equiv``
+     - LP's hand-off views, pictures, and the proof against the base with gates as enables
+   * - ``make s125-correlation``, ``make s125-fit-negative``
+     - the flow's timing in six views against sign-off's on the routed base, the wire values fitted to sign-off's extraction, and the fit's own check
+   * - ``make s125-synth``, ``make s125``
+     - the speed grade's synthesis from design_s125.json and its layout to GDS and fill at 8.0 ns (variant s125)
+   * - ``make s125-lockstep``, ``make s125-lockstep-negative``, ``make s125-lockstep-cut-negative``
+     - s125's RTL beside the base under the locked bench, every output in every cycle of its runs and of
+       ``cut_bursts``; the check's wrong copies (pilot flag one stage early, queue not cleared)
+   * - ``make s125-unit-compare``
+     - s125's gain reference against the base's at the unit's ports in every lock-step run
+   * - ``make s125-checks``, ``make s125-slot``, ``make s125-power-sources``, ``make s125-density``
+     - s125's own checks, its abstract and straps against the base's slot, power sources and the kit's density rules
+   * - ``make s125-views``, ``make s125-picture``
+     - s125's hand-off views and picture
+   * - ``make power-groups load-duty``
+     - power by unit and group of the base and ECO revision, and each register group's load duty
+   * - ``make base-at-eco-period``
+     - the base timed at 8.474 ns with sign-off's parasitics (after a sign-off run)
+   * - ``make views``, ``make views-all``
+     - hand-off views of the base, or of the base, the ECO revision and LP, in build/views/ (doc/integration.rst)
+   * - ``make views-release-compare``
+     - the base's, ECO revision's and A1's views by this commit's scripts and by release 1.2's, file by file
+   * - ``make decap-budget``
+     - decap of each band and channel against the charge of a cycle (after a sign-off run)
+   * - ``make ir-sparse``
+     - sign-off's IR drop with every second TopMetal2 rail as a feed
+   * - ``make cell-map``
+     - picture of logic, decap, fill and spare cells (``CHECK_RESULTS`` for the ECO revision)
+   * - ``make slot-pins``, ``make slot-pins-check``
+     - writes flow/slot_pins.tcl (the base's pin places, for LP and s125) from the base's routed DEF, or fails
+       when the committed file differs from it
+   * - ``make power-sources``
+     - holds sign-off's power source lists to the floorplan's straps
+   * - ``make utilization``, ``make clock-report``, ``make final-timing``
+     - routed utilization, clock trees at the flops of port and crossing paths, timing at both periods (``CHECK_RESULTS`` for the ECO revision)
+   * - ``make clock-report-negative``
+     - the clock report on a copy of the routed base with one port register's clock delayed, which it must fail
+   * - ``make equiv``
+     - equivalence of the placed netlist with the RTL
+   * - ``make floorplan-check``, ``make floorplan-final``
+     - holds the placed or routed design to the floorplan, scan and spare-cell targets
+   * - ``make xcheck``
+     - four-state simulation: no control output unknown after reset
+   * - ``make scan-flush``
+     - shifts patterns through all 16 scan chains of the final netlist (``SCAN_FLUSH_ODB`` for another)
+   * - ``make picture``
+     - picture of the placed design
+   * - ``python3 model/gen_cases.py``
+     - regenerates the bench cases in tests/cases
+   * - ``python3 model/check_model.py``
+     - self-test of the reference model
