@@ -35,11 +35,11 @@ its release run has not finished. The figures below come from commit 7fcab6a and
 | power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | 24.9 mW (goal 48.0), idle 4.6 mW against 35.1 mW | 60.0 mW (no goal) |
 | coverage, 90% of lines and branches | 99.5%, 98.1% | the same | 99.5%, 98.1% | 99.5%, 97.3% | 99.5%, 98.3% |
 | mutants, 85% overall, 70% in control | 28 of 30, 18 of 20 | the same | 28 of 30, 18 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 |
-| placed setup within 5% of the period | +0.949 ns | +0.613 ns at 8.474 ns | | +0.891 ns | +0.248 ns (fitted wire values) |
+| placed setup within 5% of the period | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | | | +0.891 ns | +0.248 ns (fitted wire values) |
 
 The base's and ECO revision's figures come from runs/production_layout.rst, A1's from runs/revision_a1.rst,
 LP's from runs/low_power.rst (layout at the base's pin places) and s125's from runs/speed_grade.rst (run 3),
-each a whole sign-off run with `--record` on the layout that the release rebuilt. The block is implemented
+each a whole sign-off run with `--record` on the layout whose DEF `make signoff` rebuilds byte for byte. The block is implemented
 flat, as one level, so timing across partitions does not apply. The base also meets 8.474 ns at sign-off
 (+0.156 ns).
 
