@@ -112,8 +112,8 @@ DEF                                         ``5fe80e83...``     ``15500d83...`` 
 
 Both runs met post-tree setup before routing (review S125-3). Run 1 met 8.0 ns at sign-off on the first
 layout, but its pin step placed the pins for s125's own placement, so the slot was not the base's (review
-P26). Run 2 fixes every pin at the base's place, layer and size (s125/flow/pins.tcl, written from the base's
-routed DEF by scripts/pin_places.py). It lost 0.05 ns of setup against run 1, because the pins no longer
+P26). Run 2 fixes every pin at the base's place, layer and size (then s125/flow/pins.tcl, now
+flow/slot_pins.tcl, written from the base's routed DEF by scripts/pin_places.py). It lost 0.05 ns of setup against run 1, because the pins no longer
 follow s125's placement, and post-tree setup fell from +0.136 to +0.056 ns. The loss from placement
 to sign-off was 0.162 ns in run 1 and 0.193 ns in run 2. Run 3 is run 2 up to routing; only its final ECO
 round extracts with the older engine (Extraction against sign-off's). It read 0.009 ns more setup, added

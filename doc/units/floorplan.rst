@@ -108,6 +108,10 @@ South         Metal2       36         ``core_clk``, ``core_rst_n``, ``test_mode`
                                       ``scan_in``, ``scan_out``, over the east channel
 ============  ===========  =========  ==========================================================
 
+The base's pin step places each pin along its edge for the base's own placement. The layouts that take the
+base's slot in the chip, LP and s125, place every signal pin at the base's place, layer and size instead,
+from flow/slot_pins.tcl, which ``make slot-pins`` writes from the base's routed DEF (scripts/pin_places.py).
+
 Power grid
 ----------
 
