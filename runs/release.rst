@@ -5,6 +5,76 @@ Each release is named by its commit. The design, flow and sign-off files of a re
 commit on which ``make signoff`` ran from a clean checkout. Later commits of the release add only the
 records.
 
+Release 1.4 (not named)
+-----------------------
+
+Release 1.4 is to hold the base, the ECO revision and A1 of release 1.3, LP at the base's pin places
+(low_power.rst) and the speed grade s125 (speed_grade.rst), with the incomplete-burst case in both lock-step
+comparisons (doc/design_review.rst, P27 to P30). ``make signoff SIGNOFF_FLAGS=--release THREADS=8
+SIGNOFF_JOBS=8`` started from a clean checkout of commit 7fcab6a at 00:01, with an empty build folder and
+the locked limits beside it. An earlier start from commit 63f8b04 was stopped in the base's sign-off,
+because A1's model patch no longer applied to the model with the new case (CI showed it; fixed in 7fcab6a).
+
+When these records were written, 165 minutes in, the base, the ECO revision, A1 and LP had passed every
+step, and s125 was being laid out::
+
+  base: make xcheck                            pass
+  base: make scan-flush                        pass
+  base: make floorplan-final                   pass
+  base: make utilization                       pass
+  base: make clock-report                      pass
+  base: make clock-report-negative             pass
+  base: make final-timing                      pass
+  base: make slot-pins-check                   pass
+  base: signoff run sardinia_fac               pass
+  base: timing at 8.474 ns                     pass
+  base: make decap-budget                      pass
+  eco: make eco (rounds, touched count)        pass
+  eco: make eco-equiv                          pass
+  eco: make scan-flush                         pass
+  eco: make floorplan-final                    pass
+  eco: make utilization                        pass
+  eco: make clock-report                       pass
+  eco: signoff run sardinia_fac_eco            pass
+  a1: make a1-all (patch, route, GDS)          pass
+  a1: make xcheck                              pass
+  a1: make scan-flush                          pass
+  a1: make floorplan-final                     pass
+  a1: make utilization                         pass
+  a1: make clock-report                        pass
+  a1: signoff run sardinia_fac_a1              pass
+  lp: make lp                                  pass
+  lp: make lp-lockstep                         pass
+  lp: make lp-gate-report                      pass
+  lp: make xcheck                              pass
+  lp: make scan-flush                          pass
+  lp: make floorplan-final                     pass
+  lp: make utilization                         pass
+  lp: make clock-report                        pass
+  lp: signoff run sardinia_fac_lp              pass
+  lp: make lp-idle-power                       pass
+  lp: make lp-views                            pass
+  lp: make lp-slot                             pass
+  lp: make decap-budget                        pass
+
+::
+
+  SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_a1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  lp-lockstep: 13 passed, 0 failed
+  IDLE POWER PASS: 4.64 mW against 35.12 mW, ratio 0.132 (at most 0.5)
+  CLOCK REPORT NEGATIVE PASS: u_input.s_valid$_SDFF_PP0_ caught
+  SLOT PINS PASS: flow/slot_pins.tcl holds the base's 430 signal pins
+  slot: outline 2733.6 x 1708.56, 432 pins, 77 TopMetal1 stripes, antenna figures differ on 386 pins, 0 differences
+
+The rebuilt DEFs are the same, byte for byte, as the signed-off ones: ``ed3975c8...`` (base), ``0b62a056...``
+(ECO) and ``1dc25a7a...`` (A1) as in release 1.3, and ``709abd7c...`` as LP's whole sign-off at the base's
+pin places. Still to come in that run: s125's steps and sign-off (its layout must give ``1fc45bff...``), and
+the views comparison with release 1.2's scripts. Release 1.4 is named only when that run ends with every step
+passing.
+
 Release 1.3
 -----------
 

@@ -112,3 +112,6 @@ Open
   engine, which reads setup 0.084 ns worse.
 - The locked bench runs have no incomplete burst followed closely by the next; ``cut_bursts`` runs only in
   the lock-step comparisons.
+- Release 1.4 is not named: its release run from commit 7fcab6a passed the base, the ECO revision, A1 and
+  LP with their DEFs byte for byte, and s125's part and the views comparison had not finished when these
+  records were written (release.rst).
