@@ -32,25 +32,25 @@ other setting are those of the first layout. ``make lp-slot`` then finds LP's ab
   slot: outline 2733.6 x 1708.56, 432 pins, 77 TopMetal1 stripes, antenna figures differ on 386 pins
   (reported in the integration notes), 0 differences
 
-=========================================  ====================  ====================
-Figure (sign-off unless said)              first layout          base's pin places
-=========================================  ====================  ====================
-Setup at 8.474 ns, slow corner             +0.171 ns             +0.076 ns
-Hold, fast corner                          +0.094 ns             +0.061 ns
-Power, sustained workload                  25.20 mW              24.94 mW
-Power, idle (``make lp-idle-power``)       4.69 mW               4.64 mW
-core_clk arrival, slow / typ / fast        1.899 / 1.200 / 0.803 2.033 / 1.282 / 0.851
-axi_clk arrival, slow / typ / fast         1.967 / 1.226 / 0.817 2.093 / 1.292 / 0.844
-core_clk port skew, slow                   0.161 ns              0.144 ns
-Tree buffers and inverters                 1,852                 1,876
-Gated leaves against free, slow / fast     +0.076 / +0.024 ns    +0.037 / +0.006 ns
-Worst gate against free, slow / fast       +0.208 / +0.070 ns    +0.192 / +0.047 ns
-Cells, cell area (utilization)             71,546, 1,103,790 um2 71,191, 1,104,924 um2
-                                           (53.9 %)              (54.0 %)
-Wire length                                3.643 m               3.720 m
-IR drop, VDD / VSS                         0.054 / 0.041 %       0.059 / 0.038 %
-Decap droop, block / worst region          2.8 / 5.0 %           2.8 / 4.7 %
-=========================================  ====================  ====================
+=========================================  ========================  ========================
+Figure (sign-off unless said)              first layout              base's pin places
+=========================================  ========================  ========================
+Setup at 8.474 ns, slow corner             +0.171 ns                 +0.076 ns
+Hold, fast corner                          +0.094 ns                 +0.061 ns
+Power, sustained workload                  25.20 mW                  24.94 mW
+Power, idle (``make lp-idle-power``)       4.69 mW                   4.64 mW
+core_clk arrival, slow / typ / fast        1.899 / 1.200 / 0.803     2.033 / 1.282 / 0.851
+axi_clk arrival, slow / typ / fast         1.967 / 1.226 / 0.817     2.093 / 1.292 / 0.844
+core_clk port skew, slow                   0.161 ns                  0.144 ns
+Tree buffers and inverters                 1,852                     1,876
+Gated leaves against free, slow / fast     +0.076 / +0.024 ns        +0.037 / +0.006 ns
+Worst gate against free, slow / fast       +0.208 / +0.070 ns        +0.192 / +0.047 ns
+Cells                                      71,546                    71,191
+Cell area (utilization)                    1,103,790 um2 (53.9 %)    1,104,924 um2 (54.0 %)
+Wire length                                3.643 m                   3.720 m
+IR drop, VDD / VSS                         0.054 / 0.041 %           0.059 / 0.038 %
+Decap droop, block / worst region          2.8 / 5.0 %               2.8 / 4.7 %
+=========================================  ========================  ========================
 
 What moved and why:
 

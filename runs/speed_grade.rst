@@ -35,8 +35,8 @@ View                           8.81 ns setup    hold             8.0 ns  setup  
 =============================  ======  =======  ======  =======  ======  =======  ======  =======
 sign-off                       0.493            0.057            -0.317           0.057
 sign-off's parasitics          0.492   -0.000   0.057   +0.000   -0.318  -0.000   0.057   +0.000
-flow extraction, s125's       0.463   -0.029   0.039   -0.018   -0.347  -0.029   0.039   -0.018
-flow extraction, main engine  0.409   -0.084   0.047   -0.010   -0.401  -0.084   0.047   -0.010
+flow extraction, s125's        0.463   -0.029   0.039   -0.018   -0.347  -0.029   0.039   -0.018
+flow extraction, main engine   0.409   -0.084   0.047   -0.010   -0.401  -0.084   0.047   -0.010
 placement, platform values     0.459   -0.034   0.136   +0.079   -0.351  -0.034   0.136   +0.079
 placement, fitted values       0.659   +0.166   0.049   -0.007   -0.151  +0.166   0.049   -0.007
 global routes, platform        0.766   +0.273   0.143   +0.087   -0.044  +0.273   0.143   +0.087
