@@ -238,20 +238,20 @@ takes a cell every two cycles; the time reference's multiplier takes every cell.
 Clock tree before and after
 ---------------------------
 
-=========================================  ====================  ====================
-Figure                                     ECO revision          LP
-=========================================  ====================  ====================
-Gates                                      7                     166
-Registers behind a gate                    3,113                 7,803
-Registers on the free clock                4,786                 100
-Tree buffers and inverters                 1,603                 1,852
-of which buf_4 / buf_8 / buf_16 / other    1,247 / 256 / 55 / 45 899 / 690 / 93 / 170
-Core clock arrival, slow / typ / fast      1.791 / 1.127 / 0.751 1.899 / 1.200 / 0.803
-Port skew (sign-off, worst corner)         0.083                 0.161
-Clock-pin slew at typ, worst               65.7 ps               53.2 ps
-Clock power, workload                      14.27 mW              6.64 mW
-Clock power, idle                          10.86 mW              3.53 mW
-=========================================  ====================  ====================
+=========================================  ========================  ========================
+Figure                                     ECO revision              LP
+=========================================  ========================  ========================
+Gates                                      7                         166
+Registers behind a gate                    3,113                     7,803
+Registers on the free clock                4,786                     100
+Tree buffers and inverters                 1,603                     1,852
+of which buf_4 / buf_8 / buf_16 / other    1,247 / 256 / 55 / 45     899 / 690 / 93 / 170
+Core clock arrival, slow / typ / fast      1.791 / 1.127 / 0.751     1.899 / 1.200 / 0.803
+Port skew (sign-off, worst corner)         0.083                     0.161
+Clock-pin slew at typ, worst               65.7 ps                   53.2 ps
+Clock power, workload                      14.27 mW                  6.64 mW
+Clock power, idle                          10.86 mW                  3.53 mW
+=========================================  ========================  ========================
 
 The tree is the flow's (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``) on LP's netlist, with the base's
 settings: leaf clusters of 7, skew bound 0.15 ns, the SRAM clock pins hung on the nearest leaf after the tree
@@ -315,16 +315,16 @@ sign-off's timing of this layout:
 Cells and area
 --------------
 
-=========================================  ====================  ====================
-Figure                                     ECO revision          LP
-=========================================  ====================  ====================
-Synthesized cells                          60,255                58,084
-Flops                                      7,899                 7,903
-Clock gates                                7                     166
-Placed cells (logic, tree, repair, spares) 73,028                71,546
-Cell area                                  1,110,612 um2         1,103,790 um2
-Utilization, routed                        54.1 %                53.9 %
-=========================================  ====================  ====================
+==========================================  ========================  ========================
+Figure                                      ECO revision              LP
+==========================================  ========================  ========================
+Synthesized cells                           60,255                    58,084
+Flops                                       7,899                     7,903
+Clock gates                                 7                         166
+Placed cells (logic, tree, repair, spares)  73,028                    71,546
+Cell area                                   1,110,612 um2             1,103,790 um2
+Utilization, routed                         54.1 %                    53.9 %
+==========================================  ========================  ========================
 
 LP's fine gates take the place of hold multiplexers, so logic falls by more than the 159 gates and 249
 tree buffers add. Four flops are new: two enable registers of the FAC front end (``product_load``,
