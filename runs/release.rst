@@ -15,8 +15,8 @@ SIGNOFF_JOBS=8`` started from a clean checkout of commit 7fcab6a at 00:01, with 
 the locked limits beside it. An earlier start from commit 63f8b04 was stopped in the base's sign-off,
 because A1's model patch no longer applied to the model with the new case (CI showed it; fixed in 7fcab6a).
 
-When these records were written, 165 minutes in, the base, the ECO revision, A1 and LP had passed every
-step, and s125 was being laid out::
+When these records were written, 168 minutes in, the base, the ECO revision, A1 and LP had passed every
+step, s125's layout and own checks had passed, and s125's sign-off had started::
 
   base: make xcheck                            pass
   base: make scan-flush                        pass
@@ -56,6 +56,14 @@ step, and s125 was being laid out::
   lp: make lp-views                            pass
   lp: make lp-slot                             pass
   lp: make decap-budget                        pass
+  s125: make s125                              pass
+  s125: make s125-lockstep                     pass
+  s125: make s125-lockstep-cut-negative        pass
+  s125: make xcheck                            pass
+  s125: make scan-flush                        pass
+  s125: make floorplan-final                   pass
+  s125: make utilization                       pass
+  s125: make clock-report                      pass
 
 ::
 
@@ -71,8 +79,8 @@ step, and s125 was being laid out::
 
 The rebuilt DEFs are the same, byte for byte, as the signed-off ones: ``ed3975c8...`` (base), ``0b62a056...``
 (ECO) and ``1dc25a7a...`` (A1) as in release 1.3, and ``709abd7c...`` as LP's whole sign-off at the base's
-pin places. Still to come in that run: s125's steps and sign-off (its layout must give ``1fc45bff...``), and
-the views comparison with release 1.2's scripts. Release 1.4 is named only when that run ends with every step
+pin places, and ``1fc45bff...`` as s125's run 3. Still to come in that run: s125's sign-off, views, slot,
+power sources and decap budget, and the views comparison with release 1.2's scripts. Release 1.4 is named only when that run ends with every step
 passing.
 
 Release 1.3

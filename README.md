@@ -17,8 +17,9 @@ clock gates on 98.7% of its flops, at 118.0 MHz, and the speed grade s125 at 125
 
 Release 1.3 is commit 39c6921 (runs/release.rst); it holds the base, the ECO revision, A1 and LP's first
 layout. Release 1.4, the five configurations with LP at the base's pin places and s125, is not yet named: its
-release run from commit 7fcab6a had passed the base, the ECO revision, A1 and LP, with their DEFs byte for
-byte, and was still on s125 when these records were written (runs/release.rst). The figures below come from
+release run from commit 7fcab6a had passed the base, the ECO revision, A1 and LP, rebuilt all five DEFs byte
+for byte and passed s125's own checks, and was in s125's sign-off when these records were written
+(runs/release.rst). The figures below come from
 commit 7fcab6a and its records.
 
 | target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | LP, 118.0 MHz | s125, 125.0 MHz |
