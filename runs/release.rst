@@ -15,8 +15,8 @@ SIGNOFF_JOBS=8`` started from a clean checkout of commit 7fcab6a at 00:01, with 
 the locked limits beside it. An earlier start from commit 63f8b04 was stopped in the base's sign-off,
 because A1's model patch no longer applied to the model with the new case (CI showed it; fixed in 7fcab6a).
 
-When these records were written, 168 minutes in, the base, the ECO revision, A1 and LP had passed every
-step, s125's layout and own checks had passed, and s125's sign-off had started::
+When these records were written, 198 minutes in, every sign-off of the five configurations had passed
+with the release bars, and s125's checks after its sign-off were running::
 
   base: make xcheck                            pass
   base: make scan-flush                        pass
@@ -64,6 +64,7 @@ step, s125's layout and own checks had passed, and s125's sign-off had started::
   s125: make floorplan-final                   pass
   s125: make utilization                       pass
   s125: make clock-report                      pass
+  s125: signoff run sardinia_fac_s125          pass
 
 ::
 
@@ -71,6 +72,7 @@ step, s125's layout and own checks had passed, and s125's sign-off had started::
   SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS sardinia_fac_a1: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS sardinia_fac_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_s125: 30 passed; not applicable: frozen, rebuilt, levels, faults
   lp-lockstep: 13 passed, 0 failed
   IDLE POWER PASS: 4.64 mW against 35.12 mW, ratio 0.132 (at most 0.5)
   CLOCK REPORT NEGATIVE PASS: u_input.s_valid$_SDFF_PP0_ caught
@@ -79,8 +81,8 @@ step, s125's layout and own checks had passed, and s125's sign-off had started::
 
 The rebuilt DEFs are the same, byte for byte, as the signed-off ones: ``ed3975c8...`` (base), ``0b62a056...``
 (ECO) and ``1dc25a7a...`` (A1) as in release 1.3, and ``709abd7c...`` as LP's whole sign-off at the base's
-pin places, and ``1fc45bff...`` as s125's run 3. Still to come in that run: s125's sign-off, views, slot,
-power sources and decap budget, and the views comparison with release 1.2's scripts. Release 1.4 is named only when that run ends with every step
+pin places, and ``1fc45bff...`` as s125's run 3. Still to come in that run: s125's views, slot, power
+sources and decap budget, and the views comparison with release 1.2's scripts. Release 1.4 is named only when that run ends with every step
 passing.
 
 Release 1.3
