@@ -5,18 +5,18 @@ Each release is named by its commit. The design, flow and sign-off files of a re
 commit on which ``make signoff`` ran from a clean checkout. Later commits of the release add only the
 records.
 
-Release 1.4 (not named)
------------------------
+Release 1.4
+-----------
 
-Release 1.4 is to hold the base, the ECO revision and A1 of release 1.3, LP at the base's pin places
-(low_power.rst) and the speed grade s125 (speed_grade.rst), with the incomplete-burst case in both lock-step
-comparisons (doc/design_review.rst, P27 to P30). ``make signoff SIGNOFF_FLAGS=--release THREADS=8
-SIGNOFF_JOBS=8`` started from a clean checkout of commit 7fcab6a at 00:01, with an empty build folder and
-the locked limits beside it. An earlier start from commit 63f8b04 was stopped in the base's sign-off,
-because A1's model patch no longer applied to the model with the new case (CI showed it; fixed in 7fcab6a).
+Release 1.4 is commit 7fcab6a. It holds the base, the ECO revision and A1 of release 1.3, LP at the base's
+pin places (low_power.rst) and the speed grade s125 (speed_grade.rst), with the incomplete-burst case in both
+lock-step comparisons (doc/design_review.rst, P27 to P30). ``make signoff SIGNOFF_FLAGS=--release THREADS=8
+SIGNOFF_JOBS=8`` ran from a clean checkout of that commit, with an empty build folder and the locked limits
+beside it. It started at 00:01 and ended with return code 0 after 194 minutes, every step passing. An
+earlier start from commit 63f8b04 was stopped in the base's sign-off, because A1's model patch no longer
+applied to the model with the new case (CI showed it; fixed in 7fcab6a).
 
-When these records were written, 198 minutes in, every sign-off of the five configurations had passed
-with the release bars, and s125's checks after its sign-off were running::
+The run's summary, as it printed it::
 
   base: make xcheck                            pass
   base: make scan-flush                        pass
@@ -65,8 +65,19 @@ with the release bars, and s125's checks after its sign-off were running::
   s125: make utilization                       pass
   s125: make clock-report                      pass
   s125: signoff run sardinia_fac_s125          pass
+  s125: make s125-views                        pass
+  s125: make s125-slot                         pass
+  s125: make s125-power-sources                pass
+  s125: make decap-budget                      pass
+  views: make views-release-compare            pass
+  verdict sardinia_fac_eco: PASS
+  verdict sardinia_fac_a1: PASS
+  verdict sardinia_fac_lp: PASS
+  verdict sardinia_fac_s125: PASS
+  verdict sardinia_fac: PASS
+  RELEASE RC 0 after 194 min
 
-::
+The sign-off verdicts and the own checks' result lines::
 
   SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
@@ -78,12 +89,15 @@ with the release bars, and s125's checks after its sign-off were running::
   CLOCK REPORT NEGATIVE PASS: u_input.s_valid$_SDFF_PP0_ caught
   SLOT PINS PASS: flow/slot_pins.tcl holds the base's 430 signal pins
   slot: outline 2733.6 x 1708.56, 432 pins, 77 TopMetal1 stripes, antenna figures differ on 386 pins, 0 differences
+  s125 views: abstract check passed, views compare passed (tolerance 10 ps)
+  s125 slot: outline 2733.6 x 1708.56, 432 pins, 77 TopMetal1 stripes, antenna figures differ on 392 pins (reported in the integration notes), 0 differences
+  s125 power sources: power sources match the straps: VDD 387, VSS 396
+  s125 decap budget: block 59.99 mW, 5213.2 pF, droop 76.7 mV (6.4% VDD), DECAP BUDGET PASS
+  views-release-compare: base, eco and a1 against 130d47e, 11 views each, 0 differing
 
-The rebuilt DEFs are the same, byte for byte, as the signed-off ones: ``ed3975c8...`` (base), ``0b62a056...``
-(ECO) and ``1dc25a7a...`` (A1) as in release 1.3, and ``709abd7c...`` as LP's whole sign-off at the base's
-pin places, and ``1fc45bff...`` as s125's run 3. Still to come in that run: s125's views, slot, power
-sources and decap budget, and the views comparison with release 1.2's scripts. Release 1.4 is named only when that run ends with every step
-passing.
+The rebuilt DEFs (sha256 of ``6_final.def`` in the run's build folder) are the same, byte for byte, as the
+signed-off ones: ``ed3975c8...`` (base), ``0b62a056...`` (ECO) and ``1dc25a7a...`` (A1) as in release 1.3,
+``709abd7c...`` as LP's whole sign-off at the base's pin places, and ``1fc45bff...`` as s125's run 3.
 
 Release 1.3
 -----------

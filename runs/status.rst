@@ -73,6 +73,8 @@ Closed
 - The cause of the flow's extraction gap on the routed base: the router's main extraction engine splits
   coupling and ground capacitance otherwise than sign-off's. s125's ECO rounds take the older engine, and
   ``make s125-correlation`` passes (runs/speed_grade.rst, Correlation).
+- Release 1.4, commit 7fcab6a: the release run of the five configurations passed every step, with every DEF
+  byte for byte (release.rst).
 
 Open
 ----
@@ -112,6 +114,5 @@ Open
   engine, which reads setup 0.084 ns worse.
 - The locked bench runs have no incomplete burst followed closely by the next; ``cut_bursts`` runs only in
   the lock-step comparisons.
-- Release 1.4 is not named: its release run from commit 7fcab6a passed the base, the ECO revision, A1 and
-  LP with their DEFs byte for byte, and s125's part and the views comparison had not finished when these
-  records were written (release.rst).
+- The cost-reduced derivative cr (release 1.5), a new layout of the frozen RTL in a 1.25:1 slot of at most
+  4,110,000 um2 at 118.0 MHz, is in work and not signed off.

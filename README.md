@@ -15,12 +15,11 @@ clock gates on 98.7% of its flops, at 118.0 MHz, and the speed grade s125 at 125
 
 ## Targets and results
 
-Release 1.3 is commit 39c6921 (runs/release.rst); it holds the base, the ECO revision, A1 and LP's first
-layout. Release 1.4, the five configurations with LP at the base's pin places and s125, is not yet named: its
-release run from commit 7fcab6a rebuilt all five DEFs byte for byte and gave SIGNOFF PASS on all five with
-the release bars, but s125's last checks and the views comparison were still running when these records were
-written (runs/release.rst). The figures below come from
-commit 7fcab6a and its records.
+Release 1.4 is commit 7fcab6a (runs/release.rst): the base, the ECO revision, A1, LP at the base's pin
+places and s125. Its release run from a clean checkout of that commit rebuilt all five DEFs byte for byte
+and gave SIGNOFF PASS on all five with the release bars and every own check passing, in 194 minutes. The
+figures below come from commit 7fcab6a and its records. The cost-reduced derivative cr (release 1.5) is
+in work and not yet signed off.
 
 | target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | LP, 118.0 MHz | s125, 125.0 MHz |
 |---|---|---|---|---|---|
@@ -67,7 +66,7 @@ flat, as one level, so timing across partitions does not apply. The base also me
   the released revisions' ECO rounds keep the engine that reads setup 0.084 ns worse (runs/speed_grade.rst).
 - The incomplete-burst case runs in the lock-step comparisons only, not in the locked bench (verification
   section).
-- Release 1.4: s125's checks after its sign-off and the views comparison had not finished (runs/release.rst).
+- The cost-reduced derivative cr in a 1.25:1 slot at 118.0 MHz (release 1.5) is not signed off.
 
 runs/status.rst lists what is closed, and each open item in full.
 
