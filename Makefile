@@ -317,6 +317,7 @@ include eco/eco.mk
 include eco/a1/a1.mk
 include lp/lp.mk
 include s125/s125.mk
+include cr/cr.mk
 include views.mk
 include tools/lockstep.mk
 include tools/lp_equiv.mk

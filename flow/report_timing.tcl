@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# A routed design is timed with its clock trees and its extracted wires.
+# A routed design is timed with its clock trees and its extracted wires, a design after the tree with its
+# clock trees and estimated wires.
 set routed [info exists ::env(SPEF_FILE)]
-if {$routed} {
+if {$routed || [info exists ::env(POST_TREE)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
