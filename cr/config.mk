@@ -29,6 +29,7 @@ export FLOORPLAN_SPACES = 405.84 3.78 590.28
 export FLOORPLAN_WEST_CHANNEL = 88.32
 export FLOORPLAN_EAST_CHANNEL = 115.68
 export FLOORPLAN_ROW_GAP = 20.0
+export SPARE_GRID_X = 64.32 236.40 10
 else ifeq ($(CR_ARRANGEMENT),five)
 # Five rows: each 512x64 pair alone, the gain-reference memories in a row of their own on the north edge at
 # the east end, facing down into a shallow band of their own above row N, and the south row as the base's.
@@ -37,9 +38,20 @@ export FLOORPLAN_SPACES = 80.82 311.34 3.78 412.62
 export FLOORPLAN_WEST_CHANNEL = 312.00
 export FLOORPLAN_EAST_CHANNEL = 328.32
 export FLOORPLAN_ROW_GAP = 20.16
+export SPARE_GRID_X = 176.16 238.68 9
 else
 $(error CR_ARRANGEMENT is $(CR_ARRANGEMENT), not four or five)
 endif
+
+# PINS
+# The base's edges by group, each bus in bit order, placed from the rows above (cr/flow/pins.tcl).
+export IO_CONSTRAINTS = $(CR_SETTINGS)flow/pins.tcl
+
+# SPARE CELLS
+# The base's 240 x 150 um reach, on a grid taken from the floorplan: the first and last columns run through
+# the middle of the west and east channels, the first and last lines 75 um inside the core's south and
+# north edges, and the steps are the largest within the pitch that fit that span.
+export SPARE_GRID_Y = 97.68 146.84 12
 
 # SETUP AND HOLD REPAIR AT 118.0 MHZ
 # The speed grade's wire values, fitted to sign-off's extraction of the routed base, and its hold margin

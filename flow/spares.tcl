@@ -77,15 +77,33 @@ set group_height [expr {2 * [[lindex $::spare_rows 0] dy] / $dbu}]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / $dbu}]
 set core_bottom [expr {[$core yMin] / $dbu}]
+# Grid points stand at the middle of each pitch from the core's south-west corner, or where SPARE_GRID_X and
+# SPARE_GRID_Y put them (first point, step and count, in um), as a floorplan with narrow channels needs.
 set columns [expr {int(floor(([$core xMax] / $dbu - $core_left) / $pitch_x))}]
 set lines [expr {int(floor(([$core yMax] / $dbu - $core_bottom) / $pitch_y))}]
+proc grid_point {grid index start pitch} {
+  if {[llength $grid]} {
+    return [expr {[lindex $grid 0] + $index * [lindex $grid 1]}]
+  }
+  return [expr {$start + ($index + 0.5) * $pitch}]
+}
+set grid_x {}
+set grid_y {}
+if {[info exists ::env(SPARE_GRID_X)]} {
+  set grid_x $::env(SPARE_GRID_X)
+  set columns [lindex $grid_x 2]
+}
+if {[info exists ::env(SPARE_GRID_Y)]} {
+  set grid_y $::env(SPARE_GRID_Y)
+  set lines [lindex $grid_y 2]
+}
 set spare_count 0
 set group_count 0
 set skipped 0
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$core_left + ($column + 0.5) * $pitch_x - $group_width / 2}]
-    set y [expr {$core_bottom + ($line + 0.5) * $pitch_y - $group_height / 2}]
+    set x [expr {[grid_point $grid_x $column $core_left $pitch_x] - $group_width / 2}]
+    set y [expr {[grid_point $grid_y $line $core_bottom $pitch_y] - $group_height / 2}]
     set margin [expr {int($clearance * $dbu)}]
     if {![box_is_free [expr {int($x * $dbu) - $margin}] [expr {int($y * $dbu) - $margin}] \
           [expr {int(($x + $group_width) * $dbu) + $margin}] [expr {int(($y + $group_height) * $dbu) + $margin}]]} {

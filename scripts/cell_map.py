@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--congestion", help="the global router's congestion report: its gcells are drawn in red")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -77,6 +78,21 @@ def main():
         regions[kind].insert(db.Box(x, y, x + width, y + height))
         counts[kind] += 1
     top.shapes(layout.layer(10, 0)).insert(db.Box(*die))
+
+    # CONGESTION
+    # Each gcell over its capacity is drawn at least 20 um wide, so that it shows at the picture's scale.
+    markers = 0
+    if args.congestion:
+        report = open(args.congestion).read()
+        boxes = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report)
+        if report.count("violation type") != len(boxes):
+            sys.exit(f"cell map: {args.congestion} has {report.count('violation type')} markers and {len(boxes)} boxes")
+        for box in boxes:
+            x0, y0, x1, y1 = (float(value) for value in box)
+            grow = max(0.0, (20.0 - (x1 - x0)) / 2)
+            top.shapes(layout.layer(6, 0)).insert(db.Box(round((x0 - grow) * units), round((y0 - grow) * units),
+                                                          round((x1 + grow) * units), round((y1 + grow) * units)))
+            markers += 1
     for name, region in regions.items():
         top.shapes(layers[name]).insert(region.merged())
 
@@ -99,11 +115,19 @@ def main():
         properties.frame_color = colour
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
+    if args.congestion:
+        properties = lay.LayerProperties()
+        properties.source = "6/0"
+        properties.fill_color = 0xff2020
+        properties.frame_color = 0xff2020
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()
     height = round(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.output, args.width, height)
-    print(", ".join(f"{name} {counts[name]}" for name, number, colour in KINDS))
+    print(", ".join(f"{name} {counts[name]}" for name, number, colour in KINDS)
+          + (f", congested gcells {markers}" if args.congestion else ""))
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@ set core_left [expr {[$core xMin] / $dbu}]
 set core_right [expr {[$core xMax] / $dbu}]
 set core_bottom [expr {[$core yMin] / $dbu}]
 set core_top [expr {[$core yMax] / $dbu}]
-set row_pitch [expr {[[lindex [$block getRows] 0] getBBox] dy] / $dbu}]
+set row_pitch [expr {[[[lindex [$block getRows] 0] getBBox] dy] / $dbu}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -67,9 +67,13 @@ set top $core_top
 foreach row $rows space [concat $spaces 0] {
   lassign $row name orientation alignment insts width height
   set x [expr {$alignment eq "west" ? $row_left : $row_right - $width}]
-  if {$x < $row_left - 0.005 || $x + $width > $row_right + 0.005} {
-    error "row $name of $width um does not fit between the channels"
+  # A row narrower or wider than the span between the channel settings leaves its far channel wider or
+  # narrower beside it; it must stay within the core.
+  if {$x < $core_left || $x + $width > $core_right} {
+    error "row $name of $width um does not fit in the core"
   }
+  set west_side [expr {$x - $core_left}]
+  set east_side [expr {$core_right - $x - $width}]
   set bottom [expr {$top - $height}]
   foreach inst $insts {
     lassign [size_of $inst $dbu] macro_width macro_height
@@ -79,7 +83,7 @@ foreach row $rows space [concat $spaces 0] {
     set x [expr {$x + $macro_width + $::env(FLOORPLAN_ROW_GAP)}]
   }
   set phase [expr {fmod($bottom - $core_bottom, $row_pitch)}]
-  puts [format "row %-3s %s %-4s y %8.2f to %8.2f, row phase %.2f um, space below %.2f um" \
-    $name $orientation $alignment $bottom $top $phase $space]
+  puts [format "row %-3s %s %-4s y %8.2f to %8.2f, row phase %.2f um, channels %.2f and %.2f um, space below %.2f um" \
+    $name $orientation $alignment $bottom $top $phase $west_side $east_side $space]
   set top [expr {$bottom - $space}]
 }

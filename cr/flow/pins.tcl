@@ -35,7 +35,7 @@ foreach entry $::env(FLOORPLAN_ROWS) {
     set height [expr {max($height, [master_height $member])}]
   }
   set bottom [expr {$top - $height}]
-  set space [lindex $::env(FLOORPLAN_SPACES) $index]
+  set space [lindex [concat $::env(FLOORPLAN_SPACES) 0] $index]
   if {"cm0_fg" in [split $members ,]} {
     set estimator_band [expr {$bottom - $space / 2.0}]
   }
@@ -53,14 +53,13 @@ set east_channel [expr {$core_right - $::env(FLOORPLAN_EAST_CHANNEL) / 2.0}]
 proc bits {names} {
   set pins {}
   foreach name $names {
-    set port [get_ports -quiet $name]
-    if {[llength $port]} {
-      lappend pins $name
-      continue
-    }
     set width [llength [get_ports -quiet "${name}\[*\]"]]
     if {$width == 0} {
-      error "no port $name"
+      if {[llength [get_ports -quiet $name]] != 1} {
+        error "no port $name"
+      }
+      lappend pins $name
+      continue
     }
     for {set bit 0} {$bit < $width} {incr bit} {
       lappend pins "${name}\[$bit\]"
