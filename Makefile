@@ -29,7 +29,8 @@ SYNTH_KEY := $(call key,tools/synth.tcl tools/tools.mk $(RTL_SOURCES) $(CONSTRAI
 FLOORPLAN_KEY := $(call key,flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl flow/repair_timing.tcl,$(FLOORPLAN_KEY))
 CHECK_KEY := $(call key,flow/load.tcl flow/checks.tcl flow/report_timing.tcl,$(PLACE_KEY))
-SCAN_CHECK_KEY := $(call key,scripts/check_floorplan.py,$(PLACE_KEY))
+SCAN_CHECK_KEY = $(call key,scripts/check_floorplan.py scripts/settings.py scripts/settings.mk $(CHECK_SETTINGS),$(PLACE_KEY) \
+  $(CHECK_SETTINGS_ARGS))
 CTS_KEY := $(call key,flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk $(CONSTRAINTS),$(PLACE_KEY))
 GRT_KEY := $(call key,flow/grt_post.tcl tools/route_gate.py,$(CTS_KEY))
 ROUTE_KEY := $(call key,flow/write_def.tcl flow/decap.tcl,$(GRT_KEY))
@@ -37,7 +38,11 @@ FINAL_KEY := $(call key,flow/write_def.tcl fill.mk scripts/fill_gds.py,$(ROUTE_K
 
 # CHECKS OF A ROUTED REVISION
 # The base by default. The other revisions pass their own results folder, and LP its own finished stage,
-# floorplan and stitch log.
+# floorplan and stitch log. A layout with an outline of its own passes its settings file and the overrides
+# that its flow takes (CHECK_SETTINGS=cr/config.mk CHECK_SETTINGS_ARGS=CR_ARRANGEMENT=five).
+CHECK_SETTINGS ?= flow/config.mk
+CHECK_SETTINGS_ARGS ?=
+CHECK_SETTINGS_FLAGS = --settings $(CHECK_SETTINGS) $(addprefix --set ,$(CHECK_SETTINGS_ARGS))
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_STAGE ?= $(STAMPS)/final.$(FINAL_KEY)
 CHECK_FLOORPLAN ?= $(RESULTS)/2_floorplan.def
@@ -134,7 +139,7 @@ $(STAMPS)/final.$(FINAL_KEY): $(STAMPS)/route.$(ROUTE_KEY)
 
 # FLOORPLAN AND SCAN CHAINS
 $(STAMPS)/floorplan-check.$(SCAN_CHECK_KEY): $(STAMPS)/place.$(PLACE_KEY)
-	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(RESULTS)/2_floorplan.def \
+	python3 scripts/check_floorplan.py $(CHECK_SETTINGS_FLAGS) --floorplan $(RESULTS)/2_floorplan.def \
 	  --placed $(RESULTS)/3_place.def
 	rm -f $(STAMPS)/floorplan-check.*
 	touch $@
@@ -144,7 +149,7 @@ $(STAMPS)/floorplan-check.$(SCAN_CHECK_KEY): $(STAMPS)/place.$(PLACE_KEY)
 # the floorplan.
 .PHONY: power-sources
 power-sources: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-	python3 scripts/power_sources.py --def $(RESULTS)/2_floorplan.def --settings flow/config.mk \
+	python3 scripts/power_sources.py --def $(RESULTS)/2_floorplan.def $(CHECK_SETTINGS_FLAGS) \
 	  --config signoff/sardinia_fac.toml
 
 # IR DROP WITH HALF THE FEEDS
@@ -156,7 +161,7 @@ ir-sparse: $(STAMPS)/final.$(FINAL_KEY)
 	rm -rf $(IR_SPARSE_DIR)
 	mkdir -p $(IR_SPARSE_DIR)
 	cp signoff/sardinia_fac.toml $(IR_SPARSE_DIR)/sardinia_fac.toml
-	python3 scripts/power_sources.py --def $(RESULTS)/2_floorplan.def --settings flow/config.mk \
+	python3 scripts/power_sources.py --def $(RESULTS)/2_floorplan.def $(CHECK_SETTINGS_FLAGS) \
 	  --config $(IR_SPARSE_DIR)/sardinia_fac.toml --rail-step 2 --write
 	signoff run $(IR_SPARSE_DIR)/sardinia_fac.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(IR_SPARSE_DIR)/signoff
 
@@ -168,17 +173,17 @@ DECAP_PERIOD ?= 8.81
 decap-budget: $(CHECK_STAGE)
 	test -s $(DECAP_POWER) || { echo "no sign-off power: run make signoff first"; exit 1; }
 	python3 scripts/decap_budget.py --def $(CHECK_RESULTS)/6_final.def --instances $(DECAP_POWER) \
-	  --settings flow/config.mk --period $(DECAP_PERIOD) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(CHECK_SETTINGS_FLAGS) --period $(DECAP_PERIOD) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(addprefix --lef ,$(ADDITIONAL_LEFS))
 
 CLOCK_REPORT = $(REPORTS)/clock_report_$(notdir $(patsubst %/,%,$(CHECK_RESULTS))).rpt
 
 # CLOCK TREES AT THE PORT AND CROSSING REGISTERS
-# The bound is the constraints' setup uncertainty of core_clk (3 % of 8.81 ns).
-PORT_SKEW_BOUND ?= 0.265
+# The bound, die and core come from the settings.
 clock-report: $(CHECK_STAGE)
+	values=$$(python3 scripts/settings.py $(CHECK_SETTINGS_FLAGS) --export PORT_SKEW_BOUND CHECK_DIE_AREA=DIE_AREA \
+	  CHECK_CORE_AREA=CORE_AREA) || exit 1; eval "$$values"; \
 	ODB_FILE=$(CHECK_RESULTS)/6_final.odb SPEF_FILE=$(CHECK_RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \
-	  PORT_SKEW_BOUND=$(PORT_SKEW_BOUND) \
 	  $(PNR_CMD) flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1 || { tail -5 $(CLOCK_REPORT); exit 1; }
 	sed -n '/^PORT REGISTERS/,$$p' $(CLOCK_REPORT)
 
@@ -218,7 +223,7 @@ final-timing: $(STAMPS)/final.$(FINAL_KEY)
 # FLOORPLAN AND SCAN CHAINS OF THE ROUTED DESIGN
 FLOORPLAN_ARGS ?=
 floorplan-final: $(CHECK_STAGE)
-	python3 scripts/check_floorplan.py --settings flow/config.mk --floorplan $(CHECK_FLOORPLAN) \
+	python3 scripts/check_floorplan.py $(CHECK_SETTINGS_FLAGS) --floorplan $(CHECK_FLOORPLAN) \
 	  --placed $(CHECK_RESULTS)/6_final.def $(FLOORPLAN_ARGS)
 
 # BASE TIMING AT THE ECO PERIOD
@@ -233,9 +238,8 @@ base-at-eco-period: $(STAMPS)/final.$(FINAL_KEY)
 	sed -n '/^period/,$$p' $(REPORTS)/base_at_eco_period.rpt
 
 # UTILIZATION OF THE ROUTED DESIGN
-UTILIZATION_MAX := 60
 utilization: $(CHECK_STAGE)
-	python3 scripts/utilization.py --def $(CHECK_RESULTS)/6_final.def --core "$(CORE_AREA)" --max $(UTILIZATION_MAX) \
+	python3 scripts/utilization.py --def $(CHECK_RESULTS)/6_final.def $(CHECK_SETTINGS_FLAGS) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
 
 # SIGN-OFF

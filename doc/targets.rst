@@ -3,7 +3,9 @@ Make targets
 
 Every target builds what it needs first, and build/ holds every generated file (it may be a link to a cache
 folder). A stage runs again when the content of its inputs changes. ``THREADS`` sets the threads of a layout
-run and ``SIGNOFF_JOBS`` those of the sign-off command.
+run and ``SIGNOFF_JOBS`` those of the sign-off command. The checks of a routed revision take its results
+folder in ``CHECK_RESULTS`` and its settings file in ``CHECK_SETTINGS`` (flow/config.mk unless told), with
+overrides for that file in ``CHECK_SETTINGS_ARGS`` (``CR_ARRANGEMENT=five``).
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +82,9 @@ run and ``SIGNOFF_JOBS`` those of the sign-off command.
      - routed utilization, clock trees at the flops of port and crossing paths, timing at both periods (``CHECK_RESULTS`` for the ECO revision)
    * - ``make clock-report-negative``
      - the clock report on a copy of the routed base with one port register's clock delayed, which it must fail
+   * - ``make cr-outline-negative``
+     - the five checks that read an outline, with the base's settings on cr's DEF and database, each of which
+       must stop on the outline (``CR_OUTLINE_DEF`` and ``CR_OUTLINE_ODB`` for another stage)
    * - ``make equiv``
      - equivalence of the placed netlist with the RTL
    * - ``make floorplan-check``, ``make floorplan-final``

@@ -1,5 +1,39 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
+
+# OUTLINE
+# The report stops before timing anything when the database's die or core is not the settings' own.
+proc settings_value {name count} {
+  set values [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  if {[llength $values] != $count || 0 in [lmap value $values {string is double -strict $value}]} {
+    puts "CLOCK REPORT STOP: $name does not hold $count numbers of the settings"
+    exit 1
+  }
+  return $values
+}
+proc shown {values} {
+  lmap value $values {string trimright [string trimright [format %.3f $value] 0] .}
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set stops 0
+foreach {label rect key} [list die [$block getDieArea] DIE_AREA core [$block getCoreArea] CORE_AREA] {
+  set wanted [settings_value CHECK_$key 4]
+  set found [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {expr {$value / $dbu}}]
+  foreach have $found want $wanted {
+    if {abs($have - $want) > 0.005} {
+      puts "CLOCK REPORT STOP: the database's $label ([shown $found]) is not the settings' $key ([shown $wanted])\
+        ($::env(ODB_FILE))"
+      incr stops
+      break
+    }
+  }
+}
+if {$stops > 0} {
+  exit 1
+}
+set bound [settings_value PORT_SKEW_BOUND 1]
+
 read_sdc $::env(SDC_FILE)
 if {[info exists ::env(SPEF_FILE)]} {
   foreach corner {slow fast} {
@@ -99,7 +133,6 @@ foreach name [lsort -unique $port_pins] {
 
 # A port register further than the bound from its clock's mean takes more than the constraints' setup
 # uncertainty from a port budget that counts from the mean.
-set bound $::env(PORT_SKEW_BOUND)
 set misses 0
 puts "PORT REGISTERS (flops; $port_gates clock gates on port paths left out, bound $bound ns off the mean)"
 foreach corner {slow fast} {

@@ -30,6 +30,17 @@ export FLOORPLAN_EAST_CHANNEL = 290.16
 # band of 555.66 um left 1.725 um, and 556.26 um left 2.3 um. The band now gives up three cell rows to the
 # smaller core, which keeps row C2 in the same place on the row grid.
 export FLOORPLAN_LOWER_BAND = 544.92
+
+# Macro rows from north to south as name:orientation:alignment:members, the spaces between them, the gap
+# between macros of a row and the utilization that the floorplan check holds the core to. flow/macros.tcl
+# places the base's rows by itself, so these lines must follow it. A space under 10 um is a seam, where two
+# rows abut over a hard blockage.
+export FLOORPLAN_ROWS = N:R0:west:cm0_fg,cm1_fg,gr_fg C1:MX:west:cm0_bg,cm1_bg,gr_bg C2:R0:west:gdl_fg,gdl_bg \
+  S:MX:west:trp_fg,trp_bg,vit
+export FLOORPLAN_SPACES = 349.14 3.78 544.92
+export FLOORPLAN_GAP_RANGE = 20 40
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_UTILIZATION_TOLERANCE = 2
 export MAKE_TRACKS = $(FLOW_SETTINGS)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -39,6 +50,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)blockages.tcl
 export PDN_TCL = $(FLOW_SETTINGS)pdn.tcl
+
+# The chip's TopMetal2 rails that feed the block's straps, by their first centre above the die's bottom edge
+# and their pitch. Sign-off's power sources lie where they cross.
+export POWER_RAIL_PITCH = 151.2
+export POWER_RAIL_START = VDD:75.6 VSS:151.2
 
 # PLACEMENT
 # Timing-driven placement stays off. With it on, its buffer removal and repair cut the stitched scan
@@ -53,6 +69,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS)scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS)spares.tcl
 export SPARE_PITCH_X = 240
 export SPARE_PITCH_Y = 150
+export SPARE_GROUPS_MIN = 70
 export SKIP_REPORT_METRICS = 1
 
 # SETUP REPAIR AFTER PLACEMENT
@@ -69,6 +86,10 @@ export CTS_CLUSTER_SIZE = 7
 export CTS_MAX_SKEW = 0.15
 export PRE_CTS_TCL = $(FLOW_SETTINGS)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SETTINGS)cts_post.tcl
+
+# A port register may lie this far from its clock's mean insertion delay, the constraints' setup
+# uncertainty of core_clk (3 % of 8.81 ns).
+export PORT_SKEW_BOUND = 0.265
 
 # Port budgets follow the tree, so the constraints are read again once it stands, and timing is
 # repaired there against the base period with the same margin as after placement.
@@ -93,6 +114,7 @@ export SKIP_BUFFER_REMOVAL = 1
 # The layer adjustments and tracks are set in FASTROUTE_TCL and MAKE_TRACKS above.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export UTILIZATION_MAX = 60
 
 # DECAP AND FILL CELLS
 # Decap cells go into the free sites before detailed routing, where the router keeps its wires clear of
@@ -100,4 +122,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # scripts/decap_capacitance.py. Plain fill cells take the stretches of one to three sites that are left.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)decap.tcl
 export DECAP_CAP_FF = 35.5 17.9
+# The decap budget's bands, one for each space between rows that is not a seam, north to south.
+export DECAP_BAND_NAMES = upper_band lower_band
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,20 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 53.0
-UTILIZATION_TOLERANCE = 2.0
-ROWS = {
-    "N": (["cm0_fg", "cm1_fg", "gr_fg"], "N"),
-    "C1": (["cm0_bg", "cm1_bg", "gr_bg"], "FS"),
-    "C2": (["gdl_fg", "gdl_bg"], "N"),
-    "S": (["trp_fg", "trp_bg", "vit"], "FS"),
-}
-ROW_ORDER = ["N", "C1", "C2", "S"]
-GAP_RANGE = (20.0, 40.0)
+from settings import SEAM_MAX, TOLERANCE, SettingsError, add_arguments, check_outline, load, stop
+
+LABEL = "FLOORPLAN CHECK"
 PIN_SIDES = [
     (("smp_", "fft_", "corr_"), "west", "Metal3"),
     (("msc_", "fac_"), "east", "Metal3"),
@@ -36,7 +30,6 @@ SPARE_GROUP = {
     "sg13g2_xor2_1": (1, ["A", "B"]),
     "sg13g2_dfrbp_1": (1, ["D", "RESET_B"]),
 }
-SPARE_GROUPS_MIN = 70
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 THROUGH_PINS = {"A": "X", "CLK": "GCLK"}
 
@@ -47,14 +40,30 @@ class Failures(list):
             self.append(message)
 
 
-def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
+class Bars:
+    """The settings that the checks judge by, read before any judging."""
+
+    def __init__(self, settings, core):
+        self.rows = settings.rows()
+        self.spaces = settings.spaces(self.rows)
+        self.gap_range = tuple(settings.numbers("FLOORPLAN_GAP_RANGE", 2))
+        self.utilization = settings.number("FLOORPLAN_UTILIZATION")
+        self.utilization_tolerance = settings.number("FLOORPLAN_UTILIZATION_TOLERANCE")
+        self.spare_groups_min = int(settings.number("SPARE_GROUPS_MIN"))
+        self.west_channel = settings.number("FLOORPLAN_WEST_CHANNEL")
+        self.east_channel = settings.number("FLOORPLAN_EAST_CHANNEL")
+        self.pitch_x = settings.number("SPARE_PITCH_X")
+        self.pitch_y = settings.number("SPARE_PITCH_Y")
+        self.grid_x = self.grid(settings, "SPARE_GRID_X", core[0], core[2], self.pitch_x)
+        self.grid_y = self.grid(settings, "SPARE_GRID_Y", core[1], core[3], self.pitch_y)
+
+    @staticmethod
+    def grid(settings, key, low, high, pitch):
+        """First grid point, step and count. The base's grid starts half a pitch into the core."""
+        if not settings.get(key):
+            return low + pitch / 2, pitch, int(math.floor((high - low) / pitch))
+        start, step, count = settings.numbers(key, 3)
+        return start, step, int(count)
 
 
 def read_lef_sizes(paths):
@@ -177,7 +186,7 @@ def macro_boxes(design, sizes):
     return boxes
 
 
-def check_utilization(design, sizes, core, failures):
+def check_utilization(design, sizes, core, bars, failures):
     cell_area = 0.0
     macro_area = 0.0
     for component in design.components.values():
@@ -189,42 +198,61 @@ def check_utilization(design, sizes, core, failures):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"utilization {utilization:.1f} % (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
-    failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization {utilization:.1f} % is not within {UTILIZATION_TOLERANCE} of {UTILIZATION} %")
+    failures.check(abs(utilization - bars.utilization) <= bars.utilization_tolerance,
+                   f"utilization {utilization:.1f} % is not within {bars.utilization_tolerance} of {bars.utilization} %")
 
 
-def check_macros(boxes, core, failures):
-    failures.check(len(boxes) == 11, f"{len(boxes)} SRAMs placed, 11 expected")
+def check_macros(boxes, core, bars, failures):
+    members = [name for row in bars.rows for name in row.members]
+    failures.check(len(boxes) == len(members), f"{len(boxes)} SRAMs placed, {len(members)} expected")
+    strays = sorted(set(boxes) - set(members))
+    failures.check(not strays, f"the SRAMs of {strays} are in no row")
     row_boxes = {}
-    for row in ROW_ORDER:
-        names, orientation = ROWS[row]
+    gap_low, gap_high = bars.gap_range
+    for row in bars.rows:
+        names = row.members
         found = [boxes[name] for name in names if name in boxes]
-        failures.check(len(found) == len(names), f"row {row} lacks some of {names}")
+        failures.check(len(found) == len(names), f"row {row.name} lacks some of {names}")
         for name in names:
             if name in boxes:
-                failures.check(boxes[name]["orientation"] == orientation,
-                               f"{name} is {boxes[name]['orientation']}, row {row} wants {orientation}")
+                failures.check(boxes[name]["orientation"] == row.def_orientation,
+                               f"{name} is {boxes[name]['orientation']}, row {row.name} wants {row.def_orientation}")
         lefts = [boxes[name]["box"][0] for name in names if name in boxes]
-        failures.check(lefts == sorted(lefts), f"row {row} is not ordered west to east as {names}")
+        failures.check(lefts == sorted(lefts), f"row {row.name} is not ordered west to east as {names}")
         for first, second in zip(names, names[1:]):
             if first in boxes and second in boxes:
                 gap = boxes[second]["box"][0] - boxes[first]["box"][2]
-                failures.check(GAP_RANGE[0] <= gap <= GAP_RANGE[1] + 0.01,
-                               f"gap {first} to {second} is {gap:.2f} um, outside {GAP_RANGE}")
-        row_boxes[row] = [boxes[name]["box"] for name in names if name in boxes]
+                failures.check(gap_low <= gap <= gap_high + 0.01,
+                               f"gap {first} to {second} is {gap:.2f} um, outside {bars.gap_range}")
+        row_boxes[row.name] = [boxes[name]["box"] for name in names if name in boxes]
+        if found:
+            if row.alignment == "west":
+                edge, wanted = min(box[0] for box in row_boxes[row.name]), core[0] + bars.west_channel
+            else:
+                edge, wanted = max(box[2] for box in row_boxes[row.name]), core[2] - bars.east_channel
+            failures.check(abs(edge - wanted) <= TOLERANCE,
+                           f"row {row.name}'s {row.alignment} end is at x {edge:.2f} um, not at the {row.alignment} "
+                           f"channel's edge ({wanted:.2f} um)")
     for box in boxes.values():
         x1, y1, x2, y2 = box["box"]
         failures.check(x1 >= core[0] and y1 >= core[1] and x2 <= core[2] + 0.01 and y2 <= core[3] + 0.01,
                        f"a macro at {box['box']} leaves the core")
-    if all(row_boxes.get(row) for row in ROW_ORDER):
-        top = max(box[3] for box in row_boxes["N"])
-        bottom = min(box[1] for box in row_boxes["S"])
-        failures.check(abs(top - core[3]) < 1.0, "row N is not on the core's north edge")
-        failures.check(abs(bottom - core[1]) < 1.0, "row S is not on the core's south edge")
-        middle = [min(box[1] for box in row_boxes[row]) for row in ROW_ORDER]
-        failures.check(middle == sorted(middle, reverse=True), "rows are not N, C1, C2, S from north to south")
-        seam = min(box[1] for box in row_boxes["C1"]) - max(box[3] for box in row_boxes["C2"])
-        failures.check(0.0 <= seam < 10.0, f"rows C1 and C2 do not abut (seam {seam:.2f} um)")
+    if all(row_boxes.get(row.name) for row in bars.rows):
+        first, last = bars.rows[0].name, bars.rows[-1].name
+        top = max(box[3] for box in row_boxes[first])
+        bottom = min(box[1] for box in row_boxes[last])
+        failures.check(abs(top - core[3]) < 1.0, f"row {first} is not on the core's north edge")
+        failures.check(abs(bottom - core[1]) < 1.0, f"row {last} is not on the core's south edge")
+        middle = [min(box[1] for box in row_boxes[row.name]) for row in bars.rows]
+        order = ", ".join(row.name for row in bars.rows)
+        failures.check(middle == sorted(middle, reverse=True), f"rows are not {order} from north to south")
+        for above, below, wanted in zip(bars.rows, bars.rows[1:], bars.spaces):
+            space = min(box[1] for box in row_boxes[above.name]) - max(box[3] for box in row_boxes[below.name])
+            if wanted < SEAM_MAX:
+                failures.check(0.0 <= space < SEAM_MAX,
+                               f"rows {above.name} and {below.name} do not abut (seam {space:.2f} um)")
+            failures.check(abs(space - wanted) <= TOLERANCE,
+                           f"rows {above.name} and {below.name} are {space:.2f} um apart, the settings give {wanted} um")
     return row_boxes
 
 
@@ -239,27 +267,30 @@ def covered(box, blockages, partial):
     return False
 
 
-def check_blockages(design, row_boxes, failures):
+def check_blockages(design, row_boxes, bars, failures):
     for row, boxes in row_boxes.items():
         for first, second in zip(boxes, boxes[1:]):
             low = max(first[1], second[1])
             high = min(first[3], second[3])
             gap = (first[2], low, second[0], high)
             failures.check(covered(gap, design.blockages, False), f"no hard blockage in the gap {gap} of row {row}")
-    if row_boxes.get("C1") and row_boxes.get("C2"):
-        top = max(box[3] for box in row_boxes["C2"])
-        bottom = min(box[1] for box in row_boxes["C1"])
-        west = max(min(box[0] for box in row_boxes["C1"]), min(box[0] for box in row_boxes["C2"]))
+    for above, below, wanted in zip(bars.rows, bars.rows[1:], bars.spaces):
+        if wanted >= SEAM_MAX or not row_boxes.get(above.name) or not row_boxes.get(below.name):
+            continue
+        top = max(box[3] for box in row_boxes[below.name])
+        bottom = min(box[1] for box in row_boxes[above.name])
+        west = max(min(box[0] for box in row_boxes[above.name]), min(box[0] for box in row_boxes[below.name]))
         if bottom > top:
             seam = (west, top, west + 1.0, bottom)
-            failures.check(covered(seam, design.blockages, False), "no hard blockage in the seam of rows C1 and C2")
+            failures.check(covered(seam, design.blockages, False),
+                           f"no hard blockage in the seam of rows {above.name} and {below.name}")
     partial = [blockage for blockage in design.blockages if blockage["partial"]]
     failures.check(len(partial) > 0, "no partial blockage at any channel mouth")
 
 
-def check_pins(design, settings, failures):
+def check_pins(design, bars, failures):
     die = design.die
-    east_channel = float(settings["FLOORPLAN_EAST_CHANNEL"])
+    east_channel = bars.east_channel
     for prefixes, side, layer in PIN_SIDES:
         names = [name for name in design.pins if name.startswith(prefixes)]
         failures.check(names, f"no pins for {prefixes}")
@@ -444,25 +475,29 @@ def check_chains(design, failures, scan_cells=()):
                    f"{len(inverted_enables)} scan enables take scan_en inverted, such as {inverted_enables[:3]}")
 
 
-def check_spares(design, settings, failures, used=()):
+def check_spares(design, bars, failures, used=()):
     """used: spare cells that a metal-only revision has taken; they are counted apart and not held to the
     ties and open outputs of an unused spare."""
     netlist = Netlist(design)
     used = set(used)
     used_by_group = defaultdict(int)
-    pitch_x = float(settings["SPARE_PITCH_X"])
-    pitch_y = float(settings["SPARE_PITCH_Y"])
-    core = [float(value) for value in settings["CORE_AREA"].split()]
+    pitch_x = bars.pitch_x
+    pitch_y = bars.pitch_y
+    start_x, step_x, columns = bars.grid_x
+    start_y, step_y, lines = bars.grid_y
     groups = defaultdict(list)
     for name, component in design.components.items():
         match = re.match(r"spare_(\d+)_(\d+)_", name)
         if match:
             groups[(int(match.group(1)), int(match.group(2)))].append(name)
-    failures.check(len(groups) >= SPARE_GROUPS_MIN, f"{len(groups)} spare groups, fewer than {SPARE_GROUPS_MIN}")
+    failures.check(len(groups) >= bars.spare_groups_min,
+                   f"{len(groups)} spare groups, fewer than {bars.spare_groups_min}")
 
     # MIX, TIES, OPEN OUTPUTS AND GRID PLACE
     for (line, column), names in sorted(groups.items()):
         label = f"spare group {line}_{column}"
+        failures.check(line < lines and column < columns,
+                       f"{label} lies off the grid of {lines} lines by {columns} columns")
         mix = defaultdict(int)
         ties = {name for name in names if design.components[name]["master"] == "sg13g2_tielo"}
         for name in names:
@@ -489,9 +524,9 @@ def check_spares(design, settings, failures, used=()):
             if master == "sg13g2_dfrbp_1":
                 failures.check(netlist.clock_port(name) == "core_clk", f"{label}: the spare flop is not on core_clk")
             x, y = design.components[name]["location"]
-            grid_x = core[0] + (column + 0.5) * pitch_x
-            grid_y = core[1] + (line + 0.5) * pitch_y
-            failures.check(abs(x - grid_x) <= pitch_x / 4 and abs(y - grid_y) <= pitch_y / 4,
+            grid_x = start_x + column * step_x
+            grid_y = start_y + line * step_y
+            failures.check(abs(x - grid_x) <= step_x / 4 and abs(y - grid_y) <= step_y / 4,
                            f"{label}: {name} at ({x:.1f}, {y:.1f}) is far from its grid point")
         failures.check(dict(mix) == {master: count for master, (count, pins) in SPARE_GROUP.items()},
                        f"{label} holds {dict(mix)}")
@@ -573,7 +608,7 @@ def plant(fault, placed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    add_arguments(parser)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--plant", choices=["orientation", "pin", "chain", "inverter", "enable", "blockage", "spare",
@@ -582,24 +617,32 @@ def main():
     parser.add_argument("--scan-cells", help="lines of 'chain flop' that a metal-only revision spliced into the chains")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    # OUTLINE AND BARS
+    # Both DEFs must have the die and core of the settings, and every bar is read, before any judging.
+    settings = load(arguments, LABEL)
+    check_outline(settings, arguments.floorplan, LABEL)
+    core = check_outline(settings, arguments.placed, LABEL).core
+    try:
+        bars = Bars(settings, core)
+    except SettingsError as error:
+        stop(LABEL, error)
+
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
     sizes = read_lef_sizes([os.path.join(platform, "sg13g2_stdcell.lef")] +
                            [os.path.join(sram, name) for name in sorted(os.listdir(sram))])
-    core = [float(value) for value in settings["CORE_AREA"].split()]
     failures = Failures()
 
     floorplan = Design(arguments.floorplan)
-    check_utilization(floorplan, sizes, core, failures)
+    check_utilization(floorplan, sizes, core, bars, failures)
 
     placed = Design(arguments.placed)
     if arguments.plant:
         plant(arguments.plant, placed)
     boxes = macro_boxes(placed, sizes)
-    row_boxes = check_macros(boxes, core, failures)
-    check_blockages(placed, row_boxes, failures)
-    check_pins(placed, settings, failures)
+    row_boxes = check_macros(boxes, core, bars, failures)
+    check_blockages(placed, row_boxes, bars, failures)
+    check_pins(placed, bars, failures)
     used = set()
     if arguments.used_spares:
         with open(arguments.used_spares) as handle:
@@ -609,7 +652,7 @@ def main():
         with open(arguments.scan_cells) as handle:
             scan_cells = [(int(line.split()[0]), line.split()[1]) for line in handle if line.strip()]
     check_chains(placed, failures, scan_cells)
-    check_spares(placed, settings, failures, used)
+    check_spares(placed, bars, failures, used)
     check_layers(placed, settings, failures)
 
     for failure in failures:

@@ -3,8 +3,10 @@ import argparse
 import re
 import sys
 
-RAIL_PITCH = 151.2
-RAIL_START = {"VDD": 75.6, "VSS": 151.2}
+from settings import SettingsError, add_arguments, check_outline, load, stop
+
+LABEL = "POWER SOURCES"
+SUPPLIES = ("VDD", "VSS")
 PER_LINE = 4
 
 
@@ -16,7 +18,7 @@ def fail(message):
 def read_straps(def_path):
     units = None
     net = None
-    straps = {"VDD": [], "VSS": []}
+    straps = {name: [] for name in SUPPLIES}
     inside = False
     with open(def_path) as handle:
         for line in handle:
@@ -46,31 +48,34 @@ def read_straps(def_path):
     return units, straps
 
 
-def read_core_top(settings_path):
-    with open(settings_path) as handle:
-        for line in handle:
-            match = re.match(r"\s*export\s+CORE_AREA\s*=\s*(.+)", line)
-            if match:
-                return float(match.group(1).split()[3])
-    fail(f"{settings_path} sets no CORE_AREA")
+def read_rails(settings):
+    try:
+        pitch = settings.number("POWER_RAIL_PITCH")
+        starts = settings.rail_starts()
+    except SettingsError as error:
+        stop(LABEL, error)
+    if sorted(starts) != sorted(SUPPLIES) or pitch <= 0:
+        stop(LABEL, f"POWER_RAIL_START = '{settings['POWER_RAIL_START']}' does not give VDD and VSS once each, "
+                    f"or POWER_RAIL_PITCH is not positive")
+    return pitch, starts
 
 
-def source_points(units, straps, core_top, step=1):
+def source_points(units, straps, core_top, pitch, starts, step=1):
     points = {}
     for name, found in straps.items():
         points[name] = []
-        y = RAIL_START[name]
+        y = starts[name]
         while y <= core_top:
             level = round(y * units)
             xs = sorted({x for x, low, high in found if low <= level <= high})
             points[name] += [(x / units, y) for x in xs]
-            y = round(y + step * RAIL_PITCH, 3)
+            y = round(y + step * pitch, 3)
     return points
 
 
 def toml_block(points):
     lines = []
-    for name in ("VDD", "VSS"):
+    for name in SUPPLIES:
         lines.append(f"sources.{name} = [")
         entries = [f'["TopMetal1", {x:.2f}, {y:.2f}]' for x, y in points[name]]
         for first in range(0, len(entries), PER_LINE):
@@ -90,17 +95,21 @@ def configured_block(config_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    add_arguments(parser)
     parser.add_argument("--config", required=True)
     parser.add_argument("--write", action="store_true", help="rewrite the lists in the configuration")
     parser.add_argument("--rail-step", type=int, default=1, help="feed from every n-th rail of each supply")
     args = parser.parse_args()
 
+    # The rails run up to the top of the DEF's core, once that is seen to be the settings' core.
+    settings = load(args, LABEL)
+    core_top = check_outline(settings, args.def_path, LABEL).core[3]
+    pitch, starts = read_rails(settings)
     units, straps = read_straps(args.def_path)
-    points = source_points(units, straps, read_core_top(args.settings), args.rail_step)
+    points = source_points(units, straps, core_top, pitch, starts, args.rail_step)
     block = toml_block(points)
     text, match = configured_block(args.config)
-    counts = ", ".join(f"{name} {len(points[name])}" for name in ("VDD", "VSS"))
+    counts = ", ".join(f"{name} {len(points[name])}" for name in SUPPLIES)
     if args.write:
         with open(args.config, "w") as handle:
             handle.write(text[:match.start()] + block + text[match.end():])

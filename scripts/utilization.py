@@ -3,6 +3,10 @@ import argparse
 import os
 import sys
 
+from settings import SettingsError, add_arguments, check_outline, load, stop
+
+LABEL = "UTILIZATION"
+
 # Cells and macros over the core, as the floorplan was sized. Fill cells and decap cells are left out.
 FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 
@@ -71,18 +75,19 @@ def read_design(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--core", required=True, help="x0 y0 x1 y1 in um, as CORE_AREA")
+    add_arguments(parser)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--max", type=float, required=True, help="highest utilization in percent")
     arguments = parser.parse_args()
 
+    # The core and the bar are the settings', once the DEF is seen to have that core.
+    settings = load(arguments, LABEL)
+    check_outline(settings, arguments.def_file, LABEL)
     try:
-        left, bottom, right, top = (float(value) for value in arguments.core.split())
-    except ValueError:
-        fail(f"core area '{arguments.core}' is not four numbers")
+        left, bottom, right, top = settings.area("CORE_AREA")
+        highest = settings.number("UTILIZATION_MAX")
+    except SettingsError as error:
+        stop(LABEL, error)
     core_area = (right - left) * (top - bottom)
-    if core_area <= 0:
-        fail(f"core area '{arguments.core}' is empty")
 
     sizes = read_sizes(arguments.lef)
     masters = read_design(arguments.def_file)
@@ -101,8 +106,8 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"{os.path.basename(arguments.def_file)}: utilization {utilization:.1f} % "
           f"({cells} cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)")
-    if utilization > arguments.max:
-        fail(f"utilization {utilization:.1f} % is over {arguments.max} %")
+    if utilization > highest:
+        fail(f"utilization {utilization:.1f} % is over {highest} %")
     print("UTILIZATION PASS")
 
 

@@ -87,6 +87,12 @@ Row S lies on the core's south edge with every macro on the edge. vit is 72.56 u
 trp_bg, so the space above it joins the lower band beside the ACS array. The flow places the rows by
 wrapper name from these settings (``flow/macros.tcl``), and stops if the gap leaves 20 to 40 um.
 
+The settings also list the rows from north to south with their orientation, alignment and members
+(``FLOORPLAN_ROWS``) and the spaces between them (``FLOORPLAN_SPACES``), where a space under 10 um is a seam.
+The floorplan, utilization, power source, decap and clock checks take these, their bars and the die and core
+from the settings file of the layout that they judge (``CHECK_SETTINGS``, flow/config.mk unless told). Each
+stops before judging when the die, core or rows of its DEF or database are not those of the settings.
+
 Blockages
 ---------
 
