@@ -1,6 +1,6 @@
 # COST-REDUCED DERIVATIVE IN A 1.25:1 SLOT AT 118.0 MHZ
 # The base's flow, cells, scan, decap and routing settings, with cr's own netlist at 8.474 ns and its own
-# outline, rows, pins, grid and spare grid (doc/units/floorplan.rst, Cost-reduced derivative).
+# outline, rows, pins, grid and spare grid (floorplan section, Cost-reduced derivative).
 CR_SETTINGS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 include $(CR_SETTINGS)../flow/config.mk
 
@@ -29,7 +29,11 @@ export FLOORPLAN_SPACES = 405.84 3.78 590.28
 export FLOORPLAN_WEST_CHANNEL = 88.32
 export FLOORPLAN_EAST_CHANNEL = 115.68
 export FLOORPLAN_ROW_GAP = 20.0
+export FLOORPLAN_GAP_RANGE = 20 40
+export DECAP_BAND_NAMES = upper_band lower_band
 export SPARE_GRID_X = 64.32 236.40 10
+# 83 groups fit on this arrangement's grid; the check asks for nine in ten of them.
+export SPARE_GROUPS_MIN = 75
 else ifeq ($(CR_ARRANGEMENT),five)
 # Five rows: each 512x64 pair alone, the gain-reference memories in a row of their own on the north edge at
 # the east end, facing down into a shallow band of their own above row N, and the south row as the base's.
@@ -38,7 +42,11 @@ export FLOORPLAN_SPACES = 80.82 311.34 3.78 412.62
 export FLOORPLAN_WEST_CHANNEL = 312.00
 export FLOORPLAN_EAST_CHANNEL = 328.32
 export FLOORPLAN_ROW_GAP = 20.16
+export FLOORPLAN_GAP_RANGE = 20 40
+export DECAP_BAND_NAMES = gain_reference_band upper_band lower_band
 export SPARE_GRID_X = 176.16 238.68 9
+# 69 groups fit on this arrangement's grid; the check asks for nine in ten of them.
+export SPARE_GROUPS_MIN = 62
 else
 $(error CR_ARRANGEMENT is $(CR_ARRANGEMENT), not four or five)
 endif
@@ -52,6 +60,23 @@ export IO_CONSTRAINTS = $(CR_SETTINGS)flow/pins.tcl
 # the middle of the west and east channels, the first and last lines 75 um inside the core's south and
 # north edges, and the steps are the largest within the pitch that fit that span.
 export SPARE_GRID_Y = 97.68 146.84 12
+
+# OWN BARS OF THE SLOT (design review, CR-1)
+# Macros and the frozen netlist's cells fill 60.1 % of this core at the floorplan, against the base's 53 %.
+# Routed, at most 65 % leaves the free rows that a droop of 10 % needs.
+export FLOORPLAN_UTILIZATION = 60
+export FLOORPLAN_UTILIZATION_TOLERANCE = 2
+export UTILIZATION_MAX = 65
+
+# POWER
+# The base's grid (flow/pdn.tcl): on this core its TopMetal1 straps stand 18.9 um inside the west edge and
+# 18.3 um inside the east one, 30 straps at 75.6 um, two under each pitch of the chip's rails. The chip's
+# TopMetal2 rails keep the family's pitch of 151.2 um for each supply from the die's bottom edge, 12 of VDD
+# and 11 of VSS across this die.
+export POWER_RAIL_PITCH = 151.2
+export POWER_RAIL_START = VDD:75.6 VSS:151.2
+# The clock report's bound is the constraints' setup uncertainty of core_clk, 0.265 ns at 8.474 ns as well.
+export PORT_SKEW_BOUND = 0.265
 
 # SETUP AND HOLD REPAIR AT 118.0 MHZ
 # The speed grade's wire values, fitted to sign-off's extraction of the routed base, and its hold margin

@@ -142,3 +142,5 @@ $(CR_STAMPS)/final.$(CR_FINAL_KEY): $(CR_STAMPS)/route.$(CR_ROUTE_KEY)
 	$(call fill_gds,$(CR_RESULTS)/6_final.gds,$(CR_RESULTS)/6_final_fill.gds)
 	rm -f $(CR_STAMPS)/final.*
 	touch $@
+include cr/correlation.mk
+include cr/checks.mk

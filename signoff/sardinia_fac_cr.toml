@@ -28,8 +28,178 @@ extra_rules = false
 [power]
 workload = "test=workload +period_ns=$PERIOD"   # the 118.0 MHz clock
 sources.VDD = [
+  ["TopMetal1", 76.86, 75.60], ["TopMetal1", 152.46, 75.60], ["TopMetal1", 228.06, 75.60], ["TopMetal1", 303.66, 75.60],
+  ["TopMetal1", 379.26, 75.60], ["TopMetal1", 454.86, 75.60], ["TopMetal1", 530.46, 75.60], ["TopMetal1", 606.06, 75.60],
+  ["TopMetal1", 681.66, 75.60], ["TopMetal1", 757.26, 75.60], ["TopMetal1", 832.86, 75.60], ["TopMetal1", 908.46, 75.60],
+  ["TopMetal1", 984.06, 75.60], ["TopMetal1", 1059.66, 75.60], ["TopMetal1", 1135.26, 75.60], ["TopMetal1", 1210.86, 75.60],
+  ["TopMetal1", 1286.46, 75.60], ["TopMetal1", 1362.06, 75.60], ["TopMetal1", 1437.66, 75.60], ["TopMetal1", 1513.26, 75.60],
+  ["TopMetal1", 1588.86, 75.60], ["TopMetal1", 1664.46, 75.60], ["TopMetal1", 1740.06, 75.60], ["TopMetal1", 1815.66, 75.60],
+  ["TopMetal1", 1891.26, 75.60], ["TopMetal1", 1966.86, 75.60], ["TopMetal1", 2042.46, 75.60], ["TopMetal1", 2118.06, 75.60],
+  ["TopMetal1", 2193.66, 75.60], ["TopMetal1", 76.86, 226.80], ["TopMetal1", 152.46, 226.80], ["TopMetal1", 228.06, 226.80],
+  ["TopMetal1", 303.66, 226.80], ["TopMetal1", 379.26, 226.80], ["TopMetal1", 454.86, 226.80], ["TopMetal1", 530.46, 226.80],
+  ["TopMetal1", 606.06, 226.80], ["TopMetal1", 681.66, 226.80], ["TopMetal1", 757.26, 226.80], ["TopMetal1", 832.86, 226.80],
+  ["TopMetal1", 908.46, 226.80], ["TopMetal1", 984.06, 226.80], ["TopMetal1", 1059.66, 226.80], ["TopMetal1", 1135.26, 226.80],
+  ["TopMetal1", 1210.86, 226.80], ["TopMetal1", 1286.46, 226.80], ["TopMetal1", 1362.06, 226.80], ["TopMetal1", 1437.66, 226.80],
+  ["TopMetal1", 1513.26, 226.80], ["TopMetal1", 1588.86, 226.80], ["TopMetal1", 1664.46, 226.80], ["TopMetal1", 1740.06, 226.80],
+  ["TopMetal1", 1815.66, 226.80], ["TopMetal1", 1891.26, 226.80], ["TopMetal1", 1966.86, 226.80], ["TopMetal1", 2042.46, 226.80],
+  ["TopMetal1", 2118.06, 226.80], ["TopMetal1", 2193.66, 226.80], ["TopMetal1", 76.86, 378.00], ["TopMetal1", 152.46, 378.00],
+  ["TopMetal1", 228.06, 378.00], ["TopMetal1", 303.66, 378.00], ["TopMetal1", 379.26, 378.00], ["TopMetal1", 454.86, 378.00],
+  ["TopMetal1", 530.46, 378.00], ["TopMetal1", 606.06, 378.00], ["TopMetal1", 681.66, 378.00], ["TopMetal1", 757.26, 378.00],
+  ["TopMetal1", 832.86, 378.00], ["TopMetal1", 908.46, 378.00], ["TopMetal1", 984.06, 378.00], ["TopMetal1", 1059.66, 378.00],
+  ["TopMetal1", 1135.26, 378.00], ["TopMetal1", 1210.86, 378.00], ["TopMetal1", 1286.46, 378.00], ["TopMetal1", 1362.06, 378.00],
+  ["TopMetal1", 1437.66, 378.00], ["TopMetal1", 1513.26, 378.00], ["TopMetal1", 1588.86, 378.00], ["TopMetal1", 1664.46, 378.00],
+  ["TopMetal1", 1740.06, 378.00], ["TopMetal1", 1815.66, 378.00], ["TopMetal1", 1891.26, 378.00], ["TopMetal1", 1966.86, 378.00],
+  ["TopMetal1", 2042.46, 378.00], ["TopMetal1", 2118.06, 378.00], ["TopMetal1", 2193.66, 378.00], ["TopMetal1", 76.86, 529.20],
+  ["TopMetal1", 152.46, 529.20], ["TopMetal1", 228.06, 529.20], ["TopMetal1", 303.66, 529.20], ["TopMetal1", 379.26, 529.20],
+  ["TopMetal1", 454.86, 529.20], ["TopMetal1", 530.46, 529.20], ["TopMetal1", 606.06, 529.20], ["TopMetal1", 681.66, 529.20],
+  ["TopMetal1", 757.26, 529.20], ["TopMetal1", 832.86, 529.20], ["TopMetal1", 908.46, 529.20], ["TopMetal1", 984.06, 529.20],
+  ["TopMetal1", 1059.66, 529.20], ["TopMetal1", 1135.26, 529.20], ["TopMetal1", 1210.86, 529.20], ["TopMetal1", 1286.46, 529.20],
+  ["TopMetal1", 1362.06, 529.20], ["TopMetal1", 1437.66, 529.20], ["TopMetal1", 1513.26, 529.20], ["TopMetal1", 1588.86, 529.20],
+  ["TopMetal1", 1664.46, 529.20], ["TopMetal1", 1740.06, 529.20], ["TopMetal1", 1815.66, 529.20], ["TopMetal1", 1891.26, 529.20],
+  ["TopMetal1", 1966.86, 529.20], ["TopMetal1", 2042.46, 529.20], ["TopMetal1", 2118.06, 529.20], ["TopMetal1", 2193.66, 529.20],
+  ["TopMetal1", 76.86, 680.40], ["TopMetal1", 152.46, 680.40], ["TopMetal1", 228.06, 680.40], ["TopMetal1", 303.66, 680.40],
+  ["TopMetal1", 379.26, 680.40], ["TopMetal1", 454.86, 680.40], ["TopMetal1", 530.46, 680.40], ["TopMetal1", 606.06, 680.40],
+  ["TopMetal1", 681.66, 680.40], ["TopMetal1", 757.26, 680.40], ["TopMetal1", 832.86, 680.40], ["TopMetal1", 908.46, 680.40],
+  ["TopMetal1", 984.06, 680.40], ["TopMetal1", 1059.66, 680.40], ["TopMetal1", 1135.26, 680.40], ["TopMetal1", 1210.86, 680.40],
+  ["TopMetal1", 1286.46, 680.40], ["TopMetal1", 1362.06, 680.40], ["TopMetal1", 1437.66, 680.40], ["TopMetal1", 1513.26, 680.40],
+  ["TopMetal1", 1588.86, 680.40], ["TopMetal1", 1664.46, 680.40], ["TopMetal1", 1740.06, 680.40], ["TopMetal1", 1815.66, 680.40],
+  ["TopMetal1", 1891.26, 680.40], ["TopMetal1", 1966.86, 680.40], ["TopMetal1", 2042.46, 680.40], ["TopMetal1", 2118.06, 680.40],
+  ["TopMetal1", 2193.66, 680.40], ["TopMetal1", 76.86, 831.60], ["TopMetal1", 152.46, 831.60], ["TopMetal1", 228.06, 831.60],
+  ["TopMetal1", 303.66, 831.60], ["TopMetal1", 379.26, 831.60], ["TopMetal1", 454.86, 831.60], ["TopMetal1", 530.46, 831.60],
+  ["TopMetal1", 606.06, 831.60], ["TopMetal1", 681.66, 831.60], ["TopMetal1", 757.26, 831.60], ["TopMetal1", 832.86, 831.60],
+  ["TopMetal1", 908.46, 831.60], ["TopMetal1", 984.06, 831.60], ["TopMetal1", 1059.66, 831.60], ["TopMetal1", 1135.26, 831.60],
+  ["TopMetal1", 1210.86, 831.60], ["TopMetal1", 1286.46, 831.60], ["TopMetal1", 1362.06, 831.60], ["TopMetal1", 1437.66, 831.60],
+  ["TopMetal1", 1513.26, 831.60], ["TopMetal1", 1588.86, 831.60], ["TopMetal1", 1664.46, 831.60], ["TopMetal1", 1740.06, 831.60],
+  ["TopMetal1", 1815.66, 831.60], ["TopMetal1", 1891.26, 831.60], ["TopMetal1", 1966.86, 831.60], ["TopMetal1", 2042.46, 831.60],
+  ["TopMetal1", 2118.06, 831.60], ["TopMetal1", 2193.66, 831.60], ["TopMetal1", 76.86, 982.80], ["TopMetal1", 152.46, 982.80],
+  ["TopMetal1", 228.06, 982.80], ["TopMetal1", 303.66, 982.80], ["TopMetal1", 379.26, 982.80], ["TopMetal1", 454.86, 982.80],
+  ["TopMetal1", 530.46, 982.80], ["TopMetal1", 606.06, 982.80], ["TopMetal1", 681.66, 982.80], ["TopMetal1", 757.26, 982.80],
+  ["TopMetal1", 832.86, 982.80], ["TopMetal1", 908.46, 982.80], ["TopMetal1", 984.06, 982.80], ["TopMetal1", 1059.66, 982.80],
+  ["TopMetal1", 1135.26, 982.80], ["TopMetal1", 1210.86, 982.80], ["TopMetal1", 1286.46, 982.80], ["TopMetal1", 1362.06, 982.80],
+  ["TopMetal1", 1437.66, 982.80], ["TopMetal1", 1513.26, 982.80], ["TopMetal1", 1588.86, 982.80], ["TopMetal1", 1664.46, 982.80],
+  ["TopMetal1", 1740.06, 982.80], ["TopMetal1", 1815.66, 982.80], ["TopMetal1", 1891.26, 982.80], ["TopMetal1", 1966.86, 982.80],
+  ["TopMetal1", 2042.46, 982.80], ["TopMetal1", 2118.06, 982.80], ["TopMetal1", 2193.66, 982.80], ["TopMetal1", 76.86, 1134.00],
+  ["TopMetal1", 152.46, 1134.00], ["TopMetal1", 228.06, 1134.00], ["TopMetal1", 303.66, 1134.00], ["TopMetal1", 379.26, 1134.00],
+  ["TopMetal1", 454.86, 1134.00], ["TopMetal1", 530.46, 1134.00], ["TopMetal1", 606.06, 1134.00], ["TopMetal1", 681.66, 1134.00],
+  ["TopMetal1", 757.26, 1134.00], ["TopMetal1", 832.86, 1134.00], ["TopMetal1", 908.46, 1134.00], ["TopMetal1", 984.06, 1134.00],
+  ["TopMetal1", 1059.66, 1134.00], ["TopMetal1", 1135.26, 1134.00], ["TopMetal1", 1210.86, 1134.00], ["TopMetal1", 1286.46, 1134.00],
+  ["TopMetal1", 1362.06, 1134.00], ["TopMetal1", 1437.66, 1134.00], ["TopMetal1", 1513.26, 1134.00], ["TopMetal1", 1588.86, 1134.00],
+  ["TopMetal1", 1664.46, 1134.00], ["TopMetal1", 1740.06, 1134.00], ["TopMetal1", 1815.66, 1134.00], ["TopMetal1", 1891.26, 1134.00],
+  ["TopMetal1", 1966.86, 1134.00], ["TopMetal1", 2042.46, 1134.00], ["TopMetal1", 2118.06, 1134.00], ["TopMetal1", 2193.66, 1134.00],
+  ["TopMetal1", 76.86, 1285.20], ["TopMetal1", 152.46, 1285.20], ["TopMetal1", 228.06, 1285.20], ["TopMetal1", 303.66, 1285.20],
+  ["TopMetal1", 379.26, 1285.20], ["TopMetal1", 454.86, 1285.20], ["TopMetal1", 530.46, 1285.20], ["TopMetal1", 606.06, 1285.20],
+  ["TopMetal1", 681.66, 1285.20], ["TopMetal1", 757.26, 1285.20], ["TopMetal1", 832.86, 1285.20], ["TopMetal1", 908.46, 1285.20],
+  ["TopMetal1", 984.06, 1285.20], ["TopMetal1", 1059.66, 1285.20], ["TopMetal1", 1135.26, 1285.20], ["TopMetal1", 1210.86, 1285.20],
+  ["TopMetal1", 1286.46, 1285.20], ["TopMetal1", 1362.06, 1285.20], ["TopMetal1", 1437.66, 1285.20], ["TopMetal1", 1513.26, 1285.20],
+  ["TopMetal1", 1588.86, 1285.20], ["TopMetal1", 1664.46, 1285.20], ["TopMetal1", 1740.06, 1285.20], ["TopMetal1", 1815.66, 1285.20],
+  ["TopMetal1", 1891.26, 1285.20], ["TopMetal1", 1966.86, 1285.20], ["TopMetal1", 2042.46, 1285.20], ["TopMetal1", 2118.06, 1285.20],
+  ["TopMetal1", 2193.66, 1285.20], ["TopMetal1", 76.86, 1436.40], ["TopMetal1", 152.46, 1436.40], ["TopMetal1", 228.06, 1436.40],
+  ["TopMetal1", 303.66, 1436.40], ["TopMetal1", 379.26, 1436.40], ["TopMetal1", 454.86, 1436.40], ["TopMetal1", 530.46, 1436.40],
+  ["TopMetal1", 606.06, 1436.40], ["TopMetal1", 681.66, 1436.40], ["TopMetal1", 757.26, 1436.40], ["TopMetal1", 832.86, 1436.40],
+  ["TopMetal1", 908.46, 1436.40], ["TopMetal1", 984.06, 1436.40], ["TopMetal1", 1059.66, 1436.40], ["TopMetal1", 1135.26, 1436.40],
+  ["TopMetal1", 1210.86, 1436.40], ["TopMetal1", 1286.46, 1436.40], ["TopMetal1", 1362.06, 1436.40], ["TopMetal1", 1437.66, 1436.40],
+  ["TopMetal1", 1513.26, 1436.40], ["TopMetal1", 1588.86, 1436.40], ["TopMetal1", 1664.46, 1436.40], ["TopMetal1", 1740.06, 1436.40],
+  ["TopMetal1", 1815.66, 1436.40], ["TopMetal1", 1891.26, 1436.40], ["TopMetal1", 1966.86, 1436.40], ["TopMetal1", 2042.46, 1436.40],
+  ["TopMetal1", 2118.06, 1436.40], ["TopMetal1", 2193.66, 1436.40], ["TopMetal1", 76.86, 1587.60], ["TopMetal1", 152.46, 1587.60],
+  ["TopMetal1", 228.06, 1587.60], ["TopMetal1", 303.66, 1587.60], ["TopMetal1", 379.26, 1587.60], ["TopMetal1", 454.86, 1587.60],
+  ["TopMetal1", 530.46, 1587.60], ["TopMetal1", 606.06, 1587.60], ["TopMetal1", 681.66, 1587.60], ["TopMetal1", 757.26, 1587.60],
+  ["TopMetal1", 832.86, 1587.60], ["TopMetal1", 908.46, 1587.60], ["TopMetal1", 984.06, 1587.60], ["TopMetal1", 1059.66, 1587.60],
+  ["TopMetal1", 1135.26, 1587.60], ["TopMetal1", 1210.86, 1587.60], ["TopMetal1", 1286.46, 1587.60], ["TopMetal1", 1362.06, 1587.60],
+  ["TopMetal1", 1437.66, 1587.60], ["TopMetal1", 1513.26, 1587.60], ["TopMetal1", 1588.86, 1587.60], ["TopMetal1", 1664.46, 1587.60],
+  ["TopMetal1", 1740.06, 1587.60], ["TopMetal1", 1815.66, 1587.60], ["TopMetal1", 1891.26, 1587.60], ["TopMetal1", 1966.86, 1587.60],
+  ["TopMetal1", 2042.46, 1587.60], ["TopMetal1", 2118.06, 1587.60], ["TopMetal1", 2193.66, 1587.60], ["TopMetal1", 76.86, 1738.80],
+  ["TopMetal1", 152.46, 1738.80], ["TopMetal1", 228.06, 1738.80], ["TopMetal1", 303.66, 1738.80], ["TopMetal1", 379.26, 1738.80],
+  ["TopMetal1", 454.86, 1738.80], ["TopMetal1", 530.46, 1738.80], ["TopMetal1", 606.06, 1738.80], ["TopMetal1", 681.66, 1738.80],
+  ["TopMetal1", 757.26, 1738.80], ["TopMetal1", 832.86, 1738.80], ["TopMetal1", 908.46, 1738.80], ["TopMetal1", 984.06, 1738.80],
+  ["TopMetal1", 1059.66, 1738.80], ["TopMetal1", 1135.26, 1738.80], ["TopMetal1", 1210.86, 1738.80], ["TopMetal1", 1286.46, 1738.80],
+  ["TopMetal1", 1362.06, 1738.80], ["TopMetal1", 1437.66, 1738.80], ["TopMetal1", 1513.26, 1738.80], ["TopMetal1", 1588.86, 1738.80],
+  ["TopMetal1", 1664.46, 1738.80], ["TopMetal1", 1740.06, 1738.80], ["TopMetal1", 1815.66, 1738.80], ["TopMetal1", 1891.26, 1738.80],
+  ["TopMetal1", 1966.86, 1738.80], ["TopMetal1", 2042.46, 1738.80], ["TopMetal1", 2118.06, 1738.80], ["TopMetal1", 2193.66, 1738.80],
 ]
 sources.VSS = [
+  ["TopMetal1", 39.06, 151.20], ["TopMetal1", 114.66, 151.20], ["TopMetal1", 190.26, 151.20], ["TopMetal1", 265.86, 151.20],
+  ["TopMetal1", 341.46, 151.20], ["TopMetal1", 417.06, 151.20], ["TopMetal1", 492.66, 151.20], ["TopMetal1", 568.26, 151.20],
+  ["TopMetal1", 643.86, 151.20], ["TopMetal1", 719.46, 151.20], ["TopMetal1", 795.06, 151.20], ["TopMetal1", 870.66, 151.20],
+  ["TopMetal1", 946.26, 151.20], ["TopMetal1", 1021.86, 151.20], ["TopMetal1", 1097.46, 151.20], ["TopMetal1", 1173.06, 151.20],
+  ["TopMetal1", 1248.66, 151.20], ["TopMetal1", 1324.26, 151.20], ["TopMetal1", 1399.86, 151.20], ["TopMetal1", 1475.46, 151.20],
+  ["TopMetal1", 1551.06, 151.20], ["TopMetal1", 1626.66, 151.20], ["TopMetal1", 1702.26, 151.20], ["TopMetal1", 1777.86, 151.20],
+  ["TopMetal1", 1853.46, 151.20], ["TopMetal1", 1929.06, 151.20], ["TopMetal1", 2004.66, 151.20], ["TopMetal1", 2080.26, 151.20],
+  ["TopMetal1", 2155.86, 151.20], ["TopMetal1", 2231.46, 151.20], ["TopMetal1", 39.06, 302.40], ["TopMetal1", 114.66, 302.40],
+  ["TopMetal1", 190.26, 302.40], ["TopMetal1", 265.86, 302.40], ["TopMetal1", 341.46, 302.40], ["TopMetal1", 417.06, 302.40],
+  ["TopMetal1", 492.66, 302.40], ["TopMetal1", 568.26, 302.40], ["TopMetal1", 643.86, 302.40], ["TopMetal1", 719.46, 302.40],
+  ["TopMetal1", 795.06, 302.40], ["TopMetal1", 870.66, 302.40], ["TopMetal1", 946.26, 302.40], ["TopMetal1", 1021.86, 302.40],
+  ["TopMetal1", 1097.46, 302.40], ["TopMetal1", 1173.06, 302.40], ["TopMetal1", 1248.66, 302.40], ["TopMetal1", 1324.26, 302.40],
+  ["TopMetal1", 1399.86, 302.40], ["TopMetal1", 1475.46, 302.40], ["TopMetal1", 1551.06, 302.40], ["TopMetal1", 1626.66, 302.40],
+  ["TopMetal1", 1702.26, 302.40], ["TopMetal1", 1777.86, 302.40], ["TopMetal1", 1853.46, 302.40], ["TopMetal1", 1929.06, 302.40],
+  ["TopMetal1", 2004.66, 302.40], ["TopMetal1", 2080.26, 302.40], ["TopMetal1", 2155.86, 302.40], ["TopMetal1", 2231.46, 302.40],
+  ["TopMetal1", 39.06, 453.60], ["TopMetal1", 114.66, 453.60], ["TopMetal1", 190.26, 453.60], ["TopMetal1", 265.86, 453.60],
+  ["TopMetal1", 341.46, 453.60], ["TopMetal1", 417.06, 453.60], ["TopMetal1", 492.66, 453.60], ["TopMetal1", 568.26, 453.60],
+  ["TopMetal1", 643.86, 453.60], ["TopMetal1", 719.46, 453.60], ["TopMetal1", 795.06, 453.60], ["TopMetal1", 870.66, 453.60],
+  ["TopMetal1", 946.26, 453.60], ["TopMetal1", 1021.86, 453.60], ["TopMetal1", 1097.46, 453.60], ["TopMetal1", 1173.06, 453.60],
+  ["TopMetal1", 1248.66, 453.60], ["TopMetal1", 1324.26, 453.60], ["TopMetal1", 1399.86, 453.60], ["TopMetal1", 1475.46, 453.60],
+  ["TopMetal1", 1551.06, 453.60], ["TopMetal1", 1626.66, 453.60], ["TopMetal1", 1702.26, 453.60], ["TopMetal1", 1777.86, 453.60],
+  ["TopMetal1", 1853.46, 453.60], ["TopMetal1", 1929.06, 453.60], ["TopMetal1", 2004.66, 453.60], ["TopMetal1", 2080.26, 453.60],
+  ["TopMetal1", 2155.86, 453.60], ["TopMetal1", 2231.46, 453.60], ["TopMetal1", 39.06, 604.80], ["TopMetal1", 114.66, 604.80],
+  ["TopMetal1", 190.26, 604.80], ["TopMetal1", 265.86, 604.80], ["TopMetal1", 341.46, 604.80], ["TopMetal1", 417.06, 604.80],
+  ["TopMetal1", 492.66, 604.80], ["TopMetal1", 568.26, 604.80], ["TopMetal1", 643.86, 604.80], ["TopMetal1", 719.46, 604.80],
+  ["TopMetal1", 795.06, 604.80], ["TopMetal1", 870.66, 604.80], ["TopMetal1", 946.26, 604.80], ["TopMetal1", 1021.86, 604.80],
+  ["TopMetal1", 1097.46, 604.80], ["TopMetal1", 1173.06, 604.80], ["TopMetal1", 1248.66, 604.80], ["TopMetal1", 1324.26, 604.80],
+  ["TopMetal1", 1399.86, 604.80], ["TopMetal1", 1475.46, 604.80], ["TopMetal1", 1551.06, 604.80], ["TopMetal1", 1626.66, 604.80],
+  ["TopMetal1", 1702.26, 604.80], ["TopMetal1", 1777.86, 604.80], ["TopMetal1", 1853.46, 604.80], ["TopMetal1", 1929.06, 604.80],
+  ["TopMetal1", 2004.66, 604.80], ["TopMetal1", 2080.26, 604.80], ["TopMetal1", 2155.86, 604.80], ["TopMetal1", 2231.46, 604.80],
+  ["TopMetal1", 39.06, 756.00], ["TopMetal1", 114.66, 756.00], ["TopMetal1", 190.26, 756.00], ["TopMetal1", 265.86, 756.00],
+  ["TopMetal1", 341.46, 756.00], ["TopMetal1", 417.06, 756.00], ["TopMetal1", 492.66, 756.00], ["TopMetal1", 568.26, 756.00],
+  ["TopMetal1", 643.86, 756.00], ["TopMetal1", 719.46, 756.00], ["TopMetal1", 795.06, 756.00], ["TopMetal1", 870.66, 756.00],
+  ["TopMetal1", 946.26, 756.00], ["TopMetal1", 1021.86, 756.00], ["TopMetal1", 1097.46, 756.00], ["TopMetal1", 1173.06, 756.00],
+  ["TopMetal1", 1248.66, 756.00], ["TopMetal1", 1324.26, 756.00], ["TopMetal1", 1399.86, 756.00], ["TopMetal1", 1475.46, 756.00],
+  ["TopMetal1", 1551.06, 756.00], ["TopMetal1", 1626.66, 756.00], ["TopMetal1", 1702.26, 756.00], ["TopMetal1", 1777.86, 756.00],
+  ["TopMetal1", 1853.46, 756.00], ["TopMetal1", 1929.06, 756.00], ["TopMetal1", 2004.66, 756.00], ["TopMetal1", 2080.26, 756.00],
+  ["TopMetal1", 2155.86, 756.00], ["TopMetal1", 2231.46, 756.00], ["TopMetal1", 39.06, 907.20], ["TopMetal1", 114.66, 907.20],
+  ["TopMetal1", 190.26, 907.20], ["TopMetal1", 265.86, 907.20], ["TopMetal1", 341.46, 907.20], ["TopMetal1", 417.06, 907.20],
+  ["TopMetal1", 492.66, 907.20], ["TopMetal1", 568.26, 907.20], ["TopMetal1", 643.86, 907.20], ["TopMetal1", 719.46, 907.20],
+  ["TopMetal1", 795.06, 907.20], ["TopMetal1", 870.66, 907.20], ["TopMetal1", 946.26, 907.20], ["TopMetal1", 1021.86, 907.20],
+  ["TopMetal1", 1097.46, 907.20], ["TopMetal1", 1173.06, 907.20], ["TopMetal1", 1248.66, 907.20], ["TopMetal1", 1324.26, 907.20],
+  ["TopMetal1", 1399.86, 907.20], ["TopMetal1", 1475.46, 907.20], ["TopMetal1", 1551.06, 907.20], ["TopMetal1", 1626.66, 907.20],
+  ["TopMetal1", 1702.26, 907.20], ["TopMetal1", 1777.86, 907.20], ["TopMetal1", 1853.46, 907.20], ["TopMetal1", 1929.06, 907.20],
+  ["TopMetal1", 2004.66, 907.20], ["TopMetal1", 2080.26, 907.20], ["TopMetal1", 2155.86, 907.20], ["TopMetal1", 2231.46, 907.20],
+  ["TopMetal1", 39.06, 1058.40], ["TopMetal1", 114.66, 1058.40], ["TopMetal1", 190.26, 1058.40], ["TopMetal1", 265.86, 1058.40],
+  ["TopMetal1", 341.46, 1058.40], ["TopMetal1", 417.06, 1058.40], ["TopMetal1", 492.66, 1058.40], ["TopMetal1", 568.26, 1058.40],
+  ["TopMetal1", 643.86, 1058.40], ["TopMetal1", 719.46, 1058.40], ["TopMetal1", 795.06, 1058.40], ["TopMetal1", 870.66, 1058.40],
+  ["TopMetal1", 946.26, 1058.40], ["TopMetal1", 1021.86, 1058.40], ["TopMetal1", 1097.46, 1058.40], ["TopMetal1", 1173.06, 1058.40],
+  ["TopMetal1", 1248.66, 1058.40], ["TopMetal1", 1324.26, 1058.40], ["TopMetal1", 1399.86, 1058.40], ["TopMetal1", 1475.46, 1058.40],
+  ["TopMetal1", 1551.06, 1058.40], ["TopMetal1", 1626.66, 1058.40], ["TopMetal1", 1702.26, 1058.40], ["TopMetal1", 1777.86, 1058.40],
+  ["TopMetal1", 1853.46, 1058.40], ["TopMetal1", 1929.06, 1058.40], ["TopMetal1", 2004.66, 1058.40], ["TopMetal1", 2080.26, 1058.40],
+  ["TopMetal1", 2155.86, 1058.40], ["TopMetal1", 2231.46, 1058.40], ["TopMetal1", 39.06, 1209.60], ["TopMetal1", 114.66, 1209.60],
+  ["TopMetal1", 190.26, 1209.60], ["TopMetal1", 265.86, 1209.60], ["TopMetal1", 341.46, 1209.60], ["TopMetal1", 417.06, 1209.60],
+  ["TopMetal1", 492.66, 1209.60], ["TopMetal1", 568.26, 1209.60], ["TopMetal1", 643.86, 1209.60], ["TopMetal1", 719.46, 1209.60],
+  ["TopMetal1", 795.06, 1209.60], ["TopMetal1", 870.66, 1209.60], ["TopMetal1", 946.26, 1209.60], ["TopMetal1", 1021.86, 1209.60],
+  ["TopMetal1", 1097.46, 1209.60], ["TopMetal1", 1173.06, 1209.60], ["TopMetal1", 1248.66, 1209.60], ["TopMetal1", 1324.26, 1209.60],
+  ["TopMetal1", 1399.86, 1209.60], ["TopMetal1", 1475.46, 1209.60], ["TopMetal1", 1551.06, 1209.60], ["TopMetal1", 1626.66, 1209.60],
+  ["TopMetal1", 1702.26, 1209.60], ["TopMetal1", 1777.86, 1209.60], ["TopMetal1", 1853.46, 1209.60], ["TopMetal1", 1929.06, 1209.60],
+  ["TopMetal1", 2004.66, 1209.60], ["TopMetal1", 2080.26, 1209.60], ["TopMetal1", 2155.86, 1209.60], ["TopMetal1", 2231.46, 1209.60],
+  ["TopMetal1", 39.06, 1360.80], ["TopMetal1", 114.66, 1360.80], ["TopMetal1", 190.26, 1360.80], ["TopMetal1", 265.86, 1360.80],
+  ["TopMetal1", 341.46, 1360.80], ["TopMetal1", 417.06, 1360.80], ["TopMetal1", 492.66, 1360.80], ["TopMetal1", 568.26, 1360.80],
+  ["TopMetal1", 643.86, 1360.80], ["TopMetal1", 719.46, 1360.80], ["TopMetal1", 795.06, 1360.80], ["TopMetal1", 870.66, 1360.80],
+  ["TopMetal1", 946.26, 1360.80], ["TopMetal1", 1021.86, 1360.80], ["TopMetal1", 1097.46, 1360.80], ["TopMetal1", 1173.06, 1360.80],
+  ["TopMetal1", 1248.66, 1360.80], ["TopMetal1", 1324.26, 1360.80], ["TopMetal1", 1399.86, 1360.80], ["TopMetal1", 1475.46, 1360.80],
+  ["TopMetal1", 1551.06, 1360.80], ["TopMetal1", 1626.66, 1360.80], ["TopMetal1", 1702.26, 1360.80], ["TopMetal1", 1777.86, 1360.80],
+  ["TopMetal1", 1853.46, 1360.80], ["TopMetal1", 1929.06, 1360.80], ["TopMetal1", 2004.66, 1360.80], ["TopMetal1", 2080.26, 1360.80],
+  ["TopMetal1", 2155.86, 1360.80], ["TopMetal1", 2231.46, 1360.80], ["TopMetal1", 39.06, 1512.00], ["TopMetal1", 114.66, 1512.00],
+  ["TopMetal1", 190.26, 1512.00], ["TopMetal1", 265.86, 1512.00], ["TopMetal1", 341.46, 1512.00], ["TopMetal1", 417.06, 1512.00],
+  ["TopMetal1", 492.66, 1512.00], ["TopMetal1", 568.26, 1512.00], ["TopMetal1", 643.86, 1512.00], ["TopMetal1", 719.46, 1512.00],
+  ["TopMetal1", 795.06, 1512.00], ["TopMetal1", 870.66, 1512.00], ["TopMetal1", 946.26, 1512.00], ["TopMetal1", 1021.86, 1512.00],
+  ["TopMetal1", 1097.46, 1512.00], ["TopMetal1", 1173.06, 1512.00], ["TopMetal1", 1248.66, 1512.00], ["TopMetal1", 1324.26, 1512.00],
+  ["TopMetal1", 1399.86, 1512.00], ["TopMetal1", 1475.46, 1512.00], ["TopMetal1", 1551.06, 1512.00], ["TopMetal1", 1626.66, 1512.00],
+  ["TopMetal1", 1702.26, 1512.00], ["TopMetal1", 1777.86, 1512.00], ["TopMetal1", 1853.46, 1512.00], ["TopMetal1", 1929.06, 1512.00],
+  ["TopMetal1", 2004.66, 1512.00], ["TopMetal1", 2080.26, 1512.00], ["TopMetal1", 2155.86, 1512.00], ["TopMetal1", 2231.46, 1512.00],
+  ["TopMetal1", 39.06, 1663.20], ["TopMetal1", 114.66, 1663.20], ["TopMetal1", 190.26, 1663.20], ["TopMetal1", 265.86, 1663.20],
+  ["TopMetal1", 341.46, 1663.20], ["TopMetal1", 417.06, 1663.20], ["TopMetal1", 492.66, 1663.20], ["TopMetal1", 568.26, 1663.20],
+  ["TopMetal1", 643.86, 1663.20], ["TopMetal1", 719.46, 1663.20], ["TopMetal1", 795.06, 1663.20], ["TopMetal1", 870.66, 1663.20],
+  ["TopMetal1", 946.26, 1663.20], ["TopMetal1", 1021.86, 1663.20], ["TopMetal1", 1097.46, 1663.20], ["TopMetal1", 1173.06, 1663.20],
+  ["TopMetal1", 1248.66, 1663.20], ["TopMetal1", 1324.26, 1663.20], ["TopMetal1", 1399.86, 1663.20], ["TopMetal1", 1475.46, 1663.20],
+  ["TopMetal1", 1551.06, 1663.20], ["TopMetal1", 1626.66, 1663.20], ["TopMetal1", 1702.26, 1663.20], ["TopMetal1", 1777.86, 1663.20],
+  ["TopMetal1", 1853.46, 1663.20], ["TopMetal1", 1929.06, 1663.20], ["TopMetal1", 2004.66, 1663.20], ["TopMetal1", 2080.26, 1663.20],
+  ["TopMetal1", 2155.86, 1663.20], ["TopMetal1", 2231.46, 1663.20],
 ]
 
 # MACROS
