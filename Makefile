@@ -243,12 +243,12 @@ utilization: $(CHECK_STAGE)
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
 
 # SIGN-OFF
-# The revisions named in SIGNOFF_CONFIGS (all five unless told) are built and judged, and every check runs
+# The revisions named in SIGNOFF_CONFIGS (all six unless told) are built and judged, and every check runs
 # even after one has failed. The summary lists each step with its outcome and each configuration with its
 # verdict, and the target fails if anything failed. A release passes SIGNOFF_FLAGS=--release.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS ?= base eco a1 lp s125
+SIGNOFF_CONFIGS ?= base eco a1 lp s125 cr
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 SIGNOFF_NAMES := $(patsubst %,sardinia_fac_%,$(filter-out base,$(SIGNOFF_CONFIGS))) $(if $(filter base,$(SIGNOFF_CONFIGS)),sardinia_fac)
 ECO_ODB := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/eco/6_final.odb
@@ -305,6 +305,19 @@ signoff: $(if $(filter base eco a1,$(SIGNOFF_CONFIGS)),$(STAMPS)/final.$(FINAL_K
 	    step "s125: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
 	  done; \
 	  step "s125: make decap-budget" $(MAKE) --no-print-directory decap-budget $(S125_CHECK_ARGS) THREADS=$(THREADS);; \
+	esac; \
+	case " $(SIGNOFF_CONFIGS) " in *" cr "*) \
+	  for target in $(CR_SIGNOFF_STEPS); do \
+	    step "cr: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
+	  done; \
+	  for target in xcheck scan-flush floorplan-final utilization clock-report; do \
+	    step "cr: make $$target" $(MAKE) --no-print-directory $$target $(CR_CHECK_ARGS) THREADS=$(THREADS); \
+	  done; \
+	  step "cr: signoff run sardinia_fac_cr" signoff run signoff/sardinia_fac_cr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	  for target in $(CR_AFTER_SIGNOFF_STEPS); do \
+	    step "cr: make $$target" $(MAKE) --no-print-directory $$target THREADS=$(THREADS); \
+	  done; \
+	  step "cr: make decap-budget" $(MAKE) --no-print-directory decap-budget $(CR_CHECK_ARGS) THREADS=$(THREADS);; \
 	esac; \
 	$(if $(and $(filter base,$(SIGNOFF_CONFIGS)),$(filter eco,$(SIGNOFF_CONFIGS)),$(filter a1,$(SIGNOFF_CONFIGS))), \
 	  step "views: make views-release-compare" $(MAKE) --no-print-directory views-release-compare THREADS=$(THREADS);) \

@@ -6,8 +6,18 @@ CR_CHECK_ARGS := CHECK_RESULTS=$(CR_RESULTS)/ CHECK_STAGE=$(CR_STAMPS)/final.$(C
   CHECK_FLOORPLAN=$(CR_RESULTS)/2_floorplan.def SCAN_FLUSH_ODB=$(CR_ODB) SCAN_STITCH_LOG=$(CR_LOGS)/3_1_place_gp_skip_io.log \
   DECAP_POWER=$(BUILD)/signoff/sardinia_fac_cr/power/instances.tsv DECAP_PERIOD=$(CR_PERIOD) \
   CHECK_SETTINGS=$(CR_CONFIG) CHECK_SETTINGS_ARGS="CR_ARRANGEMENT=$(CR_ARRANGEMENT) CR_VARIANT=$(CR_VARIANT)"
-CR_SIGNOFF_STEPS := cr cr-floorplan-check
-CR_AFTER_SIGNOFF_STEPS := cr-views cr-power-sources cr-ir-sparse
+CR_SIGNOFF_STEPS := cr cr-place-checks cr-floorplan-check cr-outline-negative
+CR_AFTER_SIGNOFF_STEPS := cr-views cr-power-sources cr-ir-sparse cr-density
+
+# CHECKS OF THE PLACED DESIGN
+# As for the base: unconstrained endpoints, constraints that match nothing, macros and supplies, and placed
+# timing at cr's period.
+.PHONY: cr-place-checks
+cr-place-checks: $(CR_STAMPS)/place.$(CR_PLACE_KEY)
+	ODB_FILE=$(CR_RESULTS)/3_place.odb SDC_FILE=constraints/func.sdc PERIOD=$(CR_PERIOD) $(PNR_CMD) flow/checks.tcl \
+	  > $(CR_REPORTS)/checks.log 2>&1 || { grep -E "^FAIL|Error" $(CR_REPORTS)/checks.log; exit 1; }
+	grep -E '^(FAIL |flow checks passed)' $(CR_REPORTS)/checks.log
+	grep -E '^(period|worst|corner)' $(CR_REPORTS)/timing_place.rpt
 
 # FLOORPLAN AND SCAN CHAINS AT PLACEMENT
 .PHONY: cr-floorplan-check cr-power-sources cr-ir-sparse cr-views cr-picture cr-density cr-checks
