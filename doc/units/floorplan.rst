@@ -390,3 +390,66 @@ legalized placement, and the repairs that follow then rebuilt this cone with wea
 Cells, spare cells and macros take 54.1 % of the core after routing (``make utilization``), against 52.9 %
 at the floorplan. The trees and 1,561 hold buffers were partly offset by the downsizing of the repair
 steps, and the spare cells add 0.4 points.
+
+Cost-reduced derivative
+-----------------------
+
+The cost-reduced derivative cr is the frozen RTL synthesized at 8.474 ns and laid out again in a chip of the
+same family that gives the block a smaller slot: a 1.25:1 rectangle, long side west to east, of at most
+4,110,000 um2 of die. Its settings are cr/config.mk, which takes the base's flow and sets its own outline,
+rows, pins, spare grid and bars.
+
+Outline. The base's margins of 42 sites and 6 rows around a core of 4,645 sites by 467 rows give a die of
+2,269.92 x 1,810.62 um (4,109,963 um2, 1.2537:1) and a core of 2,229.60 x 1,765.26 um (3,935,824 um2).
+Macros (1,312,675 um2) and the netlist's cells at the floorplan (1,054,379 um2, scan flops and ties
+included) fill 60.1 % of that core, against the base's 52.9 %. cr's own bars are therefore 60 +- 2 % at the
+floorplan and at most 65 % routed, the most that still leaves free rows for a droop of 10 % (design review,
+CR-1). The base's bars stay for the base and its revisions.
+
+Rows. Two arrangements were taken through placement and global route (run record "Cost-reduced
+derivative"), and the base's four rows, narrowed, were kept:
+
+::
+
+                    north, AXI over the east channel
+     +-----------------------------------------------------------+
+     |w | row N   R0   cm0_fg  cm1_fg  gr_fg               | east |
+     |  |------------- upper band: estimator, 405.84 um ---|      |
+     |  | row C1  MX   cm0_bg  cm1_bg  gr_bg               |      |
+     |  | row C2  R0   gdl_fg  gdl_bg                             |
+     |  |------ lower band: acquisition, FAC, Viterbi, 590.28 um -|
+     |  | row S   MX   trp_fg  trp_bg  vit                        |
+     +-----------------------------------------------------------+
+                    south, clock, reset and test
+
+- West channel 88.32 um and east channel 115.68 um, with 20 um gaps in each row, so that rows N and C1
+  (1,985.60 um of macros) span the core between the channels. The channels hold 204 um together against the
+  base's 637.68 um; their logic (about 96,000 um2 west and 126,000 um2 east in the base) goes to the ends of
+  the bands, which are 102.06 um deeper than the base's.
+- The 27 rows that the taller core adds go 15 to the estimator's band and 12 to the lower band. Each band
+  keeps the base's place on the 3.78 um row grid from its macro row, so every SRAM keeps the base's well
+  spacing to the cell row beside it (rule NW.b1): row phases of 1.44, 1.50, 2.94 and 0.00 um for rows N,
+  C1, C2 and S, as in the base.
+- The macro script (``cr/flow/macros.tcl``) places the rows from ``FLOORPLAN_ROWS`` and
+  ``FLOORPLAN_SPACES``, finds each SRAM by its master and its wrapper's name, and stops when the rows and
+  spaces do not fill the core's height or a row leaves the core. The base's blockage script serves
+  unchanged: hard blockages in the row gaps and in the C1/C2 seam, partial ones at the gaps' mouths, nothing
+  else.
+
+Pins (``cr/flow/pins.tcl``). The base's edges and layers by group, each bus in bit order from bit 0,
+south to north or west to east, each group one contiguous run: samples centred on the lower band, corrections
+between the bands and cells on the upper band, on the west edge at 2.52 um; FAC outputs on the lower band and
+MSC outputs on the upper band, on the east edge at 2.52 um; the 108 AXI pins north at 0.96 um and the 36
+clock, reset and test pins south at 1.92 um, both centred over the east channel. The integration notes give
+every pin's place.
+
+Grid. The base's grid serves the slot unchanged: on this core its 30 TopMetal1 straps at 75.6 um stand 18.9
+um inside the west edge and 18.3 um inside the east one, two straps under each 151.2 um pitch of the chip's
+TopMetal2 rails. The rails cross at 12 VDD and 11 VSS levels (348 and 330 feed points in
+``signoff/sardinia_fac_cr.toml``).
+
+Spare grid. The base's grid from the core's corner would put no column in the west channel and no line in
+the top 190 um of the core (design review, CR-3). cr's grid takes its points from the floorplan: ten columns
+from the middle of the west channel (64.32 um) to the middle of the east channel (2,191.92 um) at 236.40 um,
+and twelve lines from 75 um inside the south edge to 75 um inside the north edge at 146.84 um
+(``SPARE_GRID_X``, ``SPARE_GRID_Y``). 83 groups fit; the check asks for 75.
