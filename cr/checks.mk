@@ -6,7 +6,7 @@ CR_CHECK_ARGS := CHECK_RESULTS=$(CR_RESULTS)/ CHECK_STAGE=$(CR_STAMPS)/final.$(C
   CHECK_FLOORPLAN=$(CR_RESULTS)/2_floorplan.def SCAN_FLUSH_ODB=$(CR_ODB) SCAN_STITCH_LOG=$(CR_LOGS)/3_1_place_gp_skip_io.log \
   DECAP_POWER=$(BUILD)/signoff/sardinia_fac_cr/power/instances.tsv DECAP_PERIOD=$(CR_PERIOD) \
   CHECK_SETTINGS=$(CR_CONFIG) CHECK_SETTINGS_ARGS="CR_ARRANGEMENT=$(CR_ARRANGEMENT) CR_VARIANT=$(CR_VARIANT)"
-CR_SIGNOFF_STEPS := cr cr-place-checks cr-floorplan-check cr-outline-negative
+CR_SIGNOFF_STEPS := cr cr-place-checks cr-floorplan-check cr-outline-negative cr-pin-table-check
 CR_AFTER_SIGNOFF_STEPS := cr-views cr-power-sources cr-ir-sparse cr-density
 
 # CHECKS OF THE PLACED DESIGN
@@ -71,6 +71,28 @@ cr-checks: $(CR_STAMPS)/final.$(CR_FINAL_KEY)
 	for target in xcheck scan-flush floorplan-final utilization clock-report; do \
 	  $(MAKE) --no-print-directory $$target $(CR_CHECK_ARGS) THREADS=$(THREADS) || exit 1; \
 	done
+
+# PIN TABLE
+# doc/cr_pins.rst lists every signal pin of cr's routed layout for the integration notes. cr-pin-table
+# writes it again from cr's DEF, and cr-pin-table-check fails when the committed table is not what the
+# generator writes from that DEF. CR_PIN_TABLE_STAGE may be set empty to read a DEF that is already there.
+CR_PIN_DEF ?= $(CR_RESULTS)/6_final.def
+CR_PIN_TABLE := doc/cr_pins.rst
+CR_PIN_TABLE_STAGE ?= $(CR_STAMPS)/final.$(CR_FINAL_KEY)
+CR_PIN_TABLE_ARGS = --def $(CR_PIN_DEF) --title "Pins of the cost-reduced derivative" \
+  --command "make cr-pin-table" --source "cr's routed layout"
+.PHONY: cr-pin-table cr-pin-table-check
+cr-pin-table: $(CR_PIN_TABLE_STAGE)
+	python3 scripts/pin_table.py $(CR_PIN_TABLE_ARGS) --output $(CR_PIN_TABLE)
+
+cr-pin-table-check: $(CR_PIN_TABLE_STAGE)
+	mkdir -p $(CR_DIR)/pin_table
+	python3 scripts/pin_table.py $(CR_PIN_TABLE_ARGS) --output $(CR_DIR)/pin_table/cr_pins.rst
+	diff -u $(CR_PIN_TABLE) $(CR_DIR)/pin_table/cr_pins.rst | head -20; \
+	  cmp -s $(CR_PIN_TABLE) $(CR_DIR)/pin_table/cr_pins.rst \
+	  || { echo "CR PIN TABLE FAIL: $(CR_PIN_TABLE) is not the table of $(CR_PIN_DEF)"; exit 1; }
+	@echo "CR PIN TABLE PASS: $(CR_PIN_TABLE) holds the $$(grep -c '^``' $(CR_PIN_TABLE)) signal pins of $(CR_PIN_DEF)"
+
 # CHECKS ON ANOTHER OUTLINE
 # The five checks that read an outline run with the base's settings on cr's layout, and each must stop on
 # the die or core that it finds there. Any stage's DEF and database will do, the floorplan's as well

@@ -241,6 +241,139 @@ and the LEF's antenna figures differ throughout, while the LEF's pins and obstru
 balanced to the base's insertion must balance again to s125's views, 0.14 ns earlier on core_clk at the
 slow corner. The figures come from s125's whole sign-off (runs/speed_grade.rst).
 
+Cost-reduced derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+cr is the frozen RTL synthesized again at 8.474 ns and laid out again for a cost-reduced chip of the same
+family, whose slot is a 1.25:1 rectangle of at most 4,110,000 um2, long side west to east (run record
+"Cost-reduced derivative in a 1.25:1 slot", and the floorplan notes, "Cost-reduced derivative"). The ``ID``
+(0x5346_0100), modes, resets, latency (26 cycles) and throughput (one cell every two core cycles) are the
+base's, and it runs at the ECO revision's clocks. It does not fit the base's slot, because the outline,
+every pin's place, the straps and the feed points are its own. The figures below come from cr's whole
+sign-off (verdict PASS), its routed layout and its views, as each says. What differs for the chip:
+
+==============================  ======================================================================
+Figure                          cr
+==============================  ======================================================================
+die                             2,269.92 x 1,810.62 um, 4,109,963 um2, 1.2537:1 (base 2,733.60 x
+                                1,708.56 um)
+core                            2,229.60 x 1,765.26 um from (20.16, 22.68) um, the base's margins of 42
+                                sites and 6 rows
+core_clk, axi_clk               8.474 ns and 16.948 ns, from the same PLL as in the base
+scan shift                      40 ns on both clock ports
+stream inputs (smp, fft)        3.390 ns of 8.474 ns for the chip (40 %)
+MSC and FAC outputs             3.813 ns (45 %)
+correction outputs (corr)       4.661 ns (55 %)
+AXI inputs and outputs          8.474 ns of the 16.948 ns AXI period (50 %)
+scan ports in func mode         inputs 3.390 ns and outputs 3.813 ns, in shift 10 ns of 40 ns
+setup and hold slack            +0.417 ns setup (slow corner), +0.068 ns hold (fast corner), at 8.474 ns
+                                (ECO +0.157 and +0.064 ns)
+power, sustained workload       55.8 mW at 8.474 ns (ECO 56.5 mW at 8.474 ns, base 54.3 mW at 8.81 ns)
+==============================  ======================================================================
+
+The outline is that of cr's routed layout. The port budgets are the limits of cr's sign-off, which cr's
+views carry in their constraints. Slack and power are the figures of cr's sign-off, the power at the typical
+corner in the workload run at 8.474 ns.
+
+Pins
+^^^^
+
+cr keeps the base's edges and layers by group, each group as one run with every bus in bit order from
+bit 0, south to north on the west and east edges and west to east on the north and south edges. Metal3 pins
+are 0.72 x 0.2 um and Metal2 pins 0.2 x 0.72 um, at the die's edge as in the base. The spans are the pin
+centres of cr's routed layout:
+
+=====  ======  ========  =====================================  ====  ==============================
+Edge   Layer   Pitch     Group                                  Pins  Span
+=====  ======  ========  =====================================  ====  ==============================
+West   Metal3  2.52 um   ``smp_*``                              34    y = 467.46 to 550.62 um
+West   Metal3  2.52 um   ``corr_*``                             50    y = 889.56 to 1,013.04 um
+West   Metal3  2.52 um   ``fft_*``                              41    y = 1,343.16 to 1,443.96 um
+East   Metal3  2.52 um   ``fac_*``                              80    y = 409.50 to 608.58 um
+East   Metal3  2.52 um   ``msc_*``                              81    y = 1,292.76 to 1,494.36 um
+North  Metal2  0.96 um   ``axi_clk``, ``axi_rst_n``,            108   x = 2,140.80 to 2,243.52 um
+                         ``s_axi_*``
+South  Metal2  1.92 um   ``core_clk``, ``core_rst_n``,          36    x = 2,158.56 to 2,225.76 um
+                         ``test_mode``, ``scan_en``,
+                         ``scan_in*``, ``scan_out*``
+=====  ======  ========  =====================================  ====  ==============================
+
+The samples are centred on the lower band, the corrections between the bands and the cells on the
+estimator's band, and the FAC and MSC outputs on the lower and upper band. The AXI and the clock, reset and
+test pins stand over the east channel, which runs from x = 2,134.08 um to the core's east edge at
+2,249.76 um. ``core_clk`` (x = 2,158.56 um, south) and ``axi_clk`` (x = 2,140.80 um, north) stay on
+opposite edges, and the chip must hold the skew between the two ports within 100 ps as for the base. Every
+pin's place is in the table of cr's pins ("Pins of the cost-reduced derivative"), which
+``make cr-pin-table`` writes from the routed DEF and ``make cr-pin-table-check`` holds to it.
+
+Power
+^^^^^
+
+cr keeps the base's grid on its core: TopMetal1 straps 3.6 um wide at 75.6 um, 29 of VDD at
+x = 76.86 + 75.6 k um (k = 0 to 28) and 30 of VSS at x = 39.06 + 75.6 k um (k = 0 to 29). The chip's
+TopMetal2 rails keep the family's pitch, one rail of each supply every 151.2 um from the die's bottom edge,
+which gives cr fewer VSS rails than VDD rails:
+
+======  ===============================  =====  ==============================
+Supply  TopMetal2 rails, block y         Rails  Feed points (straps x rails)
+======  ===============================  =====  ==============================
+VDD     75.6 + 151.2 k um, k = 0 to 11   12     348 (29 x 12)
+VSS     151.2 + 151.2 k um, k = 0 to 10  11     330 (30 x 11)
+======  ===============================  =====  ==============================
+
+The chip must place vias at every one of these crossings. cr was signed off with its IR drop fed there only
+(the power sources of cr's sign-off configuration, which ``make cr-power-sources`` holds to the
+floorplan's straps). The worst static drop in cr's sign-off is 1.31 mV on VDD (0.109 %), at an MSC output
+register by the east edge, and 0.87 mV on VSS (0.072 %), against the base's 1.28 and 0.45 mV. The 3 % limit
+is shared with the chip's grid as for the base.
+
+Clocks
+^^^^^^
+
+Insertion and port skew are read as for the base. The insertion delays are the figures of cr's sign-off,
+the port skews those of its clocks check:
+
+=========================  =====================  =====================  =====================
+Figure                     Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
+=========================  =====================  =====================  =====================
+core_clk insertion         1.720 ns               1.094 ns               0.744 ns
+core_clk port skew         0.082 ns               0.052 ns               0.031 ns
+axi_clk insertion          1.755 ns               1.108 ns               0.757 ns
+axi_clk port skew          0.005 ns               0.003 ns               0.004 ns
+=========================  =====================  =====================  =====================
+
+cr has its own trees. core_clk arrives 0.071 ns earlier than in the ECO revision at the slow corner (1.791
+ns), and axi_clk 0.036 ns after core_clk there (0.025 ns in the base). A chip balanced to the ECO revision's
+insertion must balance again to cr's views.
+
+Antennas and scan
+^^^^^^^^^^^^^^^^^
+
+The abstract of cr carries antenna figures on the same pins as the base's, with gate area on the 124
+inputs that reach a cell, diffusion area on all 268 outputs and none on the 38 inputs that reach no cell.
+The values are cr's own. Compared pin by pin with the base's abstract (views of commit 7fcab6a, database
+checksum c0d030b7), they differ on 384 of the 430 signal pins. The partial metal areas differ on all 384,
+the gate area on 69 inputs and the diffusion area on 79 outputs, and eight outputs keep every figure. Ten inputs have a diode
+inside cr (diffusion area 2.015 um2): ``s_axi_araddr[9]``, ``s_axi_awaddr[4]``, ``s_axi_awaddr[6]``,
+``s_axi_wdata[1]``, ``s_axi_wstrb[2]``, ``scan_in[0]``, ``scan_in[3]``, ``scan_in[4]``, ``scan_in[10]``
+and ``smp_q[13]``. The chip's antenna repair must read cr's abstract, not the base's.
+
+Scan keeps the 16 chains at 25 MHz. The stitch log of cr's placement gives 7,776 core_clk flops in chains 0
+to 14 (519 in chains 2, 4, 7, 9, 12 and 14, 518 in the others) and the 123 axi_clk flops in chain 15, as in
+the base, so a tester shifts 519 cycles. Chain 0 starts with the core reset synchronizer and chain 15 with
+the AXI one. The flops of each chain are ordered by their place in cr's layout, so the test patterns
+must come from cr's own netlist.
+
+Views
+^^^^^
+
+cr's views (``make cr-views``, ``build/views/cr/``) replace the ECO revision's throughout. The netlist, SPEF
+and Liberty are cr's own, and the LEF abstract has cr's outline (2,269.92 x 1,810.62 um), pins, straps and
+antenna figures, with the obstruction over the whole block on Metal1 to TopMetal1. The timing models match
+the block within 10 ps at both corners (largest difference 0.9 ps, at ``msc_valid``), with least periods at
+the slow corner of 8.071 ns for core_clk and 7.871 ns for axi_clk. These are the figures of ``make cr-views``
+on the layout of commit dad7fbb (database checksum 9a5f8410).
+
 Hand-off views
 --------------
 

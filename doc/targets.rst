@@ -24,7 +24,7 @@ overrides for that file in ``CHECK_SETTINGS_ARGS`` (``CR_ARRANGEMENT=five``).
    * - ``make cts``, ``make route``, ``make final``
      - clock trees, decap cells, routing, fill cells, GDS and GDS fill
    * - ``make signoff``
-     - rebuilds the five configurations to GDS, runs the sign-off command on each and the project's own checks, and prints a summary (``SIGNOFF_CONFIGS`` for some)
+     - rebuilds the six configurations (base, eco, a1, lp, s125 and cr) to GDS, runs the sign-off command on each and the project's own checks, and prints a summary (``SIGNOFF_CONFIGS`` for some)
    * - ``make eco``
      - the timing ECO rounds at 8.474 ns on the routed base, the ECO's GDS and the touched count
    * - ``make eco-equiv``
@@ -59,6 +59,33 @@ overrides for that file in ``CHECK_SETTINGS_ARGS`` (``CR_ARRANGEMENT=five``).
      - s125's own checks, its abstract and straps against the base's slot, power sources and the kit's density rules
    * - ``make s125-views``, ``make s125-picture``
      - s125's hand-off views and picture
+   * - ``make cr-synth``
+     - cr's synthesis of the frozen RTL from design_cr.json at 8.474 ns, netlist in build/cr/synth
+   * - ``make cr-floorplan``, ``make cr-place``, ``make cr-cts``, ``make cr-grt``, ``make cr-route``,
+       ``make cr-final`` (``make cr``)
+     - cr's layout stage by stage in its own slot (variant cr), with the ECO rounds at 8.474 ns, GDS and
+       fill in the last. A floorplan trial names the other arrangement and its own variant
+       (``CR_ARRANGEMENT=five CR_VARIANT=cr_five``)
+   * - ``make cr-place-checks``, ``make cr-floorplan-check``
+     - flow checks and placed timing at 8.474 ns on cr's placed design; the placed design held to cr's
+       floorplan, scan and spare-cell targets
+   * - ``make cr-power-sources``, ``make cr-ir-sparse``
+     - holds cr's sign-off power sources to its floorplan's straps; sign-off's IR drop with every second
+       TopMetal2 rail as a feed
+   * - ``make cr-views``, ``make cr-picture``, ``make cr-density``
+     - cr's hand-off views in build/views/cr/, its pictures and cell map, and the kit's density rules on its
+       filled GDS (any failing rule but TM2.c fails)
+   * - ``make cr-checks``
+     - xcheck, scan-flush, floorplan-final, utilization and clock-report on cr's layout with its settings
+   * - ``make cr-correlation``
+     - the flow's timing in seven views against sign-off's on cr's routed database, failing beyond 0.05 ns
+       setup or 0.02 ns hold, and the loss from post-tree to sign-off setup
+   * - ``make cr-outline-negative``
+     - the five checks that read an outline, with the base's settings on cr's DEF and database, each of which
+       must stop on the outline (``CR_OUTLINE_DEF`` and ``CR_OUTLINE_ODB`` for another stage)
+   * - ``make cr-pin-table``, ``make cr-pin-table-check``
+     - writes doc/cr_pins.rst (every signal pin of cr by edge) from cr's routed DEF, or fails when the
+       committed file differs from it (``CR_PIN_DEF`` for another DEF)
    * - ``make power-groups load-duty``
      - power by unit and group of the base and ECO revision, and each register group's load duty
    * - ``make base-at-eco-period``
@@ -82,9 +109,6 @@ overrides for that file in ``CHECK_SETTINGS_ARGS`` (``CR_ARRANGEMENT=five``).
      - routed utilization, clock trees at the flops of port and crossing paths, timing at both periods (``CHECK_RESULTS`` for the ECO revision)
    * - ``make clock-report-negative``
      - the clock report on a copy of the routed base with one port register's clock delayed, which it must fail
-   * - ``make cr-outline-negative``
-     - the five checks that read an outline, with the base's settings on cr's DEF and database, each of which
-       must stop on the outline (``CR_OUTLINE_DEF`` and ``CR_OUTLINE_ODB`` for another stage)
    * - ``make equiv``
      - equivalence of the placed netlist with the RTL
    * - ``make floorplan-check``, ``make floorplan-final``

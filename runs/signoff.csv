@@ -30,6 +30,22 @@ sardinia_fac_a1,synth_cells,59430
 sardinia_fac_a1,timed_endpoints,41437
 sardinia_fac_a1,touched_cells,0
 sardinia_fac_a1,wire_length_um,3.51976e+06
+sardinia_fac_cr,bench_cell_latency_cycles,26
+sardinia_fac_cr,bench_cycles_per_cell,2
+sardinia_fac_cr,cell_area_um2,1.10862e+06
+sardinia_fac_cr,core_area_um2,3.93582e+06
+sardinia_fac_cr,die_area_um2,4.10996e+06
+sardinia_fac_cr,die_aspect,1.25367
+sardinia_fac_cr,excepted_endpoints,8
+sardinia_fac_cr,exceptions,7
+sardinia_fac_cr,hold_slack_ns,0.067889
+sardinia_fac_cr,max_delays_ns,25.422
+sardinia_fac_cr,period_ns,8.474
+sardinia_fac_cr,power_mw,55.7969
+sardinia_fac_cr,setup_slack_ns,0.416785
+sardinia_fac_cr,synth_cells,60020
+sardinia_fac_cr,timed_endpoints,41432
+sardinia_fac_cr,wire_length_um,3.63369e+06
 sardinia_fac_eco,bench_cell_latency_cycles,26
 sardinia_fac_eco,bench_cycles_per_cell,2
 sardinia_fac_eco,cell_area_um2,1.11061e+06
