@@ -454,3 +454,43 @@ These were found while the units were written and placed. Each is fixed or expla
        open item. The make targets moved to doc/targets.rst, the full account of what is closed and open to
        runs/status.rst.
      - Reading.
+   * - CR-1
+     - The plan kept the base's utilization bars for cr. Macros and the frozen netlist's cells fill 60.2 % of
+       cr's core at the floorplan, against the floorplan check's 53 +- 2 %, and the base's routed cells would
+       give about 61.6 % against the routed check's 60 %. cr would fail both for a reason that says nothing
+       of its layout.
+     - serious
+     - cr's own bars from its slot, in cr/config.mk: 60 +- 2 % at the floorplan and at most 65 % routed, the
+       most that leaves the free rows for a droop of 10 %. The base's bars stay for the five released
+       configurations.
+     - ``make floorplan-final`` and ``make utilization`` with cr's settings: 60.1 % at the floorplan, 61.5 %
+       routed (runs/cost_reduced.rst).
+   * - CR-2
+     - The own checks read the base's outline: routed utilization the base's CORE_AREA, the floorplan check
+       its four rows in code, the power-source check the base's core top. On cr's DEF they would print the
+       base's figures or fail every other arrangement whatever its merit.
+     - serious
+     - Every check that reads an outline (floorplan and scan, routed utilization, power sources, decap
+       budget, clock report) takes the layout's settings file through make (scripts/settings.py), reads the
+       die, core and rows from the DEF or database that it judges, and stops when they are not the
+       settings'. Rows, spaces, pin regions, bars and the least spare count come from the settings.
+     - Each check on cr with cr's settings; ``make cr-outline-negative`` (all five stop on cr's outline with
+       the base's settings, in CI on the placed DEF); the released configurations' checks print the same
+       figures as before.
+   * - CR-3
+     - The spare grid from the core's corner leaves cr's west channel without a column and the top of the
+       core without a line, so registers there would be up to 2.2 pitches from a group.
+     - serious
+     - The spare script takes its grid from the settings when they give one (``SPARE_GRID_X``,
+       ``SPARE_GRID_Y``): cr's columns run from the middle of the west channel to the middle of the east
+       channel, its lines from 75 um inside the south edge to 75 um inside the north edge, each step at
+       most the pitch. The base keeps its grid.
+     - ``make floorplan-final`` on cr: 83 groups (least 75), farthest register 0.95 pitches; the planted
+       spare fault still fails.
+   * - P31
+     - The integration notes named three inputs with an antenna diode inside the base, where the base's
+       abstract of release 1.4 gives four others.
+     - minor
+     - The notes now name the abstract's four (``axi_rst_n``, ``scan_in[1]``, ``scan_in[10]``,
+       ``scan_in[13]``).
+     - Reading of the abstract's pins with a diffusion area.

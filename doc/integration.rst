@@ -447,8 +447,8 @@ Using them
 - The abstract carries antenna figures on every pin that reaches a cell: gate area on all 124 such inputs,
   diffusion area on all 268 outputs, and the partial metal areas and ratios inside the block. The chip's
   antenna repair and check can therefore count the block's side of every net that crosses the edge. The
-  inputs ``axi_rst_n``, ``fft_symbol[1]`` and ``smp_i[13]`` have a diode inside the block (diffusion area
-  2.015 um2).
+  inputs ``axi_rst_n``, ``scan_in[1]``, ``scan_in[10]`` and ``scan_in[13]`` have a diode inside the block
+  (diffusion area 2.015 um2), as the base's abstract of release 1.4 gives them.
 - 38 inputs reach no cell and carry no antenna figures: ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``,
   ``s_axi_wdata[31:19]``, ``s_axi_wdata[15:12]``, ``s_axi_wdata[7:6]``, ``s_axi_wstrb[3]``, ``smp_i[6:0]``
   and ``smp_q[6:0]``.

@@ -82,3 +82,146 @@ not outweigh overflow. The pictures show why:
   band has room to spare (the dark patches), which the decap cells take.
 
 The four rows are kept (``CR_ARRANGEMENT = four`` in cr/config.mk).
+
+Correlation on cr's first routed database
+-----------------------------------------
+
+The speed grade fitted its wire values on the base at about 54 % utilization, and cr routes at 61.5 %, so the
+first routed database (commit 65400a0, DEF ``06d8c7ef...``) was timed again by sign-off and by the flow
+(``make cr-correlation``). Worst setup at the slow corner and worst hold at the fast corner, func mode,
+8.474 ns:
+
+=============================  ======  =======  ======  =======
+View                           setup   off      hold    off
+=============================  ======  =======  ======  =======
+sign-off                       0.417            0.068
+sign-off's parasitics          0.416   -0.000   0.068   +0.000
+flow extraction (ECO rounds)   0.412   -0.005   0.058   -0.010
+flow extraction, main engine   0.407   -0.010   0.061   -0.006
+placement, platform values     0.427   +0.010   0.068   -0.000
+placement, fitted values       0.443   +0.026   0.103   +0.035
+global routes, platform        0.474   +0.057   0.068   +0.000
+global routes, fitted          0.341   -0.076   0.100   +0.032
+=============================  ======  =======  ======  =======
+
+- The flow's extraction with the ECO rounds' engine reads setup 0.005 ns and hold 0.010 ns worse than
+  sign-off, within the 0.05 and 0.02 ns asked, so the rounds' figures stand in for sign-off's between runs.
+- Post-tree setup read +0.475 ns and sign-off +0.417 ns: a loss of 0.058 ns from post-tree to sign-off,
+  which a later run must have in hand after the tree before it routes.
+- Hold at the fast corner: the estimates with the fitted values read up to 0.102 ns better than sign-off at
+  one endpoint (``cm0_bg.rdata[0]``, a scan input), a little more than the 0.10 ns margin of repair. Sign-off's
+  worst hold is +0.068 ns, so the margin was not raised.
+
+Runs
+----
+
+================================  =========  =========  =========  =========  ===================================
+Run                               placed     post-tree  routed     sign-off   layout
+================================  =========  =========  =========  =========  ===================================
+1, four rows (commit 65400a0)     +0.664     +0.475     +0.412     +0.417     DEF ``06d8c7ef...``
+2, the same after the check keys  +0.664     +0.475     +0.412     +0.417     the same DEF, byte for byte
+================================  =========  =========  =========  =========  ===================================
+
+Setup slack in ns at the slow corner and 8.474 ns; routed is the final ECO round's reading on the flow's
+extraction with the signing engine. Run 2 is the flow of commit 8ae2815, whose settings gained the keys that
+the own checks read; its DEF is the same as run 1's. Its final ECO round found no end failing on sign-off's
+extraction rules (setup +0.412 ns, hold +0.058 ns fast) and changed nothing, so no repair was needed after
+routing. No run was routed without the post-tree margin above.
+
+Sign-off
+--------
+
+``signoff run signoff/sardinia_fac_cr.toml --record`` on run 2 (commit 8ae2815):
+
+::
+
+  PASS  slack        30 of 30 items passed, 199 s
+  PASS  clocks       16 of 16 items passed, 440 s
+  PASS  gatesim      22 of 22 items passed, 710 s
+  PASS  drc          3 of 3 items passed, 1605 s
+  PASS  mutants      2 of 2 items passed, 1623 s
+  PASS  ir           2 of 2 items passed, 1695 s
+  PASS  lvs          12 of 12 items passed, 1782 s
+  PASS  goals        5 of 5 items passed, 0 s
+  figures: bench_cycles_per_cell=2 bench_cell_latency_cycles=26 synth_cells=60020 die_area_um2=4.11e+06
+    core_area_um2=3.9358e+06 cell_area_um2=1.1086e+06 wire_length_um=3.6337e+06 power_mw=55.797
+    period_ns=8.474 setup_slack_ns=0.41679 hold_slack_ns=0.067889 die_aspect=1.2537
+  SIGNOFF PASS sardinia_fac_cr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst paths, func mode:
+
+- Setup, slow corner: the SRAM reads bind, as in the base. ``gdl_fg.u_macro/A_DOUT[21]`` to
+  ``gdl_fg.rdata[21]`` +0.417 ns (clock to output 6.78 ns of the 8.47 ns, then two buffers and an AOI22 to
+  the read register); ``cm1_bg`` reads +0.505 to +0.562 ns.
+- Hold, fast corner: the time-reference products into ``trp_fg`` and ``trp_bg`` (``A_DIN[29]`` +0.068 ns,
+  ``A_DIN[31]`` +0.068 ns, ``A_REN`` +0.070 ns); at the slow corner +0.255 ns into ``vit``.
+
+Figures against the ECO revision, which runs at the same clocks on the base's outline:
+
+=========================================  ===================  ===================
+Figure                                     ECO revision         cr
+=========================================  ===================  ===================
+die                                        4,670,520 um2        4,109,963 um2
+setup / hold                               +0.157 / +0.064 ns   +0.417 / +0.068 ns
+core_clk insertion, slow / typ / fast      1.791 / 1.127 /      1.720 / 1.094 /
+                                           0.751 ns             0.744 ns
+axi_clk insertion, slow / typ / fast      1.816 / 1.139 /      1.755 / 1.108 /
+                                           0.773 ns             0.757 ns
+core_clk port skew, slow / typ / fast      0.083 ns (slow)      0.082 / 0.052 / 0.031 ns
+tree buffers and inverters                 1,603                1,390
+placed cells (logic cells)                 73,028 (57,724)      71,925 (57,630)
+cell area                                  1,110,612 um2        1,108,618 um2
+utilization routed                         54.1 %               61.5 % (bar 65 %)
+decap                                      5.23 nF              3.79 nF (112,591 cells)
+droop, whole cycle                         6.4 %                8.7 % (bar 10 %)
+wire length                                3.518 m              3.634 m
+static IR drop, worst rail                 0.111 %              0.109 %
+power, workload at 8.474 ns                56.50 mW             55.80 mW
+ clock tree                                14.27                13.60
+ registers                                 30.82                30.95
+ logic                                     6.61                 6.47
+ SRAMs                                     4.80                 4.79
+=========================================  ===================  ===================
+
+- cr is signed off with 0.26 ns more setup slack than the ECO revision, which was the routed base tuned
+  by ECO. cr was synthesized and repaired at 8.474 ns from the start, and its shorter die shortens the
+  west-to-east buses.
+- The wire is 3.3 % longer than the ECO revision's, although the die is smaller. The rows span the core
+  from channel to channel, so every signal between the bands crosses them through the 88 and 116 um
+  channels or over the SRAMs on the upper layers, and the channel logic of the base now sits at the ends of
+  the bands.
+- Decap is 1.44 nF less and the droop 2.3 points higher than the base's, because the core is 0.54 mm2
+  smaller at the same logic; the droop stays under the bar of 10 %.
+- The tree has 213 fewer buffers and 0.07 ns less insertion at the slow corner, on a die 464 um narrower.
+  Clock power falls by 0.67 mW, and the total by 0.70 mW.
+
+Decap by region (``make decap-budget`` with cr's settings at 8.474 ns):
+
+::
+
+  region                    power mW  charge pC   decaps  decap pF  droop mV  % VDD
+  west channel                  0.97        6.9    11332     396.3      17.4    1.4
+  upper band                   20.88      147.4    30248    1000.2     147.4   12.3
+  beside rows C1 and C2         1.22        8.6     4074     138.9      62.2    5.2
+  lower band                   25.11      177.3    56097    1889.0      93.9    7.8
+  east channel                  2.82       19.9    10840     369.1      54.0    4.5
+  SRAMs                         4.79       33.8        0       0.0       inf    inf
+  block                        55.80      394.0   112591    3793.6     103.9    8.7
+  DECAP BUDGET PASS
+
+The upper band holds the estimator with the least free area, as in the base, and would droop 12.3 % taken
+alone (base 11.1 %). In the base it leaned on the two channels, which held 2.4 nF within 350 um; cr's
+channels hold 0.77 nF, so the upper band relies on the grid that joins it to the lower band's 1.89 nF across
+rows C1 and C2, about 390 um away, and on the channels at its ends. The block's droop, 8.7 %, is the bar that
+the budget holds.
+
+Spare grid (``make floorplan-final`` with cr's settings): 83 groups, 1,245 cells with their ties, every
+register within 0.95 pitches of a group; the check's planted spare fault fails on cr's DEF
+(``spare_0_0_nand2_2_3/B is not tied low``).
+
+.. image:: images/cr_final.png
+
+.. image:: images/cr_cells.png
+
+The routed cr (``make cr-picture``, about 3.8 um a pixel), and its cells: logic blue, decap green, spare
+groups yellow, SRAMs grey.

@@ -272,6 +272,39 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,121,682
      - speed_grade.rst
+   * - cr trial, four rows narrowed (88.32 and 115.68 um channels), 1.25:1 slot
+     - a57e964
+     - global route
+     - 8.474
+     - +0.664 (placed), +0.475 (tree), +0.341 (global route)
+     - 0
+     - +0.102
+     - 0 short, 16 over adjusted
+     -
+     - 1,058,425 (placed)
+     - cost_reduced.rst
+   * - cr trial, five rows (pairs alone, gain-reference row on the north edge)
+     - a57e964
+     - global route
+     - 8.474
+     - +0.656 (placed), +0.486 (tree), +0.331 (global route)
+     - 0
+     - +0.101
+     - 0 short, 91 over adjusted
+     -
+     - 1,054,754 (placed)
+     - cost_reduced.rst
+   * - cr, four rows kept, final ECO round changed nothing, signed off
+     - a57e964
+     - GDS, SIGNOFF PASS
+     - 8.474
+     - +0.664 (placed), +0.475 (tree), +0.412 (routed), +0.417 (sign-off)
+     - 0
+     - +0.068
+     - 0 short
+     - 0
+     - 1,108,618
+     - cost_reduced.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of
@@ -280,4 +313,5 @@ of commit 08b3cab (rebuilt byte for byte at 95469f0 and at 7554e3e). Revision A1
 scripts of commit 182ec09 (rebuilt byte for byte at 4572dcf). LP's first layouts were built with the flow of
 the commit in their RTL column and the lp files of release 1.3, its layout at the base's pin places with the
 flow of commit de51569 (rebuilt byte for byte at 30b3035); s125's runs 1 and 2 with the flow and s125 files
-of commit fa31f70, and run 3 with those of commit 30b3035.
+of commit fa31f70, and run 3 with those of commit 30b3035. cr's trials were built with the flow of commit ad28524, its layout with that
+of commit 8ae2815 (the same DEF as with commit 65400a0).
