@@ -165,7 +165,7 @@ die                                        4,670,520 um2        4,109,963 um2
 setup / hold                               +0.157 / +0.064 ns   +0.417 / +0.068 ns
 core_clk insertion, slow / typ / fast      1.791 / 1.127 /      1.720 / 1.094 /
                                            0.751 ns             0.744 ns
-axi_clk insertion, slow / typ / fast      1.816 / 1.139 /      1.755 / 1.108 /
+axi_clk insertion, slow / typ / fast       1.816 / 1.139 /      1.755 / 1.108 /
                                            0.773 ns             0.757 ns
 core_clk port skew, slow / typ / fast      0.083 ns (slow)      0.082 / 0.052 / 0.031 ns
 tree buffers and inverters                 1,603                1,390
@@ -177,10 +177,10 @@ droop, whole cycle                         6.4 %                8.7 % (bar 10 %)
 wire length                                3.518 m              3.634 m
 static IR drop, worst rail                 0.111 %              0.109 %
 power, workload at 8.474 ns                56.50 mW             55.80 mW
- clock tree                                14.27                13.60
- registers                                 30.82                30.95
- logic                                     6.61                 6.47
- SRAMs                                     4.80                 4.79
+power of the clock tree                    14.27                13.60
+power of the registers                     30.82                30.95
+power of the logic                         6.61                 6.47
+power of the SRAMs                         4.80                 4.79
 =========================================  ===================  ===================
 
 - cr is signed off with 0.26 ns more setup slack than the ECO revision, which was the routed base tuned

@@ -5,6 +5,24 @@ Each release is named by its commit. The design, flow and sign-off files of a re
 commit on which ``make signoff`` ran from a clean checkout. Later commits of the release add only the
 records.
 
+Release 1.5 (not named)
+-----------------------
+
+Release 1.5 is to hold the five configurations of release 1.4 and the cost-reduced derivative cr
+(cost_reduced.rst). cr brought changes to shared files: the own checks read each layout's settings, the base's
+settings gained the keys that they read, and the spare script takes a grid from the settings when one is
+given. Before the release run, the five released layouts were rebuilt in the working checkout at commit
+65400a0 (``make final eco a1-all lp s125``), and every DEF came out byte for byte as released:
+``ed3975c8...`` (base), ``0b62a056...`` (ECO), ``1dc25a7a...`` (A1), ``709abd7c...`` (LP) and
+``1fc45bff...`` (s125). CI (``.ci/run``, 13 steps with cr's) passed on a clean clone of commit a11f614.
+
+The release run was started from two clean clones of commit a11f614 side by side, each with an empty build
+folder and the locked limits beside it, at six threads each: ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CONFIGS="base eco a1 lp"``, and ``make final`` then ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CONFIGS="s125 cr"`` (s125's slot comparison reads the base's layout). A first start of the second
+half was stopped at once, before any check had run, because it had no base layout for that comparison.
+Release 1.5 is named only when both halves end with every step passing.
+
 Release 1.4
 -----------
 
