@@ -219,6 +219,26 @@ Spare grid (``make floorplan-final`` with cr's settings): 83 groups, 1,245 cells
 register within 0.95 pitches of a group; the check's planted spare fault fails on cr's DEF
 (``spare_0_0_nand2_2_3/B is not tied low``).
 
+Own checks on run 2, each with cr's settings (``make cr-checks``, ``decap-budget``, ``cr-power-sources``,
+``cr-ir-sparse``, ``cr-density``, ``cr-pin-table-check``, ``cr-outline-negative``)::
+
+  XCHECK PASS: no unknown control output after reset (1 s)
+  SCAN FLUSH PASS: 16 chains, 7899 flops, 40 ns shift
+  spare cells: 83 groups, 1245 cells with their ties, farthest register 0.95 pitches away
+  floorplan and scan checks passed
+  6_final.def: utilization 61.5 % (71925 cells 1108618 um2, macros 1312675 um2, core 3935824 um2)
+  clock report passed: every port register within 0.265 ns of its clock's mean
+  power sources match the straps: VDD 348, VSS 330
+  DECAP BUDGET PASS
+  ir with every second rail (VDD 174, VSS 180 feed points): PASS, 1.471 mV, 0.123 %
+  density: FAIL drc 3 of 4 items passed, fail rule/TM2.c only (the chip's TopMetal2)
+  CR PIN TABLE PASS: doc/cr_pins.rst holds the 430 signal pins of cr/6_final.def
+  CR OUTLINE NEGATIVE PASS: the five checks stopped on cr's outline with the settings flow/config.mk
+
+The outline negative runs each of the five checks with the base's settings on cr's routed DEF and database;
+each stops on the die and core (``UTILIZATION STOP: the DEF's core (20.16 22.68 2249.76 1787.94) is not the
+settings' CORE_AREA (20.16 22.68 2713.44 1685.88)``), and CI runs it on the placed DEF.
+
 .. image:: images/cr_final.png
 
 .. image:: images/cr_cells.png

@@ -75,6 +75,13 @@ Closed
   ``make s125-correlation`` passes (runs/speed_grade.rst, Correlation).
 - Release 1.4, commit 7fcab6a: the release run of the five configurations passed every step, with every DEF
   byte for byte (release.rst).
+- The cost-reduced derivative cr (cost_reduced.rst): the frozen RTL synthesized at 8.474 ns and laid out in a
+  1.25:1 slot of 4,109,963 um2 with the base's four rows narrowed, chosen over five rows by overflow at global
+  route. SIGNOFF PASS on ``signoff/sardinia_fac_cr.toml`` with ``--record`` (setup +0.417 ns, hold +0.068 ns,
+  55.8 mW against the ECO revision's 56.5 mW), and its own checks: four-state reset, scan flush on 16 chains,
+  floorplan and spare grid (83 groups, 0.95 pitches), utilization (60.1 % and 61.5 % routed), clock report,
+  power sources, decap budget (8.7 %), IR drop with every second rail, density, the pin table and the
+  outline negative. The own checks that read an outline take each layout's settings (design review, CR-2).
 
 Open
 ----
@@ -114,5 +121,8 @@ Open
   engine, which reads setup 0.084 ns worse.
 - The locked bench runs have no incomplete burst followed closely by the next; ``cut_bursts`` runs only in
   the lock-step comparisons.
-- The cost-reduced derivative cr (release 1.5), a new layout of the frozen RTL in a 1.25:1 slot of at most
-  4,110,000 um2 at 118.0 MHz, is in work and not signed off.
+- Release 1.5 is not named: its release run of the six configurations, cr among them, has not run. The
+  five released layouts were rebuilt byte for byte after the shared flow and check changes that cr brought
+  (cost_reduced.rst), but not yet in a release run from a clean checkout.
+- cr's upper band would droop 12.3 % taken alone (the base's 11.1 %) and relies on the grid to the lower
+  band; only the block's droop, 8.7 %, is held to the bar of 10 %.

@@ -9,7 +9,9 @@ stores, pilot estimates, time-reference products and Viterbi decisions.
 One frozen netlist gives three revisions: the base at 113.5 MHz, the ECO revision at 118.0 MHz by a timing ECO
 on the routed base, and revision A1, a metal-only functional change of the base on its spare cells. Two
 derivatives are new netlists and layouts of the base's function in the base's slot of the chip: LP, with
-clock gates on 98.7% of its flops, at 118.0 MHz, and the speed grade s125 at 125.0 MHz.
+clock gates on 98.7% of its flops, at 118.0 MHz, and the speed grade s125 at 125.0 MHz. A third, the
+cost-reduced derivative cr, is the frozen RTL synthesized again at 118.0 MHz and laid out in a smaller 1.25:1
+slot of another chip.
 
 ![Base revision: logic, decap, spare cells and SRAMs](runs/images/production_cells.png)
 
@@ -21,27 +23,27 @@ and gave SIGNOFF PASS on all five with the release bars and every own check pass
 figures below come from commit 7fcab6a and its records. The cost-reduced derivative cr (release 1.5) is
 in work and not yet signed off.
 
-| target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | LP, 118.0 MHz | s125, 125.0 MHz |
-|---|---|---|---|---|---|
-| core clock, setup at 1.08 V 125 C, 5% OCV | 8.81 ns, +0.493 ns | 8.474 ns, +0.157 ns | 8.81 ns, +0.493 ns | 8.474 ns, +0.076 ns | 8.0 ns, +0.055 ns |
-| hold, slow and fast corners | +0.057 ns | +0.064 ns | +0.057 ns | +0.061 ns | +0.077 ns |
-| ECO at most 3% of instances | | 4 of 73,036 cells | no cell added, removed, resized or moved; 19 spares, 45 nets | | |
-| logic equal to its source | RTL and equivalence checks | equal to the base | equal to A1's RTL | equal to LP's RTL; LP's RTL equal to the base's in lock-step, 13 runs | equal to s125's RTL; s125's RTL equal to the base's in lock-step, 12 runs |
-| latency 26 cycles, one cell every two cycles | 26, 2.0 | 26, 2.0 | 26, 2.0 | 26, 2.0 | 26, 2.0 |
-| about 32,000 cells (bar 1.5 x 64,000) | 57,724 logic cells | the same | the same | 58,084 synthesized | 60,148 synthesized |
-| outline 1.6:1, 53% at the floorplan (die 4,624,000 to 4,671,000 um2) | 2,733.60 x 1,708.56 um, 52.9%, 54.1% routed | the same | the same | the base's slot, 54.0% routed | the base's slot, 54.3% routed |
-| static IR drop at most 3% per rail | 0.106% | 0.111% | 0.106% | 0.059% | 0.101% |
-| DRC and LVS on the filled GDS, no waiver | 0 markers (kit's extra rules left out), LVS clean | the same | the same | the same | the same |
-| density rules of the kit | every rule but the chip's TM2.c passes | the same | the same | the same | the same |
-| decap and spare cells | 5.23 nF, droop 6.4%; 79 spare groups | the same | 19 spares used | the base's scheme, droop 2.8% | the base's scheme, droop 6.4% |
-| power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | 24.9 mW (goal 48.0), idle 4.6 mW against 35.1 mW | 60.0 mW (no goal) |
-| coverage, 90% of lines and branches | 99.5%, 98.1% | the same | 99.5%, 98.1% | 99.5%, 97.3% | 99.5%, 98.3% |
-| mutants, 85% overall, 70% in control | 28 of 30, 18 of 20 | the same | 28 of 30, 18 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 |
-| placed setup within 5% of the period | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | | | +0.891 ns | +0.248 ns (fitted wire values) |
+| target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | LP, 118.0 MHz | s125, 125.0 MHz | cr, 118.0 MHz |
+|---|---|---|---|---|---|---|
+| core clock, setup at 1.08 V 125 C, 5% OCV | 8.81 ns, +0.493 ns | 8.474 ns, +0.157 ns | 8.81 ns, +0.493 ns | 8.474 ns, +0.076 ns | 8.0 ns, +0.055 ns | 8.474 ns, +0.417 ns |
+| hold, slow and fast corners | +0.057 ns | +0.064 ns | +0.057 ns | +0.061 ns | +0.077 ns | +0.068 ns |
+| ECO at most 3% of instances | | 4 of 73,036 cells | no cell added, removed, resized or moved; 19 spares, 45 nets | | | no cell changed by its final ECO round |
+| logic equal to its source | RTL and equivalence checks | equal to the base | equal to A1's RTL | equal to LP's RTL; LP's RTL equal to the base's in lock-step, 13 runs | equal to s125's RTL; s125's RTL equal to the base's in lock-step, 12 runs | RTL and equivalence checks on its own netlist |
+| latency 26 cycles, one cell every two cycles | 26, 2.0 | 26, 2.0 | 26, 2.0 | 26, 2.0 | 26, 2.0 | 26, 2.0 |
+| about 32,000 cells (bar 1.5 x 64,000) | 57,724 logic cells | the same | the same | 58,084 synthesized | 60,148 synthesized | 60,020 synthesized, 57,630 logic cells |
+| outline 1.6:1, 53% at the floorplan (die 4,624,000 to 4,671,000 um2); cr: its slot, 60% and at most 65% routed | 2,733.60 x 1,708.56 um, 52.9%, 54.1% routed | the same | the same | the base's slot, 54.0% routed | the base's slot, 54.3% routed | its own slot: 2,269.92 x 1,810.62 um (4,109,963 um2, 1.254:1), 60.1%, 61.5% routed |
+| static IR drop at most 3% per rail | 0.106% | 0.111% | 0.106% | 0.059% | 0.101% | 0.109% |
+| DRC and LVS on the filled GDS, no waiver | 0 markers (kit's extra rules left out), LVS clean | the same | the same | the same | the same | the same |
+| density rules of the kit | every rule but the chip's TM2.c passes | the same | the same | the same | the same | DENSITY_CR |
+| decap and spare cells | 5.23 nF, droop 6.4%; 79 spare groups | the same | 19 spares used | the base's scheme, droop 2.8% | the base's scheme, droop 6.4% | 3.79 nF, droop 8.7% (bar 10%); 83 spare groups |
+| power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | 24.9 mW (goal 48.0), idle 4.6 mW against 35.1 mW | 60.0 mW (no goal) | 55.8 mW (no goal; ECO 56.5 mW) |
+| coverage, 90% of lines and branches | 99.5%, 98.1% | the same | 99.5%, 98.1% | 99.5%, 97.3% | 99.5%, 98.3% | 99.5%, 98.1% |
+| mutants, 85% overall, 70% in control | 28 of 30, 18 of 20 | the same | 28 of 30, 18 of 20 | 27 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| placed setup within 5% of the period | +0.949 ns at 8.81 ns, +0.613 ns at 8.474 ns | | | +0.891 ns | +0.248 ns (fitted wire values) | +0.664 ns (fitted wire values) |
 
 The base's and ECO revision's figures come from runs/production_layout.rst, A1's from runs/revision_a1.rst,
-LP's from runs/low_power.rst (layout at the base's pin places) and s125's from runs/speed_grade.rst (run 3),
-each a whole sign-off run with `--record` on the layout whose DEF `make signoff` rebuilds byte for byte. The block is implemented
+LP's from runs/low_power.rst (layout at the base's pin places), s125's from runs/speed_grade.rst (run 3) and
+cr's from runs/cost_reduced.rst, each a whole sign-off run with `--record` on the layout whose DEF `make signoff` rebuilds byte for byte. The block is implemented
 flat, as one level, so timing across partitions does not apply. The base also meets 8.474 ns at sign-off
 (+0.156 ns).
 
@@ -66,7 +68,8 @@ flat, as one level, so timing across partitions does not apply. The base also me
   the released revisions' ECO rounds keep the engine that reads setup 0.084 ns worse (runs/speed_grade.rst).
 - The incomplete-burst case runs in the lock-step comparisons only, not in the locked bench (verification
   section).
-- The cost-reduced derivative cr in a 1.25:1 slot at 118.0 MHz (release 1.5) is not signed off.
+- Release 1.5, with cr, has not had its release run (runs/release.rst).
+- cr's upper band would droop 12.3 % taken alone; only the block's 8.7 % is held to the bar (runs/cost_reduced.rst).
 
 runs/status.rst lists what is closed, and each open item in full.
 
@@ -79,12 +82,12 @@ The test command, run by CI:
 It checks the lock, the design and the bench (`signoff run signoff/sardinia_fac.toml --only
 lock,design,bench,coverage,mutants`), the generated tables and cases against their generators, A1's
 patched copies and bench, LP's and s125's bench, coverage and mutants, the lock-step comparisons of LP and
-s125 with the base on every run and on incomplete bursts with their wrong copies, and the flow through
+s125 with the base on every run and on incomplete bursts with their wrong copies, the flow through
 global placement with equivalence, the early sign-off run, the floorplan and scan check and the power
-sources.
+sources, and the same early checks of cr in its own slot with its own settings.
 
-A release is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. It builds the five
-configurations (base, ECO, A1, LP and s125, or those named in `SIGNOFF_CONFIGS`) to GDS and runs their
+A release is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout. It builds the six
+configurations (base, ECO, A1, LP, s125 and cr, or those named in `SIGNOFF_CONFIGS`) to GDS and runs their
 whole sign-offs with the release bars and every own check. doc/targets.rst lists every make target.
 
 ## Tools
