@@ -30,14 +30,14 @@ Decision
 - The design is still 1.8 times the planned size. The frequency interpolator explains only 3,000 cells of
   the gap. By unit, from the unit syntheses at 8.474 ns:
 
-  ==================================  ===========  =========
-  group                               cells        planned
-  ==================================  ===========  =========
+  ==================================  ============  =========
+  group                               cells         planned
+  ==================================  ============  =========
   acquisition (input stage included)  about 20,000  8,600
-  estimator, 4 taps                   23,652       11,000
-  FAC decoder                         15,973       11,500
-  AXI slave and status registers      about 1,750  2,000
-  ==================================  ===========  =========
+  estimator, 4 taps                   23,652        11,000
+  FAC decoder                         15,973        11,500
+  AXI slave and status registers      about 1,750   2,000
+  ==================================  ============  =========
 
 - The largest parts are the multipliers of the pilot division and the time interpolation (one datapath per
   tuner, because a shared one collides when bursts of the two tuners follow back to back in modes D and A),

@@ -117,7 +117,7 @@ Multiply-accumulate
 
 I and Q are computed alike with the same coefficients. A window value whose coefficient is 0 is forced to 0
 before the multiply, so that no output depends on a stale or unwritten value. The products are 25 bits and
-the sum 27 bits. The largest coefficient magnitude sum is 160/128, so |H| <= 1.25 x 16,385 < 2^15 and H needs
+the sum 27 bits. The largest coefficient magnitude sum is 160/128, so ``|H|`` <= 1.25 x 16,385 < 2^15 and H needs
 no saturation. The MAC, with the rounding constant in its adder tree, is one pipeline stage.
 
 CSI
@@ -127,4 +127,4 @@ CSI
 
 The squares are summed in the stage after the MAC, and the shift and saturation are done in the output stage.
 ``cfg_csi_shift`` is read in the output stage of each cell. The CSI saturates at 255 from about
-|H| = 16 x 2^cfg_csi_shift.
+``|H|`` = 16 x 2^cfg_csi_shift.
