@@ -21,7 +21,99 @@ folder and the locked limits beside it, at six threads each: ``make signoff SIGN
 SIGNOFF_CONFIGS="base eco a1 lp"``, and ``make final`` then ``make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_CONFIGS="s125 cr"`` (s125's slot comparison reads the base's layout). A first start of the second
 half was stopped at once, before any check had run, because it had no base layout for that comparison.
-Release 1.5 is named only when both halves end with every step passing.
+The second half ended with return code 0 after 130 minutes (the base's layout, then s125 and cr), every
+step passing::
+
+  s125: make s125                              pass
+  s125: make s125-lockstep                     pass
+  s125: make s125-lockstep-cut-negative        pass
+  s125: make xcheck                            pass
+  s125: make scan-flush                        pass
+  s125: make floorplan-final                   pass
+  s125: make utilization                       pass
+  s125: make clock-report                      pass
+  s125: signoff run sardinia_fac_s125          pass
+  s125: make s125-views                        pass
+  s125: make s125-slot                         pass
+  s125: make s125-power-sources                pass
+  s125: make decap-budget                      pass
+  cr: make cr                                  pass
+  cr: make cr-place-checks                     pass
+  cr: make cr-floorplan-check                  pass
+  cr: make cr-outline-negative                 pass
+  cr: make cr-pin-table-check                  pass
+  cr: make xcheck                              pass
+  cr: make scan-flush                          pass
+  cr: make floorplan-final                     pass
+  cr: make utilization                         pass
+  cr: make clock-report                        pass
+  cr: signoff run sardinia_fac_cr              pass
+  cr: make cr-views                            pass
+  cr: make cr-power-sources                    pass
+  cr: make cr-ir-sparse                        pass
+  cr: make cr-density                          pass
+  cr: make decap-budget                        pass
+  verdict sardinia_fac_s125: PASS
+  verdict sardinia_fac_cr: PASS
+
+::
+
+  SIGNOFF PASS sardinia_fac_s125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_cr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  s125 slot: outline 2733.6 x 1708.56, 432 pins, 77 TopMetal1 stripes, antenna figures differ on 392 pins, 0 differences
+  cr: power sources match the straps: VDD 348, VSS 330; CR PIN TABLE PASS; CR OUTLINE NEGATIVE PASS
+  cr density: fail rule/TM2.c only
+
+Its DEFs: base ``ed3975c8...``, s125 ``1fc45bff...`` and cr ``06d8c7ef...``, byte for byte as released and as
+cr's signed-off layout.
+
+When these records were written, the first half had passed every step up to LP's clock report::
+
+  base: make xcheck                            pass
+  base: make scan-flush                        pass
+  base: make floorplan-final                   pass
+  base: make utilization                       pass
+  base: make clock-report                      pass
+  base: make clock-report-negative             pass
+  base: make final-timing                      pass
+  base: make slot-pins-check                   pass
+  base: signoff run sardinia_fac               pass
+  base: timing at 8.474 ns                     pass
+  base: make decap-budget                      pass
+  eco: make eco (rounds, touched count)        pass
+  eco: make eco-equiv                          pass
+  eco: make scan-flush                         pass
+  eco: make floorplan-final                    pass
+  eco: make utilization                        pass
+  eco: make clock-report                       pass
+  eco: signoff run sardinia_fac_eco            pass
+  a1: make a1-all (patch, route, GDS)          pass
+  a1: make xcheck                              pass
+  a1: make scan-flush                          pass
+  a1: make floorplan-final                     pass
+  a1: make utilization                         pass
+  a1: make clock-report                        pass
+  a1: signoff run sardinia_fac_a1              pass
+  lp: make lp                                  pass
+  lp: make lp-lockstep                         pass
+  lp: make lp-gate-report                      pass
+  lp: make xcheck                              pass
+  lp: make scan-flush                          pass
+  lp: make floorplan-final                     pass
+  lp: make utilization                         pass
+  lp: make clock-report                        pass
+
+::
+
+  SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sardinia_fac_a1: 31 passed; not applicable: rebuilt, levels, faults
+  lp-lockstep: 13 passed, 0 failed
+  CLOCK REPORT NEGATIVE PASS: u_input.s_valid$_SDFF_PP0_ caught
+
+Its DEFs so far are those of release 1.4: base ``ed3975c8...``, ECO ``0b62a056...``, A1 ``1dc25a7a...`` and LP
+``709abd7c...``. LP's sign-off and the steps after it, and the views comparison with release 1.2's scripts, were still
+running. Release 1.5 is named only when both halves end with every step passing.
 
 Release 1.4
 -----------

@@ -121,8 +121,8 @@ Open
   engine, which reads setup 0.084 ns worse.
 - The locked bench runs have no incomplete burst followed closely by the next; ``cut_bursts`` runs only in
   the lock-step comparisons.
-- Release 1.5 is not named: its release run of the six configurations, cr among them, has not run. The
-  five released layouts were rebuilt byte for byte after the shared flow and check changes that cr brought
-  (cost_reduced.rst), but not yet in a release run from a clean checkout.
+- Release 1.5 is not named: its release run of the six configurations from commit a11f614 had passed s125,
+  cr, the base, the ECO revision and A1 with every DEF byte for byte, and LP's part and the views comparison
+  were still running when these records were written (release.rst).
 - cr's upper band would droop 12.3 % taken alone (the base's 11.1 %) and relies on the grid to the lower
   band; only the block's droop, 8.7 %, is held to the bar of 10 %.
