@@ -20,8 +20,8 @@ slot of another chip.
 Release 1.4 is commit 7fcab6a (runs/release.rst): the base, the ECO revision, A1, LP at the base's pin
 places and s125. Its release run from a clean checkout of that commit rebuilt all five DEFs byte for byte
 and gave SIGNOFF PASS on all five with the release bars and every own check passing, in 194 minutes. The
-figures below come from commit 7fcab6a and its records. The cost-reduced derivative cr (release 1.5) is
-in work and not yet signed off.
+five's figures below come from commit 7fcab6a and its records, cr's from commit a11f614's. The cost-reduced derivative cr is signed off
+(SIGNOFF PASS with `--record`, runs/cost_reduced.rst); release 1.5, which adds it, is not yet named.
 
 | target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | LP, 118.0 MHz | s125, 125.0 MHz | cr, 118.0 MHz |
 |---|---|---|---|---|---|---|
@@ -34,7 +34,7 @@ in work and not yet signed off.
 | outline 1.6:1, 53% at the floorplan (die 4,624,000 to 4,671,000 um2); cr: its slot, 60% and at most 65% routed | 2,733.60 x 1,708.56 um, 52.9%, 54.1% routed | the same | the same | the base's slot, 54.0% routed | the base's slot, 54.3% routed | its own slot: 2,269.92 x 1,810.62 um (4,109,963 um2, 1.254:1), 60.1%, 61.5% routed |
 | static IR drop at most 3% per rail | 0.106% | 0.111% | 0.106% | 0.059% | 0.101% | 0.109% |
 | DRC and LVS on the filled GDS, no waiver | 0 markers (kit's extra rules left out), LVS clean | the same | the same | the same | the same | the same |
-| density rules of the kit | every rule but the chip's TM2.c passes | the same | the same | the same | the same | DENSITY_CR |
+| density rules of the kit | every rule but the chip's TM2.c passes | the same | the same | the same | the same | every rule but the chip's TM2.c passes (cr's own density run) |
 | decap and spare cells | 5.23 nF, droop 6.4%; 79 spare groups | the same | 19 spares used | the base's scheme, droop 2.8% | the base's scheme, droop 6.4% | 3.79 nF, droop 8.7% (bar 10%); 83 spare groups |
 | power in the sustained workload | 54.3 mW | 56.5 mW | 54.3 mW | 24.9 mW (goal 48.0), idle 4.6 mW against 35.1 mW | 60.0 mW (no goal) | 55.8 mW (no goal; ECO 56.5 mW) |
 | coverage, 90% of lines and branches | 99.5%, 98.1% | the same | 99.5%, 98.1% | 99.5%, 97.3% | 99.5%, 98.3% | 99.5%, 98.1% |
