@@ -16,13 +16,31 @@ given. Before the release run, the five released layouts were rebuilt in the wor
 ``ed3975c8...`` (base), ``0b62a056...`` (ECO), ``1dc25a7a...`` (A1), ``709abd7c...`` (LP) and
 ``1fc45bff...`` (s125). CI (``.ci/run``, 13 steps with cr's) passed on a clean clone of commit a11f614.
 
-The release run was started from two clean clones of commit a11f614 side by side, each with an empty build
-folder and the locked limits beside it, at six threads each: ``make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_CONFIGS="base eco a1 lp"``, and ``make final`` then ``make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_CONFIGS="s125 cr"`` (s125's slot comparison reads the base's layout). A first start of the second
-half was stopped at once, before any check had run, because it had no base layout for that comparison.
-The second half ended with return code 0 after 130 minutes (the base's layout, then s125 and cr), every
-step passing::
+Two release runs have been made for it; neither has ended with every step of the six configurations, so
+release 1.5 is not named.
+
+First run, commit a11f614
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two clean clones of commit a11f614 side by side, each with an empty build folder and the locked limits beside
+it, at six threads each: ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CONFIGS="base eco a1 lp"``, and
+``make final`` then ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CONFIGS="s125 cr"`` (s125's slot
+comparison reads the base's layout). The second half ended with return code 0 after 130 minutes, every step
+passing, with the DEFs base ``ed3975c8...``, s125 ``1fc45bff...`` and cr ``06d8c7ef...``. The first half had
+passed every step through LP's sign-off (SIGNOFF PASS on the base, 30 passed, the ECO revision and A1, 31
+each; DEFs ``ed3975c8...``, ``0b62a056...``, ``1dc25a7a...`` and LP ``709abd7c...``) when the machine was
+shut down; LP's idle power, views, slot and decap budget and the views comparison with release 1.2's scripts
+did not run.
+
+Second run, commit c6a815b
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started again at 09:12, on a new machine with nothing kept from the first run, from two clean clones of
+commit c6a815b (a11f614 with records and document fixes only), empty build folders and the locked limits
+beside them, six threads and six sign-off jobs each, the same two halves. A watchdog that would pause the
+second half below 3 GB of free memory never acted.
+
+The second half ended with return code 0 at 14:19, after 307 minutes, every step passing::
 
   s125: make s125                              pass
   s125: make s125-lockstep                     pass
@@ -61,13 +79,15 @@ step passing::
   SIGNOFF PASS sardinia_fac_s125: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS sardinia_fac_cr: 30 passed; not applicable: frozen, rebuilt, levels, faults
   s125 slot: outline 2733.6 x 1708.56, 432 pins, 77 TopMetal1 stripes, antenna figures differ on 392 pins, 0 differences
-  cr: power sources match the straps: VDD 348, VSS 330; CR PIN TABLE PASS; CR OUTLINE NEGATIVE PASS
-  cr density: fail rule/TM2.c only
+  power sources match the straps: VDD 387, VSS 396 (s125); VDD 348, VSS 330 (cr)
+  CR PIN TABLE PASS: doc/cr_pins.rst holds the 430 signal pins of cr's 6_final.def
+  CR OUTLINE NEGATIVE PASS: the five checks stopped on cr's outline with the settings flow/config.mk
 
-Its DEFs: base ``ed3975c8...``, s125 ``1fc45bff...`` and cr ``06d8c7ef...``, byte for byte as released and as
-cr's signed-off layout.
+Its DEFs: base ``ed3975c8...``, s125 ``1fc45bff...`` and cr ``06d8c7ef...``, byte for byte as in the first
+run and as released or signed off.
 
-When these records were written, the first half had passed every step up to LP's clock report::
+The first half had passed, by 14:20, every step of the base, of the ECO revision and A1's checks before its
+sign-off, with the DEFs base ``ed3975c8...``, ECO ``0b62a056...`` and A1 ``1dc25a7a...``::
 
   base: make xcheck                            pass
   base: make scan-flush                        pass
@@ -93,27 +113,22 @@ When these records were written, the first half had passed every step up to LP's
   a1: make floorplan-final                     pass
   a1: make utilization                         pass
   a1: make clock-report                        pass
-  a1: signoff run sardinia_fac_a1              pass
-  lp: make lp                                  pass
-  lp: make lp-lockstep                         pass
-  lp: make lp-gate-report                      pass
-  lp: make xcheck                              pass
-  lp: make scan-flush                          pass
-  lp: make floorplan-final                     pass
-  lp: make utilization                         pass
-  lp: make clock-report                        pass
 
 ::
 
   SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
-  SIGNOFF PASS sardinia_fac_a1: 31 passed; not applicable: rebuilt, levels, faults
-  lp-lockstep: 13 passed, 0 failed
-  CLOCK REPORT NEGATIVE PASS: u_input.s_valid$_SDFF_PP0_ caught
 
-Its DEFs so far are those of release 1.4: base ``ed3975c8...``, ECO ``0b62a056...``, A1 ``1dc25a7a...`` and LP
-``709abd7c...``. LP's sign-off and the steps after it, and the views comparison with release 1.2's scripts, were still
-running. Release 1.5 is named only when both halves end with every step passing.
+A1's sign-off was running, and LP's part and the views comparison were still ahead, when the run had to end
+for these records; it was not finished.
+
+Each whole sign-off took longer here than in release 1.4's single run at eight threads, with two running side
+by side: the base 68 minutes (09:34 to 10:41), the ECO revision 92 (11:04 to 12:36), s125 77 (09:55 to 11:13),
+cr 76 (11:45 to 13:01); A1's started at 13:03 and had not ended at 14:20. cr's own checks after its sign-off
+(views, power sources, IR with every second rail, density) took another 78 minutes. At that pace, the first
+half, with four configurations, needs about seven and a half hours, against five for the second. The next
+start must balance the halves: LP, which builds the base and the ECO revision again for its idle power, is
+the part to move.
 
 Release 1.4
 -----------
