@@ -126,9 +126,11 @@ Each whole sign-off took longer here than in release 1.4's single run at eight t
 by side: the base 68 minutes (09:34 to 10:41), the ECO revision 92 (11:04 to 12:36), s125 77 (09:55 to 11:13),
 cr 76 (11:45 to 13:01); A1's started at 13:03 and had not ended at 14:20. cr's own checks after its sign-off
 (views, power sources, IR with every second rail, density) took another 78 minutes. At that pace, the first
-half, with four configurations, needs about seven and a half hours, against five for the second. The next
-start must balance the halves: LP, which builds the base and the ECO revision again for its idle power, is
-the part to move.
+half, with four configurations, needs about seven and a half hours, against five for the second, and the six
+parts together about fourteen hours of this side-by-side pace: LP, which builds the base and the ECO revision
+again for its idle power, is about three of them. No split into two halves fits a six-hour window on this
+machine. The sign-offs are bound by long single-threaded steps (LVS, DRC, gate simulation; the load stayed
+near 11 of 15 cores), so LP in a clone of its own beside the two halves is the arrangement for the next start.
 
 Release 1.4
 -----------
