@@ -119,12 +119,16 @@ sign-off, with the DEFs base ``ed3975c8...``, ECO ``0b62a056...`` and A1 ``1dc25
   SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
   SIGNOFF PASS sardinia_fac_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-A1's sign-off was running, and LP's part and the views comparison were still ahead, when the run had to end
-for these records; it was not finished.
+A1's sign-off, started at 13:03, then passed as well (``a1: signoff run sardinia_fac_a1  pass``)::
+
+  SIGNOFF PASS sardinia_fac_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+LP's part and the views comparison were still ahead when the run had to end for these records; it was not
+finished.
 
 Each whole sign-off took longer here than in release 1.4's single run at eight threads, with two running side
 by side: the base 68 minutes (09:34 to 10:41), the ECO revision 92 (11:04 to 12:36), s125 77 (09:55 to 11:13),
-cr 76 (11:45 to 13:01); A1's started at 13:03 and had not ended at 14:20. cr's own checks after its sign-off
+cr 76 (11:45 to 13:01); A1's 13:03 to about 14:50. cr's own checks after its sign-off
 (views, power sources, IR with every second rail, density) took another 78 minutes. At that pace, the first
 half, with four configurations, needs about seven and a half hours, against five for the second, and the six
 parts together about fourteen hours of this side-by-side pace: LP, which builds the base and the ECO revision

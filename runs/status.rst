@@ -122,8 +122,8 @@ Open
 - The locked bench runs have no incomplete burst followed closely by the next; ``cut_bursts`` runs only in
   the lock-step comparisons.
 - Release 1.5 is not named. Its second release run, from commit c6a815b in two halves, passed every step of
-  s125 and cr (return code 0 after 307 minutes) and of the base and the ECO revision, with every DEF byte for
-  byte, but A1's sign-off, LP's part and the views comparison had not finished when the run had to end; the
+  s125 and cr (return code 0 after 307 minutes) and of the base, the ECO revision and A1, with every DEF byte for
+  byte, but LP's part and the views comparison had not finished when the run had to end; the
   first, from a11f614, was lost in LP's part (release.rst). The halves must be balanced for the next start.
 - cr's upper band would droop 12.3 % taken alone (the base's 11.1 %) and relies on the grid to the lower
   band; only the block's droop, 8.7 %, is held to the bar of 10 %.

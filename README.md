@@ -69,8 +69,8 @@ flat, as one level, so timing across partitions does not apply. The base also me
 - The incomplete-burst case runs in the lock-step comparisons only, not in the locked bench (verification
   section).
 - Release 1.5, with cr, is not named: its second release run, from commit c6a815b, passed s125 and cr with
-  every step and the base and the ECO revision with theirs, but A1's sign-off, LP's part and the views
-  comparison had not finished when the run had to end (runs/release.rst).
+  every step and the base, the ECO revision and A1 with theirs, but LP's part and the views comparison had
+  not finished when the run had to end (runs/release.rst).
 - cr's upper band would droop 12.3 % taken alone; only the block's 8.7 % is held to the bar (runs/cost_reduced.rst).
 
 runs/status.rst lists what is closed, and each open item in full.
