@@ -128,7 +128,7 @@ finished.
 
 Each whole sign-off took longer here than in release 1.4's single run at eight threads, with two running side
 by side: the base 68 minutes (09:34 to 10:41), the ECO revision 92 (11:04 to 12:36), s125 77 (09:55 to 11:13),
-cr 76 (11:45 to 13:01); A1's 13:03 to about 14:50. cr's own checks after its sign-off
+cr 76 (11:45 to 13:01); A1's 88 (13:03 to 14:31). cr's own checks after its sign-off
 (views, power sources, IR with every second rail, density) took another 78 minutes. At that pace, the first
 half, with four configurations, needs about seven and a half hours, against five for the second, and the six
 parts together about fourteen hours of this side-by-side pace: LP, which builds the base and the ECO revision
