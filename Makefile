@@ -179,8 +179,10 @@ decap-budget: $(CHECK_STAGE)
 CLOCK_REPORT = $(REPORTS)/clock_report_$(notdir $(patsubst %/,%,$(CHECK_RESULTS))).rpt
 
 # CLOCK TREES AT THE PORT AND CROSSING REGISTERS
-# The bound, die and core come from the settings.
+# The bound, die and core come from the settings. The report goes to the base's report folder, made here for a
+# variant that is built without the base.
 clock-report: $(CHECK_STAGE)
+	mkdir -p $(dir $(CLOCK_REPORT))
 	values=$$(python3 scripts/settings.py $(CHECK_SETTINGS_FLAGS) --export PORT_SKEW_BOUND CHECK_DIE_AREA=DIE_AREA \
 	  CHECK_CORE_AREA=CORE_AREA) || exit 1; eval "$$values"; \
 	ODB_FILE=$(CHECK_RESULTS)/6_final.odb SPEF_FILE=$(CHECK_RESULTS)/6_final.spef SDC_FILE=constraints/func.sdc \
