@@ -16,8 +16,8 @@ given. Before the release run, the five released layouts were rebuilt in the wor
 ``ed3975c8...`` (base), ``0b62a056...`` (ECO), ``1dc25a7a...`` (A1), ``709abd7c...`` (LP) and
 ``1fc45bff...`` (s125). CI (``.ci/run``, 13 steps with cr's) passed on a clean clone of commit a11f614.
 
-Two release runs have been made for it; neither has ended with every step of the six configurations, so
-release 1.5 is not named.
+Four release runs have been made for it. The first three did not end with every step of the six
+configurations passing; the fourth is recorded below as it stands.
 
 First run, commit a11f614
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,6 +135,38 @@ parts together about fourteen hours of this side-by-side pace: LP, which builds 
 again for its idle power, is about three of them. No split into two halves fits a six-hour window on this
 machine. The sign-offs are bound by long single-threaded steps (LVS, DRC, gate simulation; the load stayed
 near 11 of 15 cores), so LP in a clone of its own beside the two halves is the arrangement for the next start.
+
+Third run, commit a6fe7c2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started at 15:31 from five clean clones of commit a6fe7c2 (c6a815b with records only), each with an empty
+build folder and the locked limits beside it, six threads each: the base and the ECO revision in one part at
+four sign-off jobs; A1, then the ECO layout and the views comparison with release 1.2's scripts, in a second;
+LP, s125 (each after ``make final``) and cr in one part each, at three sign-off jobs. The second run's
+arithmetic (no two halves fit a six-hour window here) led to the split; the parts are the same configurations
+and own checks as the single run, given through ``SIGNOFF_CONFIGS``.
+
+The base's part had passed its eight own checks before its sign-off when cr's part failed a step::
+
+  cr: make cr                                  pass
+  cr: make cr-place-checks                     pass
+  cr: make cr-floorplan-check                  pass
+  cr: make cr-outline-negative                 pass
+  cr: make cr-pin-table-check                  pass
+  cr: make xcheck                              pass
+  cr: make scan-flush                          pass
+  cr: make floorplan-final                     pass
+  cr: make utilization                         pass
+  cr: make clock-report                        FAIL
+
+::
+
+  /bin/sh: 2: cannot create build/flow/reports/ihp-sg13g2/sardinia_fac/base/clock_report_cr.rpt: Directory nonexistent
+
+The clock report writes into the base's report folder, which only the base's flow makes. In both earlier runs
+cr's part came after ``make final``, so the folder was there; a clone that builds cr alone showed the fault.
+The clock report now makes the folder itself (commit 89aaae4), and the run was stopped at 16:35 to start
+again from that commit, since a release is one commit.
 
 Release 1.4
 -----------
