@@ -16,8 +16,9 @@ given. Before the release run, the five released layouts were rebuilt in the wor
 ``ed3975c8...`` (base), ``0b62a056...`` (ECO), ``1dc25a7a...`` (A1), ``709abd7c...`` (LP) and
 ``1fc45bff...`` (s125). CI (``.ci/run``, 13 steps with cr's) passed on a clean clone of commit a11f614.
 
-Four release runs have been made for it. The first three did not end with every step of the six
-configurations passing; the fourth is recorded below as it stands.
+Four release runs have been made for it; none has ended with every step of the six configurations passing
+from one commit, so release 1.5 is not named. On this machine one run of the six does not fit a six-hour
+window in any split (fourth run, below).
 
 First run, commit a11f614
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,6 +168,83 @@ The clock report writes into the base's report folder, which only the base's flo
 cr's part came after ``make final``, so the folder was there; a clone that builds cr alone showed the fault.
 The clock report now makes the folder itself (commit 89aaae4), and the run was stopped at 16:35 to start
 again from that commit, since a release is one commit.
+
+Fourth run, commit 89aaae4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Started at 16:36 from six clean clones of commit 89aaae4 (a6fe7c2 with the clock report's folder made and the
+third run's record), each with an empty build folder and the locked limits beside it, six threads and three
+sign-off jobs each, one configuration a part: the base; the ECO revision; A1, then the ECO layout and the views
+comparison with release 1.2's scripts; LP and s125, each after ``make final``; and cr. A watchdog paused a part
+while less than 3 GB of memory was free and let it go on above 8 GB.
+
+Every layout came out byte for byte as released or signed off: the base ``ed3975c8...`` in five clones, ECO
+``0b62a056...``, A1 ``1dc25a7a...``, LP ``709abd7c...``, s125 ``1fc45bff...`` and cr ``06d8c7ef...``. Every
+own check before a sign-off passed in all six parts::
+
+  base: make xcheck                            pass
+  base: make scan-flush                        pass
+  base: make floorplan-final                   pass
+  base: make utilization                       pass
+  base: make clock-report                      pass
+  base: make clock-report-negative             pass
+  base: make final-timing                      pass
+  base: make slot-pins-check                   pass
+  eco: make eco (rounds, touched count)        pass
+  eco: make eco-equiv                          pass
+  eco: make scan-flush                         pass
+  eco: make floorplan-final                    pass
+  eco: make utilization                        pass
+  eco: make clock-report                       pass
+  a1: make a1-all (patch, route, GDS)          pass
+  a1: make xcheck                              pass
+  a1: make scan-flush                          pass
+  a1: make floorplan-final                     pass
+  a1: make utilization                         pass
+  a1: make clock-report                        pass
+  lp: make lp                                  pass
+  lp: make lp-lockstep                         pass
+  lp: make lp-gate-report                      pass
+  lp: make xcheck                              pass
+  lp: make scan-flush                          pass
+  lp: make floorplan-final                     pass
+  lp: make utilization                         pass
+  lp: make clock-report                        pass
+  s125: make s125                              pass
+  s125: make s125-lockstep                     pass
+  s125: make s125-lockstep-cut-negative        pass
+  s125: make xcheck                            pass
+  s125: make scan-flush                        pass
+  s125: make floorplan-final                   pass
+  s125: make utilization                       pass
+  s125: make clock-report                      pass
+  cr: make cr                                  pass
+  cr: make cr-place-checks                     pass
+  cr: make cr-floorplan-check                  pass
+  cr: make cr-outline-negative                 pass
+  cr: make cr-pin-table-check                  pass
+  cr: make xcheck                              pass
+  cr: make scan-flush                          pass
+  cr: make floorplan-final                     pass
+  cr: make utilization                         pass
+  cr: make clock-report                        pass
+
+cr's clock report, the third run's failure, passed in a clone without the base's build. The ECO revision
+touched 4 of 73,036 cells (0.005%, at most 3.0%).
+
+The six sign-offs did not fit the machine's memory. The sign-off command's own process held 10 to 14 GB in
+each run and its tools another 2 to 5 GB, so the 47 GB ran out at 17:58 with six sign-offs started; the
+watchdog then held five parts still while the base went on. At 18:26 the ECO revision's, A1's and s125's
+sign-offs were stopped, since all three had passed in the second run, from c6a815b; the views comparison ran
+instead in A1's clone (ECO layout rebuilt there, 18:26 to 18:47) and passed from 18:47 to 18:50, for the
+base, the ECO revision and A1 in turn, each against release 1.2's scripts::
+
+  view sets: 11 views, 0 differing
+  view sets: 11 views, 0 differing
+  view sets: 11 views, 0 differing
+
+At 19:19 cr's sign-off, paused since 18:45, was stopped too, so that LP's, which no release 1.5 run had
+reached before, could go on beside the base's.
 
 Release 1.4
 -----------
