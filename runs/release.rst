@@ -246,6 +246,28 @@ base, the ECO revision and A1 in turn, each against release 1.2's scripts::
 At 19:19 cr's sign-off, paused since 18:45, was stopped too, so that LP's, which no release 1.5 run had
 reached before, could go on beside the base's.
 
+The base's part ended with return code 0 at 19:34; its sign-off took 137 minutes at three jobs::
+
+  base: signoff run sardinia_fac               pass
+  base: timing at 8.474 ns                     pass
+  base: make decap-budget                      pass
+  verdict sardinia_fac: PASS
+
+Its verdict, and the base's timing at the ECO revision's 8.474 ns::
+
+  SIGNOFF PASS sardinia_fac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  setup worst slack 0.156 ns, slow corner
+  hold worst slack 0.057 ns, fast corner
+
+LP's sign-off had passed 11 checks (LVS and the bench among them) at 20:15 and was still running when these
+records were written.
+
+What the run showed of this machine: each sign-off needs 10 to 17 GB, so two run at a time with room to
+spare and a third only at risk; each takes 70 to 90 minutes at six jobs beside one other and 137 at three.
+The six configurations' parts add up to about fourteen hours at two side by side (second run), so a release
+run of all six from one commit takes this machine more than one six-hour window in any split. CI
+(``.ci/run``, CI=true and an empty HOME) passed on a clean clone of fb41739: 13 passed, 0 failed.
+
 Release 1.4
 -----------
 

@@ -121,9 +121,13 @@ Open
   engine, which reads setup 0.084 ns worse.
 - The locked bench runs have no incomplete burst followed closely by the next; ``cut_bursts`` runs only in
   the lock-step comparisons.
-- Release 1.5 is not named. Its second release run, from commit c6a815b in two halves, passed every step of
-  s125 and cr (return code 0 after 307 minutes) and of the base, the ECO revision and A1, with every DEF byte for
-  byte, but LP's part and the views comparison had not finished when the run had to end; the
-  first, from a11f614, was lost in LP's part (release.rst). The halves must be balanced for the next start.
+- Release 1.5 is not named: no release run has passed all six configurations from one commit. The second,
+  from commit c6a815b, passed every step of s125, cr, the base, the ECO revision and A1, but not LP's part or
+  the views comparison. The fourth, from commit 89aaae4 in six parts, rebuilt every layout byte for byte,
+  passed every own check before a sign-off in all six, the base's whole part (SIGNOFF PASS, 30 passed) and
+  the views comparison; the six sign-offs outgrew the machine's 47 GB (10 to 17 GB each), so the ECO
+  revision's, A1's, s125's and cr's were stopped and LP's was still running when the records were written
+  (release.rst). Here memory allows two sign-offs at a time, and one run of the six needs more than a
+  six-hour window in any split.
 - cr's upper band would droop 12.3 % taken alone (the base's 11.1 %) and relies on the grid to the lower
   band; only the block's droop, 8.7 %, is held to the bar of 10 %.

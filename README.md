@@ -68,9 +68,11 @@ flat, as one level, so timing across partitions does not apply. The base also me
   the released revisions' ECO rounds keep the engine that reads setup 0.084 ns worse (runs/speed_grade.rst).
 - The incomplete-burst case runs in the lock-step comparisons only, not in the locked bench (verification
   section).
-- Release 1.5, with cr, is not named: its second release run, from commit c6a815b, passed s125 and cr with
-  every step and the base, the ECO revision and A1 with theirs, but LP's part and the views comparison had
-  not finished when the run had to end (runs/release.rst).
+- Release 1.5, with cr, is not named: no release run has passed all six configurations from one commit. The
+  fourth, from commit 89aaae4, rebuilt every layout byte for byte and passed every own check before a
+  sign-off, the base's whole part and the views comparison; memory held the sign-offs to two at a time, so the
+  ECO revision's, A1's, s125's and cr's were stopped (all four passed from commit c6a815b in the second run)
+  and LP's had not ended (runs/release.rst).
 - cr's upper band would droop 12.3 % taken alone; only the block's 8.7 % is held to the bar (runs/cost_reduced.rst).
 
 runs/status.rst lists what is closed, and each open item in full.
