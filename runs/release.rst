@@ -259,8 +259,16 @@ Its verdict, and the base's timing at the ECO revision's 8.474 ns::
   setup worst slack 0.156 ns, slow corner
   hold worst slack 0.057 ns, fast corner
 
-LP's sign-off had passed 11 checks (LVS and the bench among them) at 20:15 and was still running when these
-records were written.
+LP's sign-off passed at 21:05, 10,124 seconds after it started (34 minutes of them held by the watchdog)::
+
+  lp: signoff run sardinia_fac_lp              pass
+
+::
+
+  SIGNOFF PASS sardinia_fac_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its steps after the sign-off (idle power, views, slot, decap budget) had just started when the part was
+stopped at 21:07 for these records.
 
 What the run showed of this machine: each sign-off needs 10 to 17 GB, so two run at a time with room to
 spare and a third only at risk; each takes 70 to 90 minutes at six jobs beside one other and 137 at three.

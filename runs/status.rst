@@ -126,8 +126,8 @@ Open
   the views comparison. The fourth, from commit 89aaae4 in six parts, rebuilt every layout byte for byte,
   passed every own check before a sign-off in all six, the base's whole part (SIGNOFF PASS, 30 passed) and
   the views comparison; the six sign-offs outgrew the machine's 47 GB (10 to 17 GB each), so the ECO
-  revision's, A1's, s125's and cr's were stopped and LP's was still running when the records were written
-  (release.rst). Here memory allows two sign-offs at a time, and one run of the six needs more than a
+  revision's, A1's, s125's and cr's were stopped; LP's sign-off then passed too (SIGNOFF PASS, 30 passed), but
+  its idle power, views, slot and decap budget did not run (release.rst). Here memory allows two sign-offs at a time, and one run of the six needs more than a
   six-hour window in any split.
 - cr's upper band would droop 12.3 % taken alone (the base's 11.1 %) and relies on the grid to the lower
   band; only the block's droop, 8.7 %, is held to the bar of 10 %.

@@ -72,7 +72,8 @@ flat, as one level, so timing across partitions does not apply. The base also me
   fourth, from commit 89aaae4, rebuilt every layout byte for byte and passed every own check before a
   sign-off, the base's whole part and the views comparison; memory held the sign-offs to two at a time, so the
   ECO revision's, A1's, s125's and cr's were stopped (all four passed from commit c6a815b in the second run)
-  and LP's had not ended (runs/release.rst).
+  and LP's passed, but LP's steps after it (idle power, views, slot, decap budget) did not run
+  (runs/release.rst).
 - cr's upper band would droop 12.3 % taken alone; only the block's 8.7 % is held to the bar (runs/cost_reduced.rst).
 
 runs/status.rst lists what is closed, and each open item in full.
