@@ -294,7 +294,7 @@ in the specification's latency section. It follows that the output cells of a
 burst come one every two cycles, in ascending carrier order, with no gap.
 ``msc_valid`` stays low for bursts that the specification's output validity rule
 excludes (the first bursts after a restart, a tuner that is not synced, and
-incomplete bursts).
+the cells of incomplete bursts that the rule excludes).
 
 Correction words and FAC
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,12 +391,13 @@ status register reads as zero, which is also its reset value.
    * - 0x050
      - ``CORRECTION_FG``
      - RO
-     - [23:0] the last correction word of fg
+     - [23:0] ``corr_word_fg`` itself, so a new word reads from the cycle in
+       which ``corr_valid_fg`` is high
      - 0
    * - 0x054
      - ``CORRECTION_BG``
      - RO
-     - [23:0] the last correction word of bg
+     - as ``CORRECTION_FG``, for bg
      - 0
    * - 0x060
      - ``FAC_COUNT_FG``
@@ -598,10 +599,12 @@ resource is listed below.
      - Decoded in order of completion. ``fac_valid`` pulses come in that order,
        and the status registers count and capture each of them.
    * - A write to ``TUNER_CONFIG`` while a burst of that tuner is in flight
-     - The tuner's enable, mode_auto, mode and occupancy are taken at the first
-       cell of each burst and held for that burst. The new values act from the
-       next burst of that tuner. A change of the active mode or of the occupancy
-       restarts the tuner at that burst's first cell.
+     - mode_auto and mode act at the burst's event, so from the next burst.
+       enable and occupancy are read for every cell (input stage, Port
+       registers), so a change inside a burst can cut that burst. The cell store
+       keeps the mode and occupancy of the burst's first cell. A change of the
+       active mode or of the occupancy restarts the tuner, at the latest at the
+       first cell of its next burst.
    * - A write to a threshold or shift during a burst or a search
      - The core uses the new value from the core edge in the middle of the axi
        cycle after the write commits. Results of a burst or search that spans

@@ -102,10 +102,12 @@ Burst count and restart
 
 Each tuner has a count b of counted bursts. It is set to 0 by ``fs_restart`` of the tuner. A burst starts with
 its first cell (``c_first``) on the cell bus, and the mode and occupancy latched then hold for the whole burst.
+A ``c_first`` cell that continues a burst of the burst check (input stage rule 1) starts none, and no output
+during that burst is valid.
 A burst is counted at its ``burst_end`` when ``burst_complete`` is 1, no ``fs_restart`` of the tuner was seen
 from its first cell up to and including that cycle, and its mode and occupancy equal those of the previous
 counted burst. A ``burst_end`` with ``burst_complete`` at 0 sets b to 0. A burst whose mode or occupancy
-differs from the previous counted burst's sets b to 0 at its first cell and can itself be counted. The first counted burst after a restart is burst 0 and holds symbol 0.
+field differs from the previous counted burst's, also between two values that stand for occupancy 3, sets b to 0 at its first cell and can itself be counted. The first counted burst after a restart is burst 0 and holds symbol 0.
 Counting b saturates at 15, and the slot counter v of the gain-reference unit and the ring base R advance
 with every counted burst.
 
