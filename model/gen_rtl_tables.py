@@ -9,6 +9,8 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 TARGET = os.path.join(ROOT, "rtl", "sf_drm_pkg.sv")
 DOCUMENT = os.path.join(ROOT, "doc", "units", "drm_parameters.rst")
 
+FALLBACK_OCCUPANCY = 3
+
 
 def signed10(value):
     if value < 0:
@@ -18,6 +20,10 @@ def signed10(value):
 
 def mode_code(mode):
     return "2'd%d" % mode
+
+
+def boosted_terms(mode, occupancy):
+    return " || ".join("(carrier == %s)" % signed10(k) for k in drm.GAIN_BOOSTED[mode][occupancy])
 
 
 class Writer:
@@ -147,14 +153,23 @@ def build():
     out.function("logic [7:0] gain_z(input logic [1:0] mode, input logic [2:0] n, input logic [3:0] m)",
                  "{mode, n, m}", z_entries, "8'd0")
 
-    boosted = []
-    for mode in drm.MODES:
-        for occupancy in drm.defined_occupancies(mode):
-            terms = " || ".join("(carrier == %s)" % signed10(k) for k in drm.GAIN_BOOSTED[mode][occupancy])
-            boosted.append(("{%s, 3'd%d}" % (mode_code(mode), occupancy), terms))
     out.line("  // Gain references of amplitude 2 instead of sqrt(2) at the band edges")
-    out.function("logic gain_boosted(input logic [1:0] mode, input logic [2:0] occupancy, input logic signed [9:0] carrier)",
-                 "{mode, occupancy}", boosted, "1'b0")
+    out.line("  // Occupancies that a mode does not define take the edges of occupancy %d, as in sf_pkg." % FALLBACK_OCCUPANCY)
+    out.line("  function automatic logic gain_boosted(input logic [1:0] mode, input logic [2:0] occupancy, "
+             "input logic signed [9:0] carrier);")
+    out.line("    case (mode)")
+    for mode in drm.MODES:
+        label = "default" if mode == drm.MODES[-1] else mode_code(mode)
+        out.line("      %s:" % label)
+        out.line("        case (occupancy)")
+        for occupancy in drm.defined_occupancies(mode):
+            if occupancy != FALLBACK_OCCUPANCY:
+                out.line("          3'd%d: return %s;" % (occupancy, boosted_terms(mode, occupancy)))
+        out.line("          default: return %s;" % boosted_terms(mode, FALLBACK_OCCUPANCY))
+        out.line("        endcase")
+    out.line("    endcase")
+    out.line("  endfunction")
+    out.line()
 
     # FAC CELLS
     out.line("  // FAC CELLS")

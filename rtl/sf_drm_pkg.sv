@@ -782,25 +782,37 @@ package sf_drm_pkg;
   endfunction
 
   // Gain references of amplitude 2 instead of sqrt(2) at the band edges
+  // Occupancies that a mode does not define take the edges of occupancy 3, as in sf_pkg.
   function automatic logic gain_boosted(input logic [1:0] mode, input logic [2:0] occupancy, input logic signed [9:0] carrier);
-    case ({mode, occupancy})
-      {2'd0, 3'd0}: return (carrier == 10'sd2) || (carrier == 10'sd6) || (carrier == 10'sd98) || (carrier == 10'sd102);
-      {2'd0, 3'd1}: return (carrier == 10'sd2) || (carrier == 10'sd6) || (carrier == 10'sd110) || (carrier == 10'sd114);
-      {2'd0, 3'd2}: return (carrier == -10'sd102) || (carrier == -10'sd98) || (carrier == 10'sd98) || (carrier == 10'sd102);
-      {2'd0, 3'd3}: return (carrier == -10'sd114) || (carrier == -10'sd110) || (carrier == 10'sd110) || (carrier == 10'sd114);
-      {2'd0, 3'd4}: return (carrier == -10'sd98) || (carrier == -10'sd94) || (carrier == 10'sd310) || (carrier == 10'sd314);
-      {2'd0, 3'd5}: return (carrier == -10'sd110) || (carrier == -10'sd106) || (carrier == 10'sd346) || (carrier == 10'sd350);
-      {2'd1, 3'd0}: return (carrier == 10'sd1) || (carrier == 10'sd3) || (carrier == 10'sd89) || (carrier == 10'sd91);
-      {2'd1, 3'd1}: return (carrier == 10'sd1) || (carrier == 10'sd3) || (carrier == 10'sd101) || (carrier == 10'sd103);
-      {2'd1, 3'd2}: return (carrier == -10'sd91) || (carrier == -10'sd89) || (carrier == 10'sd89) || (carrier == 10'sd91);
-      {2'd1, 3'd3}: return (carrier == -10'sd103) || (carrier == -10'sd101) || (carrier == 10'sd101) || (carrier == 10'sd103);
-      {2'd1, 3'd4}: return (carrier == -10'sd87) || (carrier == -10'sd85) || (carrier == 10'sd277) || (carrier == 10'sd279);
-      {2'd1, 3'd5}: return (carrier == -10'sd99) || (carrier == -10'sd97) || (carrier == 10'sd309) || (carrier == 10'sd311);
-      {2'd2, 3'd3}: return (carrier == -10'sd69) || (carrier == -10'sd67) || (carrier == 10'sd67) || (carrier == 10'sd69);
-      {2'd2, 3'd5}: return (carrier == -10'sd67) || (carrier == -10'sd65) || (carrier == 10'sd211) || (carrier == 10'sd213);
-      {2'd3, 3'd3}: return (carrier == -10'sd44) || (carrier == -10'sd43) || (carrier == 10'sd43) || (carrier == 10'sd44);
-      {2'd3, 3'd5}: return (carrier == -10'sd43) || (carrier == -10'sd42) || (carrier == 10'sd134) || (carrier == 10'sd135);
-      default: return 1'b0;
+    case (mode)
+      2'd0:
+        case (occupancy)
+          3'd0: return (carrier == 10'sd2) || (carrier == 10'sd6) || (carrier == 10'sd98) || (carrier == 10'sd102);
+          3'd1: return (carrier == 10'sd2) || (carrier == 10'sd6) || (carrier == 10'sd110) || (carrier == 10'sd114);
+          3'd2: return (carrier == -10'sd102) || (carrier == -10'sd98) || (carrier == 10'sd98) || (carrier == 10'sd102);
+          3'd4: return (carrier == -10'sd98) || (carrier == -10'sd94) || (carrier == 10'sd310) || (carrier == 10'sd314);
+          3'd5: return (carrier == -10'sd110) || (carrier == -10'sd106) || (carrier == 10'sd346) || (carrier == 10'sd350);
+          default: return (carrier == -10'sd114) || (carrier == -10'sd110) || (carrier == 10'sd110) || (carrier == 10'sd114);
+        endcase
+      2'd1:
+        case (occupancy)
+          3'd0: return (carrier == 10'sd1) || (carrier == 10'sd3) || (carrier == 10'sd89) || (carrier == 10'sd91);
+          3'd1: return (carrier == 10'sd1) || (carrier == 10'sd3) || (carrier == 10'sd101) || (carrier == 10'sd103);
+          3'd2: return (carrier == -10'sd91) || (carrier == -10'sd89) || (carrier == 10'sd89) || (carrier == 10'sd91);
+          3'd4: return (carrier == -10'sd87) || (carrier == -10'sd85) || (carrier == 10'sd277) || (carrier == 10'sd279);
+          3'd5: return (carrier == -10'sd99) || (carrier == -10'sd97) || (carrier == 10'sd309) || (carrier == 10'sd311);
+          default: return (carrier == -10'sd103) || (carrier == -10'sd101) || (carrier == 10'sd101) || (carrier == 10'sd103);
+        endcase
+      2'd2:
+        case (occupancy)
+          3'd5: return (carrier == -10'sd67) || (carrier == -10'sd65) || (carrier == 10'sd211) || (carrier == 10'sd213);
+          default: return (carrier == -10'sd69) || (carrier == -10'sd67) || (carrier == 10'sd67) || (carrier == 10'sd69);
+        endcase
+      default:
+        case (occupancy)
+          3'd5: return (carrier == -10'sd43) || (carrier == -10'sd42) || (carrier == 10'sd134) || (carrier == 10'sd135);
+          default: return (carrier == -10'sd44) || (carrier == -10'sd43) || (carrier == 10'sd43) || (carrier == 10'sd44);
+        endcase
     endcase
   endfunction
 

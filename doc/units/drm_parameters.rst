@@ -130,8 +130,10 @@ Carrier range by spectrum occupancy (Kmin to Kmax, inclusive):
      - not defined
      - -43 to 135
 
-The model raises an error on an undefined occupancy. ``sf_pkg`` maps the undefined
-ones to occupancy 3, which is a design choice of this block, not of the standard.
+The model raises an error on an undefined occupancy. In the RTL every lookup by
+occupancy (``carrier_min`` and ``carrier_max`` of ``sf_pkg``, ``gain_boosted`` of
+``sf_drm_pkg``) maps the undefined ones to occupancy 3, which is a design choice of
+this block, not of the standard.
 
 Frequency references
 --------------------
