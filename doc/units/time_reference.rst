@@ -89,14 +89,22 @@ Coherence test
 ~~~~~~~~~~~~~~
 
 For a set of terms t, ``S`` is their sum (22 bits signed, exact) and ``E`` the sum
-of their magnitudes (22 bits unsigned, exact). The set passes when::
+of their magnitudes (22 bits unsigned, exact). The set passes when both of these
+hold::
 
     32 * mag(S) >= (16 + cfg_tref_threshold) * E
+    E >= 64
 
 ``cfg_tref_threshold`` is read in the cycle in which the test takes its sums. The
 threshold runs from a coherence of 0.5 (value 0) to 0.97 (value 15), and the reset
 value 8 asks for 0.75. With random 4-QAM data the best of nine offsets reaches
 about 0.7 in one symbol in a hundred, while a clean symbol 0 gives 0.9 to 1.
+
+The floor on ``E`` keeps noise from passing as a frame. Products are rounded to
+1/256 of the cell product, so noise that rounds each product to at most one LSB per
+component gives terms of magnitude at most 2. The largest set (28 pairs, mode D)
+then reaches at most 56, and a set below 64 is no evidence of a frame. The sweep
+and the frame-start check share this test, so the floor applies to both.
 
 Sweep
 -----

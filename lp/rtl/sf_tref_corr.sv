@@ -646,6 +646,8 @@ module sf_tref_corr
   // COHERENCE TEST
   // One test serves the frame-start check in cycle b+6 and the offset tests. An offset test that meets a check
   // waits one cycle, and the sweep result cycle leaves room for that wait.
+  localparam logic [21:0] ENERGY_FLOOR = 22'd64;   // above what rounding noise reaches
+
   logic [5:0]  end_delay;
   logic        check_slot;
   logic        take_check;
@@ -664,6 +666,7 @@ module sf_tref_corr
   logic [21:0] test_energy_late;
   logic [21:0] test_magnitude;
   logic [26:0] test_limit;
+  logic        test_floor_met;
   logic        test_pass;
   logic        sweep_better;
   logic [21:0] best_magnitude;
@@ -731,6 +734,7 @@ module sf_tref_corr
     test_magnitude <= (test_abs_i >= test_abs_q) ? 22'(test_abs_i) + 22'(test_abs_q >> 1)
                                                  : 22'(test_abs_q) + 22'(test_abs_i >> 1);
     test_limit     <= {1'b0, test_energy_late, 4'b0000} + 27'(test_low) + 27'(test_high);
+    test_floor_met <= test_energy_late >= ENERGY_FLOOR;
     test_lowest[1] <= test_lowest[0];
     test_offset[1] <= test_offset[0];
   end
@@ -749,7 +753,7 @@ module sf_tref_corr
     end
   end
 
-  assign test_pass    = {test_magnitude, 5'b00000} >= test_limit;
+  assign test_pass    = test_floor_met & ({test_magnitude, 5'b00000} >= test_limit);
   assign sweep_better = test_lowest[1] | (test_magnitude > best_magnitude);
 
   // sweep_better stays in the data path, to keep the comparator off the enable.
