@@ -133,6 +133,8 @@ module sardinia_fac #(
   logic [11:0]  c_q;
   logic         c_first;
   logic         c_last;
+  logic [1:0]   c_mode;
+  logic [2:0]   c_occupancy;
   logic         burst_end;
   logic         burst_end_tuner;
   logic         burst_complete;
@@ -166,6 +168,8 @@ module sardinia_fac #(
     .c_q             (c_q),
     .c_first         (c_first),
     .c_last          (c_last),
+    .c_mode          (c_mode),
+    .c_occupancy     (c_occupancy),
     .burst_end       (burst_end),
     .burst_end_tuner (burst_end_tuner),
     .burst_complete  (burst_complete),
@@ -274,6 +278,8 @@ module sardinia_fac #(
     .c_q             (c_q),
     .c_first         (c_first),
     .c_last          (c_last),
+    .c_mode          (c_mode),
+    .c_occupancy     (c_occupancy),
     .burst_end       (burst_end),
     .burst_end_tuner (burst_end_tuner),
     .burst_complete  (burst_complete),

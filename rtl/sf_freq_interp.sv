@@ -10,9 +10,9 @@ module sf_freq_interp
   input  logic              reset,
 
   // TUNER CONTEXT
-  input  logic [1:0][1:0]   fs_mode,
-  input  logic [1:0][2:0]   cfg_occupancy,
-  input  logic [1:0]        context_load,
+  input  logic [1:0]        c_mode,
+  input  logic [2:0]        c_occupancy,
+  input  logic [1:0]        context_load,    // first cell of the tuner on the cell bus
   input  logic [3:0]        cfg_csi_shift,
 
   // CELL AT THE INTERPOLATOR INPUT
@@ -102,6 +102,12 @@ module sf_freq_interp
   logic [1:0][8:0]  context_span;        // Kmax - Kmin
   logic [1:0][8:0]  context_zero;        // offset of carrier 0
 
+  logic [8:0]  bus_span;
+  logic [8:0]  bus_zero;
+
+  assign bus_span = carrier_span(c_mode, c_occupancy);
+  assign bus_zero = 9'(-carrier_min(c_mode, c_occupancy));
+
   for (genvar tuner = 0; tuner < 2; tuner++) begin : g_context
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -109,9 +115,9 @@ module sf_freq_interp
         context_span[tuner] <= '0;
         context_zero[tuner] <= '0;
       end else if (context_load[tuner]) begin
-        context_mode[tuner] <= fs_mode[tuner];
-        context_span[tuner] <= carrier_span(fs_mode[tuner], cfg_occupancy[tuner]);
-        context_zero[tuner] <= 9'(-carrier_min(fs_mode[tuner], cfg_occupancy[tuner]));
+        context_mode[tuner] <= c_mode;
+        context_span[tuner] <= bus_span;
+        context_zero[tuner] <= bus_zero;
       end
     end
   end

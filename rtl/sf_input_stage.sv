@@ -34,6 +34,8 @@ module sf_input_stage
   output logic [11:0]      c_q,
   output logic             c_first,
   output logic             c_last,
+  output logic [1:0]       c_mode,
+  output logic [2:0]       c_occupancy,
 
   output logic             burst_end,
   output logic             burst_end_tuner,
@@ -83,12 +85,15 @@ module sf_input_stage
     end
   end
 
+  // The mode and occupancy with which c_first and c_last were found travel with the cell
   always_ff @(posedge clk) begin
-    c_tuner   <= fft_tuner;
-    c_symbol  <= fft_symbol;
-    c_carrier <= fft_carrier;
-    c_i       <= fft_i;
-    c_q       <= fft_q;
+    c_tuner     <= fft_tuner;
+    c_symbol    <= fft_symbol;
+    c_carrier   <= fft_carrier;
+    c_i         <= fft_i;
+    c_q         <= fft_q;
+    c_mode      <= fs_mode[fft_tuner];
+    c_occupancy <= cfg_occupancy[fft_tuner];
   end
 
   // BURST CHECK

@@ -101,7 +101,10 @@ Burst count and restart
 -----------------------
 
 Each tuner has a count b of counted bursts. It is set to 0 by ``fs_restart`` of the tuner. A burst starts with
-its first cell (``c_first``) on the cell bus, and the mode and occupancy latched then hold for the whole burst.
+its first cell (``c_first``) on the cell bus. The mode and occupancy that come with that cell (``c_mode`` and
+``c_occupancy``) are latched there, with its carrier as Kmin, and hold for the whole burst, however soon it
+follows the tuner's burst before. The gain-reference unit and the frequency interpolator latch the same values
+at the same cell.
 A ``c_first`` cell that continues a burst of the burst check (input stage rule 1) starts none, and no output
 during that burst is valid.
 A burst is counted at its ``burst_end`` when ``burst_complete`` is 1, no ``fs_restart`` of the tuner was seen

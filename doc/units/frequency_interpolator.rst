@@ -4,6 +4,8 @@ Frequency interpolator and CSI
 The frequency interpolator (``sf_freq_interp``) forms the channel estimate H of every cell from FI_TAPS
 time-interpolated grid values and derives its 8-bit CSI. One datapath serves both tuners. It works on one cell
 per cycle at most, a fixed number of cycles after the cell entered, so cells of different tuners never meet.
+Each tuner's mode, Kmax - Kmin and the offset of carrier 0 are latched at the first cell of its burst, as the
+cell store section describes.
 
 Window
 ------

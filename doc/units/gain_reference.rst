@@ -18,8 +18,9 @@ Division by the known value
 
 Every cell on the cell bus passes through a four-stage division pipeline (PH1, PH2, ROM, MUL), one stage per
 cycle. Only cells at gain-reference positions of the incoming symbol produce a pilot estimate. Unused carriers
-(mode D carrier 0) never do. The frame position s of the incoming symbol is ``fs_frame_pos`` of the tuner,
-read in the cycle in which the cell is on the cell bus.
+(mode D carrier 0) never do. The mode and occupancy are the burst's, latched at its first cell as the cell
+store section describes. The frame position s of the incoming symbol is ``fs_frame_pos`` of the tuner, read in
+the cycle in which the cell is on the cell bus.
 
 The phase theta in 1024ths of a turn is chosen in this order of precedence:
 
@@ -174,11 +175,12 @@ is held in a capture register.
      - t + 7
 
 In mode A both slots are read at fixed addresses, because with Lambda = 0 the schedule starts in the cell-bus
-cycle, before d is known. T1 then picks E and L from the two reads and the bypass. In mode D every carrier is
-a grid carrier, and three consecutive carriers need 5 reads and 1 write, the full port. The write goes to
-cycle t + 7, the spare cycle of the carrier two grid steps up, whose distance is 0. Near Kmax that cycle lies
-after the burst's schedule and is free as well. T1 runs in cycle t + 5 and T2 in cycle t + 6, which puts
-T(n, j) in the tuner's window register at the end of t + 6.
+cycle, before d is known. That cycle also comes before the burst's context is latched, so there the schedule
+takes the mode and Kmin from the cell bus. T1 then picks E and L from the two reads and the bypass. In mode D
+every carrier is a grid carrier, and three consecutive carriers need 5 reads and 1 write, the full port. The
+write goes to cycle t + 7, the spare cycle of the carrier two grid steps up, whose distance is 0. Near Kmax
+that cycle lies after the burst's schedule and is free as well. T1 runs in cycle t + 5 and T2 in cycle t + 6,
+which puts T(n, j) in the tuner's window register at the end of t + 6.
 
 The lag pads every mode to the timing of mode A with four taps. With H = floor(FI_TAPS / 2) it is
 Lambda = 16 - 2 H x:

@@ -38,7 +38,8 @@ Ports
      - out
      - sample bus
    * - ``c_valid``, ``c_tuner``, ``c_symbol[4:0]``, ``c_carrier[9:0]``,
-       ``c_i/q[11:0]``, ``c_first``, ``c_last``
+       ``c_i/q[11:0]``, ``c_first``, ``c_last``, ``c_mode[1:0]``,
+       ``c_occupancy[2:0]``
      - out
      - cell bus
    * - ``burst_end``, ``burst_end_tuner``, ``burst_complete``, ``burst_gap``
@@ -56,6 +57,8 @@ A sample or cell at the port in cycle p is on its bus in cycle p+1.
   cfg_occupancy[fft_tuner])``.
 - ``c_last`` = ``c_valid`` and ``fft_carrier == carrier_max(fs_mode[fft_tuner],
   cfg_occupancy[fft_tuner])``.
+- ``c_mode`` = ``fs_mode[fft_tuner]`` and ``c_occupancy`` = ``cfg_occupancy[fft_tuner]``, the
+  values with which ``c_first`` and ``c_last`` were found.
 - The data fields copy their ports in every cycle.
 
 ``fs_mode`` and ``cfg_occupancy`` are read in cycle p, the cycle in which the cell
@@ -112,6 +115,10 @@ Notes for the other units
 
 - ``c_first`` and ``c_last`` are correct only for the cells of a complete burst.
   Units drop the data of a burst whose ``burst_complete`` is low.
+- A unit that keeps a burst's mode, occupancy or carrier range takes it from
+  ``c_mode``, ``c_occupancy`` and ``c_carrier`` of the burst's first cell, so
+  that the burst keeps the values with which that cell was flagged, however
+  soon it follows the tuner's burst before.
 - A burst of the other tuner can start two cycles after the last cell, which is
   the cycle after ``burst_end``.
 - The sample bus carries a new sample at most every 16 cycles, because the port

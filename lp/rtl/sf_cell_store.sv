@@ -17,13 +17,13 @@ module sf_cell_store
   input  logic [11:0]             c_q,
   input  logic                    c_first,
   input  logic                    c_last,
+  input  logic [1:0]              c_mode,
+  input  logic [2:0]              c_occupancy,
   input  logic                    burst_end,
   input  logic                    burst_end_tuner,
   input  logic                    burst_complete,
 
   // TUNER CONTEXT
-  input  logic [1:0][1:0]         fs_mode,
-  input  logic [1:0][2:0]         cfg_occupancy,
   input  logic [1:0]              fs_synced,
   input  logic [1:0][4:0]         fs_frame_pos,
   input  logic [1:0]              fs_restart,
@@ -102,6 +102,7 @@ module sf_cell_store
     logic        first_here;
     logic        end_here;
     logic [8:0]  words;
+    logic [8:0]  first_words;
     logic [4:0]  frame_length;
     logic [3:0]  count;
     logic [3:0]  count_now;
@@ -113,8 +114,6 @@ module sf_cell_store
     logic [2:0]  counted_occupancy;
     logic        broken;
     logic [6:0]  broken_delay;
-    logic [9:0]  live_kmin;
-    logic        context_change;
     logic        context_enable;
     logic        context_clk;
     logic        burst_enable;
@@ -124,13 +123,13 @@ module sf_cell_store
     assign first_here = cell_here && c_first;
     assign end_here = burst_end && burst_end_tuner == 1'(tuner);
     assign words = symbol_words(context_mode[tuner], context_occupancy[tuner]);
-    assign frame_length = symbols_per_frame(context_mode[tuner]);
-    assign context_load[tuner] = active_count[tuner] == 5'd0 && !cell_here;
-    assign live_kmin = carrier_min(fs_mode[tuner], cfg_occupancy[tuner]);
+    assign first_words = symbol_words(c_mode, c_occupancy);
+    assign frame_length = symbols_per_frame(c_mode);
+    assign context_load[tuner] = first_here;
 
     // A burst in a new mode or occupancy starts the count again
     always_comb begin
-      if (context_mode[tuner] == counted_mode && context_occupancy[tuner] == counted_occupancy)
+      if (c_mode == counted_mode && c_occupancy == counted_occupancy)
         count_now = count;
       else
         count_now = 4'd0;
@@ -146,12 +145,8 @@ module sf_cell_store
         active_count[tuner] <= active_count[tuner] - 5'd1;
     end
 
-    // Mode and occupancy are taken while the tuner is idle, so that a burst keeps
-    // the values with which the input stage flagged its first cell. The gate opens only
-    // for a load that changes a bit, because an idle tuner loads in every cycle.
-    assign context_change = {context_mode[tuner], context_occupancy[tuner], context_kmin[tuner]}
-                            != {fs_mode[tuner], cfg_occupancy[tuner], live_kmin};
-    assign context_enable = reset || (context_load[tuner] && context_change);
+    // Context of the burst, from its first cell, whose carrier is Kmin
+    assign context_enable = reset || context_load[tuner];
 
     sf_clock_gate u_context_gate (.clk(clk), .enable(context_enable), .scan_en(scan_en), .gated_clk(context_clk));
 
@@ -161,9 +156,9 @@ module sf_cell_store
         context_occupancy[tuner] <= 3'd3;
         context_kmin[tuner] <= '0;
       end else begin
-        context_mode[tuner] <= fs_mode[tuner];
-        context_occupancy[tuner] <= cfg_occupancy[tuner];
-        context_kmin[tuner] <= live_kmin;
+        context_mode[tuner] <= c_mode;
+        context_occupancy[tuner] <= c_occupancy;
+        context_kmin[tuner] <= c_carrier;
       end
     end
 
@@ -192,7 +187,7 @@ module sf_cell_store
       end else if (first_here) begin
         count <= count_now;
         armed <= 1'b1;
-        burst_valid[tuner] <= fs_synced[tuner] && count_now >= valid_burst_count(context_mode[tuner])
+        burst_valid[tuner] <= fs_synced[tuner] && count_now >= valid_burst_count(c_mode)
                               && c_symbol == last_symbol + 5'd1;
       end else if (end_here) begin
         armed <= 1'b0;
@@ -217,7 +212,7 @@ module sf_cell_store
       if (first_here) begin
         burst_symbol <= c_symbol;
         write_base[tuner] <= ring_base;
-        read_base[tuner] <= ring_base - 10'({words, 2'b00});
+        read_base[tuner] <= ring_base - 10'({first_words, 2'b00});
         if (fs_frame_pos[tuner] >= 5'd4)
           output_symbol[tuner] <= fs_frame_pos[tuner] - 5'd4;
         else

@@ -11,9 +11,9 @@ module sf_freq_interp
   input  logic              scan_en,
 
   // TUNER CONTEXT
-  input  logic [1:0][1:0]   fs_mode,
-  input  logic [1:0][2:0]   cfg_occupancy,
-  input  logic [1:0]        context_load,
+  input  logic [1:0]        c_mode,
+  input  logic [2:0]        c_occupancy,
+  input  logic [1:0]        context_load,    // first cell of the tuner on the cell bus
   input  logic [3:0]        cfg_csi_shift,
 
   // CELL AT THE INTERPOLATOR INPUT
@@ -103,20 +103,17 @@ module sf_freq_interp
   logic [1:0][8:0]  context_span;        // Kmax - Kmin
   logic [1:0][8:0]  context_zero;        // offset of carrier 0
 
+  logic [8:0]  bus_span;
+  logic [8:0]  bus_zero;
+
+  assign bus_span = carrier_span(c_mode, c_occupancy);
+  assign bus_zero = 9'(-carrier_min(c_mode, c_occupancy));
+
   for (genvar tuner = 0; tuner < 2; tuner++) begin : g_context
-    logic [8:0]  live_span;
-    logic [8:0]  live_zero;
-    logic        context_change;
     logic        context_enable;
     logic        context_clk;
 
-    assign live_span = carrier_span(fs_mode[tuner], cfg_occupancy[tuner]);
-    assign live_zero = 9'(-carrier_min(fs_mode[tuner], cfg_occupancy[tuner]));
-
-    // An idle tuner loads in every cycle, so the gate opens only for a load that changes a bit
-    assign context_change = {context_mode[tuner], context_span[tuner], context_zero[tuner]}
-                            != {fs_mode[tuner], live_span, live_zero};
-    assign context_enable = reset || (context_load[tuner] && context_change);
+    assign context_enable = reset || context_load[tuner];
 
     sf_clock_gate u_context_gate (.clk(clk), .enable(context_enable), .scan_en(scan_en), .gated_clk(context_clk));
 
@@ -126,9 +123,9 @@ module sf_freq_interp
         context_span[tuner] <= '0;
         context_zero[tuner] <= '0;
       end else begin
-        context_mode[tuner] <= fs_mode[tuner];
-        context_span[tuner] <= live_span;
-        context_zero[tuner] <= live_zero;
+        context_mode[tuner] <= c_mode;
+        context_span[tuner] <= bus_span;
+        context_zero[tuner] <= bus_zero;
       end
     end
   end

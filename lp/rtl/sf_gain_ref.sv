@@ -19,12 +19,14 @@ module sf_gain_ref
   input  logic [11:0]             c_i,
   input  logic [11:0]             c_q,
   input  logic                    c_first,
+  input  logic [1:0]              c_mode,
+  input  logic [2:0]              c_occupancy,
 
   // TUNER CONTEXT
   input  logic [1:0][1:0]         fs_mode,
   input  logic [1:0][2:0]         cfg_occupancy,
   input  logic [1:0][4:0]         fs_frame_pos,
-  input  logic [1:0]              context_load,    // tuner idle, take its mode and occupancy
+  input  logic [1:0]              context_load,    // first cell of the tuner on the cell bus
   input  logic [1:0][3:0]         slot_position,   // counted bursts modulo the slot cycle
 
   // CELL STREAM, INDEX IS CYCLES AFTER THE CELL BUS
@@ -52,14 +54,29 @@ module sf_gain_ref
 
   localparam int HALF_TAPS = FI_TAPS / 2;
   localparam int QUEUE_DEPTH = 3;
+  localparam bit NO_LAG = schedule_lag(MODE_A, HALF_TAPS) == 4'd0;   // mode A with four taps
 
   // TUNER CONTEXT
+  // A burst takes its context from its first cell on the bus. The seed of that cell's position
+  // follows the live mode and occupancy one cycle late, which are the values it came with.
   logic [1:0][1:0]  context_mode;
   logic [1:0][2:0]  context_occupancy;
   logic [1:0][6:0]  context_start_quotient;   // (Kmin + 240 - k0) / (x y)
   logic [1:0][4:0]  context_start_residue;
   logic [1:0][2:0]  context_grid_phase;       // r(Kmin)
   logic [1:0][7:0]  context_zero_grid;        // grid index of carrier 0 in mode D
+
+  logic signed [9:0]  bus_kmin;
+  logic signed [9:0]  bus_kmin_offset;
+  logic signed [9:0]  bus_grid;
+  logic [2:0]         bus_grid_phase;
+  logic [7:0]         bus_zero_grid;
+
+  assign bus_kmin = carrier_min(c_mode, c_occupancy);
+  assign bus_kmin_offset = bus_kmin - $signed({8'd0, gain_k0(c_mode)});
+  assign bus_grid = bus_kmin_offset >>> (grid_spacing(c_mode) >> 1);
+  assign bus_grid_phase = period_remainder(c_mode, 6'(bus_grid + 10'sd60));
+  assign bus_zero_grid = 8'(-bus_kmin);
 
   for (genvar tuner = 0; tuner < 2; tuner++) begin : g_context
     logic [1:0]        live_mode;
@@ -68,11 +85,9 @@ module sf_gain_ref
     logic signed [9:0] live_kmin_offset;
     logic [9:0]        live_start;
     logic [6:0]        live_quotient;
-    logic signed [9:0] live_grid;
     logic [4:0]        live_residue;
-    logic [2:0]        live_phase;
-    logic [7:0]        live_zero;
-    logic              context_change;
+    logic              start_enable;
+    logic              start_clk;
     logic              context_enable;
     logic              context_clk;
 
@@ -82,17 +97,25 @@ module sf_gain_ref
     assign live_kmin_offset = live_kmin - $signed({8'd0, gain_k0(live_mode)});
     assign live_start = 10'(live_kmin_offset + 10'sd240);
     assign live_quotient = spacing_quotient(live_mode, live_start);
-    assign live_grid = live_kmin_offset >>> (grid_spacing(live_mode) >> 1);
     assign live_residue = 5'(live_start - 10'(live_quotient) * 10'(pilot_spacing(live_mode)));
-    assign live_phase = period_remainder(live_mode, 6'(live_grid + 10'sd60));
-    assign live_zero = 8'(-live_kmin);
 
-    // An idle tuner loads its context in every cycle, so the gate opens only for a load
-    // that changes a bit. A skipped load would write the value already held.
-    assign context_change = {context_mode[tuner], context_occupancy[tuner], context_start_quotient[tuner],
-                             context_start_residue[tuner], context_grid_phase[tuner], context_zero_grid[tuner]}
-                            != {live_mode, live_occupancy, live_quotient, live_residue, live_phase, live_zero};
-    assign context_enable = reset || (context_load[tuner] && context_change);
+    // The seed loads in every cycle, so its gate opens only for a load that changes a bit
+    assign start_enable = reset || {context_start_quotient[tuner], context_start_residue[tuner]}
+                                   != {live_quotient, live_residue};
+
+    sf_clock_gate u_start_gate (.clk(clk), .enable(start_enable), .scan_en(scan_en), .gated_clk(start_clk));
+
+    always_ff @(posedge start_clk) begin
+      if (reset) begin
+        context_start_quotient[tuner] <= '0;
+        context_start_residue[tuner] <= '0;
+      end else begin
+        context_start_quotient[tuner] <= live_quotient;
+        context_start_residue[tuner] <= live_residue;
+      end
+    end
+
+    assign context_enable = reset || context_load[tuner];
 
     sf_clock_gate u_context_gate (.clk(clk), .enable(context_enable), .scan_en(scan_en), .gated_clk(context_clk));
 
@@ -100,17 +123,13 @@ module sf_gain_ref
       if (reset) begin
         context_mode[tuner] <= MODE_A;
         context_occupancy[tuner] <= 3'd3;
-        context_start_quotient[tuner] <= '0;
-        context_start_residue[tuner] <= '0;
         context_grid_phase[tuner] <= '0;
         context_zero_grid[tuner] <= '0;
       end else begin
-        context_mode[tuner] <= live_mode;
-        context_occupancy[tuner] <= live_occupancy;
-        context_start_quotient[tuner] <= live_quotient;
-        context_start_residue[tuner] <= live_residue;
-        context_grid_phase[tuner] <= live_phase;
-        context_zero_grid[tuner] <= live_zero;
+        context_mode[tuner] <= c_mode;
+        context_occupancy[tuner] <= c_occupancy;
+        context_grid_phase[tuner] <= bus_grid_phase;
+        context_zero_grid[tuner] <= bus_zero_grid;
       end
     end
   end
@@ -119,6 +138,7 @@ module sf_gain_ref
   // The residue of (k + 240 - k0 - x n) modulo x y is counted along the burst and seeded
   // at its first cell, so that no division sits in this stage.
   logic [1:0]         bus_mode;
+  logic [2:0]         bus_occupancy;
   logic [4:0]         bus_symbol;
   logic [2:0]         bus_row;
   logic [3:0]         bus_column;
@@ -134,7 +154,8 @@ module sf_gain_ref
   logic [10:0]        time_reference;
   logic [10:0]        frequency_pilot;
 
-  assign bus_mode = context_mode[c_tuner];
+  assign bus_mode = c_first ? c_mode : context_mode[c_tuner];
+  assign bus_occupancy = c_first ? c_occupancy : context_occupancy[c_tuner];
   assign bus_symbol = fs_frame_pos[c_tuner];
   assign bus_row = period_remainder(bus_mode, {1'b0, bus_symbol});
   assign bus_column = period_quotient(bus_mode, bus_symbol);
@@ -215,7 +236,7 @@ module sf_gain_ref
     ph1_symbol_term <= 10'((10'(bus_symbol) + 10'd1) * 10'(gain_q(bus_mode)));
     ph1_w <= gain_w(bus_mode, bus_row, bus_column);
     ph1_z <= gain_z(bus_mode, bus_row, bus_column);
-    ph1_boosted <= gain_boosted(bus_mode, context_occupancy[c_tuner], c_carrier);
+    ph1_boosted <= gain_boosted(bus_mode, bus_occupancy, c_carrier);
     ph1_i <= c_i;
     ph1_q <= c_q;
     if (bus_symbol == 5'd0 && time_reference[10]) begin
@@ -358,11 +379,19 @@ module sf_gain_ref
 
   for (genvar tuner = 0; tuner < 2; tuner++) begin : g_tuner
     logic [1:0]  mode;
+    logic [2:0]  grid_phase;
+    logic [7:0]  zero_grid;
+    logic        bus_context;
     logic [3:0]  lag;
     logic        event_valid;
     logic        event_first;
 
-    assign mode = context_mode[tuner];
+    // Without a lag the schedule of a first cell runs in the cycle in which its context is
+    // being loaded, so it takes the context from the cell bus.
+    assign bus_context = NO_LAG && context_load[tuner];
+    assign mode = bus_context ? c_mode : context_mode[tuner];
+    assign grid_phase = bus_context ? bus_grid_phase : context_grid_phase[tuner];
+    assign zero_grid = bus_context ? bus_zero_grid : context_zero_grid[tuner];
     assign lag = schedule_lag(mode, HALF_TAPS);
     assign event_valid = stream_valid[5'(lag)] && stream_tuner[5'(lag)] == 1'(tuner);
     assign event_first = stream_first[5'(lag)];
@@ -388,9 +417,9 @@ module sf_gain_ref
     assign grid_now = event_first ? 8'd0 : sequence_grid + 8'd1;
     // The constant 26 is 30 - 4 for symbol n = b - 4. 30 is a multiple of every pilot period
     // and slot cycle, so it only keeps the operands of the remainders positive.
-    assign start_distance = period_remainder(mode, 6'(fs_frame_pos[tuner]) + 6'd26 - 6'(context_grid_phase[tuner]));
+    assign start_distance = period_remainder(mode, 6'(fs_frame_pos[tuner]) + 6'd26 - 6'(grid_phase));
     assign position_now = event_first ? slot_position[tuner] : sequence_position;
-    assign arriving_now = distance_now == arrival_distance(mode) && !(mode == MODE_D && grid_now == context_zero_grid[tuner]);
+    assign arriving_now = distance_now == arrival_distance(mode) && !(mode == MODE_D && grid_now == zero_grid);
     assign early_slot = slot_of(mode, 6'(position_now) + 6'd26 - 6'(distance_now));
     assign late_slot = slot_of(mode, 6'(position_now) + 6'd26 - 6'(distance_now) + 6'(pilot_period(mode)));
     assign new_slot = slot_of(mode, 6'(position_now));

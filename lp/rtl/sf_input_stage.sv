@@ -35,6 +35,8 @@ module sf_input_stage
   output logic [11:0]      c_q,
   output logic             c_first,
   output logic             c_last,
+  output logic [1:0]       c_mode,
+  output logic [2:0]       c_occupancy,
 
   output logic             burst_end,
   output logic             burst_end_tuner,
@@ -112,11 +114,17 @@ module sf_input_stage
     end
   end
 
-  // Gated like the sample word, on a change of the port word.
-  logic cell_enable;
-  logic cell_clk;
+  // Gated like the sample word, on a change of the port word. The mode and occupancy with which
+  // c_first and c_last were found travel with the cell.
+  logic [1:0] port_mode;
+  logic [2:0] port_occupancy;
+  logic       cell_enable;
+  logic       cell_clk;
 
-  assign cell_enable = reset | ({fft_tuner, fft_symbol, fft_carrier, fft_i, fft_q} != {c_tuner, c_symbol, c_carrier, c_i, c_q});
+  assign port_mode = fs_mode[fft_tuner];
+  assign port_occupancy = cfg_occupancy[fft_tuner];
+  assign cell_enable = reset | ({fft_tuner, fft_symbol, fft_carrier, fft_i, fft_q, port_mode, port_occupancy}
+                                != {c_tuner, c_symbol, c_carrier, c_i, c_q, c_mode, c_occupancy});
 
   sf_clock_gate u_cell_gate (
     .clk       (clk),
@@ -126,11 +134,13 @@ module sf_input_stage
   );
 
   always_ff @(posedge cell_clk) begin
-    c_tuner   <= fft_tuner;
-    c_symbol  <= fft_symbol;
-    c_carrier <= fft_carrier;
-    c_i       <= fft_i;
-    c_q       <= fft_q;
+    c_tuner     <= fft_tuner;
+    c_symbol    <= fft_symbol;
+    c_carrier   <= fft_carrier;
+    c_i         <= fft_i;
+    c_q         <= fft_q;
+    c_mode      <= port_mode;
+    c_occupancy <= port_occupancy;
   end
 
   // BURST CHECK
