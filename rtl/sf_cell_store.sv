@@ -349,19 +349,21 @@ module sf_cell_store
     assign write_address = write_base[tuner] + 10'(pair_index);
     assign read_address = read_base[tuner] + 10'(interp_offset[8:1]);
 
+    // A read wins and the write is dropped, because a lost read would put stale data on a
+    // valid output. Only a stream that breaks the FFT contract makes them meet.
     always_ff @(posedge gated_clk) begin
       if (reset) begin
         request_first[tuner] <= 1'b0;
         request_second[tuner] <= 1'b0;
         request_write[tuner] <= 1'b0;
-      end else if (write_now) begin
-        request_first[tuner] <= !write_address[9];
-        request_second[tuner] <= write_address[9];
-        request_write[tuner] <= 1'b1;
       end else if (read_now) begin
         request_first[tuner] <= !read_address[9];
         request_second[tuner] <= read_address[9];
         request_write[tuner] <= 1'b0;
+      end else if (write_now) begin
+        request_first[tuner] <= !write_address[9];
+        request_second[tuner] <= write_address[9];
+        request_write[tuner] <= 1'b1;
       end else begin
         request_first[tuner] <= 1'b0;
         request_second[tuner] <= 1'b0;
@@ -370,10 +372,10 @@ module sf_cell_store
     end
 
     always_ff @(posedge gated_clk) begin
-      if (write_now)
-        request_address[tuner] <= write_address[8:0];
-      else if (read_now)
+      if (read_now)
         request_address[tuner] <= read_address[8:0];
+      else if (write_now)
+        request_address[tuner] <= write_address[8:0];
     end
 
     // Which macro the wrapper's read register holds, tracked like its pipeline

@@ -32,7 +32,9 @@ the same word.
 
 Per pair, the write is requested 4 cycles and the read 23 cycles after the pair's first cell is on ``fft_*``.
 Reads and writes therefore fall in different cycles modulo 4, and bursts of one tuner are too far apart for
-their accesses to meet.
+their accesses to meet. Only cells that break the cell stream's rules can bring a read and a write of a tuner
+into one cycle. The read then takes the port and the write is dropped, because a lost read would leave the
+data of the read before in the output register.
 
 Fixed latency
 -------------

@@ -140,10 +140,10 @@ follow each other back to back with different schedules.
 Access schedule
 ---------------
 
-The memory port is shared by reads and writes. Every grid carrier j of the burst owns the port cycles from
-t + 2 on, where t = a(j) + Lambda, a(j) is the cycle in which cell j is on ``fft_*`` and Lambda is the
-schedule lag of the mode. Read data of a request in cycle c is used in cycle c + 2, and the first read's data
-is held in a capture register.
+The memory port is shared by reads and writes, and a read always takes it before a write. Every grid carrier
+j of the burst owns the port cycles from t + 2 on, where t = a(j) + Lambda, a(j) is the cycle in which cell j
+is on ``fft_*`` and Lambda is the schedule lag of the mode. Read data of a request in cycle c is used in cycle
+c + 2, and the first read's data is held in a capture register.
 
 .. list-table::
    :header-rows: 1
