@@ -79,8 +79,10 @@ module sf_cell_store
   output logic [7:0]              msc_csi
 );
 
-  // Break of a burst, per tuner, from the check of the cell bus below
+  // From the check of the cell bus below
   logic [1:0]  burst_break;
+  logic        burst_start;   // first cell of a burst
+  logic        burst_cell;    // cell of a burst, the first included
 
   // PER-TUNER BURST STATE
   logic [1:0][4:0]          active_count;
@@ -96,6 +98,7 @@ module sf_cell_store
   for (genvar tuner = 0; tuner < 2; tuner++) begin : g_burst
     logic        cell_here;
     logic        first_here;
+    logic        start_here;
     logic        end_here;
     logic [8:0]  words;
     logic [8:0]  first_words;
@@ -113,6 +116,7 @@ module sf_cell_store
 
     assign cell_here = c_valid && c_tuner == 1'(tuner);
     assign first_here = cell_here && c_first;
+    assign start_here = first_here && burst_start;
     assign end_here = burst_end && burst_end_tuner == 1'(tuner);
     assign words = symbol_words(context_mode[tuner], context_occupancy[tuner]);
     assign first_words = symbol_words(c_mode, c_occupancy);
@@ -207,7 +211,7 @@ module sf_cell_store
         broken <= 1'b0;
       else if (burst_break[tuner])
         broken <= 1'b1;
-      else if (first_here)
+      else if (start_here)
         broken <= 1'b0;
     end
 
@@ -224,32 +228,39 @@ module sf_cell_store
   assign gate_enable = reset || c_valid || active_count[0] != 5'd0 || active_count[1] != 5'd0;
 
   // BURST CHECK ON THE CELL BUS
+  // A burst runs from a first cell that continues no earlier cell, one carrier up every two
+  // cycles, to the Kmax of its own context. Only its cells are stored and enter the stream.
+  // Other cells are followed too, so that a first cell continuing them starts no burst.
+  logic        cell_before;
   logic        expect_pending;
   logic        expect_due;
   logic        expect_tuner;
   logic [9:0]  expect_carrier;
+  logic        expect_burst;    // the cell followed belongs to a burst
+  logic [9:0]  burst_kmax;
   logic        expected_cell;
+  logic        burst_last;
 
-  assign expected_cell = c_valid && !c_first && c_tuner == expect_tuner && c_carrier == expect_carrier;
+  assign expected_cell = expect_due && c_valid && !cell_before && c_tuner == expect_tuner && c_carrier == expect_carrier;
+  assign burst_start = c_valid && c_first && !cell_before && !expected_cell;
+  assign burst_cell = burst_start || (expected_cell && expect_burst && !c_first);
+  assign burst_last = burst_cell && !burst_start && c_carrier == burst_kmax;
 
+  // A cell right after a cell of the burst, or its next cell missing or out of place
   always_comb begin
     burst_break = '0;
-    if (expect_due && !expected_cell)
+    if (expect_burst && ((expect_due && !(expected_cell && !c_first)) || (expect_pending && c_valid)))
       burst_break[expect_tuner] = 1'b1;
-    if (c_valid && !c_first && !(expect_due && expected_cell))
-      burst_break[c_tuner] = 1'b1;
-    if (c_valid && expect_pending) begin
-      burst_break[expect_tuner] = 1'b1;
-      burst_break[c_tuner] = 1'b1;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      cell_before <= 1'b0;
       expect_pending <= 1'b0;
       expect_due <= 1'b0;
     end else begin
-      expect_pending <= c_valid && !c_last;
+      cell_before <= c_valid;
+      expect_pending <= c_valid && !burst_last;
       expect_due <= expect_pending;
     end
   end
@@ -258,11 +269,14 @@ module sf_cell_store
     if (c_valid) begin
       expect_tuner <= c_tuner;
       expect_carrier <= c_carrier + 10'd1;
+      expect_burst <= burst_cell;
     end
+    if (burst_start)
+      burst_kmax <= carrier_max(c_mode, c_occupancy);
   end
 
   // CELL STREAM
-  assign stream_valid[0] = c_valid;
+  assign stream_valid[0] = burst_cell;
   assign stream_tuner[0] = c_tuner;
   assign stream_first[0] = c_first;
 
@@ -286,6 +300,7 @@ module sf_cell_store
   logic         pair_tuner;
   logic [1:0]   pair_pending;
   logic [23:0]  pair_second;
+  logic         pair_load;
 
   assign bus_offset_now = c_first ? 9'd0 : bus_offset + 9'd1;
 
@@ -296,15 +311,17 @@ module sf_cell_store
       bus_offset <= bus_offset_now;
   end
 
+  assign pair_load = burst_cell && !bus_offset_now[0];
+
   always_ff @(posedge gated_clk) begin
     if (reset)
       pair_pending <= '0;
     else
-      pair_pending <= {pair_pending[0], c_valid && !bus_offset_now[0]};
+      pair_pending <= {pair_pending[0], pair_load};
   end
 
   always_ff @(posedge gated_clk) begin
-    if (c_valid && !bus_offset_now[0]) begin
+    if (pair_load) begin
       pair_cell <= {c_i, c_q};
       pair_index <= bus_offset_now[8:1];
       pair_tuner <= c_tuner;
@@ -312,7 +329,7 @@ module sf_cell_store
   end
 
   // The pair's second carrier is on the bus two cycles after its first, unless the burst ended.
-  assign pair_second = (c_valid && !c_first && c_tuner == pair_tuner) ? {c_i, c_q} : 24'd0;
+  assign pair_second = (burst_cell && !c_first) ? {c_i, c_q} : 24'd0;
 
   // READ FOR THE OUTPUT
   logic [8:0]  interp_offset_count;
@@ -350,7 +367,7 @@ module sf_cell_store
     assign read_address = read_base[tuner] + 10'(interp_offset[8:1]);
 
     // A read wins and the write is dropped, because a lost read would put stale data on a
-    // valid output. Only a stream that breaks the FFT contract makes them meet.
+    // valid output. They meet only when two bursts of the tuner are closer than the stream allows.
     always_ff @(posedge gated_clk) begin
       if (reset) begin
         request_first[tuner] <= 1'b0;

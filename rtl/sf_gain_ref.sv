@@ -180,11 +180,12 @@ module sf_gain_ref
   logic [11:0]  ph1_i;
   logic [11:0]  ph1_q;
 
+  // Only cells of a burst give a pilot, so that no other cell reaches the queue
   always_ff @(posedge gated_clk) begin
     if (reset)
       ph1_pilot <= 1'b0;
     else
-      ph1_pilot <= c_valid && residue == 5'd0 && !(bus_mode == MODE_D && c_carrier == 10'd0);
+      ph1_pilot <= stream_valid[0] && residue == 5'd0 && !(bus_mode == MODE_D && c_carrier == 10'd0);
   end
 
   always_ff @(posedge gated_clk) begin

@@ -26,15 +26,16 @@ addresses 0 to 511 and ``cm1`` 512 to 1023. A word holds two adjacent carriers o
 
 A symbol takes Wsym = ceil((Kmax - Kmin + 1) / 2) words. Pair q of the incoming burst is written at ring
 address (R + q) mod 1024, and pair q of the output symbol is read at (R - 4 Wsym + q) mod 1024. The tuner's
-ring base R advances by Wsym at the end of every counted burst. Four symbols take at most 924 words, so the
-word that an output reads is never overwritten before it is read, and no read has to come before a write to
-the same word.
+ring base R advances by Wsym at the end of every counted burst. Only the cells of a burst of the burst check
+(below) are written, so a cell of the other tuner or a cell beyond Kmax never changes a stored word. Four
+symbols take at most 924 words, so the word that an output reads is never overwritten before it is read, and
+no read has to come before a write to the same word.
 
 Per pair, the write is requested 4 cycles and the read 23 cycles after the pair's first cell is on ``fft_*``.
-Reads and writes therefore fall in different cycles modulo 4, and bursts of one tuner are too far apart for
-their accesses to meet. Only cells that break the cell stream's rules can bring a read and a write of a tuner
-into one cycle. The read then takes the port and the write is dropped, because a lost read would leave the
-data of the read before in the output register.
+Reads and writes therefore fall in different cycles modulo 4, and bursts of one tuner that keep the cell
+stream's 32 cycles are too far apart for their accesses to meet. Should two bursts of a tuner come closer,
+a read and a write can fall in one cycle. The read then takes the port and the write is dropped, because a
+lost read would leave the data of the read before in the output register.
 
 Fixed latency
 -------------
@@ -132,12 +133,31 @@ following hold:
 #. No ``fs_restart`` of the tuner occurred from the first cell up to the cycle before the cell leaves.
 #. ``fs_synced`` of the tuner is 1 in the cycle before the cell leaves.
 #. The burst's cells arrived every two cycles, in ascending order and without a cell of the other tuner in
-   between, from Kmin up to carrier min(k + 8, Kmax).
+   between, from Kmin up to carrier min(k + 8, Kmax), with the Kmax of the burst's own mode and occupancy.
 
 Otherwise ``msc_valid`` stays low for that cell and the data outputs keep their last values. The first valid
 output after a restart is therefore symbol 4, 2, 1 or 2 in modes A to D, and it leaves during burst 8, 6, 5 or
 6. Every valid output depends only on memory words written after the restart. Rule 6 keeps the estimate of a
 cell from depending on cells that never came, which matters when a burst is cut short.
+
+Burst check
+-----------
+
+The cell store follows the cell bus with a check of its own. It decides which cells are stored and carried
+down the pipeline, and it drops the outputs that rule 6 excludes.
+
+- A burst of the check starts with a ``c_first`` cell that has no cell in the cycle before it and does not
+  continue the cells before it (a cell of the same tuner two cycles earlier, one carrier lower).
+- Each next cell of the burst comes two cycles after the one before, from the same tuner, one carrier up and
+  with no cell in between. The burst ends with its cell at the Kmax of its own mode and occupancy.
+- Only the cells of such a burst are written to the cell memories and enter the estimator's pipeline. Any
+  other cell gives no pilot, no memory access and no output.
+- The burst breaks when its next cell is missing, out of place or flagged ``c_first``, or when a cell comes
+  in the cycle right after one of its cells. The tuner's outputs are then dropped from the cell eight carriers
+  below the missing one until its next burst starts.
+- Cells beyond Kmax and cells outside a burst break nothing. The check follows them as well, so a ``c_first``
+  cell that continues them (cells below Kmin, or a burst of a new mode before the mode change acts) starts no
+  burst and no valid output. Such a cell still latches the context and decides validity as a first cell.
 
 Output register
 ---------------

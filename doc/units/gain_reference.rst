@@ -17,10 +17,10 @@ Division by the known value
 ---------------------------
 
 Every cell on the cell bus passes through a four-stage division pipeline (PH1, PH2, ROM, MUL), one stage per
-cycle. Only cells at gain-reference positions of the incoming symbol produce a pilot estimate. Unused carriers
-(mode D carrier 0) never do. The mode and occupancy are the burst's, latched at its first cell as the cell
-store section describes. The frame position s of the incoming symbol is ``fs_frame_pos`` of the tuner, read in
-the cycle in which the cell is on the cell bus.
+cycle. Only cells of a burst of the cell store's burst check at gain-reference positions of the incoming
+symbol produce a pilot estimate. Unused carriers (mode D carrier 0) never do. The mode and occupancy are the
+burst's, latched at its first cell as the cell store section describes. The frame position s of the incoming
+symbol is ``fs_frame_pos`` of the tuner, read in the cycle in which the cell is on the cell bus.
 
 The phase theta in 1024ths of a turn is chosen in this order of precedence:
 
@@ -249,23 +249,19 @@ cell stream rules make both bursts incomplete, so each tuner restarts and syncs 
 an unknown bit on either side as a difference, in every output and every cycle.
 
 The same runs compare the two copies at the unit's own ports (memory requests and grid data, four states).
-Here they differ in three runs, always in write data:
+They differ in ``cut_bursts`` alone, in 68 words written to ``gr_bg`` and in 173 of bg's grid values. The
+speed grade writes 4 unknown words there and the base 1.
 
-==============  ==================  ===========================  ===========================
-run             differing writes    unknown words, speed grade   unknown words, base
-==============  ==================  ===========================  ===========================
-fac             8                   8                            0
-reset_axi       8                   8                            0
-cut_bursts      280                 36                           18
-restart         0                   10                           10
-==============  ==================  ===========================  ===========================
+When a burst follows a cut one within a few cycles, its first cell clears the queue while pilots of the cut
+burst still wait, and the cut burst's schedule then runs on an empty queue. The base writes the stale
+word that its queue register still holds, and the speed grade writes a queue word that it never stored, which
+the simulator shows as unknown. In silicon both are stale register contents. No valid output reads any of
+these words, because the validity rule only lets an output use words written after the restart, and the
+block-level comparison shows no difference at any output. The speed grade's RTL was therefore kept as signed
+off, and ``make s125-unit-compare``, which demands equal ports in every run, fails and stays listed.
 
-After a restart or an incomplete burst with pilots in flight, the write schedule still runs while the queue
-is empty. The base then writes the stale word that its queue register still holds, and the speed grade
-writes a queue word that it never stored, which the simulator shows as unknown. In silicon both are stale
-register contents. No valid output reads any of these words, because the validity rule only lets an output
-use words written after the restart, and the block-level comparison shows no unknown at any output. The
-speed grade's RTL was therefore kept as signed off, and ``make s125-unit-compare``, which demands equal
-ports in every run, fails and stays listed. The wrong copy s125/lockstep/queue_clear_lost.patch (queue not
-cleared at a tuner's first cell) passes nine runs and fails ``cut_bursts`` and ``reset_axi``
-(``make s125-lockstep-cut-negative``).
+The wrong copy s125/lockstep/queue_clear_lost.patch (queue not cleared at a tuner's first cell) changes no
+output in any of these runs, so ``make s125-lockstep-cut-negative`` fails. Pilots and schedule events come
+from the same cells, those of a burst of the burst check, and in these cases every pilot is taken by the write
+of its own grid carrier, so the queue keeps no word for a later burst. A copy without the clear that also takes
+pilots from every cell on the bus fails ``cut_bursts`` and five other runs.

@@ -213,7 +213,8 @@ module sf_gain_ref
   logic  pilot_enable;
   logic  pilot_clk;
 
-  assign pilot_now = c_valid && residue == 5'd0 && !(bus_mode == MODE_D && c_carrier == 10'd0);
+  // Only cells of a burst give a pilot, so that no other cell reaches the queue
+  assign pilot_now = stream_valid[0] && residue == 5'd0 && !(bus_mode == MODE_D && c_carrier == 10'd0);
 
   always_ff @(posedge gated_clk) begin
     if (reset)
