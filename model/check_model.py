@@ -85,11 +85,11 @@ def check_pilot_division():
     expect(worst < 12, "pilot division of every gain reference within 12 LSB (worst %.1f)" % worst)
 
 
-def flat_case(mode, occupancy, gain, slope=0.0):
+def flat_case(mode, occupancy, gain, slope=0.0, field=None, then_field=None):
     case = Case("check")
     case.write(registers.ADDRESS_ESTIMATOR_CONFIG, registers.estimator_config(9, 8))
     case.configure(1, enable=0)
-    case.configure(0, mode=mode, occupancy=occupancy)
+    case.configure(0, mode=mode, occupancy=occupancy if field is None else field)
     source = TunerSource(0, mode, occupancy, 7, Channel(gain=abs(gain), phase=cmath.phase(gain), slope=slope),
                          frame_pos=drm.SYMBOLS_PER_FRAME[mode] - 2, symbol=3)
     case.sources[0] = source
@@ -97,6 +97,13 @@ def flat_case(mode, occupancy, gain, slope=0.0):
     case.idle(100)
     for _ in range(14):
         case.burst(0, same_gap=300)
+    if then_field is not None:
+        case.idle(80)
+        case.configure(0, mode=mode, occupancy=then_field)
+        case.idle(80)
+        case.change = case.schedule.now
+        for _ in range(8):
+            case.burst(0, same_gap=300)
     case.finish()
     return case
 
@@ -144,6 +151,22 @@ def check_slope(wrong):
                % (drm.MODE_NAMES[mode], edges, worst))
 
 
+def check_undefined_occupancy(wrong):
+    gain = 0.8 * cmath.exp(0.5j)
+    reference = flat_case(drm.MODE_D, 3, gain)
+    undefined = flat_case(drm.MODE_D, 3, gain * (1.1 if wrong else 1.0), field=0, then_field=3)
+    cells = [entry[3:] for entry in reference.receiver.msc]
+    before = [entry[3:] for entry in undefined.receiver.msc if entry[0] < undefined.change]
+    expect(bool(cells) and before == cells,
+           "mode D with occupancy field 0 gives the outputs of occupancy 3 over %d cells" % len(cells))
+    # Field 0 to 3 keeps the range but restarts the count
+    bursts = [burst for burst in undefined.schedule.bursts if burst.start > undefined.change]
+    outputs = undefined.receiver.msc
+    valid = [index for index, burst in enumerate(bursts)
+             if any(burst.start + 26 <= entry[0] <= burst.end + 26 for entry in outputs)]
+    expect(bool(valid) and valid[0] == 6, "first valid output in burst %s after the field changed" % valid[:1])
+
+
 # ACQUISITION
 def check_time_reference(wrong):
     case = Case("check")
@@ -167,6 +190,41 @@ def check_time_reference(wrong):
         frame_start = [end for end, position in positions if position == 0][0]
         expect(offset == planted, "integer offset %d found, %d expected" % (offset, planted))
         expect(frame_start < cycle < frame_start + 300, "frame start found at the planted symbol 0")
+
+
+def check_silence(wrong):
+    # Sweeps on zero cells and on noise of 6 LSB, which rounds no product beyond one LSB
+    case = Case("check")
+    case.configure(1, enable=0)
+    case.configure(0, mode=drm.MODE_D, occupancy=3)
+    source = TunerSource(0, drm.MODE_D, 3, 15, Channel(noise=0.01), frame_pos=0)
+    case.sources[0] = source
+    case.idle(100)
+    for noise in (0.0, 0.0, 6.0, 6.0, 6.0, 6.0):
+        source.silence = None if wrong else noise
+        case.burst(0, same_gap=300)
+    case.finish()
+    sweeps = case.receiver.sweep_log
+    expect(len(sweeps) == 6 and not any(entry[3] for entry in sweeps),
+           "no frame found in six silent mode D symbols (%d sweeps)" % len(sweeps))
+    expect(all(entry[2] == 0 for entry in case.receiver.corr), "correction word left at zero in silence")
+
+    # A synced tuner whose cells fall silent
+    case = Case("check")
+    case.configure(1, enable=0)
+    case.configure(0, mode=drm.MODE_B, occupancy=3)
+    source = TunerSource(0, drm.MODE_B, 3, 17, Channel(noise=0.01), frame_pos=0)
+    case.sources[0] = source
+    case.idle(100)
+    case.burst(0, same_gap=300)
+    for _ in range(4):
+        case.burst(0, same_gap=300)
+    source.silence = None if wrong else 0.0
+    for _ in range(40):
+        case.burst(0, same_gap=300)
+    case.finish()
+    history = case.receiver.synced_history[0]
+    expect([value for _, value in history] == [0, 1, 0], "sync found, then lost in silence (%s)" % history)
 
 
 def check_guard(wrong):
@@ -233,7 +291,9 @@ def main():
     check_pilot_division()
     check_estimator(wrong)
     check_slope(wrong)
+    check_undefined_occupancy(wrong)
     check_time_reference(wrong)
+    check_silence(wrong)
     check_guard(wrong)
     check_tracker(wrong)
     if arguments.cases:

@@ -28,6 +28,11 @@ outputs and the value of every status register at an AXI read follow from the sa
   which the interface gives no edge count.
 - ``FI_TAPS`` can be 2, 3 or 4 in the model. The cases use the default of four taps, because the bench cannot
   override it.
+- An occupancy that the mode does not define takes the range and the boosted edge pilots of occupancy 3, but
+  the count restarts on any change of the field as written, so a change from 3 to an undefined value restarts
+  it although the range stays the same.
+- The coherence test of the time-reference correlator passes only with an energy E of at least 64, in the
+  sweep and in the frame-start check alike.
 
 Signals and channel
 -------------------
@@ -164,13 +169,17 @@ Self-check
 - the estimate and the CSI of a flat channel in every mode within 1%, and the first valid output in burst 8,
   6, 5 and 6 after the restart,
 - the estimate under a phase slope on every carrier, band edges included, within 1%,
+- the outputs of mode D with occupancy field 0 against those of field 3, and the first valid output in burst
+  6 after the field changes from 0 to 3,
 - the frame start and a planted integer offset in mode B with random data,
+- no frame found and the correction word left at zero in mode D symbols of zero cells and of noise at 6 LSB,
+  and a synced mode B tuner that loses sync when its cells fall silent,
 - the guard correlator's mode and symbol timing on a mode C stream,
 - the tracker settling on a planted fractional offset.
 
 With ``--wrong-input`` each group of checks is fed one wrong stimulus (a rotated FAC cell order, a stronger
-channel, a shifted carrier, a different offset, mode or frequency), and the script must then exit with a
-failure. With ``--cases`` the committed cases are also compared with a fresh generation.
+channel, a shifted carrier, a different offset, mode or frequency, real frames in place of silence), and the
+script must then exit with a failure. With ``--cases`` the committed cases are also compared with a fresh generation.
 
 Not covered
 -----------

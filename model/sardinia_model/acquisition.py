@@ -22,8 +22,12 @@ def magnitude(value):
     return max(a, b) + (min(a, b) >> 1)
 
 
+# Noise alone keeps a set's energy below this floor, so such a set is never a frame.
+ENERGY_FLOOR = 64
+
+
 def coherent(total, energy, threshold):
-    return 32 * magnitude(total) >= (16 + threshold) * energy
+    return 32 * magnitude(total) >= (16 + threshold) * energy and energy >= ENERGY_FLOOR
 
 
 def cordic(z_i, z_q):

@@ -43,25 +43,33 @@ class Case:
     def advance(self, cycle):
         self.receiver.advance(self.schedule, cycle)
 
-    def burst(self, tuner, gap=2, same_gap=SAME_TUNER_GAP, start=None, skip=0, keep=None, check=True):
-        # keep cuts the burst after its first keep cells, and check=False lets the burst follow the same
-        # tuner's last one closer than the stream contract allows: both make incomplete bursts.
+    def burst_start(self, tuner, gap=2, same_gap=SAME_TUNER_GAP):
         schedule = self.schedule
+        start = schedule.earliest_burst(tuner)
+        if schedule.last_cell is not None:
+            start = max(start, schedule.last_cell + gap)
+        last = schedule.last_end[tuner]
+        if last is not None:
+            start = max(start, last + same_gap)
+        return start
+
+    def symbol_cells(self, tuner, start, skip=0):
+        """The source's next symbol, with the front end's correction as it stands before start."""
         source = self.sources[tuner]
-        if start is None:
-            start = schedule.earliest_burst(tuner)
-            if schedule.last_cell is not None:
-                start = max(start, schedule.last_cell + gap)
-            last = schedule.last_end[tuner]
-            if last is not None:
-                start = max(start, last + same_gap)
         self.advance(start - 1)
         if self.feedback[tuner]:
             source.correction = self.receiver.acquisition.corr_word[tuner] / 65536.0
-        symbol, position, cells = source.burst(skip)
+        return source.burst(skip)
+
+    def burst(self, tuner, gap=2, same_gap=SAME_TUNER_GAP, start=None, skip=0, keep=None, check=True):
+        # keep cuts the burst after its first keep cells, and check=False lets the burst follow the same
+        # tuner's last one closer than the stream contract allows: both make incomplete bursts.
+        if start is None:
+            start = self.burst_start(tuner, gap, same_gap)
+        symbol, position, cells = self.symbol_cells(tuner, start, skip)
         if keep is not None:
             cells = cells[:keep]
-        burst = schedule.burst(tuner, symbol, cells, start=start, check=check)
+        burst = self.schedule.burst(tuner, symbol, cells, start=start, check=check)
         burst.position = position
         return burst
 

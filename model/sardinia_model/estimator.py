@@ -68,12 +68,13 @@ def divide(mode, occupancy, position, carrier, i, q):
 
 
 class EstimatorBurst:
-    def __init__(self, record, index, mode, occupancy, frame_pos, synced, first_cycle):
+    def __init__(self, record, index, mode, field, frame_pos, synced, first_cycle):
         self.record = record
         self.index = index
         self.mode = mode
-        self.occupancy = occupancy
-        self.kmin, self.kmax = carrier_limits(mode, occupancy)
+        self.field = field              # occupancy as written, which decides a restart of the count
+        self.occupancy = effective_occupancy(mode, field)
+        self.kmin, self.kmax = carrier_limits(mode, field)
         self.frame_pos = frame_pos
         self.synced = synced
         self.first_cycle = first_cycle
@@ -117,14 +118,14 @@ class Estimator:
         if first:
             core = self.core
             mode = core.acquisition.mode(tuner)
-            occupancy = effective_occupancy(mode, core.config.occupancy(tuner))
+            field = core.config.occupancy(tuner)
             fields = core.acquisition.tuners[tuner]
             last = state.last_counted
-            if last is not None and (last.mode != mode or last.occupancy != occupancy):
+            if last is not None and (last.mode != mode or last.field != field):
                 state.count = 0
                 state.last_counted = None
                 last = None
-            burst = EstimatorBurst(record, state.serial, mode, occupancy, fields.frame_pos,
+            burst = EstimatorBurst(record, state.serial, mode, field, fields.frame_pos,
                                    fields.synced, cycle)
             burst.output_base = (state.count >= 4 + FIRST_VALID[mode] and fields.synced == 1
                                  and last is not None and record.symbol == (last.symbol + 1) % 32)

@@ -48,6 +48,8 @@ class TunerSource:
         self.noisy_frames = set(noisy_frames)   # frames whose FAC cells get noise of their own
         self.fac_noise = fac_noise
         self.fac_random = random.Random(seed + 1)
+        self.silence = None                     # noise alone, in LSB per component, while not None
+        self.silence_random = random.Random(seed + 2)
         self.blocks = []
         self.new_frame()
 
@@ -107,6 +109,11 @@ class TunerSource:
         transmitted = {k: self.cell_value(position, k) for k in range(kmin - 8, kmax + 9)}
         cells = []
         for carrier in range(kmin, kmax + 1):
+            if self.silence is not None:
+                noise = self.silence_random
+                value = complex(noise.gauss(0.0, self.silence), noise.gauss(0.0, self.silence))
+                cells.append((carrier,) + quantize(value, 1.0, 12))
+                continue
             value = transmitted.get(carrier - shift, 0j)
             value = value * self.channel.response(self.count, carrier) * rotation
             value += self.channel.noise_cell()
