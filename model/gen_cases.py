@@ -13,6 +13,7 @@ from sardinia_model.case import Case
 from sardinia_model.channel import Channel
 from sardinia_model.hexio import CaseError
 from sardinia_model.receiver import GC_DELAY
+from sardinia_model.schedule import SAME_TUNER_GAP
 from sardinia_model.source import TunerSource
 from sardinia_model.transmitter import quantize_samples, time_symbol
 
@@ -69,6 +70,28 @@ def silence(case, tuner, seed, start, count, spacing=16, noise=4000.0):
     quantized = quantize_samples(numpy.zeros(count), 420.0, noise, numpy.random.default_rng(seed))
     for index, (i, q) in enumerate(quantized):
         case.schedule.sample(start + spacing * index, tuner, i, q)
+
+
+# TUNER STATES FOR THE LATER PARTS OF A RUN
+def in_sync(case, tuner):
+    return case.receiver.acquisition.tuners[tuner].synced
+
+
+def fresh_tuner(case, tuner, mode, occupancy, seed, channel, symbol):
+    """Tuner reset by its enable, then a source that starts at frame position 0."""
+    case.idle(40)
+    case.configure(tuner, enable=0)
+    case.configure(tuner, mode=mode, occupancy=occupancy)
+    case.idle(40)
+    source = TunerSource(tuner, mode, occupancy, seed, channel, frame_pos=0, symbol=symbol)
+    case.sources[tuner] = source
+    return source
+
+
+def settle(case, cycle):
+    """Runs the model up to cycle, so that the next stimulus can depend on its state."""
+    case.schedule.at(max(case.schedule.now, cycle))
+    case.advance(case.schedule.now)
 
 
 # RUNS
@@ -226,7 +249,60 @@ def run_acquisition():
         case.read(registers.ADDRESS_SYNC_STATUS[BG], cycle=closed + 2000)
         case.read(registers.ADDRESS_TIMING[BG], cycle=closed + 2016)
     case.schedule.at(start + 16 * 2 * 1280 + 2100)
+
+    silent_sync_loss(case, BG)
+    silent_sweeps(case, FG)
     return case
+
+
+# SILENCE
+# Cells of zero, or of noise so weak that no neighbour product rounds beyond one LSB, hold no frame. A synced
+# tuner loses sync at its second frame start in silence, and sweeps on silence leave the offset and the
+# correction word alone.
+WEAK_NOISE = 6.0        # LSB per component
+
+
+def largest_product(cells):
+    largest = 0
+    for (_, a_i, a_q), (_, b_i, b_q) in zip(cells[1:], cells):
+        for value in (a_i * b_i + a_q * b_q, a_q * b_i - a_i * b_q):
+            largest = max(largest, abs((value + 128) >> 8))
+    return largest
+
+
+def silent_sync_loss(case, tuner):
+    if not in_sync(case, tuner):
+        raise CaseError("silence: tuner %d is not synced" % tuner)
+    source = case.sources[tuner]
+    source.silence = 0.0
+    frame = drm.SYMBOLS_PER_FRAME[source.mode]
+    sweeps = 0
+    for _ in range(3 * frame):
+        settle(case, case.schedule.last_end[tuner] + SAME_TUNER_GAP)
+        if in_sync(case, tuner):
+            case.burst(tuner)
+        elif sweeps < 3:
+            case.burst(tuner, same_gap=SWEEP_GAP)
+            sweeps += 1
+        else:
+            break
+    else:
+        raise CaseError("silence: tuner %d still synced after three frames" % tuner)
+    case.idle(300)
+    case.schedule.at(status_reads(case, case.schedule.now, tuners=(tuner,)))
+
+
+def silent_sweeps(case, tuner):
+    case.idle(100)
+    case.configure(1 - tuner, enable=0)
+    source = fresh_tuner(case, tuner, D, 3, 168, Channel(), symbol=2)
+    for noise in (0.0, 0.0, 0.0, WEAK_NOISE, WEAK_NOISE, WEAK_NOISE, WEAK_NOISE):
+        source.silence = noise
+        burst = case.burst(tuner, same_gap=SWEEP_GAP)
+        if largest_product(burst.cells) > 1:
+            raise CaseError("silence: a product of the noise rounds beyond one LSB")
+    case.idle(300)
+    status_reads(case, case.schedule.now, tuners=(tuner,))
 
 
 def run_fac():

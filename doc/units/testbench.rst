@@ -47,7 +47,8 @@ Runs
    * - ``acquisition``
      - frame start and integer offset from an unknown start with random data, a phase slope and a nonzero
        offset, mode B on the other tuner, the mode decision from samples with mode_auto on both tuners, and
-       the loss of the guard correlator's lock
+       the loss of the guard correlator's lock. Then silent cells: the loss of sync of a synced tuner, and
+       sweeps that find no frame and leave the offset and correction word alone.
      - R3, S2
    * - ``fac``
      - FAC blocks with good and bad CRC, alarms and counters, blocks of both tuners close together, blocks

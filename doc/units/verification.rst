@@ -110,9 +110,12 @@ Runs
        found, corrected and followed by sync, with status reads between the two steps. bg then takes
        ``mode_auto`` and changes to mode D, which its guard correlator finds from a noisy sample stream, with
        ``SYNC_STATUS`` and ``TIMING`` read after every window. Two windows of noise alone end its lock.
+       bg's cells then turn to zero until it loses sync at its second frame start, and three more bursts
+       leave room for a sweep. fg, alone and not synced in mode D, gets three bursts of zero cells and four of
+       noise at 6 LSB per component, which rounds no product beyond one LSB, each followed by a sweep.
      - R3, S2
-     - 216,808
-     - 28,346
+     - 227,570
+     - 30,653
    * - fac
      - bg in mode D and fg in mode B with good and bad CRCs, alarms, counters and FAC words read back, and
        the two tuners' blocks 168 cycles apart. Four later fg frames carry FAC noise of 1.3 per component,
@@ -156,7 +159,7 @@ Runs
      - 52,384
      - 21,622
 
-The runs take about 909,000 cycles together, and the case files about 11 MB.
+The runs take about 919,000 cycles together, and the case files about 11 MB.
 
 Self-check
 ----------

@@ -1,14 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -13,6 +13,7 @@
- from sardinia_model.channel import Channel
- from sardinia_model.hexio import CaseError
- from sardinia_model.receiver import GC_DELAY
-+from sardinia_model.schedule import SAME_TUNER_GAP
- from sardinia_model.source import TunerSource
- from sardinia_model.transmitter import quantize_samples, time_symbol
- 
-@@ -658,6 +659,116 @@
+@@ -734,6 +734,116 @@
      return case
  
  
@@ -125,7 +117,7 @@
  RUNS = {
      "workload": run_workload,
      "modes": run_modes,
-@@ -672,6 +783,7 @@
+@@ -748,6 +858,7 @@
      "axi": run_axi,
      "tracker": run_tracker,
      "cut_bursts": run_cut_bursts,
