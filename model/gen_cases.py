@@ -11,6 +11,7 @@ import drm_tables as drm
 from sardinia_model import registers
 from sardinia_model.case import Case
 from sardinia_model.channel import Channel
+from sardinia_model.estimator import LATENCY
 from sardinia_model.hexio import CaseError
 from sardinia_model.receiver import GC_DELAY
 from sardinia_model.schedule import SAME_TUNER_GAP
@@ -92,6 +93,20 @@ def settle(case, cycle):
     """Runs the model up to cycle, so that the next stimulus can depend on its state."""
     case.schedule.at(max(case.schedule.now, cycle))
     case.advance(case.schedule.now)
+
+
+def bring_up(case, tuner, limit=24):
+    """Bursts of one tuner until it is synced and its output cells are valid."""
+    since = max(case.schedule.now, (case.schedule.last_end[tuner] or 0) + LATENCY)
+    for _ in range(limit):
+        last = case.schedule.last_end[tuner]
+        if last is not None:
+            settle(case, last + SAME_TUNER_GAP)
+        burst = case.burst(tuner, same_gap=SAME_TUNER_GAP if in_sync(case, tuner) else SWEEP_GAP)
+        settle(case, burst.end + LATENCY + 2)
+        if output_cells(case, tuner, since):
+            return
+    raise CaseError("tuner %d gives no valid output after %d bursts" % (tuner, limit))
 
 
 # RUNS
@@ -463,8 +478,26 @@ def run_restart():
         case.pairs(1)
     case.pairs(12)
     case.idle(300)
-    status_reads(case, case.schedule.now)
+    case.schedule.at(status_reads(case, case.schedule.now))
+
+    undefined_occupancy(case, BG)
     return case
+
+
+# OCCUPANCY CHANGES
+def undefined_occupancy(case, tuner):
+    # Mode D defines no occupancy 0, so the range stays occupancy 3's with its boosted edge pilots, while the
+    # change of the field restarts the count.
+    source = case.sources[tuner]
+    if not in_sync(case, tuner) or source.mode != D or source.occupancy != 3:
+        raise CaseError("undefined occupancy: tuner %d is not synced in mode D, occupancy 3" % tuner)
+    case.idle(40)
+    case.configure(tuner, mode=D, occupancy=0)
+    case.idle(40)
+    bring_up(case, tuner)
+    case.burst(tuner)
+    case.idle(300)
+    status_reads(case, case.schedule.now, tuners=(tuner,))
 
 
 def run_tracker():

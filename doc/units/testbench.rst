@@ -64,7 +64,8 @@ Runs
      - R4, S3
    * - ``restart``
      - restart after a mode change, a gap in ``fft_symbol`` and a loss of sync on each tuner, output invalid
-       until the first valid symbol of each mode
+       until the first valid symbol of each mode. Then an occupancy that the mode does not define, which
+       restarts the count and keeps occupancy 3's range and boosted edge pilots.
      - R5, S1
    * - ``axi``
      - read and write of one register in one cycle, write-one-to-clear against a hardware set, counter clear

@@ -141,10 +141,11 @@ Runs
    * - restart
      - fg in mode A through a gap in ``fft_symbol``, a loss of sync (two frames without time references) and
        a change to mode B, bg through a change from mode C to D and a loss of sync in mode D, each tuner
-       synced again
+       synced again. bg's occupancy is then written as 0, which mode D does not define, and its output
+       returns six bursts later with occupancy 3's carriers and the estimates of its boosted edge pilots.
      - R5, S1
-     - 94,680
-     - 29,976
+     - 96,822
+     - 30,154
    * - axi
      - collisions of a read and a write on one register, a W1C clear at the edge of a CRC alarm and one edge
        after it, a counter clear at the edge of a count and one edge before it, unmapped addresses, AW and W
@@ -159,7 +160,7 @@ Runs
      - 52,384
      - 21,622
 
-The runs take about 919,000 cycles together, and the case files about 11 MB.
+The runs take about 921,000 cycles together, and the case files about 11 MB.
 
 Self-check
 ----------

@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -734,6 +734,116 @@
+@@ -767,6 +767,116 @@
      return case
  
  
@@ -117,7 +117,7 @@
  RUNS = {
      "workload": run_workload,
      "modes": run_modes,
-@@ -748,6 +858,7 @@
+@@ -781,6 +891,7 @@
      "axi": run_axi,
      "tracker": run_tracker,
      "cut_bursts": run_cut_bursts,
