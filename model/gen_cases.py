@@ -481,6 +481,7 @@ def run_restart():
     case.schedule.at(status_reads(case, case.schedule.now))
 
     undefined_occupancy(case, BG)
+    occupancy_change_at_min_gap(case, BG)
     return case
 
 
@@ -495,6 +496,21 @@ def undefined_occupancy(case, tuner):
     case.configure(tuner, mode=D, occupancy=0)
     case.idle(40)
     bring_up(case, tuner)
+    case.burst(tuner)
+    case.idle(300)
+    case.schedule.at(status_reads(case, case.schedule.now, tuners=(tuner,)))
+
+
+def occupancy_change_at_min_gap(case, tuner):
+    # The core sees the new occupancy a few cycles after the last cell, and the next burst follows at the
+    # shortest gap that the stream allows.
+    source = fresh_tuner(case, tuner, C, 3, 163, Channel(gain=0.95, phase=0.8, slope=-0.02, noise=0.01, seed=27),
+                         symbol=14)
+    bring_up(case, tuner)
+    last = case.burst(tuner)
+    case.write(registers.ADDRESS_TUNER_CONFIG[tuner], registers.tuner_config(mode=C, occupancy=5), cycle=last.end + 3)
+    source.occupancy = 5
+    case.burst(tuner, start=last.end + SAME_TUNER_GAP)
     case.burst(tuner)
     case.idle(300)
     status_reads(case, case.schedule.now, tuners=(tuner,))

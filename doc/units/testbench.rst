@@ -65,7 +65,8 @@ Runs
    * - ``restart``
      - restart after a mode change, a gap in ``fft_symbol`` and a loss of sync on each tuner, output invalid
        until the first valid symbol of each mode. Then an occupancy that the mode does not define, which
-       restarts the count and keeps occupancy 3's range and boosted edge pilots.
+       restarts the count and keeps occupancy 3's range and boosted edge pilots, and an occupancy change
+       that the core sees between two bursts 32 cycles apart.
      - R5, S1
    * - ``axi``
      - read and write of one register in one cycle, write-one-to-clear against a hardware set, counter clear

@@ -143,9 +143,12 @@ Runs
        a change to mode B, bg through a change from mode C to D and a loss of sync in mode D, each tuner
        synced again. bg's occupancy is then written as 0, which mode D does not define, and its output
        returns six bursts later with occupancy 3's carriers and the estimates of its boosted edge pilots.
+       bg then starts again in mode C at occupancy 3. Once its output is valid, the core sees occupancy 5
+       five cycles after the last cell of a burst, and the next burst follows 32 cycles after that cell, so
+       its output stays invalid from its first cell on.
      - R5, S1
-     - 96,822
-     - 30,154
+     - 101,184
+     - 30,432
    * - axi
      - collisions of a read and a write on one register, a W1C clear at the edge of a CRC alarm and one edge
        after it, a counter clear at the edge of a count and one edge before it, unmapped addresses, AW and W
@@ -160,7 +163,7 @@ Runs
      - 52,384
      - 21,622
 
-The runs take about 921,000 cycles together, and the case files about 11 MB.
+The runs take about 926,000 cycles together, and the case files about 11 MB.
 
 Self-check
 ----------
