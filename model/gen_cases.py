@@ -411,8 +411,84 @@ def run_reset_core():
     case.idle(40)
     case.pairs(24)
     case.idle(300)
-    status_reads(case, case.schedule.now)
+    case.schedule.at(status_reads(case, case.schedule.now))
+
+    stray_cell(case, FG, BG)
+    early_cells(case, FG)
+    cell_after_kmax(case, BG)
+    occupancy_write_in_burst(case, BG)
     return case
+
+
+# BROKEN BURSTS
+# Each part breaks one burst of a tuner that is synced and gives valid output cells, or puts a stray cell into
+# it. Only the output cells that the validity rules drop may go missing, and stored cells keep their values.
+# Where the break drops cells, the tuner is brought up again, so that a cell missing on the port shows at the
+# next valid output and not only at the end of the run.
+def stray_cell(case, tuner, other):
+    # One cell of the burst carries the other tuner's tag. It belongs to no burst of the other tuner, whose
+    # symbol stored before it leaves four bursts later.
+    if not in_sync(case, other) or case.sources[other].mode != D:
+        raise CaseError("stray cell: tuner %d is not synced in mode D" % other)
+    fresh_tuner(case, tuner, D, 3, 164, Channel(gain=1.0, phase=-1.3, slope=0.02, noise=0.01, seed=28), symbol=9)
+    case.burst(other)
+    start = case.burst_start(tuner)
+    symbol, position, cells = case.symbol_cells(tuner, start)
+    cycles = [start + 2 * index for index in range(len(cells))]
+    stray = 32          # carrier -12
+    schedule = case.schedule
+    schedule.burst(tuner, symbol, cells[:stray], cycles=cycles[:stray])
+    schedule.burst(other, symbol, cells[stray:stray + 1], cycles=cycles[stray:stray + 1], check=False)
+    schedule.burst(tuner, symbol, cells[stray + 1:], cycles=cycles[stray + 1:], check=False)
+    for _ in range(5):
+        case.burst(other)
+    case.idle(300)
+    case.schedule.at(status_reads(case, case.schedule.now))
+
+
+def early_cells(case, tuner):
+    # From carrier -60 on, every cell comes one cycle early.
+    fresh_tuner(case, tuner, B, 3, 165, Channel(gain=0.9, phase=0.5, slope=-0.03, noise=0.01, seed=29), symbol=27)
+    bring_up(case, tuner)
+    start = case.burst_start(tuner)
+    symbol, position, cells = case.symbol_cells(tuner, start)
+    on_time = 43        # carriers -103 to -61
+    cycles = [start + 2 * index - (index >= on_time) for index in range(len(cells))]
+    burst = case.schedule.burst(tuner, symbol, cells, cycles=cycles)
+    burst.position = position
+    case.burst(tuner)
+    case.burst(tuner)
+    case.idle(300)
+    case.schedule.at(status_reads(case, case.schedule.now, tuners=(tuner,)))
+
+
+def cell_after_kmax(case, tuner):
+    # One more cell, one carrier above Kmax, two cycles after the complete burst.
+    fresh_tuner(case, tuner, C, 3, 166, Channel(gain=1.05, phase=2.2, slope=0.025, noise=0.01, seed=30), symbol=5)
+    bring_up(case, tuner)
+    last = case.burst(tuner)
+    carrier, i, q = last.cells[-1]
+    case.schedule.burst(tuner, last.symbol, [(carrier + 1, i, q)], start=last.end + 2, check=False)
+    bring_up(case, tuner)
+    case.idle(300)
+    case.schedule.at(status_reads(case, case.schedule.now, tuners=(tuner,)))
+
+
+def occupancy_write_in_burst(case, tuner):
+    # The core sees occupancy 3 in the middle of an occupancy 0 burst, so Kmax 102 has no c_last and the burst
+    # ends incomplete.
+    source = fresh_tuner(case, tuner, A, 0, 167, Channel(gain=0.85, phase=-0.2, slope=0.015, noise=0.01, seed=31),
+                         symbol=20)
+    bring_up(case, tuner)
+    start = case.burst_start(tuner)
+    case.write(registers.ADDRESS_TUNER_CONFIG[tuner], registers.tuner_config(mode=A, occupancy=3), cycle=start + 99)
+    case.burst(tuner, start=start)
+    case.idle(40)
+    case.configure(tuner, mode=A, occupancy=0)
+    case.idle(40)
+    bring_up(case, tuner)
+    case.idle(300)
+    status_reads(case, case.schedule.now, tuners=(tuner,))
 
 
 def run_reset_axi():

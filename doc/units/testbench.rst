@@ -56,7 +56,9 @@ Runs
      -
    * - ``reset_core``
      - core reset alone in mid-traffic, an AXI access and a burst in the first cycle after it ends, the
-       restart of the output, then the same with ``test_mode`` high
+       restart of the output, then the same with ``test_mode`` high. Then bursts that break the stream
+       contract while a tuner gives valid output: a cell tagged with the other tuner, cells one cycle early,
+       a cell after Kmax and an occupancy write inside a burst.
      - R4, R5, S3
    * - ``reset_axi``
      - AXI reset alone in mid-traffic, an access in the first cycle after it ends, configuration back to its
@@ -148,6 +150,9 @@ Not checked
   in the reset windows and through the cases' reads of ``ALARM`` only.
 - The stream contract on the inputs (burst shape, gaps, sample spacing) is the cases' duty and is not
   checked by the bench.
+- A valid output cell that the design drops is found only when the next valid cell is compared with the
+  expected one, or at the end of the run. The bench therefore reports it at that later cycle, as a mismatch
+  that names the dropped cell as expected.
 
 Mutants
 -------

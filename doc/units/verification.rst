@@ -63,7 +63,8 @@ The generator places every event on a cycle. Cells of a burst come every two cyc
 follow back to back or with gaps, and bursts of one tuner are at least 32 cycles apart. While a tuner is not
 synced, its bursts are spaced so that a sweep (9P + 22 cycles after ``burst_end`` at ``offset_range`` 4) ends
 before the next burst of that tuner, since a cell of the tuner abandons the sweep. Samples are at least 16 cycles apart on the shared
-port. Configuration writes fall between bursts. Every read outside the ``axi`` run is placed where its register
+port. Configuration writes fall between bursts. Only the broken bursts at the end of the ``reset_core`` run
+break these rules, one of them with a write that the core sees inside the burst. Every read outside the ``axi`` run is placed where its register
 holds the same value from four cycles before the sampling edge to four after, and the generator fails when it
 does not.
 
@@ -128,10 +129,17 @@ Runs
      - core reset in the middle of a bg burst, reads and a write during reset, a fg burst and a read in the
        first accepted cycle after it, and both tuners restarted and synced again. Then ``test_mode`` rises
        between bursts, traffic runs on unchanged, and a second core reset in a bg burst acts at the port's
-       own edges, with a fg burst and a read at the release edge.
+       own edges, with a fg burst and a read at the release edge. Four broken bursts follow, each on a tuner
+       brought up first from frame position 0. fg, not synced in mode D, sends a burst whose cell of
+       carrier -12 is tagged bg while bg is synced in mode D, and bg's stored symbol leaves four bursts
+       later. fg in mode B sends every cell from carrier -60 on one cycle early, so carrier -69 still leaves
+       valid. bg in mode C sends a cell of carrier 70 two cycles after a complete burst, so only carriers
+       65 to 69 leave after the restart. bg in mode A at occupancy 0 sees occupancy 3 in the middle of a
+       burst, which then ends incomplete at carrier 102. After the last two, bg is brought up again, so a
+       dropped cell shows at its next valid output.
      - R4, R5, S3
-     - 80,338
-     - 24,149
+     - 98,605
+     - 25,634
    * - reset_axi
      - AXI reset during traffic, a read in the first accepted cycle after it, bg's mode falling back to A
        with its mode-change alarm, then bg configured again
@@ -163,7 +171,7 @@ Runs
      - 52,384
      - 21,622
 
-The runs take about 926,000 cycles together, and the case files about 11 MB.
+The runs take about 944,000 cycles together, and the case files about 11 MB.
 
 Self-check
 ----------

@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -783,6 +783,116 @@
+@@ -859,6 +859,116 @@
      return case
  
  
@@ -117,7 +117,7 @@
  RUNS = {
      "workload": run_workload,
      "modes": run_modes,
-@@ -797,6 +907,7 @@
+@@ -873,6 +983,7 @@
      "axi": run_axi,
      "tracker": run_tracker,
      "cut_bursts": run_cut_bursts,
