@@ -62,11 +62,11 @@ Scheduling
 The generator places every event on a cycle. Cells of a burst come every two cycles. Bursts of the two tuners
 follow back to back or with gaps, and bursts of one tuner are at least 32 cycles apart. While a tuner is not
 synced, its bursts are spaced so that a sweep (9P + 22 cycles after ``burst_end`` at ``offset_range`` 4) ends
-before the next burst of that tuner, since a cell of the tuner abandons the sweep. Samples are at least 16 cycles apart on the shared
-port. Configuration writes fall between bursts. Only the broken bursts at the end of the ``reset_core`` run
-break these rules, one of them with a write that the core sees inside the burst. Every read outside the ``axi`` run is placed where its register
-holds the same value from four cycles before the sampling edge to four after, and the generator fails when it
-does not.
+before the next burst of that tuner, since a cell of the tuner abandons the sweep. Samples are at least 16
+cycles apart on the shared port. Configuration writes fall between bursts. Only the broken bursts at the end
+of the ``reset_core`` run break these rules, one of them with a write that the core sees inside the burst.
+Every read outside the ``axi`` run is placed where its register holds the same value from four cycles before
+the sampling edge to four after, and the generator fails when it does not.
 
 Runs
 ----
@@ -207,6 +207,8 @@ Not covered
 - No run uses two or three interpolator taps.
 - The locked bench runs have no incomplete burst followed closely by the next; ``cut_bursts`` has them but
   only the lock-step comparisons run it.
+- An occupancy change before a burst at the shortest gap is run once, seen five cycles after the last cell.
+  Other gaps from 4 to 30 cycles, and an AXI reset in such a gap, are not run.
 - The guard correlator's symbol timing is only checked through reads of ``TIMING``, because no other unit
   uses it. The reads fall after each window of the bg stream in mode D and after the fg windows that find the
   frame, not after every window of every run.
