@@ -427,7 +427,8 @@ def run_reset_core():
 # next valid output and not only at the end of the run.
 def stray_cell(case, tuner, other):
     # One cell of the burst carries the other tuner's tag. It belongs to no burst of the other tuner, whose
-    # symbol stored before it leaves four bursts later.
+    # symbol stored before it leaves four bursts later. The stray sits on a gain reference of the other
+    # tuner's next symbol, so that a unit which takes it as a pilot shows in the estimates too.
     if not in_sync(case, other) or case.sources[other].mode != D:
         raise CaseError("stray cell: tuner %d is not synced in mode D" % other)
     fresh_tuner(case, tuner, D, 3, 164, Channel(gain=1.0, phase=-1.3, slope=0.02, noise=0.01, seed=28), symbol=9)
@@ -435,7 +436,11 @@ def stray_cell(case, tuner, other):
     start = case.burst_start(tuner)
     symbol, position, cells = case.symbol_cells(tuner, start)
     cycles = [start + 2 * index for index in range(len(cells))]
-    stray = 32          # carrier -12
+    stray = 30          # carrier -14
+    position = case.sources[other].frame_pos
+    if not drm.is_gain_position(D, position, cells[stray][0]):
+        raise CaseError("stray cell: carrier %d is no gain reference at frame position %d"
+                        % (cells[stray][0], position))
     schedule = case.schedule
     schedule.burst(tuner, symbol, cells[:stray], cycles=cycles[:stray])
     schedule.burst(other, symbol, cells[stray:stray + 1], cycles=cycles[stray:stray + 1], check=False)

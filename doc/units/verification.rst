@@ -129,14 +129,15 @@ Runs
      - core reset in the middle of a bg burst, reads and a write during reset, a fg burst and a read in the
        first accepted cycle after it, and both tuners restarted and synced again. Then ``test_mode`` rises
        between bursts, traffic runs on unchanged, and a second core reset in a bg burst acts at the port's
-       own edges, with a fg burst and a read at the release edge. Four broken bursts follow, each on a tuner
-       brought up first from frame position 0. fg, not synced in mode D, sends a burst whose cell of
-       carrier -12 is tagged bg while bg is synced in mode D, and bg's stored symbol leaves four bursts
-       later. fg in mode B sends every cell from carrier -60 on one cycle early, so carrier -69 still leaves
-       valid. bg in mode C sends a cell of carrier 70 two cycles after a complete burst, so only carriers
-       65 to 69 leave after the restart. bg in mode A at occupancy 0 sees occupancy 3 in the middle of a
-       burst, which then ends incomplete at carrier 102. After the last two, bg is brought up again, so a
-       dropped cell shows at its next valid output.
+       own edges, with a fg burst and a read at the release edge. Four broken bursts follow. fg, reset by its
+       enable and not synced in mode D, sends a burst whose cell of carrier -14 is tagged bg, while bg is
+       synced in mode D. The cell sits on a gain reference of bg's next symbol, and bg's stored symbol leaves
+       four bursts later. Before each of the other three, its tuner is brought up from frame position 0. fg
+       in mode B sends every cell from carrier -60 on one cycle early, so carrier -69 still leaves valid. bg
+       in mode C sends a cell of carrier 70 two cycles after a complete burst, so only carriers 65 to 69 leave
+       after the restart. bg in mode A at occupancy 0 sees occupancy 3 in the middle of a burst, which then
+       ends incomplete at carrier 102. After the last two, bg is brought up again, so a dropped cell shows at
+       its next valid output.
      - R4, R5, S3
      - 98,605
      - 25,634

@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -859,6 +859,116 @@
+@@ -864,6 +864,116 @@
      return case
  
  
@@ -117,7 +117,7 @@
  RUNS = {
      "workload": run_workload,
      "modes": run_modes,
-@@ -873,6 +983,7 @@
+@@ -878,6 +988,7 @@
      "axi": run_axi,
      "tracker": run_tracker,
      "cut_bursts": run_cut_bursts,
