@@ -494,3 +494,54 @@ These were found while the units were written and placed. Each is fixed or expla
      - The notes now name the abstract's four (``axi_rst_n``, ``scan_in[1]``, ``scan_in[10]``,
        ``scan_in[13]``).
      - Reading of the abstract's pins with a diffusion area.
+   * - P32
+     - A TUNER_CONFIG occupancy that the active mode does not define. The cells leave with occupancy 3's
+       range, but ``gain_boosted()`` looked up the raw field and found no boosted edge, so the four edge gain
+       references were divided by sqrt(2) instead of 2 and their estimates, CSI and FAC soft values were off
+       by sqrt(2) with ``msc_valid`` high.
+     - serious
+     - The generated lookup falls back to occupancy 3 like ``carrier_min()`` and ``carrier_max()`` (DRM
+       parameters section). The count still restarts on any change of the field.
+     - Bench run ``restart``, part with occupancy 0 written in mode D: the edge estimates against the model.
+   * - P33
+     - Silent input. With S = E = 0 the coherence test read 0 >= 0 and passed, so every sweep found a frame at
+       d = -R and the correction word ran to its limit, and a synced tuner that went silent never lost sync.
+     - serious
+     - The coherence test also needs E >= 64, above what rounding noise reaches (time-reference section,
+       Coherence test), in the RTL and the model.
+     - Bench run ``acquisition``: a synced bg that goes silent loses sync at its second frame start, and
+       sweeps over zero cells and weak noise find no frame and leave the offset and correction word alone.
+   * - P34
+     - An occupancy change seen 4 to 30 cycles after a burst's last cell, with the next burst 32 cycles
+       after that cell. The units took their context 31 cycles after the last cell, in the very cycle of the
+       next first cell, so the burst kept the old occupancy, the count did not restart and cells left valid
+       with the old carriers.
+     - serious
+     - The input stage puts the mode and occupancy with which it flagged the first cell on the cell bus
+       (``c_mode``, ``c_occupancy``), and the cell store, gain reference and frequency interpolator latch them
+       at that cell (cell store section, Burst count and restart).
+     - Bench run ``restart``, part with occupancy 5 seen five cycles after the last cell and the next burst
+       32 cycles after it: no valid output from that burst.
+   * - P35
+     - A cell of one tuner inside a burst of the other was written at the base of its own tuner's last burst
+       plus its place in the other burst, and overwrote a stored cell that left valid later.
+     - serious
+     - The cell store follows bursts by tuner and range, and stores and passes on only the cells of a burst of
+       their own tuner (cell store section).
+     - Bench run ``reset_core``, part with a cell tagged bg inside an fg burst: bg's stored cells unchanged.
+   * - P36
+     - Cells one cycle early moved a write of the cell memory into the cycle of a read of the same tuner.
+       The request logic gave the port to the write and dropped the read, and a cell that the validity rules
+       keep left with the previous read's data.
+     - serious
+     - A read always takes the port, and the write of the broken burst is dropped (cell store section).
+     - Bench run ``reset_core``, part with cells one cycle early from carrier -60.
+   * - P37
+     - The cell store's burst check did not know a burst's range. A cell right after Kmax, or a missing cell
+       after the latched Kmax when the occupancy was written inside a burst, counted as a break and dropped
+       outputs that output validity rules 4 and 6 keep.
+     - minor
+     - The burst check ends each burst at the Kmax of the occupancy latched at its first cell, and cells
+       beyond it or outside a burst break nothing (cell store section).
+     - Bench run ``reset_core``, parts with a cell of carrier 70 after a mode C burst and with an occupancy
+       write inside a mode A burst.
