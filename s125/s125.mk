@@ -16,11 +16,13 @@ s125-lockstep-negative:
 	$(MAKE) --no-print-directory lp-lockstep-negative LOCKSTEP_NEGATIVE_DESIGN=$(S125_DESIGN) \
 	  LOCKSTEP_NEGATIVE_PATCH=s125/lockstep/pilot_early.patch LOCKSTEP_NEGATIVE_RUNS=workload
 
-# The incomplete bursts' wrong copy: s125's pilot queue no longer cleared at a tuner's first cell. Only a
-# burst cut short or a restart leaves pilots in the queue, so the run of incomplete bursts must fail it.
+# The wrong copy for cells outside a burst takes pilots from every cell on the bus and never clears the
+# queue at a tuner's first cell. Either change alone alters no output of any run, because every pilot of a
+# burst is taken by its own write and the clear drops a stray pilot at the next first cell. Together they
+# keep the pilots of the bursts sent in the new mode before a mode change acts, and cut_bursts must fail.
 s125-lockstep-cut-negative:
 	$(MAKE) --no-print-directory lp-lockstep-negative LOCKSTEP_NEGATIVE_DESIGN=$(S125_DESIGN) \
-	  LOCKSTEP_NEGATIVE_PATCH=s125/lockstep/queue_clear_lost.patch LOCKSTEP_NEGATIVE_RUNS=cut_bursts
+	  LOCKSTEP_NEGATIVE_PATCH=s125/lockstep/stray_pilot_kept.patch LOCKSTEP_NEGATIVE_RUNS=cut_bursts
 
 # THE GAIN REFERENCE AT ITS OWN PORTS
 # The lock-step runs also compare both copies' gain-reference outputs (memory requests and grid data) in four
