@@ -426,7 +426,8 @@ These were found while the units were written and placed. Each is fixed or expla
        the model kept up to three valid cells that the base drops when the next burst comes within 6 cycles;
        the cell store's validity rule now says how the base decides, and the model follows it.
      - ``make s125-lockstep`` and ``make lp-lockstep`` (``cut_bursts`` with every run),
-       ``make s125-lockstep-cut-negative`` (queue not cleared, fails on ``cut_bursts``), all in CI;
+       ``make s125-lockstep-cut-negative`` (pilots of every bus cell, queue never cleared, fails on
+       ``cut_bursts``), all in CI;
        ``make s125-unit-compare`` (fails, listed).
    * - P28
      - LP did not sit at the base's pin places (P26).

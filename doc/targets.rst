@@ -52,7 +52,8 @@ overrides for that file in ``CHECK_SETTINGS_ARGS`` (``CR_ARRANGEMENT=five``).
      - the speed grade's synthesis from design_s125.json and its layout to GDS and fill at 8.0 ns (variant s125)
    * - ``make s125-lockstep``, ``make s125-lockstep-negative``, ``make s125-lockstep-cut-negative``
      - s125's RTL beside the base under the locked bench, every output in every cycle of its runs and of
-       ``cut_bursts``; the check's wrong copies (pilot flag one stage early, queue not cleared)
+       ``cut_bursts``; the check's wrong copies (pilot flag one stage early, pilots of every bus cell kept
+       in a queue that is never cleared)
    * - ``make s125-unit-compare``
      - s125's gain reference against the base's at the unit's ports in every lock-step run
    * - ``make s125-checks``, ``make s125-slot``, ``make s125-power-sources``, ``make s125-density``
