@@ -420,9 +420,9 @@ These were found while the units were written and placed. Each is fixed or expla
      - The generator writes ``cut_bursts`` (four cuts a tuner in all four modes, one just after a gain pilot,
        the next burst 2 to 30 cycles later). The lock-step comparison counts an unknown on either side as a
        difference and also compares the gain reference at its ports. No output of s125 or LP differs from
-       the base's in any cycle, and none is unknown, so s125's RTL stays as signed off. At its ports s125
-       writes other data than the base in three runs (280, 8 and 8 writes), always a word that no valid
-       output reads; ``make s125-unit-compare`` fails on them and stays open. Writing the case showed that
+       the base's in any cycle, and none is unknown. At its ports s125 writes other data than the base in
+       ``cut_bursts`` alone (241 differences on the fixed RTL), always a word that no valid output reads;
+       ``make s125-unit-compare`` fails on them and stays open. Writing the case showed that
        the model kept up to three valid cells that the base drops when the next burst comes within 6 cycles;
        the cell store's validity rule now says how the base decides, and the model follows it.
      - ``make s125-lockstep`` and ``make lp-lockstep`` (``cut_bursts`` with every run),
