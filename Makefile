@@ -26,7 +26,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
 # holds the key of the stage before it.
 key = $(shell { echo '$(2)'; cat $(sort $(1)); } | sha256sum | cut -c1-16)
 SYNTH_KEY := $(call key,tools/synth.tcl tools/tools.mk $(RTL_SOURCES) $(CONSTRAINTS),$(RTL_SOURCES))
-FLOORPLAN_KEY := $(call key,flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call key,flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/slot_pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(SYNTH_KEY))
 PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl flow/repair_timing.tcl,$(FLOORPLAN_KEY))
 CHECK_KEY := $(call key,flow/load.tcl flow/checks.tcl flow/report_timing.tcl,$(PLACE_KEY))
 SCAN_CHECK_KEY = $(call key,scripts/check_floorplan.py scripts/settings.py scripts/settings.mk $(CHECK_SETTINGS),$(PLACE_KEY) \

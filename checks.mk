@@ -21,8 +21,8 @@ include tools/scan_flush.mk
 
 # THE BASE'S PIN PLACES
 # flow/slot_pins.tcl holds every signal pin of the base's routed layout as a place_pin command, for the
-# layouts that take the base's slot in the chip (LP and s125). slot-pins writes it again from the base's DEF;
-# slot-pins-check fails when the committed file is not what the generator writes from that DEF.
+# layouts that take the base's slot in the chip (the base itself, LP and s125). slot-pins writes it again from
+# the base's DEF; slot-pins-check fails when the committed file is not what the generator writes from that DEF.
 .PHONY: slot-pins slot-pins-check
 slot-pins: $(STAMPS)/final.$(FINAL_KEY)
 	python3 scripts/pin_places.py --def $(RESULTS)/6_final.def --output flow/slot_pins.tcl

@@ -45,7 +45,9 @@ export MAKE_TRACKS = $(FLOW_SETTINGS)tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SETTINGS)fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export IO_CONSTRAINTS = $(FLOW_SETTINGS)pins.tcl
+# The chip is built around the released abstract, so every signal pin stays at the base's released place,
+# layer and size (flow/slot_pins.tcl), whatever the netlist.
+export IO_CONSTRAINTS = $(FLOW_SETTINGS)slot_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SETTINGS)scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SETTINGS)macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SETTINGS)blockages.tcl

@@ -114,9 +114,11 @@ South         Metal2       36         ``core_clk``, ``core_rst_n``, ``test_mode`
                                       ``scan_in``, ``scan_out``, over the east channel
 ============  ===========  =========  ==========================================================
 
-The base's pin step places each pin along its edge for the base's own placement. The layouts that take the
-base's slot in the chip, LP and s125, place every signal pin at the base's place, layer and size instead,
-from flow/slot_pins.tcl, which ``make slot-pins`` writes from the base's routed DEF (scripts/pin_places.py).
+Up to release 1.4 the base's pin step (flow/pins.tcl) placed each pin along its edge for the base's own
+placement. The chip is built around that abstract, so the places are now fixed: every layout in the base's
+slot (the base, LP and s125) places every signal pin at the released place, layer and size from
+flow/slot_pins.tcl, which ``make slot-pins`` wrote from the base's routed DEF of release 1.4
+(scripts/pin_places.py). ``make slot-pins-check`` holds the base's routed DEF to that file.
 
 Power grid
 ----------
