@@ -417,6 +417,7 @@ def run_reset_core():
     early_cells(case, FG)
     cell_after_kmax(case, BG)
     occupancy_write_in_burst(case, BG)
+    missing_cells(case, BG)
     return case
 
 
@@ -491,6 +492,17 @@ def occupancy_write_in_burst(case, tuner):
     case.idle(40)
     case.configure(tuner, mode=A, occupancy=0)
     case.idle(40)
+    bring_up(case, tuner)
+    case.idle(300)
+    case.schedule.at(status_reads(case, case.schedule.now, tuners=(tuner,)))
+
+
+def missing_cells(case, tuner):
+    # The burst stops after carrier 61. The restart that follows its burst end comes too late for the outputs
+    # of carriers 54 and 55, so only the burst check drops them, as their estimates need carriers that never came.
+    bring_up(case, tuner)
+    kmin, _ = drm.carrier_range(case.sources[tuner].mode, case.sources[tuner].occupancy)
+    case.burst(tuner, keep=62 - kmin)
     bring_up(case, tuner)
     case.idle(300)
     status_reads(case, case.schedule.now, tuners=(tuner,))
