@@ -418,6 +418,7 @@ def run_reset_core():
     cell_after_kmax(case, BG)
     occupancy_write_in_burst(case, BG)
     missing_cells(case, BG)
+    same_range_write_in_burst(case, BG)
     return case
 
 
@@ -503,6 +504,20 @@ def missing_cells(case, tuner):
     bring_up(case, tuner)
     kmin, _ = drm.carrier_range(case.sources[tuner].mode, case.sources[tuner].occupancy)
     case.burst(tuner, keep=62 - kmin)
+    bring_up(case, tuner)
+    case.idle(300)
+    case.schedule.at(status_reads(case, case.schedule.now, tuners=(tuner,)))
+
+
+def same_range_write_in_burst(case, tuner):
+    # Mode D gives occupancy 0 the range of occupancy 3, so the burst that sees the write stays complete and
+    # is counted with its first cell's field. The field of the next burst differs and restarts the count.
+    fresh_tuner(case, tuner, D, 3, 169, Channel(gain=0.95, phase=1.1, slope=-0.015, noise=0.01, seed=32),
+                symbol=17)
+    bring_up(case, tuner)
+    start = case.burst_start(tuner)
+    case.write(registers.ADDRESS_TUNER_CONFIG[tuner], registers.tuner_config(mode=D, occupancy=0), cycle=start + 80)
+    case.burst(tuner, start=start)
     bring_up(case, tuner)
     case.idle(300)
     status_reads(case, case.schedule.now, tuners=(tuner,))
