@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -864,6 +864,116 @@
+@@ -891,6 +891,116 @@
      return case
  
  
@@ -117,7 +117,7 @@
  RUNS = {
      "workload": run_workload,
      "modes": run_modes,
-@@ -878,6 +988,7 @@
+@@ -905,6 +1015,7 @@
      "axi": run_axi,
      "tracker": run_tracker,
      "cut_bursts": run_cut_bursts,
