@@ -58,7 +58,8 @@ Runs
      - core reset alone in mid-traffic, an AXI access and a burst in the first cycle after it ends, the
        restart of the output, then the same with ``test_mode`` high. Then bursts that break the stream
        contract while a tuner gives valid output: a cell tagged with the other tuner, cells one cycle early,
-       a cell after Kmax and an occupancy write inside a burst.
+       a cell after Kmax, an occupancy write inside a burst and a burst that stops in the middle. Last, an
+       occupancy write inside a burst between two fields of one range.
      - R4, R5, S3
    * - ``reset_axi``
      - AXI reset alone in mid-traffic, an access in the first cycle after it ends, configuration back to its
@@ -157,21 +158,39 @@ Not checked
 Mutants
 -------
 
-The sign-off mutant check catches 28 of 30 mutants over all modules and 18 of 20 in control logic with the
-runs above (run of commit ``fd4c39f``'s tests). Four survivors are left. By our reading of the RTL, none of
-them changes an output, but no proof of that has finished:
+The sign-off mutant check catches 27 of 30 mutants over all modules and 18 of 20 in control logic with the
+runs above (run of commit ``d553cc4``'s tests). Two mutants of the mended cell store are caught only by the
+last two parts of ``reset_core``:
+
+- The break for a missing next cell held off in the burst check. The burst that stops after carrier 61 then
+  gives carriers 54 and 55 valid, because the restart acts only from carrier 56 on.
+- bg's context occupancy loaded in every cycle except at its first cell. The burst with the write inside is
+  then counted with the new field, so the next burst does not restart the count and its output stays valid.
+
+Five survivors are left. By our reading of the RTL, none of them changes an output, but no proof of that has
+finished:
 
 - ``sf_freq_interp``, the constant of the zero-coefficient test inverted. That arm only matters when the
   coefficient is zero, and the tap value is then multiplied by that same zero.
 - ``sf_clock_gate`` of the add-compare-select array, enable stuck at 1. The metrics drift between blocks, but
   every block starts with six forced steps, after which the metrics differ from the correct ones by one
   common offset, and the compare works on differences modulo 512. It is a power-saving enable only.
-- ``sf_tref_corr``, one token valid bit stuck at 1. The extra additions fall before the first token, which
-  clears the sum, or after the last sum has been captured.
+- ``sf_cell_store``, the test that lets the count of the estimator's clock gate (``active_count``) run down
+  stuck at 0. The gate then stays open from the first cell on. Every register behind the gate loads under a
+  valid flag of the cell stream or of the gain-reference schedule, or shifts values that only those flags
+  qualify, and all of those flags are low 31 cycles after the last cell. The extra edges load nothing that
+  an output reads before the next burst has written it again. It is a power-saving enable only.
+- ``sf_sram_512x32`` of bg's gain-reference memory, the read flag of the wrapper stuck at 1, so the read
+  register loads the macro's output in every cycle. The gain-reference unit uses the register only two
+  cycles after its own read request, and the load before that use is a read load in the correct design
+  too.
 - ``sf_frame_sync``, the loss-of-sync update of the bg tuner's candidate symbol stuck off. The stale
   candidate could only matter if the sweep that starts at the loss burst found the frame at offset 0, just
   after that burst's own frame check at offset 0 failed, and every later unsynced burst rewrites it. We
   found no legal input that reaches this case.
+
+On the RTL of the 125 MHz speed grade the check gives the same figures from the same tests, with the same
+five survivors, and ``reset_core`` catches both cell-store mutants there too.
 
 Revision A1
 -----------
@@ -189,11 +208,12 @@ one checker and one run.
   restart falls in the last cycle of a block's restart window, and a core reset, with the counters and
   ``ALARM`` read after every block. The reference model and test cases section gives its content.
 
-On A1's RTL the mutant check catches 28 of 30 mutants over all modules and 18 of 20 in control logic, and
-the four survivors are those listed above. One drawn mutant lies in the new flag (its reset held on), and the
-``fac`` run catches it. ``alarm_a1`` was also run against five hand-made faults of the new logic (one flag
-for both tuners, a flag cleared by a restart, a flag updated by a block that a restart drops in its last
-cycle, a flag without reset, and the alarm cleared one cycle late), and it failed on each.
+On A1's RTL the mutant check caught 28 of 30 mutants over all modules and 18 of 20 in control logic, with
+the survivors of that time. These figures date from before the cell store was mended and were not taken
+again. One drawn mutant lies in the new flag (its reset held on), and the ``fac`` run catches it.
+``alarm_a1`` was also run against five hand-made faults of the new logic (one flag for both tuners, a flag
+cleared by a restart, a flag updated by a block that a restart drops in its last cycle, a flag without reset,
+and the alarm cleared one cycle late), and it failed on each.
 
 Low-power derivative
 --------------------
@@ -210,12 +230,14 @@ tuner's gain-reference memory and compares both copies' gain-reference outputs, 
 (gain reference section, Pipeline of the 125 MHz speed grade). Its own wrong copies in lp/lockstep make it fail: LP's cell-store burst gate without the restart, and
 the base with its alarm registers gated by the FAC report alone, which the bench passes.
 
-On LP's RTL the mutant check catches 27 of 30 over all modules (two more proved equivalent) and 19 of 20 in
-control logic (three more proved equivalent). Each survivor was traced to the registers that read it, and
-each was run as a wrong copy of LP's RTL through the lock-step comparison of all twelve runs, which found
-no output differing in any cycle. By the traces, no legal input can show any of them at an output, so no
-test can be given for them. None has a finished proof, and they stay open. The wrong copies are kept in
-lp/lockstep/survivors (``make lp-lockstep LOCKSTEP_PATCH=lp/lockstep/survivors/mutant_99.patch``):
+On LP's RTL the mutant check catches 28 of 30 over all modules (three more proved equivalent) and 18 of 20
+in control logic (three more proved equivalent), run of commit ``d553cc4``'s tests. Each survivor was traced
+to the registers that read it, and each was run as a wrong copy of LP's RTL through the lock-step comparison
+of all twelve runs, which found no output differing in any cycle. By the traces, no legal input can show any
+of them at an output, so no test can be given for them. None has a finished proof, and they stay open. The
+wrong copies of the first three are kept in lp/lockstep/survivors
+(``make lp-lockstep LOCKSTEP_PATCH=lp/lockstep/survivors/mutant_99.patch``). That folder also holds
+``mutant_21.patch``, the CORDIC gate's clock inverted, which the current draw no longer picks.
 
 - ``reset`` left out of the soft-group gate's enable in the FAC front end. The gate then misses only the
   first edge of a reset, because ``soft_refresh`` is the reset delayed by one cycle and opens the gate at the
@@ -226,11 +248,6 @@ lp/lockstep/survivors (``make lp-lockstep LOCKSTEP_PATCH=lp/lockstep/survivors/m
   The tap then holds 8192 instead of 0, but only when the coefficient loaded at the same edge is zero, and
   the tap is read only in the product with that coefficient. A bounded proof of the module with and
   without the change found no difference in five cycles; the unbounded proof ran out of time.
-- The clock of the tracker's CORDIC gate inverted at the gate's clock pin. The registers behind it then load
-  at the falling edge, with the same enable and data, because the step count, the pilot sums and the
-  iteration count change only at rising edges. The loop terms read the CORDIC's angle and zero flag only at
-  step 28, when no load is pending. In a netlist this would be a half-cycle path, which static timing
-  covers.
 - In control logic, the bg tuner's candidate symbol not loaded at a loss of sync (the mux of
   ``candidate_symbol[1]`` under ``lose_now[1]``). The loss itself, its alarm and its restart are unchanged.
   The candidate is read only when a sweep finds the frame at offset 0, and the sweep that a loss requests
@@ -239,3 +256,7 @@ lp/lockstep/survivors (``make lp-lockstep LOCKSTEP_PATCH=lp/lockstep/survivors/m
   write of the time-reference threshold during the sweep could reach the stale value, and the interface
   specification gives such a write unspecified results. The ``restart`` run already holds a loss of sync on
   bg alone and passes with this change, so a further case of that kind would not catch it either.
+- In control logic, the count of the estimator's clock gate never running down (``active_count``), as in the
+  base's list above. LP's count runs on that gated clock itself, so the gate stays open from the first cell
+  on, and its other gates keep their own enables. A wrong copy with this change passed the lock-step
+  comparison of all twelve runs and ``cut_bursts`` on these tests. It is not kept in the folder.

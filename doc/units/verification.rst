@@ -64,7 +64,7 @@ follow back to back or with gaps, and bursts of one tuner are at least 32 cycles
 synced, its bursts are spaced so that a sweep (9P + 22 cycles after ``burst_end`` at ``offset_range`` 4) ends
 before the next burst of that tuner, since a cell of the tuner abandons the sweep. Samples are at least 16
 cycles apart on the shared port. Configuration writes fall between bursts. Only the broken bursts at the end
-of the ``reset_core`` run break these rules, one of them with a write that the core sees inside the burst.
+of the ``reset_core`` run break these rules, two of them with a write that the core sees inside the burst.
 Every read outside the ``axi`` run is placed where its register holds the same value from four cycles before
 the sampling edge to four after, and the generator fails when it does not.
 
@@ -137,10 +137,14 @@ Runs
        in mode C sends a cell of carrier 70 two cycles after a complete burst, so only carriers 65 to 69 leave
        after the restart. bg in mode A at occupancy 0 sees occupancy 3 in the middle of a burst, which then
        ends incomplete at carrier 102. After the last two, bg is brought up again, so a dropped cell shows at
-       its next valid output.
+       its next valid output. Its next burst stops after carrier 61. Carriers 54 and 55 leave before the
+       restart reaches them, so only the burst check drops them. Last, bg is brought up from frame position 0
+       in mode D at occupancy 3 and sees occupancy 0 in the middle of a burst. The range does not change, so
+       the burst is complete and counted with field 3, and the next burst restarts the count. bg's output
+       returns six bursts later.
      - R4, R5, S3
-     - 98,605
-     - 25,634
+     - 105,735
+     - 26,155
    * - reset_axi
      - AXI reset during traffic, a read in the first accepted cycle after it, bg's mode falling back to A
        with its mode-change alarm, then bg configured again
@@ -172,7 +176,7 @@ Runs
      - 52,384
      - 21,622
 
-The runs take about 944,000 cycles together, and the case files about 11 MB.
+The runs take about 951,000 cycles together, and the case files about 11 MB.
 
 Self-check
 ----------
