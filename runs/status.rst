@@ -1,9 +1,10 @@
 Status of the block
 ===================
 
-RTL freeze is declared at commit a57e964, with FI_TAPS = 2 and 60,255 synthesized cells (57,724 logic
-cells without buffers and ties). From here an RTL change needs a reason from a report, a review or a failing
-test.
+RTL freeze was declared at commit a57e964, with FI_TAPS = 2 and 60,255 synthesized cells (57,724 logic
+cells without buffers and ties). Six faults of the cell stream, found after release 1.4, changed the RTL of
+every configuration (runs/stream_faults.rst, review rows P32 to P37). The fixed base synthesizes to 59,903
+cells. An RTL change still needs a reason from a report, a review or a failing test.
 
 Closed
 ------
@@ -86,6 +87,18 @@ Closed
 Open
 ----
 
+- The fixed RTL (runs/stream_faults.rst) has its bench parts, function checks and new layouts, but only LP
+  is signed off on it. The base's and s125's sign-offs were running when this record was written, and the
+  ECO revision, A1 and cr are not yet signed off on it. A1's metal patch script finds the logic that it
+  patches by the old netlist's structure and stops on the new base. cr's first layout on the fixed RTL put
+  a register 1.05 pitches from the nearest spare group. LP's idle-power and slot checks did not run on its
+  new layout, which was built without the base and the ECO revision beside it.
+- Two bursts of one tuner closer than 32 cycles are not flagged incomplete by the input stage, though the
+  interface specification's cell stream rule makes them so. Where their memory accesses meet, the cell
+  store keeps the read and drops the later burst's write, whose cell can then leave valid with stale data
+  four bursts later (19 wrong outputs at a 3-cycle gap on a scratch bench). No bench part covers it.
+- Mutant survivor 103, the count that holds the stream's clock gate open, cannot be shown at an output; the
+  testbench section gives the trace, which rests on reading the enables, not on a proof.
 - TopMetal2 density (TM2.c) is the chip's and fails in the block's own density run, as it must.
 - The kit's extra DRC rules were not run, and the DRM tables are checked against public implementations, not
   against the standard's own tables (DRM parameters section).

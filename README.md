@@ -17,11 +17,26 @@ slot of another chip.
 
 ## Targets and results
 
-Release 1.4 is commit 7fcab6a (runs/release.rst): the base, the ECO revision, A1, LP at the base's pin
-places and s125. Its release run from a clean checkout of that commit rebuilt all five DEFs byte for byte
-and gave SIGNOFF PASS on all five with the release bars and every own check passing, in 194 minutes. The
-five's figures below come from commit 7fcab6a and its records, cr's from commit a11f614's. The cost-reduced derivative cr is signed off
-(SIGNOFF PASS with `--record`, runs/cost_reduced.rst); release 1.5, which adds it, is not yet named.
+Six faults of the cell stream were found after release 1.4 in the RTL that every configuration shares, and
+fixed (runs/stream_faults.rst, review rows P32 to P37). Each has its part in the bench, seen to fail on the
+RTL before the fix. Every configuration is being laid out and signed off again from the fixed RTL, with the
+base's pins fixed at their released places. The state on the fixed RTL, from the current commit's records:
+
+| configuration | layout on the fixed RTL | setup, slow corner | hold, fast corner | power | sign-off |
+|---|---|---|---|---|---|
+| base, 113.5 MHz | built (DEF b1bc2692...) | +0.486 ns (flow) | +0.051 ns (flow) | | running, not yet passed |
+| ECO, 118.0 MHz | ECO round on the new base: 1 round, -0.168 to +0.127 ns (flow) | | | | not yet run |
+| A1, 113.5 MHz | the metal patch's script expects the old netlist and stops; being adapted | | | | not yet run |
+| LP, 118.0 MHz | built (DEF 6a6fb4d1...) | +0.505 ns | +0.064 ns | 24.8 mW | SIGNOFF PASS, commit 0c8d37b |
+| s125, 125.0 MHz | built (DEF b20706d5...) | | | | running, not yet passed |
+| cr, 118.0 MHz | built; spare reach 1.05 pitches failed its bar, fixed by a cr-only spare shift and being built again | | | | not yet run |
+
+The table below is release 1.4's, on the RTL before the fixes. Release 1.4 is commit 7fcab6a
+(runs/release.rst): the base, the ECO revision, A1, LP at the base's pin places and s125. Its release run
+from a clean checkout of that commit rebuilt all five DEFs byte for byte and gave SIGNOFF PASS on all five
+with the release bars and every own check passing, in 194 minutes. The five's figures below come from commit
+7fcab6a and its records, cr's from commit a11f614's (SIGNOFF PASS with `--record`, runs/cost_reduced.rst);
+release 1.5, which adds cr, is not yet named.
 
 | target (specification) | base, 113.5 MHz | ECO, 118.0 MHz | A1, 113.5 MHz | LP, 118.0 MHz | s125, 125.0 MHz | cr, 118.0 MHz |
 |---|---|---|---|---|---|---|
@@ -62,12 +77,13 @@ flat, as one level, so timing across partitions does not apply. The base also me
 - LP's equivalence with the base rests on lock-step simulation, not on a proof (runs/low_power.rst).
 - Four mutants survive on LP's RTL, traced but without a proof (testbench section, Low-power derivative).
 - LP's idle figure leaves out the bursts and window closes of real symbols (runs/low_power.rst).
-- s125's gain reference writes other data than the base's at its own ports after a restart or an incomplete
-  burst, which no output reads; `make s125-unit-compare` fails (gain reference section).
+- s125's gain reference writes other data than the base's at its own ports in `cut_bursts` (241
+  differences on the fixed RTL), which no output reads; `make s125-unit-compare` fails (gain reference
+  section).
 - The flow's extraction for s125 reads 2.2% more capacitance and a tenth of sign-off's via resistance, and
   the released revisions' ECO rounds keep the engine that reads setup 0.084 ns worse (runs/speed_grade.rst).
-- The incomplete-burst case runs in the lock-step comparisons only, not in the locked bench (verification
-  section).
+- Bursts cut short and followed too soon (`cut_bursts`) run in the lock-step comparisons only; the locked
+  bench runs the other broken bursts in `reset_core` (verification section).
 - Release 1.5, with cr, is not named: no release run has passed all six configurations from one commit. The
   fourth, from commit 89aaae4, rebuilt every layout byte for byte and passed every own check before a
   sign-off, the base's whole part and the views comparison; memory held the sign-offs to two at a time, so the
@@ -75,6 +91,16 @@ flat, as one level, so timing across partitions does not apply. The base also me
   and LP's passed, but LP's steps after it (idle power, views, slot, decap budget) did not run
   (runs/release.rst).
 - cr's upper band would droop 12.3 % taken alone; only the block's 8.7 % is held to the bar (runs/cost_reduced.rst).
+- The fixed RTL is signed off on LP alone so far; the base's and s125's sign-offs were running when these
+  records were written, and the ECO revision, A1 and cr are not yet signed off on it (table above).
+- A1's metal patch script finds the logic it patches by the old netlist's structure and stops on the new
+  base; it is being adapted (runs/revision_a1.rst).
+- Two bursts of one tuner closer than the cell stream's 32 cycles are not flagged incomplete by the input
+  stage, as the interface specification's cell stream rule asks. Where their memory accesses meet, the
+  later burst's write is dropped and its cells can later leave valid with stale data (seen on a scratch
+  bench, 19 wrong outputs at a 3-cycle gap); not fixed and not in the bench.
+- Mutant survivor 103 (the stream gate's count) has no test that can show it at an output; its trace is in
+  the testbench section.
 
 runs/status.rst lists what is closed, and each open item in full.
 
