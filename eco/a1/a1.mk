@@ -35,11 +35,12 @@ $(A1_STAMPS)/synth.$(A1_SYNTH_KEY): $(A1_STAMPS)/src.$(A1_SRC_KEY)
 	touch $@
 
 # REVISION A1: METAL-ONLY PATCH OF THE ROUTED BASE
-# Runs on the routed base of release 1.1 and on nothing else: its DEF must be the released one, byte for
-# byte. edit.tcl reconnects the spares, route.tcl routes the patch's nets alone in a scratch session,
-# splice_def.py puts their wiring into the patched DEF, final.tcl checks the whole layout, and the flow's
-# final stage writes the GDS, which gets the block's fill.
-A1_BASE_DEF_SHA256 := ed3975c82c796a84385285a8a05204e3165d940046b10cd5288e648cec5871f8
+# Runs on the routed base of the fixed RTL (commit 08fc421's flow) and on nothing else: its DEF must be that
+# one, byte for byte. The patch of release 1.1's base is the same scripts at commit bd5b1ad. edit.tcl
+# reconnects the spares, route.tcl routes the patch's nets alone in a scratch session, splice_def.py puts
+# their wiring into the patched DEF, final.tcl checks the whole layout, and the flow's final stage writes
+# the GDS, which gets the block's fill.
+A1_BASE_DEF_SHA256 := b1bc2692e3d2e408366ce38ddea8470ffc8a9aec84d74e7f21f21792dd0fe339
 A1_PATCH_DIR := $(A1_DIR)/patch
 A1_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/a1
 A1_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/a1
@@ -57,7 +58,7 @@ a1: $(A1_STAMPS)/layout.$(A1_KEY)
 $(A1_STAMPS)/layout.$(A1_KEY):
 	@test -e $(STAMPS)/final.$(FINAL_KEY) || { echo "A1: the base has not finished for the current sources (make final)"; exit 1; }
 	@test "$$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1)" = "$(A1_BASE_DEF_SHA256)" \
-	  || { echo "A1: the base's DEF is not release 1.1's"; exit 1; }
+	  || { echo "A1: the base's DEF is not the one A1 is patched on"; exit 1; }
 	rm -rf $(A1_DIR)/base $(A1_PATCH_DIR) $(A1_RESULTS) $(A1_LOGS)
 	mkdir -p $(A1_DIR)/base $(A1_PATCH_DIR) $(A1_RESULTS) $(A1_LOGS) $(A1_STAMPS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_1_fill.sdc $(A1_DIR)/base/
@@ -134,7 +135,7 @@ a1-masks:
 
 # PICTURE OF THE PATCH
 # The window holds the three spare groups and the registers that they serve.
-A1_PICTURE_WINDOW := 1940 650 2340 900
+A1_PICTURE_WINDOW := 1770 520 2170 920
 .PHONY: a1-picture
 a1-picture:
 	python3 scripts/patch_picture.py --base $(RESULTS)/6_final_fill.gds --revised $(A1_RESULTS)/6_final_fill.gds \

@@ -9,10 +9,13 @@ set block [ord::get_db_block]
 set out $::env(OUT_DIR)
 file mkdir $out
 
-# Spare groups (flow/spares.tcl) that the patch takes: the nearest to the logic each part serves.
-set group(alarm0) spare_5_8
-set group(alarm1) spare_4_8
-set group(id)     spare_5_9
+# Spare groups (flow/spares.tcl) that the patch takes: the nearest to the logic each part serves. Both
+# alarm registers lie nearest to group 4_7, which holds one flop. The next group, 4_8, cannot be used
+# because a base Metal2 wire (net12576) covers its flop's Q pin and leaves the router no access to it.
+# Group 3_7 takes tuner 0, whose nets lie nearer to it than those of tuner 1.
+set group(alarm0) spare_3_7
+set group(alarm1) spare_4_7
+set group(id)     spare_5_8
 
 proc fail {message} {
   puts "A1 PATCH FAIL: $message"
@@ -95,8 +98,9 @@ proc move {inst pin net} {
 }
 
 # ALARM LOGIC, ONE GROUP A TUNER
-# Base: D = nor2(reset, a22oi(A1 = ~pass, A2 = report_t, B1 = Q, B2 = ~clear_t)), which is already F_t's
-#       rule with Q in place of F_t.
+# Base: D = nor2(reset, a22oi(A1 = ~pass, A2 = report_t, B1 = Q, B2 = nand2(report_t, pass))), which is
+#       already F_t's rule with Q in place of F_t. ~pass leaves the CRC's OR tree directly and pass is its
+#       inverse, so the polarity is checked through the B2 gate.
 # A1:   F_t next = ~reset & (fail_t | F_t & ~clear_t), on the group's spare flop, held out of reset by a
 #       spare inverter on its group's tie-low net. The alarm register takes old_D & (Q | F_t): on a failing
 #       block old_D is 1 and bit 0 rises only with F_t set; otherwise old_D is the base's own next state.
@@ -122,9 +126,17 @@ foreach {tuner register} {0 {u_fac.u_crc_alarm.fac_alarm[0]$_SDFF_PP0_} 1 {u_fac
   set q [pin_net $alarm Q]
   if {[pin_net $aoi B1] ne $q} { fail "[$aoi getName]/B1 is not the alarm register's Q" }
   set pass_n [pin_net $aoi A1]
-  expect_master [driver $pass_n] sg13g2_inv_*
   set report [pin_net $aoi A2]
   set clear_n [pin_net $aoi B2]
+  set clear_gate [driver $clear_n]
+  expect_master $clear_gate sg13g2_nand2_*
+  set clear_inputs [list [pin_net $clear_gate A] [pin_net $clear_gate B]]
+  set report_at [lsearch -exact $clear_inputs $report]
+  if {$report_at < 0} { fail "[$clear_gate getName] does not take [$aoi getName]/A2" }
+  set pass [lindex $clear_inputs [expr {1 - $report_at}]]
+  set pass_inverter [driver $pass]
+  expect_master $pass_inverter sg13g2_inv_*
+  if {[pin_net $pass_inverter A] ne $pass_n} { fail "[$clear_gate getName] does not take the inverse of [$aoi getName]/A1" }
   set scan_en [pin_net $alarm SCE]
 
   set flop [spare $g dfrbp_1_11]
@@ -229,9 +241,10 @@ foreach item $scan_flops {
 # ID
 # Base: rdata[0] D = inv(a22oi(A1 = read value bit 0, A2 = load, B1 = Q, B2 = hold)).
 # A1:   D = old_D | (address 0x000 & load): the ID word's new bit 0 within the existing load, reset and
-#       hold. The base holds the decode as _005735_ (low for address 0); the query checks that its cone
-#       reads the ten word-address registers and nothing else. ~load is the input of the a22oi's A2
-#       inverter.
+#       hold. The base has no single net for address 0, so the spares decode it from three nets of the read
+#       mux: _005035_ (low when word-address bits 6 to 11 are 0), _005041_ (low when bits 4 and 5 are 0)
+#       and _005052_ (high when bits 2 and 3 are 0). Each is evaluated here over every value of the
+#       registers it reads, and fails if it reads any other.
 set rdata [inst {u_axi.s_axi_rdata[0]$_SDFFE_PP0P_}]
 set old_d [pin_net $rdata D]
 set output_inverter [driver $old_d]
@@ -239,46 +252,75 @@ expect_master $output_inverter sg13g2_inv_*
 set aoi [driver [pin_net $output_inverter A]]
 expect_master $aoi sg13g2_a22oi_*
 if {[pin_net $aoi B1] ne [pin_net $rdata Q]} { fail "[$aoi getName]/B1 is not rdata\[0\]'s Q" }
-set load_inverter [driver [pin_net $aoi A2]]
-expect_master $load_inverter sg13g2_inv_*
-set load_n [pin_net $load_inverter A]
+set load [pin_net $aoi A2]
 
-set decode [$block findNet _005735_]
-if {$decode eq "NULL"} { fail "no net _005735_" }
-set cone_registers {}
-set frontier [list $decode]
-set seen [dict create]
-while {[llength $frontier]} {
-  set net [lindex $frontier 0]
-  set frontier [lrange $frontier 1 end]
-  if {[dict exists $seen [$net getName]]} { continue }
-  dict set seen [$net getName] 1
+proc net_value {net values} {
+  set name [$net getName]
+  if {[dict exists $values $name]} { return [dict get $values $name] }
   set cell [driver $net]
-  if {[[$cell getMaster] isSequential]} {
-    lappend cone_registers [string map {\\ {}} [$cell getName]]
-    continue
-  }
+  set master [[$cell getMaster] getName]
+  if {[[$cell getMaster] isSequential]} { fail "the address decode reads [$cell getName]" }
+  set inputs {}
   foreach iterm [$cell getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+    if {[$iterm isInputSignal]} { lappend inputs [net_value [pin_net $cell [[$iterm getMTerm] getName]] $values] }
   }
+  switch -glob $master {
+    sg13g2_inv_*       { return [expr {![lindex $inputs 0]}] }
+    sg13g2_buf_*       { return [lindex $inputs 0] }
+    sg13g2_and[234]_*  { return [expr {0 ni $inputs}] }
+    sg13g2_nand[234]_* { return [expr {0 in $inputs}] }
+    sg13g2_or[234]_*   { return [expr {1 in $inputs}] }
+    sg13g2_nor[234]_*  { return [expr {1 ni $inputs}] }
+  }
+  fail "cannot evaluate [$cell getName] ($master) in the address decode"
 }
-set wanted {}
-for {set bit 2} {$bit < 12} {incr bit} { lappend wanted "u_axi.read_word_address\[$bit\]\$_DFFE_PP_" }
-if {[lsort $cone_registers] ne [lsort $wanted]} { fail "_005735_ reads [lsort $cone_registers]" }
+
+proc address_decode {name bits at_zero} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { fail "no net $name" }
+  set addresses {}
+  foreach bit $bits {
+    lappend addresses [[pin_net [inst "u_axi.read_word_address\[$bit\]\$_DFFE_PP_"] Q] getName]
+  }
+  set count [llength $addresses]
+  for {set word 0} {$word < (1 << $count)} {incr word} {
+    set values [dict create]
+    for {set index 0} {$index < $count} {incr index} {
+      dict set values [lindex $addresses $index] [expr {($word >> $index) & 1}]
+    }
+    set value [net_value $net $values]
+    if {($value == $at_zero) != ($word == 0)} { fail "$name is $value with word-address bits $bits at $word" }
+  }
+  return $net
+}
+
+set upper [address_decode _005035_ {6 7 8 9 10 11} 0]
+set middle [address_decode _005041_ {4 5} 0]
+set lower [address_decode _005052_ {2 3} 1]
 
 set g $group(id)
-set id_load [new_net a1_id_load]
+set upper_zero [new_net a1_id_address_upper_zero]
+set address_n [new_net a1_id_address_n]
+set address [new_net a1_id_address]
 set id_d_n [new_net a1_rdata_0_next_n]
 set id_d [new_net a1_rdata_0_next]
 set gate [spare $g nor2_2_5]
-move $gate A $decode
-move $gate B $load_n
-move $gate Y $id_load
-set gate [spare $g nor2_2_6]
-move $gate A $old_d
-move $gate B $id_load
-move $gate Y $id_d_n
+move $gate A $upper
+move $gate B $middle
+move $gate Y $upper_zero
+set gate [spare $g nand2_2_3]
+move $gate A $upper_zero
+move $gate B $lower
+move $gate Y $address_n
 set gate [spare $g inv_2_0]
+move $gate A $address_n
+move $gate Y $address
+set gate [spare $g a21oi_2_7]
+move $gate A1 $address
+move $gate A2 $load
+move $gate B1 $old_d
+move $gate Y $id_d_n
+set gate [spare $g inv_2_1]
 move $gate A $id_d_n
 move $gate Y $id_d
 move $rdata D $id_d
