@@ -391,3 +391,153 @@ Weak points
 - The A1 cases add 1.7 MB to ``eco/a1/cases.patch``, mostly the new run's stimulus and expected output.
 - The rtl check rests 303 compare points on random cycles, as for the base (the guard correlator's products).
 - The Metal1 overhang above costs a mask that a router with a choice of via could have spared.
+
+Patch on the fixed RTL's base
+-----------------------------
+
+The base was synthesized and laid out again from the fixed RTL with the same floorplan, spare grid and pin
+places (commit 08fc421's flow, base DEF sha256 ``b1bc2692...fe339``). On it the patch script stopped at its
+first structural check::
+
+  A1 PATCH FAIL: _096882_ is sg13g2_or3_1, not sg13g2_inv_*
+
+The function is unchanged, but the new netlist builds it differently, and the registers moved. We changed
+the following in ``eco/a1/edit.tcl``:
+
+- The alarm a22oi now takes ~pass straight from the CRC's OR tree, and pass is made by an inverter for the
+  B2 gate. The script no longer expects an inverter on A1. It checks instead that B2 is driven by a NAND2 of
+  the tuner's report and the inverse of A1, which fixes the polarity.
+- The new netlist has no net that decodes address 0x000 alone (no net over the ten word-address registers
+  takes its value at address 0 only, alone or paired with another). The spares now decode it from three
+  nets of the read mux: ``_005035_`` (low when bits 6 to 11 are 0), ``_005041_`` (low when bits 4 and 5 are
+  0) and ``_005052_`` (high when bits 2 and 3 are 0). The script evaluates each net over every value of the
+  registers it reads and fails if it reads any other register. ``rdata[0]`` takes
+  ``old_D | (address 0x000 & load)`` through a NOR2, a NAND2, an inverter, the AOI21 and a second inverter,
+  because the load reaches the a22oi through buffers and its inverse is no longer at hand.
+- Groups. Both alarm registers lie nearest to group 4_7 (69 and 79 um), and a group holds one flop. The next
+  group, 4_8, cannot serve because a base Metal2 wire (``net12576``) runs over its flop's Q pin, so the
+  router found no access point to it. Tuner 1 takes group 4_7 and tuner 0 group 3_7, whose
+  distance to tuner 0's nets is the smaller of the two. ``rdata[0]`` is now nearest to group 5_8 (98 um).
+
+Each new check failed once on a planted fault: ``_005052_`` given the wrong polarity, ``_005041_`` given
+bits 4 and 6, and the report taken from B1 instead of A2.
+
+``make a1-all``::
+
+  scan: u_fac.u_viterbi.cycle_count\[1\]$_SDFFE_PP0P_ -> spare_3_7_dfrbp_1_11 -> u_fac.u_viterbi.cycle_count\[2\]$_SDFFE_PP0P_
+  scan: u_status.st_fac_good\[23\]$_SDFFE_PP0P_ -> spare_4_7_dfrbp_1_11 -> u_status.st_fac_good\[24\]$_SDFFE_PP0P_
+  A1 patch: 67 pins moved, 34 nets routed whole, 16 taps
+  metal1 shapes outside pins: 0
+  antenna violations: 0
+  wiring faults: 0
+  router check: no violations
+
+The patched DEF has sha256 ``8c944c3c93b489d25d947965ad6216c2c3a13964dbfdbb301ff387fbfc8f08da``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.1 base
+     - fixed RTL's base
+   * - spare cells used (groups)
+     - 19 (5_8, 4_8, 5_9)
+     - 21 (3_7, 4_7, 5_8)
+   * - spare to the register it serves
+     - 46 to 88 um
+     - 66 to 208 um
+   * - pins moved
+     - 61
+     - 67
+   * - nets routed whole / tapped
+     - 32 / 13
+     - 34 / 15 (16 pins)
+   * - longest tap
+     - 92 um
+     - 194 um
+   * - patch wiring
+     - 2,295 um, 262 vias
+     - 3,461 um (1,931 Metal2, 1,529 Metal3), 271 vias
+   * - Metal1 pads outside pins
+     - 1
+     - 0
+   * - masks of a metal respin
+     - Metal1, Via1, Metal2, Via2, Metal3
+     - Via1, Metal2, Via2, Metal3
+
+Tuner 0's group lies 200 um from its register, so its taps (report, clear, Q and scan enable) are the long
+ones. ``make a1-masks`` gives MASK DIFF PASS, and Metal1 is now unchanged.
+
+The own checks with ``A1_CHECK_ARGS`` passed:
+
+- ``make xcheck`` on A1's RTL: XCHECK PASS.
+- ``make scan-flush``: SCAN FLUSH PASS, 16 chains, 7,919 flops (the base's 7,917 and the two flags). F_0
+  is in chain 12 (520 flops) and F_1 in chain 14 (521 flops).
+- ``make floorplan-final``: passed, 21 spares used (3_7 and 4_7 eight each, 5_8 five).
+- ``make utilization``: 54.0 %, 72,894 cells.
+- ``make clock-report``: passed, every port register within 0.265 ns of its clock's mean.
+- ``signoff run signoff/sardinia_fac_a1.toml --only design,bench``: design 14 of 14, bench 16 of 16.
+
+``make a1-patch-timing`` did not run, because there are no A1 sign-off parasitics yet. The same script was
+run by hand with the flow's own extraction of the A1 layout (``6_final.spef``) and each corner's
+libraries. Every slack is positive (ns, func mode at 8.81 ns, hold of the scan_shift mode at the fast
+corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11
+
+   * - register pin
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+     - shift hold fast
+   * - ``spare_3_7_dfrbp_1_11/D``
+     - 1.832
+     - 3.659
+     - 0.569
+     - 0.209
+     - 0.210
+   * - ``u_fac.u_crc_alarm.fac_alarm[0]$_SDFF_PP0_/D``
+     - 2.893
+     - 6.271
+     - 0.666
+     - 0.253
+     - 0.253
+   * - ``spare_4_7_dfrbp_1_11/D``
+     - 2.497
+     - 3.949
+     - 0.629
+     - 0.235
+     - 0.236
+   * - ``u_fac.u_crc_alarm.fac_alarm[3]$_SDFF_PP0_/D``
+     - 3.597
+     - 6.519
+     - 0.770
+     - 0.291
+     - 0.291
+   * - ``u_fac.u_viterbi.cycle_count[2]$_SDFFE_PP0P_/SCD``
+     - 7.768
+     - 8.231
+     - 0.522
+     - 0.183
+     - 0.183
+   * - ``u_status.st_fac_good[24]$_SDFFE_PP0P_/SCD``
+     - 7.779
+     - 8.233
+     - 0.512
+     - 0.181
+     - 0.181
+   * - ``u_axi.s_axi_rdata[0]$_SDFFE_PP0P_/D``
+     - 3.532
+     - 6.314
+     - 1.013
+     - 0.320
+     - 0.320
+
+Not run on this patch: the whole A1 sign-off, so equivalence of the patched layout with A1's RTL, the frozen
+check, DRC, LVS, IR drop and the patched-path timing with sign-off's parasitics are open. No make target
+checks A1's equivalence outside sign-off. The views were not rebuilt. ``make a1-picture`` ran, but the
+window (1770 to 2170 by 520 to 920 um) cuts off part of tuner 0's reset tap west of 1770 um.
