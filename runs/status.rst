@@ -89,8 +89,8 @@ Open
 
 - The fixed RTL (runs/stream_faults.rst) has its bench parts, function checks and new layouts, but only LP
   is signed off on it. The base's and s125's sign-offs were running when this record was written, and the
-  ECO revision, A1 and cr are not yet signed off on it. A1's metal patch script finds the logic that it
-  patches by the old netlist's structure and stops on the new base. cr's first layout on the fixed RTL put
+  ECO revision, A1 and cr are not yet signed off on it. A1's metal patch was adapted to the new base
+  (21 spares, 49 nets, own checks passing), but its sign-off was not run. cr's first layout on the fixed RTL put
   a register 1.05 pitches from the nearest spare group. LP's idle-power and slot checks did not run on its
   new layout, which was built without the base and the ECO revision beside it.
 - Two bursts of one tuner closer than 32 cycles are not flagged incomplete by the input stage, though the

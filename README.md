@@ -26,7 +26,7 @@ base's pins fixed at their released places. The state on the fixed RTL, from the
 |---|---|---|---|---|---|
 | base, 113.5 MHz | built (DEF b1bc2692...) | +0.486 ns (flow) | +0.051 ns (flow) | | running, not yet passed |
 | ECO, 118.0 MHz | ECO round on the new base: 1 round, -0.168 to +0.127 ns (flow) | | | | not yet run |
-| A1, 113.5 MHz | the metal patch's script expects the old netlist and stops; being adapted | | | | not yet run |
+| A1, 113.5 MHz | metal patch on the new base (DEF 8c944c3c...): 21 spares, 49 nets, four masks, own checks pass | +1.832 ns on the patched paths (flow) | +0.181 ns on the patched paths (flow) | | not yet run |
 | LP, 118.0 MHz | built (DEF 6a6fb4d1...) | +0.505 ns | +0.064 ns | 24.8 mW | SIGNOFF PASS, commit 0c8d37b |
 | s125, 125.0 MHz | built (DEF b20706d5...) | | | | running, not yet passed |
 | cr, 118.0 MHz | built; spare reach 1.05 pitches failed its bar, fixed by a cr-only spare shift and being built again | | | | not yet run |
@@ -93,8 +93,8 @@ flat, as one level, so timing across partitions does not apply. The base also me
 - cr's upper band would droop 12.3 % taken alone; only the block's 8.7 % is held to the bar (runs/cost_reduced.rst).
 - The fixed RTL is signed off on LP alone so far; the base's and s125's sign-offs were running when these
   records were written, and the ECO revision, A1 and cr are not yet signed off on it (table above).
-- A1's metal patch script finds the logic it patches by the old netlist's structure and stops on the new
-  base; it is being adapted (runs/revision_a1.rst).
+- A1's patch on the new base names three decode nets of that netlist and its spare groups by hand; its
+  sign-off, patched-path timing on sign-off's parasitics and views are not yet run (runs/revision_a1.rst).
 - Two bursts of one tuner closer than the cell stream's 32 cycles are not flagged incomplete by the input
   stage, as the interface specification's cell stream rule asks. Where their memory accesses meet, the
   later burst's write is dropped and its cells can later leave valid with stale data (seen on a scratch
