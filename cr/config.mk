@@ -32,8 +32,8 @@ export FLOORPLAN_ROW_GAP = 20.0
 export FLOORPLAN_GAP_RANGE = 20 40
 export DECAP_BAND_NAMES = upper_band lower_band
 export SPARE_GRID_X = 64.32 236.40 10
-# 83 groups fit on this arrangement's grid; the check asks for nine in ten of them.
-export SPARE_GROUPS_MIN = 75
+# 85 groups fit on this arrangement's grid; the check asks for nine in ten of them.
+export SPARE_GROUPS_MIN = 77
 else ifeq ($(CR_ARRANGEMENT),five)
 # Five rows: each 512x64 pair alone, the gain-reference memories in a row of their own on the north edge at
 # the east end, facing down into a shallow band of their own above row N, and the south row as the base's.
@@ -45,7 +45,7 @@ export FLOORPLAN_ROW_GAP = 20.16
 export FLOORPLAN_GAP_RANGE = 20 40
 export DECAP_BAND_NAMES = gain_reference_band upper_band lower_band
 export SPARE_GRID_X = 176.16 238.68 9
-# 69 groups fit on this arrangement's grid; the check asks for nine in ten of them.
+# 69 groups fit on this arrangement's grid with no shift off blocked points; the check asks for nine in ten.
 export SPARE_GROUPS_MIN = 62
 else
 $(error CR_ARRANGEMENT is $(CR_ARRANGEMENT), not four or five)
@@ -60,6 +60,10 @@ export IO_CONSTRAINTS = $(CR_SETTINGS)flow/pins.tcl
 # the middle of the west and east channels, the first and last lines 75 um inside the core's south and
 # north edges, and the steps are the largest within the pitch that fit that span.
 export SPARE_GRID_Y = 97.68 146.84 12
+# A group whose grid point falls on an SRAM or a blocked gap moves to the nearest free place whose box stays
+# within a quarter step of the point, the bound that the floorplan check holds every spare cell to. Without
+# it the registers in the east channel beside gdl_bg are 1.05 pitches from a group.
+export SPARE_SHIFT = 0.25
 
 # OWN BARS OF THE SLOT (design review, CR-1)
 # Macros and the frozen netlist's cells fill 60.1 % of this core at the floorplan, against the base's 53 %.

@@ -97,18 +97,60 @@ if {[info exists ::env(SPARE_GRID_Y)]} {
   set grid_y $::env(SPARE_GRID_Y)
   set lines [lindex $grid_y 2]
 }
+
+# SHIFT OFF A BLOCKED POINT
+# With SPARE_SHIFT set, a group whose grid point is blocked goes to the nearest free place, in sites and
+# rows, whose box stays within that fraction of the grid step around the point. The clearance is kept inside
+# that bound as well, because detailed placement still moves the cells.
+set shifts {{0.0 0.0}}
+if {[info exists ::env(SPARE_SHIFT)]} {
+  set step_x [expr {[llength $grid_x] ? [lindex $grid_x 1] : $pitch_x}]
+  set step_y [expr {[llength $grid_y] ? [lindex $grid_y 1] : $pitch_y}]
+  set reach_x [expr {$::env(SPARE_SHIFT) * $step_x - $group_width / 2 - $clearance}]
+  set reach_y [expr {$::env(SPARE_SHIFT) * $step_y - $group_height / 2 - $clearance}]
+  set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
+  set row_height [expr {$group_height / 2}]
+  set candidates {}
+  for {set row [expr {-int($reach_y / $row_height)}]} {$row <= int($reach_y / $row_height)} {incr row} {
+    for {set site [expr {-int($reach_x / $site_width)}]} {$site <= int($reach_x / $site_width)} {incr site} {
+      set dx [expr {$site * $site_width}]
+      set dy [expr {$row * $row_height}]
+      lappend candidates [list [expr {hypot($dx, $dy)}] $dx $dy]
+    }
+  }
+  set shifts {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lappend shifts [lrange $candidate 1 2]
+  }
+}
+
 set spare_count 0
 set group_count 0
 set skipped 0
+set moved 0
+set margin [expr {int($clearance * $dbu)}]
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[grid_point $grid_x $column $core_left $pitch_x] - $group_width / 2}]
-    set y [expr {[grid_point $grid_y $line $core_bottom $pitch_y] - $group_height / 2}]
-    set margin [expr {int($clearance * $dbu)}]
-    if {![box_is_free [expr {int($x * $dbu) - $margin}] [expr {int($y * $dbu) - $margin}] \
-          [expr {int(($x + $group_width) * $dbu) + $margin}] [expr {int(($y + $group_height) * $dbu) + $margin}]]} {
+    set point_x [expr {[grid_point $grid_x $column $core_left $pitch_x] - $group_width / 2}]
+    set point_y [expr {[grid_point $grid_y $line $core_bottom $pitch_y] - $group_height / 2}]
+    set free 0
+    foreach shift $shifts {
+      lassign $shift dx dy
+      set x [expr {$point_x + $dx}]
+      set y [expr {$point_y + $dy}]
+      if {[box_is_free [expr {int($x * $dbu) - $margin}] [expr {int($y * $dbu) - $margin}] \
+            [expr {int(($x + $group_width) * $dbu) + $margin}] [expr {int(($y + $group_height) * $dbu) + $margin}]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
       incr skipped
       continue
+    }
+    if {$dx != 0.0 || $dy != 0.0} {
+      puts [format "spare group %d_%d moved %.2f um across and %.2f um up off its grid point" $line $column $dx $dy]
+      incr moved
     }
 
     # CELLS
@@ -174,3 +216,6 @@ for {set line 0} {$line < $lines} {incr line} {
 }
 global_connect
 puts "spare cells: $group_count groups, $spare_count spare cells, $skipped grid points skipped, pitch $pitch_x x $pitch_y um"
+if {[info exists ::env(SPARE_SHIFT)]} {
+  puts "spare cells: $moved groups moved off blocked grid points"
+}
