@@ -245,3 +245,66 @@ settings' CORE_AREA (20.16 22.68 2713.44 1685.88)``), and CI runs it on the plac
 
 The routed cr (``make cr-picture``, about 3.8 um a pixel), and its cells: logic blue, decap green, spare
 groups yellow, SRAMs grey.
+
+Spare reach on the fixed RTL
+----------------------------
+
+cr was laid out again from the RTL with the stream fixes, with the same settings, and its spare reach
+failed (``make cr-floorplan-check``)::
+
+  spare cells: 83 groups, 1245 cells with their ties, farthest register 1.05 pitches away
+  FAIL a register lies 1.05 grid pitches from the nearest spare group
+
+The farthest registers were the AXI read data registers ``u_axi.s_axi_rdata[7]`` to ``[14]``, placed at
+about (1,700 to 1,715, 831 to 858) um in the channel east of gdl_bg. Their nearest groups, 6_8 and 4_6,
+were 1.01 to 1.05 pitches away. Grid points 5_7 (1,719.12, 831.88) and 6_7 (1,719.12, 978.72) lie 21.68 um
+east of the SRAM's edge, and a group's box of 29.12 um with its 10 um clearance reaches 24.56 um west of its
+point, so the spare script found both points blocked and left them empty.
+
+The fix (commit 520d6e1) lets a blocked group move instead. With ``SPARE_SHIFT = 0.25`` the script tries
+places in site and row steps, nearest first, and takes the first free one whose box and clearance stay
+within a quarter step of the grid point, the bound that the floorplan check holds every spare cell to. Only
+cr/config.mk sets it. The base, LP and s125 keep the old path, and the script before and after the change
+placed the same 79 groups (1,185 cells) at the same places on their floorplan databases, as it did for cr's
+83 groups without the setting. With the setting, groups 5_7 and 6_7 move 5.28 um east and 85 groups fit,
+so ``SPARE_GROUPS_MIN`` goes from 75 to 77 (nine in ten). The other 35 skipped points have no free place
+within the bound.
+
+Run on commit 520d6e1 (``make cr``, then ``make cr-floorplan-check``, ``floorplan-final``, ``utilization``
+and ``clock-report`` with cr's settings, and ``make cr-place-checks``)::
+
+  spare group 5_7 moved 5.28 um across and 0.00 um up off its grid point
+  spare group 6_7 moved 5.28 um across and 0.00 um up off its grid point
+  spare cells: 85 groups, 1275 cells with their ties, farthest register 0.76 pitches away
+  floorplan and scan checks passed
+  6_final.def: utilization 61.6 % (73380 cells 1112583 um2, macros 1312675 um2, core 3935824 um2)
+  clock report passed: every port register within 0.265 ns of its clock's mean
+  flow checks passed
+
+The AXI read registers stay where they were and now lie within 0.2 pitches of group 5_7. The farthest
+register is ``gdl_fg.rdata[9]`` in the lower band, 0.76 pitches from group 4_2.
+
+================================  ====================  ====================
+Figure                            before                after
+================================  ====================  ====================
+spare groups, cells with ties     83, 1,245             85, 1,275
+farthest register                 1.05 pitches          0.76 pitches
+setup, placed                     +0.609 ns             +0.610 ns
+setup / hold fast, post-tree      +0.485 / +0.085 ns    +0.365 / +0.101 ns
+setup / hold, global route        +0.324 / +0.101 ns    +0.140 / +0.100 ns
+setup, routed                     +0.433 ns             +0.426 ns
+hold slow / fast, routed          +0.271 / +0.071 ns    +0.205 / +0.076 ns
+DEF                               ``97ce6eeff41fdb90``  ``0000e8c345ec7bfa``
+================================  ====================  ====================
+
+Routed is the ECO round's reading, which found no failing end in either layout. The two groups changed
+global placement, and timing moved more than the 30 cells explain:
+
+- Post-tree setup is 0.120 ns worse, on an estimator path (``u_freq_interp.channel_i[0]`` to
+  ``magnitude[31]``, +0.365 ns) that read better than the +0.485 ns SRAM read before. It still holds far
+  more than the 0.058 ns lost from post-tree to sign-off.
+- Setup after global route is 0.184 ns worse, and routed setup 0.007 ns worse. Routed hold at the slow
+  corner is 0.066 ns less and at the fast corner 0.005 ns more.
+
+Not run on this layout: sign-off, so no signed-off timing, LVS or DRC; ``decap-budget``, which reads
+sign-off's power; and the five-row trial, whose count of 69 groups was taken without the shift.

@@ -454,4 +454,13 @@ Spare grid. The base's grid from the core's corner would put no column in the we
 the top 190 um of the core (design review, CR-3). cr's grid takes its points from the floorplan: ten columns
 from the middle of the west channel (64.32 um) to the middle of the east channel (2,191.92 um) at 236.40 um,
 and twelve lines from 75 um inside the south edge to 75 um inside the north edge at 146.84 um
-(``SPARE_GRID_X``, ``SPARE_GRID_Y``). 83 groups fit; the check asks for 75.
+(``SPARE_GRID_X``, ``SPARE_GRID_Y``).
+
+Where a grid point of cr falls on an SRAM or a blocked gap, the group is placed at the nearest free place, in
+sites and rows, whose box stays within a quarter step of the point (``SPARE_SHIFT``), because the check holds
+every spare cell to that bound. Half the group's box (29.12 x 7.56 um) and the 10 um clearance are kept
+inside the quarter step (59.10 um across, 36.71 um up), which leaves a move of at most 71 sites (34.08 um)
+across and 6 rows (22.68 um) up or down. Groups 5_7 and 6_7 move 5.28 um east, off the east edge of gdl_bg
+and into the channel beside it, where the AXI read registers sit. 85 groups fit and the check asks for 77.
+Every register lies within 0.76 pitches of a group (run record "Cost-reduced derivative", section "Spare
+reach on the fixed RTL"). The base, LP and s125 do not set ``SPARE_SHIFT`` and skip every blocked point.
