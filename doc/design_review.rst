@@ -485,9 +485,11 @@ These were found while the units were written and placed. Each is fixed or expla
      - The spare script takes its grid from the settings when they give one (``SPARE_GRID_X``,
        ``SPARE_GRID_Y``): cr's columns run from the middle of the west channel to the middle of the east
        channel, its lines from 75 um inside the south edge to 75 um inside the north edge, each step at
-       most the pitch. The base keeps its grid.
+       most the pitch. The base keeps its grid. On cr alone (``SPARE_SHIFT``), a group whose point falls
+       on an SRAM or a blocked gap moves to the nearest free place within a quarter step of the point.
      - ``make floorplan-final`` on cr: 83 groups (least 75), farthest register 0.95 pitches; the planted
-       spare fault still fails.
+       spare fault still fails. On the fixed RTL: 85 groups (least 77), farthest register 0.76 pitches
+       (1.05 without the shift), and the planted spare fault fails.
    * - P31
      - The integration notes named three inputs with an antenna diode inside the base, where the base's
        abstract of release 1.4 gives four others.
