@@ -29,7 +29,7 @@ base's pins fixed at their released places. The state on the fixed RTL, from the
 | A1, 113.5 MHz | metal patch on the new base (DEF 8c944c3c...): 21 spares, 49 nets, four masks, own checks pass | +1.832 ns on the patched paths (flow) | +0.181 ns on the patched paths (flow) | | not yet run |
 | LP, 118.0 MHz | built (DEF 6a6fb4d1...) | +0.505 ns | +0.064 ns | 24.8 mW | SIGNOFF PASS, commit 0c8d37b |
 | s125, 125.0 MHz | built (DEF b20706d5...) | | | | running, not yet passed |
-| cr, 118.0 MHz | built; spare reach 1.05 pitches failed its bar, fixed by a cr-only spare shift and being built again | | | | not yet run |
+| cr, 118.0 MHz | built again (DEF 0000e8c3...) after its first layout put a register 1.05 pitches from a spare group: a blocked group now shifts within a quarter step (cr only), 85 groups, farthest 0.76 | +0.426 ns (flow) | +0.076 ns (flow) | | not yet run |
 
 The table below is release 1.4's, on the RTL before the fixes. Release 1.4 is commit 7fcab6a
 (runs/release.rst): the base, the ECO revision, A1, LP at the base's pin places and s125. Its release run
