@@ -176,6 +176,24 @@ touches none of LP's inputs but the line of flow/config.mk that LP sets itself.
      -
      -
      - sign-off running at the time of this record
+   * - ECO revision, 8.474 ns
+     -
+     - +0.127 ns (flow, after one round from -0.168)
+     -
+     -
+     - own checks pass, sign-off waiting for memory at the time of this record
+   * - A1, 8.81 ns
+     - 8c944c3c93b489d2
+     - +1.832 ns on the patched paths (flow)
+     - +0.181 ns on the patched paths (flow)
+     -
+     - own checks pass, not signed off (runs/revision_a1.rst)
+   * - cr, 8.474 ns
+     - 0000e8c345ec7bfa
+     - +0.426 ns (flow)
+     - +0.076 ns (flow)
+     -
+     - own checks pass after the spare shift, not signed off (runs/cost_reduced.rst)
 
 LP's own checks on the new layout: xcheck, scan flush (16 chains, 7,921 flops), floorplan and spares (79
 groups, farthest register 0.95 pitches), utilization 53.8 % routed, clock report, lock-step with the base
