@@ -305,6 +305,61 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,108,618
      - cost_reduced.rst
+   * - base on the fixed RTL, pins at the released places, signed off
+     - 08fc421
+     - GDS, SIGNOFF PASS
+     - 8.81
+     - +0.486 (routed), +0.407 (sign-off)
+     - 0
+     - +0.053
+     - 0 short
+     - 0
+     - 1,104,690
+     - stream_faults.rst
+   * - LP on the fixed RTL, signed off
+     - 0c8d37b
+     - GDS, SIGNOFF PASS
+     - 8.474
+     - +0.505 (sign-off)
+     - 0
+     - +0.064
+     - 0 short
+     - 0
+     - 1,097,108
+     - stream_faults.rst
+   * - s125 on the fixed RTL, signed off
+     - d7b6dcc
+     - GDS, SIGNOFF PASS
+     - 8.0
+     - +0.011 (sign-off)
+     - 0
+     - +0.076
+     - 0 short
+     - 0
+     - 1,130,571
+     - stream_faults.rst
+   * - ECO revision on the fixed RTL's base, one round
+     - 08fc421
+     - GDS, own checks
+     - 8.474
+     - -0.168 before, +0.127 after (flow)
+     - 0
+     -
+     -
+     -
+     -
+     - stream_faults.rst
+   * - cr on the fixed RTL, spare groups shifted
+     - 520d6e1
+     - GDS, own checks
+     - 8.474
+     - +0.610 (placed), +0.365 (tree), +0.140 (global route), +0.426 (routed)
+     - 0
+     - +0.076
+     -
+     -
+     -
+     - cost_reduced.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of
@@ -314,4 +369,5 @@ scripts of commit 182ec09 (rebuilt byte for byte at 4572dcf). LP's first layouts
 the commit in their RTL column and the lp files of release 1.3, its layout at the base's pin places with the
 flow of commit de51569 (rebuilt byte for byte at 30b3035); s125's runs 1 and 2 with the flow and s125 files
 of commit fa31f70, and run 3 with those of commit 30b3035. cr's trials were built with the flow of commit ad28524, its layout with that
-of commit 8ae2815 (the same DEF as with commit 65400a0).
+of commit 8ae2815 (the same DEF as with commit 65400a0). The layouts on the fixed RTL were built with the flow
+of the commit in their RTL column.

@@ -1,19 +1,19 @@
 name,figure,value
 sardinia_fac,bench_cell_latency_cycles,26
 sardinia_fac,bench_cycles_per_cell,2
-sardinia_fac,cell_area_um2,1.11059e+06
+sardinia_fac,cell_area_um2,1.10469e+06
 sardinia_fac,core_area_um2,4.47946e+06
 sardinia_fac,die_area_um2,4.67052e+06
 sardinia_fac,excepted_endpoints,10
 sardinia_fac,exceptions,7
-sardinia_fac,hold_slack_ns,0.056522
+sardinia_fac,hold_slack_ns,0.053447
 sardinia_fac,max_delays_ns,26.43
 sardinia_fac,period_ns,8.81
-sardinia_fac,power_mw,54.3469
-sardinia_fac,setup_slack_ns,0.492745
-sardinia_fac,synth_cells,60255
-sardinia_fac,timed_endpoints,41433
-sardinia_fac,wire_length_um,3.51777e+06
+sardinia_fac,power_mw,54.0616
+sardinia_fac,setup_slack_ns,0.406925
+sardinia_fac,synth_cells,59892
+sardinia_fac,timed_endpoints,41523
+sardinia_fac,wire_length_um,3.70577e+06
 sardinia_fac_a1,bench_cell_latency_cycles,26
 sardinia_fac_a1,bench_cycles_per_cell,2
 sardinia_fac_a1,cell_area_um2,1.11059e+06
@@ -79,16 +79,16 @@ sardinia_fac_lp,timed_endpoints,42021
 sardinia_fac_lp,wire_length_um,3.74769e+06
 sardinia_fac_s125,bench_cell_latency_cycles,26
 sardinia_fac_s125,bench_cycles_per_cell,2
-sardinia_fac_s125,cell_area_um2,1.12168e+06
+sardinia_fac_s125,cell_area_um2,1.13057e+06
 sardinia_fac_s125,core_area_um2,4.47946e+06
 sardinia_fac_s125,die_area_um2,4.67052e+06
 sardinia_fac_s125,excepted_endpoints,8
 sardinia_fac_s125,exceptions,7
-sardinia_fac_s125,hold_slack_ns,0.0768
+sardinia_fac_s125,hold_slack_ns,0.075823
 sardinia_fac_s125,max_delays_ns,24
 sardinia_fac_s125,period_ns,8
-sardinia_fac_s125,power_mw,59.9917
-sardinia_fac_s125,setup_slack_ns,0.05464
-sardinia_fac_s125,synth_cells,60148
-sardinia_fac_s125,timed_endpoints,42537
-sardinia_fac_s125,wire_length_um,3.72081e+06
+sardinia_fac_s125,power_mw,61.5049
+sardinia_fac_s125,setup_slack_ns,0.011283
+sardinia_fac_s125,synth_cells,60390
+sardinia_fac_s125,timed_endpoints,42627
+sardinia_fac_s125,wire_length_um,3.78684e+06

@@ -146,8 +146,10 @@ New layouts
 Each configuration was built again from the fixed RTL by the flow and settings of release 1.4, with the
 base's pins fixed as above, each in a clean clone with an empty build folder, and judged by ``make signoff
 SIGNOFF_CONFIGS=NAME SIGNOFF_FLAGS=--record``. The machine holds two whole sign-offs at a time in memory,
-so the parts waited for each other. LP's part ran from commit 0c8d37b, before the base's pin change, which
-touches none of LP's inputs but the line of flow/config.mk that LP sets itself.
+so the parts waited for each other. The base's part ran from commit 08fc421, LP's from 0c8d37b and s125's
+from d7b6dcc. The later changes that enter their keys (the base's pin line of flow/config.mk, which LP and
+s125 set themselves, and cr's spare shift in flow/spares.tcl, which only cr turns on) leave their inputs as
+they were, but no layout was rebuilt from the newest commit to show it byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +162,10 @@ touches none of LP's inputs but the line of flow/config.mk that LP sets itself.
      - verdict
    * - base, 8.81 ns
      - b1bc2692e3d2e408
-     - +0.486 ns (flow)
-     - +0.051 ns (flow)
-     -
-     - sign-off running at the time of this record
+     - +0.407 ns
+     - +0.053 ns
+     - 54.1 mW
+     - SIGNOFF PASS (29 passed), rows in runs/signoff.csv
    * - LP, 8.474 ns
      - 6a6fb4d1e2ebed6b
      - +0.505 ns
@@ -172,16 +174,16 @@ touches none of LP's inputs but the line of flow/config.mk that LP sets itself.
      - SIGNOFF PASS (29 passed), rows in runs/signoff.csv
    * - s125, 8.0 ns
      - b20706d51e352aaf
-     -
-     -
-     -
-     - sign-off running at the time of this record
+     - +0.011 ns
+     - +0.076 ns
+     - 61.5 mW
+     - SIGNOFF PASS (29 passed), rows in runs/signoff.csv
    * - ECO revision, 8.474 ns
      -
      - +0.127 ns (flow, after one round from -0.168)
      -
      -
-     - own checks pass, sign-off waiting for memory at the time of this record
+     - own checks and equivalence pass, not signed off
    * - A1, 8.81 ns
      - 8c944c3c93b489d2
      - +1.832 ns on the patched paths (flow)
@@ -206,3 +208,47 @@ checks of commit d568bc4 (bench, coverage and mutants pass, 28 of 30 and 18 of 2
 
 .. image:: images/fixed_lp_cells.png
    :alt: LP on the fixed RTL: logic, decap, spare cells and SRAMs
+
+The base's own checks all pass on its new layout: xcheck, scan flush (16 chains, 7,917 flops), floorplan and
+spares (79 groups, farthest register 0.96 pitches), utilization 54.0 % routed, clock report and its negative,
+final timing, the released pin places (430 pins), timing at 8.474 ns (setup +0.070 ns, hold +0.060 ns) and
+the decap budget (droop 6.3 %). IR drop is 0.081 %, DRC and LVS are clean. s125's own checks pass too (lock-step
+12 runs, its incomplete-burst wrong copy caught, scan flush with 8,138 flops, farthest register 0.94 pitches,
+utilization 54.5 %, views, power sources, droop 6.6 %), but ``make s125-slot`` failed in its part, whose own
+base had been built before the base's pin change, and was not run again against the new base. Both
+sign-offs ran the bench cases of their commits, before the two later ``reset_core`` parts (mutants 26 of 30
+and 17 of 20 there); with those parts the function checks give 27 of 30 and 18 of 20 on both (commit
+d568bc4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - base on the fixed RTL (sign-off)
+     - release 1.4
+     - fixed RTL
+   * - setup at 8.81 ns, slow corner
+     - +0.493 ns
+     - +0.407 ns
+   * - hold, fast corner
+     - +0.057 ns
+     - +0.053 ns
+   * - synthesized cells
+     - 60,255
+     - 59,892
+   * - power in the workload
+     - 54.3 mW
+     - 54.1 mW
+   * - IR drop
+     - 0.106 %
+     - 0.081 %
+
+.. image:: images/fixed_base_cells.png
+   :alt: Base on the fixed RTL: logic, decap, spare cells and SRAMs
+
+Not done on the fixed RTL: the whole sign-offs of the ECO revision, A1 and cr (each waited for memory, and
+the ECO revision's would have ended after the records had to be written), LP's idle-power and slot checks,
+s125's slot check against the new base, the views of every configuration and the release run. ``.ci/run``
+passed on commit f019cc6 (13 steps, 42 minutes on the loaded machine); later commits change records only.
+
+.. image:: images/fixed_s125_cells.png
+   :alt: s125 on the fixed RTL: logic, decap, spare cells and SRAMs
