@@ -149,7 +149,9 @@ SIGNOFF_CONFIGS=NAME SIGNOFF_FLAGS=--record``. The machine holds two whole sign-
 so the parts waited for each other. The base's part ran from commit 08fc421, LP's from 0c8d37b and s125's
 from d7b6dcc. The later changes that enter their keys (the base's pin line of flow/config.mk, which LP and
 s125 set themselves, and cr's spare shift in flow/spares.tcl, which only cr turns on) leave their inputs as
-they were, but no layout was rebuilt from the newest commit to show it byte for byte.
+they were. Built again from commit 08fc421, s125's DEF is byte for byte the one of d7b6dcc, and LP's,
+built from 08fc421 and from d0b86a6, is byte for byte the one of 0c8d37b. The base was not rebuilt from a
+later commit.
 
 .. list-table::
    :header-rows: 1
