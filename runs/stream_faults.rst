@@ -202,7 +202,8 @@ later commit.
 LP's own checks on the new layout: xcheck, scan flush (16 chains, 7,921 flops), floorplan and spares (79
 groups, farthest register 0.95 pitches), utilization 53.8 % routed, clock report, lock-step with the base
 (13 runs), gate report, LP views and decap budget (droop 2.8 %) pass. Its idle-power and slot checks need the
-base and the ECO revision in the same build folder, which LP's part did not have, so they did not run there.
+base and the ECO revision in the same build folder, which LP's part did not have. The slot check passes in a
+later build with the new base (below); the idle-power check was still running when this record was written.
 IR drop is 0.064 %, DRC and LVS are clean, and mutants stand at 28 of 30 and 18 of 20.
 LP's sign-off ran the bench cases of commit 0c8d37b. The two ``reset_core`` parts added afterwards (a burst
 cut on a synced tuner, and an occupancy write of the same range inside a burst) ran on LP in the function
@@ -216,8 +217,10 @@ spares (79 groups, farthest register 0.96 pitches), utilization 54.0 % routed, c
 final timing, the released pin places (430 pins), timing at 8.474 ns (setup +0.070 ns, hold +0.060 ns) and
 the decap budget (droop 6.3 %). IR drop is 0.081 %, DRC and LVS are clean. s125's own checks pass too (lock-step
 12 runs, its incomplete-burst wrong copy caught, scan flush with 8,138 flops, farthest register 0.94 pitches,
-utilization 54.5 %, views, power sources, droop 6.6 %), but ``make s125-slot`` failed in its part, whose own
-base had been built before the base's pin change, and was not run again against the new base. Both
+utilization 54.5 %, views, power sources, droop 6.6 %), and ``make s125-slot``, which failed in its part against a base built
+there before the pin change, passes against the new base (commit 08fc421): outline, 432 pins and 77
+TopMetal1 stripes the same, 0 differences, antenna figures differing on 389 pins. ``make lp-slot`` against
+the new base passes likewise (antenna figures differ on 385 pins). Both
 sign-offs ran the bench cases of their commits, before the two later ``reset_core`` parts (mutants 26 of 30
 and 17 of 20 there); with those parts the function checks give 27 of 30 and 18 of 20 on both (commit
 d568bc4).
@@ -248,8 +251,7 @@ d568bc4).
    :alt: Base on the fixed RTL: logic, decap, spare cells and SRAMs
 
 Not done on the fixed RTL: the whole sign-offs of the ECO revision, A1 and cr (each waited for memory, and
-the ECO revision's would have ended after the records had to be written), LP's idle-power and slot checks,
-s125's slot check against the new base, the views of every configuration and the release run. ``.ci/run``
+the ECO revision's would have ended after the records had to be written), LP's idle-power check, the views of every configuration and the release run. ``.ci/run``
 passed on commit f019cc6 (13 steps, 42 minutes on the loaded machine); later commits change records only.
 
 .. image:: images/fixed_s125_cells.png

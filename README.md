@@ -92,8 +92,8 @@ flat, as one level, so timing across partitions does not apply. The base also me
   (runs/release.rst).
 - cr's upper band would droop 12.3 % taken alone; only the block's 8.7 % is held to the bar (runs/cost_reduced.rst).
 - On the fixed RTL the base, LP and s125 are signed off; the ECO revision, A1 and cr are laid out and pass
-  their own checks but are not yet signed off, and LP's idle-power and slot checks, s125's slot check
-  against the new base, the views and the release run are not yet run (runs/stream_faults.rst).
+  their own checks but are not yet signed off, and LP's idle-power check, the views and the release run are not yet
+  run (runs/stream_faults.rst).
 - A1's patch on the new base names three decode nets of that netlist and its spare groups by hand; its
   sign-off, patched-path timing on sign-off's parasitics and views are not yet run (runs/revision_a1.rst).
 - Two bursts of one tuner closer than the cell stream's 32 cycles are not flagged incomplete by the input
