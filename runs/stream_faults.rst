@@ -203,7 +203,8 @@ LP's own checks on the new layout: xcheck, scan flush (16 chains, 7,921 flops), 
 groups, farthest register 0.95 pitches), utilization 53.8 % routed, clock report, lock-step with the base
 (13 runs), gate report, LP views and decap budget (droop 2.8 %) pass. Its idle-power and slot checks need the
 base and the ECO revision in the same build folder, which LP's part did not have. The slot check passes in a
-later build with the new base (below); the idle-power check was still running when this record was written.
+later build with the new base (below); the idle-power check, in a build with the new base and ECO revision (commit 08fc421), passes: 4.70 mW idle
+against the ECO revision's 34.66 mW, a ratio of 0.136 (at most 0.5).
 IR drop is 0.064 %, DRC and LVS are clean, and mutants stand at 28 of 30 and 18 of 20.
 LP's sign-off ran the bench cases of commit 0c8d37b. The two ``reset_core`` parts added afterwards (a burst
 cut on a synced tuner, and an occupancy write of the same range inside a burst) ran on LP in the function
@@ -251,7 +252,7 @@ d568bc4).
    :alt: Base on the fixed RTL: logic, decap, spare cells and SRAMs
 
 Not done on the fixed RTL: the whole sign-offs of the ECO revision, A1 and cr (each waited for memory, and
-the ECO revision's would have ended after the records had to be written), LP's idle-power check, the views of every configuration and the release run. ``.ci/run``
+the ECO revision's would have ended after the records had to be written), the views of every configuration and the release run. ``.ci/run``
 passed on commit f019cc6 (13 steps, 42 minutes on the loaded machine); later commits change records only.
 
 .. image:: images/fixed_s125_cells.png

@@ -27,7 +27,7 @@ base's pins fixed at their released places. The state on the fixed RTL, from the
 | base, 113.5 MHz | DEF b1bc2692..., pins at the released places; +0.070 ns at 8.474 ns | +0.407 ns | +0.053 ns | 54.1 mW | SIGNOFF PASS, commit 08fc421 |
 | ECO, 118.0 MHz | ECO on the new base: 1 round, -0.168 to +0.127 ns (flow); equivalence and own checks pass | +0.127 ns (flow) | | | not yet run |
 | A1, 113.5 MHz | metal patch on the new base (DEF 8c944c3c...): 21 spares, 49 nets, four masks, own checks pass | +1.832 ns on the patched paths (flow) | +0.181 ns on the patched paths (flow) | | not yet run |
-| LP, 118.0 MHz | built (DEF 6a6fb4d1...) | +0.505 ns | +0.064 ns | 24.8 mW | SIGNOFF PASS, commit 0c8d37b |
+| LP, 118.0 MHz | built (DEF 6a6fb4d1...) | +0.505 ns | +0.064 ns | 24.8 mW, idle 4.70 mW against 34.66 mW | SIGNOFF PASS, commit 0c8d37b |
 | s125, 125.0 MHz | DEF b20706d5... | +0.011 ns | +0.076 ns | 61.5 mW | SIGNOFF PASS, commit d7b6dcc |
 | cr, 118.0 MHz | built again (DEF 0000e8c3...) after its first layout put a register 1.05 pitches from a spare group: a blocked group now shifts within a quarter step (cr only), 85 groups, farthest 0.76 | +0.426 ns (flow) | +0.076 ns (flow) | | not yet run |
 
@@ -92,8 +92,8 @@ flat, as one level, so timing across partitions does not apply. The base also me
   (runs/release.rst).
 - cr's upper band would droop 12.3 % taken alone; only the block's 8.7 % is held to the bar (runs/cost_reduced.rst).
 - On the fixed RTL the base, LP and s125 are signed off; the ECO revision, A1 and cr are laid out and pass
-  their own checks but are not yet signed off, and LP's idle-power check, the views and the release run are not yet
-  run (runs/stream_faults.rst).
+  their own checks but are not yet signed off, and the views and the release run are not yet run
+  (runs/stream_faults.rst).
 - A1's patch on the new base names three decode nets of that netlist and its spare groups by hand; its
   sign-off, patched-path timing on sign-off's parasitics and views are not yet run (runs/revision_a1.rst).
 - Two bursts of one tuner closer than the cell stream's 32 cycles are not flagged incomplete by the input
