@@ -1,3 +1,6 @@
+# The base's pin step up to release 1.4 (commit 7fcab6a). No layout runs it now: the base, LP and s125
+# place every signal pin at its released place from flow/slot_pins.tcl.
+
 # EDGES
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

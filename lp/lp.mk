@@ -17,7 +17,7 @@ LP_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/sardinia_fac/lp
 LP_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/lp
 
 LP_SYNTH_KEY := $(call key,lp/lp.mk tools/synth.tcl tools/tools.mk $(LP_DESIGN) $(LP_RTL) $(CONSTRAINTS),$(LP_RTL) $(LP_PERIOD))
-LP_FLOORPLAN_KEY := $(call key,$(LP_CONFIG) flow/slot_pins.tcl flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_replace.tcl \
+LP_FLOORPLAN_KEY := $(call key,$(LP_CONFIG) flow/slot_pins.tcl flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(LP_SYNTH_KEY))
 LP_PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl flow/repair_timing.tcl,$(LP_FLOORPLAN_KEY))
 LP_CTS_KEY := $(call key,flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk $(CONSTRAINTS),$(LP_PLACE_KEY))

@@ -60,7 +60,7 @@ S125_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/sardinia_fac/s125
 S125_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/s125
 
 S125_SYNTH_KEY := $(call key,s125/s125.mk tools/synth.tcl tools/tools.mk $(S125_DESIGN) $(S125_RTL) $(CONSTRAINTS),$(S125_RTL) $(S125_PERIOD))
-S125_FLOORPLAN_KEY := $(call key,$(S125_CONFIG) $(S125_LAYER_RC) flow/slot_pins.tcl flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl \
+S125_FLOORPLAN_KEY := $(call key,$(S125_CONFIG) $(S125_LAYER_RC) flow/slot_pins.tcl flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/blockages.tcl flow/pdn.tcl,$(S125_SYNTH_KEY))
 S125_PLACE_KEY := $(call key,flow/scan_stitch.tcl flow/spares.tcl flow/load.tcl flow/repair_timing.tcl,$(S125_FLOORPLAN_KEY))
 S125_CTS_KEY := $(call key,flow/cts_pre.tcl flow/cts_post.tcl tools/tools.mk $(CONSTRAINTS),$(S125_PLACE_KEY))

@@ -103,6 +103,11 @@ flat, as one level, so timing across partitions does not apply. The base also me
 - Mutant survivor 103 (the stream gate's count) has no test that can show it at an output; its trace is in
   the testbench section.
 
+Scripts that the layouts on the fixed RTL no longer run stay in the tree, outside the build and CI:
+flow/pins.tcl, the base's pin step that made the released pin places, runs as released at commit 7fcab6a
+(release 1.4). A1's metal patch on release 1.4's base is eco/a1/ at that commit; its edit.tcl and model
+patch now patch the new base.
+
 runs/status.rst lists what is closed, and each open item in full.
 
 ## Running it
