@@ -306,5 +306,34 @@ global placement, and timing moved more than the 30 cells explain:
 - Setup after global route is 0.184 ns worse, and routed setup 0.007 ns worse. Routed hold at the slow
   corner is 0.066 ns less and at the fast corner 0.005 ns more.
 
-Not run on this layout: sign-off, so no signed-off timing, LVS or DRC; ``decap-budget``, which reads
-sign-off's power; and the five-row trial, whose count of 69 groups was taken without the shift.
+The whole sign-off of this layout (``make signoff SIGNOFF_CONFIGS=cr SIGNOFF_FLAGS=--record``) ran from
+commit d10ba3c, whose cr inputs are those of 161dffd, on the same DEF. Every step before the sign-off
+passes; SIGNOFF PASS with 29 passed::
+
+  PASS  slack        30 of 30 items passed, 466 s
+  PASS  drc          3 of 3 items passed, 3165 s
+  SIGNOFF PASS sardinia_fac_cr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+================================  ====================  ====================
+Figure (sign-off)                 commit a11f614        fixed RTL
+================================  ====================  ====================
+setup, slow corner                +0.417 ns             +0.390 ns
+hold, fast corner                 +0.068 ns             +0.072 ns
+power in the workload             55.8 mW               56.1 mW
+IR drop                           0.109 %               0.087 %
+synthesized cells                 60,020                59,943
+cell area                         1,108,618 um2         1,112,583 um2
+utilization, routed               61.5 %                61.6 %
+================================  ====================  ====================
+
+After it, cr's views (``make cr-views``: the model within 0.3 ps of the block at both corners), power
+sources, IR drop with every second rail (0.095 %) and the decap budget pass::
+
+  region                    power mW  charge pC   decaps  decap pF  droop mV  % VDD
+  upper band                   21.53      152.1    29760     981.5     154.9   12.9
+  lower band                   24.28      171.4    56877    1918.4      89.4    7.4
+  block                        56.09      396.1   112155    3779.6     104.8    8.7
+  DECAP BUDGET PASS
+
+The upper band taken alone would now droop 12.9 % (12.3 % before); only the block's 8.7 % is held to the
+bar of 10 %. The five-row trial was not run again; its count of 69 groups was taken without the shift.

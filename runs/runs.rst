@@ -338,27 +338,27 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,130,571
      - stream_faults.rst
-   * - ECO revision on the fixed RTL's base, one round
+   * - ECO revision on the fixed RTL's base, one round, signed off
      - 08fc421
-     - GDS, own checks
+     - GDS, SIGNOFF PASS
      - 8.474
-     - -0.168 before, +0.127 after (flow)
+     - -0.168 before, +0.127 after (flow), +0.180 (sign-off)
      - 0
-     -
-     -
-     -
-     -
+     - +0.065
+     - 0 short
+     - 0
+     - 1,104,716
      - stream_faults.rst
-   * - cr on the fixed RTL, spare groups shifted
+   * - cr on the fixed RTL, spare groups shifted, signed off
      - 520d6e1
-     - GDS, own checks
+     - GDS, SIGNOFF PASS
      - 8.474
-     - +0.610 (placed), +0.365 (tree), +0.140 (global route), +0.426 (routed)
+     - +0.610 (placed), +0.365 (tree), +0.140 (global route), +0.426 (routed), +0.390 (sign-off)
      - 0
-     - +0.076
-     -
-     -
-     -
+     - +0.072
+     - 0 short
+     - 0
+     - 1,112,583
      - cost_reduced.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows

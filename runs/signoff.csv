@@ -32,36 +32,36 @@ sardinia_fac_a1,touched_cells,0
 sardinia_fac_a1,wire_length_um,3.51976e+06
 sardinia_fac_cr,bench_cell_latency_cycles,26
 sardinia_fac_cr,bench_cycles_per_cell,2
-sardinia_fac_cr,cell_area_um2,1.10862e+06
+sardinia_fac_cr,cell_area_um2,1.11258e+06
 sardinia_fac_cr,core_area_um2,3.93582e+06
 sardinia_fac_cr,die_area_um2,4.10996e+06
 sardinia_fac_cr,die_aspect,1.25367
 sardinia_fac_cr,excepted_endpoints,8
 sardinia_fac_cr,exceptions,7
-sardinia_fac_cr,hold_slack_ns,0.067889
+sardinia_fac_cr,hold_slack_ns,0.072017
 sardinia_fac_cr,max_delays_ns,25.422
 sardinia_fac_cr,period_ns,8.474
-sardinia_fac_cr,power_mw,55.7969
-sardinia_fac_cr,setup_slack_ns,0.416785
-sardinia_fac_cr,synth_cells,60020
-sardinia_fac_cr,timed_endpoints,41432
-sardinia_fac_cr,wire_length_um,3.63369e+06
+sardinia_fac_cr,power_mw,56.0873
+sardinia_fac_cr,setup_slack_ns,0.389909
+sardinia_fac_cr,synth_cells,59943
+sardinia_fac_cr,timed_endpoints,41522
+sardinia_fac_cr,wire_length_um,3.71837e+06
 sardinia_fac_eco,bench_cell_latency_cycles,26
 sardinia_fac_eco,bench_cycles_per_cell,2
-sardinia_fac_eco,cell_area_um2,1.11061e+06
+sardinia_fac_eco,cell_area_um2,1.10472e+06
 sardinia_fac_eco,core_area_um2,4.47946e+06
 sardinia_fac_eco,die_area_um2,4.67052e+06
 sardinia_fac_eco,excepted_endpoints,10
 sardinia_fac_eco,exceptions,7
-sardinia_fac_eco,hold_slack_ns,0.063634
+sardinia_fac_eco,hold_slack_ns,0.06504
 sardinia_fac_eco,max_delays_ns,25.422
 sardinia_fac_eco,period_ns,8.474
-sardinia_fac_eco,power_mw,56.4975
-sardinia_fac_eco,setup_slack_ns,0.156745
-sardinia_fac_eco,synth_cells,60255
-sardinia_fac_eco,timed_endpoints,41433
+sardinia_fac_eco,power_mw,56.2011
+sardinia_fac_eco,setup_slack_ns,0.179877
+sardinia_fac_eco,synth_cells,59892
+sardinia_fac_eco,timed_endpoints,41523
 sardinia_fac_eco,touched_cells,4
-sardinia_fac_eco,wire_length_um,3.51777e+06
+sardinia_fac_eco,wire_length_um,3.70504e+06
 sardinia_fac_lp,bench_cell_latency_cycles,26
 sardinia_fac_lp,bench_cycles_per_cell,2
 sardinia_fac_lp,cell_area_um2,1.09711e+06

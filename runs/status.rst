@@ -87,13 +87,13 @@ Closed
 Open
 ----
 
-- The fixed RTL (runs/stream_faults.rst) has its bench parts, function checks and new layouts. The base, LP
-  and s125 are signed off on it; the ECO revision, A1 and cr are not. A1's metal patch was adapted to the new base
-  (21 spares, 49 nets, own checks passing), but its sign-off was not run. cr's first layout on the fixed RTL put
-  a register 1.05 pitches from the nearest spare group; its second, with a blocked spare group shifted
-  within a quarter step, passes its own checks (85 groups, farthest 0.76 pitches) but is not signed off. LP's idle power (4.70 mW against 34.66 mW) and LP's
-  and s125's slot checks pass against the new base. No view and no release run was made
-  on the fixed RTL.
+- The fixed RTL (runs/stream_faults.rst) has its bench parts, function checks and new layouts. The base, the
+  ECO revision, LP, s125 and cr are signed off on it; A1 is not. A1's metal patch was adapted to the new base
+  (21 spares, 49 nets, own checks passing), but its sign-off was not run. cr's second layout, with a blocked
+  spare group shifted within a quarter step (85 groups, farthest 0.76 pitches), is signed off with its views
+  and decap budget. LP's idle power (4.70 mW against 34.66 mW) and LP's and s125's slot checks pass against
+  the new base. The views of the base, the ECO revision and A1, and the release run, were not made on the
+  fixed RTL.
 - Two bursts of one tuner closer than 32 cycles are not flagged incomplete by the input stage, though the
   interface specification's cell stream rule makes them so. Where their memory accesses meet, the cell
   store keeps the read and drops the later burst's write, whose cell can then leave valid with stale data

@@ -25,11 +25,11 @@ base's pins fixed at their released places. The state on the fixed RTL, from the
 | configuration | layout on the fixed RTL | setup, slow corner | hold, fast corner | power | sign-off |
 |---|---|---|---|---|---|
 | base, 113.5 MHz | DEF b1bc2692..., pins at the released places; +0.070 ns at 8.474 ns | +0.407 ns | +0.053 ns | 54.1 mW | SIGNOFF PASS, commit 08fc421 |
-| ECO, 118.0 MHz | ECO on the new base: 1 round, -0.168 to +0.127 ns (flow); equivalence and own checks pass | +0.127 ns (flow) | | | not yet run |
+| ECO, 118.0 MHz | ECO on the new base (DEF 15fa2038...): 1 round, 4 of 72,905 cells; equivalence and own checks pass | +0.180 ns | +0.065 ns | 56.2 mW | SIGNOFF PASS, commit d10ba3c |
 | A1, 113.5 MHz | metal patch on the new base (DEF 8c944c3c...): 21 spares, 49 nets, four masks, own checks pass | +1.832 ns on the patched paths (flow) | +0.181 ns on the patched paths (flow) | | not yet run |
 | LP, 118.0 MHz | built (DEF 6a6fb4d1...) | +0.505 ns | +0.064 ns | 24.8 mW, idle 4.70 mW against 34.66 mW | SIGNOFF PASS, commit 0c8d37b |
 | s125, 125.0 MHz | DEF b20706d5... | +0.011 ns | +0.076 ns | 61.5 mW | SIGNOFF PASS, commit d7b6dcc |
-| cr, 118.0 MHz | built again (DEF 0000e8c3...) after its first layout put a register 1.05 pitches from a spare group: a blocked group now shifts within a quarter step (cr only), 85 groups, farthest 0.76 | +0.426 ns (flow) | +0.076 ns (flow) | | not yet run |
+| cr, 118.0 MHz | built again (DEF 0000e8c3...) after its first layout put a register 1.05 pitches from a spare group: a blocked group now shifts within a quarter step (cr only), 85 groups, farthest 0.76; droop 8.7 % | +0.390 ns | +0.072 ns | 56.1 mW | SIGNOFF PASS, commit d10ba3c |
 
 The table below is release 1.4's, on the RTL before the fixes. Release 1.4 is commit 7fcab6a
 (runs/release.rst): the base, the ECO revision, A1, LP at the base's pin places and s125. Its release run
@@ -91,9 +91,9 @@ flat, as one level, so timing across partitions does not apply. The base also me
   and LP's passed, but LP's steps after it (idle power, views, slot, decap budget) did not run
   (runs/release.rst).
 - cr's upper band would droop 12.3 % taken alone; only the block's 8.7 % is held to the bar (runs/cost_reduced.rst).
-- On the fixed RTL the base, LP and s125 are signed off; the ECO revision, A1 and cr are laid out and pass
-  their own checks but are not yet signed off, and the views and the release run are not yet run
-  (runs/stream_faults.rst).
+- On the fixed RTL the base, the ECO revision, LP, s125 and cr are signed off; A1 is laid out and passes its
+  own checks but is not yet signed off; the base's, ECO revision's and A1's views and the release run are not
+  yet run (runs/stream_faults.rst).
 - A1's patch on the new base names three decode nets of that netlist and its spare groups by hand; its
   sign-off, patched-path timing on sign-off's parasitics and views are not yet run (runs/revision_a1.rst).
 - Two bursts of one tuner closer than the cell stream's 32 cycles are not flagged incomplete by the input
