@@ -349,6 +349,17 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,104,716
      - stream_faults.rst
+   * - A1 on the fixed RTL's base, metal patch, sign-off failed (equivalence, goal)
+     - 08fc421
+     - GDS, SIGNOFF FAIL
+     - 8.81
+     - +0.407 (sign-off), +1.762 on the patched paths
+     - 0
+     - +0.053
+     - 0 short
+     - 0
+     - 1,104,690
+     - revision_a1.rst
    * - cr on the fixed RTL, spare groups shifted, signed off
      - 520d6e1
      - GDS, SIGNOFF PASS

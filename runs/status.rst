@@ -89,7 +89,10 @@ Open
 
 - The fixed RTL (runs/stream_faults.rst) has its bench parts, function checks and new layouts. The base, the
   ECO revision, LP, s125 and cr are signed off on it; A1 is not. A1's metal patch was adapted to the new base
-  (21 spares, 49 nets, own checks passing), but its sign-off was not run. cr's second layout, with a blocked
+  (21 spares, 49 nets, own checks passing), but its sign-off fails: the equivalence proof against A1's own
+  synthesis leaves ten registers of the guard correlator's products undecided (the proof against the base's
+  synthesis decides them), and the goal of rerouted nets still held release 1.1's 45 (now 49, not yet run
+  again). cr's second layout, with a blocked
   spare group shifted within a quarter step (85 groups, farthest 0.76 pitches), is signed off with its views
   and decap budget. LP's idle power (4.70 mW against 34.66 mW) and LP's and s125's slot checks pass against
   the new base. The views of the base, the ECO revision and A1, and the release run, were not made on the

@@ -188,10 +188,10 @@ later commit.
      - SIGNOFF PASS (30 passed), rows in runs/signoff.csv
    * - A1, 8.81 ns
      - 8c944c3c93b489d2
-     - +1.832 ns on the patched paths (flow)
-     - +0.181 ns on the patched paths (flow)
-     -
-     - own checks pass, not signed off (runs/revision_a1.rst)
+     - +0.407 ns; +1.762 ns on the patched paths
+     - +0.053 ns; +0.177 ns on the patched paths
+     - 54.1 mW
+     - SIGNOFF FAIL (28 passed; equiv and goals failed), runs/revision_a1.rst
    * - cr, 8.474 ns
      - 0000e8c345ec7bfa
      - +0.390 ns
@@ -261,9 +261,12 @@ setup +0.180 ns, hold +0.065 ns, 56.2 mW, IR drop 0.084 %. cr's inputs at d10ba3
 161dffd, which built it; every step before its sign-off passes, and SIGNOFF PASS with 29 passed gives setup
 +0.390 ns, hold +0.072 ns, 56.1 mW and IR drop 0.087 %; its views (model within 0.3 ps of the block), power
 sources, IR drop with every second rail (0.095 %) and decap budget (3.78 nF, droop 8.7 %) pass
-(runs/cost_reduced.rst).
+(runs/cost_reduced.rst). A1's part ran from commit d10ba3c on the patched DEF of commit d0b86a6, which its
+stages found current; its sign-off fails on equivalence (ten registers of the guard correlator's products
+left undecided against A1's own synthesis) and on a goal that still held release 1.1's count of rerouted
+nets (runs/revision_a1.rst).
 
-Not done on the fixed RTL: the release run. ``.ci/run`` passed on commit f019cc6 (13 steps, 42 minutes on
+Not done on the fixed RTL: a passing sign-off of A1, and the release run. ``.ci/run`` passed on commit f019cc6 (13 steps, 42 minutes on
 the loaded machine) and on the landing of commit d10ba3c.
 
 .. image:: images/fixed_s125_cells.png
