@@ -95,8 +95,8 @@ Open
   again). cr's second layout, with a blocked
   spare group shifted within a quarter step (85 groups, farthest 0.76 pitches), is signed off with its views
   and decap budget. LP's idle power (4.70 mW against 34.66 mW) and LP's and s125's slot checks pass against
-  the new base. The views of the base, the ECO revision and A1, and the release run, were not made on the
-  fixed RTL.
+  the new base. The base's, ECO revision's and A1's views match those of commit 130d47e's scripts. No
+  release run was made on the fixed RTL.
 - Two bursts of one tuner closer than 32 cycles are not flagged incomplete by the input stage, though the
   interface specification's cell stream rule makes them so. Where their memory accesses meet, the cell
   store keeps the read and drops the later burst's write, whose cell can then leave valid with stale data

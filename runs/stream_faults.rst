@@ -251,23 +251,75 @@ d568bc4).
 .. image:: images/fixed_base_cells.png
    :alt: Base on the fixed RTL: logic, decap, spare cells and SRAMs
 
-The ECO revision's and cr's parts ran from commit d10ba3c, each in a clean clone seeded with an earlier
-build folder, whose stages ran again wherever their keys had changed. The base's stages from placement on ran
-again (flow/spares.tcl had changed) and gave its DEF byte for byte (``b1bc2692...``); the ECO stage then
-found nothing to do, so the ECO revision is the one built from commit 08fc421: one round, 1 cell resized
-and 3 added (4 of 72,905, 0.005 %), from -0.168 to +0.127 ns at the flow's reading. Its equivalence, scan
-flush, floorplan, utilization and clock report pass, and its sign-off gives SIGNOFF PASS with 30 passed:
-setup +0.180 ns, hold +0.065 ns, 56.2 mW, IR drop 0.084 %. cr's inputs at d10ba3c are those of commit
-161dffd, which built it; every step before its sign-off passes, and SIGNOFF PASS with 29 passed gives setup
-+0.390 ns, hold +0.072 ns, 56.1 mW and IR drop 0.087 %; its views (model within 0.3 ps of the block), power
-sources, IR drop with every second rail (0.095 %) and decap budget (3.78 nF, droop 8.7 %) pass
-(runs/cost_reduced.rst). A1's part ran from commit d10ba3c on the patched DEF of commit d0b86a6, which its
-stages found current; its sign-off fails on equivalence (ten registers of the guard correlator's products
-left undecided against A1's own synthesis) and on a goal that still held release 1.1's count of rerouted
-nets (runs/revision_a1.rst).
-
-Not done on the fixed RTL: a passing sign-off of A1, and the release run. ``.ci/run`` passed on commit f019cc6 (13 steps, 42 minutes on
-the loaded machine) and on the landing of commit d10ba3c.
-
 .. image:: images/fixed_s125_cells.png
    :alt: s125 on the fixed RTL: logic, decap, spare cells and SRAMs
+
+Second round of parts
+---------------------
+
+The ECO revision's, A1's and cr's parts, and the base's and LP's again, ran in clean clones of commits
+d10ba3c and 2f3184a, each seeded with an earlier build folder; every stage ran again wherever its key had
+changed. The two commits differ only in flow/pins.tcl, which no layout runs, leaving LP's and s125's keys;
+the base's, ECO revision's, A1's and cr's keys are the same in both. Every DEF came out byte for byte as
+before. The base's and LP's parts ran with the two later ``reset_core`` parts in their bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - commit
+     - stages run again
+     - DEF (sha256, first 16)
+     - verdict
+   * - base, 8.81 ns
+     - 2f3184a
+     - placement onward at d10ba3c (flow/spares.tcl had changed), none at 2f3184a
+     - b1bc2692e3d2e408
+     - SIGNOFF PASS (29 passed), every figure as at 08fc421, runs/signoff.csv unchanged; mutants 27 of 30
+       and 18 of 20; every own check passes
+   * - ECO revision, 8.474 ns
+     - d10ba3c
+     - none
+     - 15fa203805fc0004
+     - SIGNOFF PASS (30 passed)
+   * - A1, 8.81 ns
+     - d10ba3c
+     - none (the patch of commit d0b86a6)
+     - 8c944c3c93b489d2
+     - SIGNOFF FAIL (28 passed; equiv, goals)
+   * - LP, 8.474 ns
+     - 2f3184a
+     - synthesis onward (lp/lp.mk had changed)
+     - 6a6fb4d1e2ebed6b
+     - SIGNOFF PASS (29 passed), every figure as at 0c8d37b, runs/signoff.csv unchanged; mutants 28 of 30
+       and 18 of 20
+   * - cr, 8.474 ns
+     - d10ba3c
+     - none (the layout of commit 161dffd)
+     - 0000e8c345ec7bfa
+     - SIGNOFF PASS (29 passed)
+
+The ECO revision is one round on the base, 1 cell resized and 3 added (4 of 72,905, 0.005 %), from -0.168
+to +0.127 ns at the flow's reading. Its equivalence, scan flush, floorplan, utilization and clock report
+pass, and its sign-off gives setup +0.180 ns, hold +0.065 ns, 56.2 mW and IR drop 0.084 %. cr's every step
+before its sign-off passes; the sign-off gives setup +0.390 ns, hold +0.072 ns, 56.1 mW and IR drop 0.087 %,
+and its views (model within 0.3 ps of the block), power sources, IR drop with every second rail (0.095 %)
+and decap budget (3.78 nF, droop 8.7 %) pass (runs/cost_reduced.rst).
+
+.. image:: images/fixed_cr_cells.png
+   :alt: cr on the fixed RTL: logic, decap, spare cells and SRAMs
+
+A1's sign-off fails on equivalence (ten registers of the guard correlator's products left undecided against
+A1's own synthesis, decided against the base's) and on a goal that still held release 1.1's count of
+rerouted nets (runs/revision_a1.rst, Sign-off of the patch).
+
+.. image:: images/fixed_a1_patch.png
+   :alt: A1's patch on the fixed RTL's base: the spare groups and the patch's nets
+
+``make views-release-compare`` (commit d10ba3c) wrote the base's, the ECO revision's and A1's views from
+their DEFs above with this commit's scripts and with those of commit 130d47e: 11 views each, 0 differing,
+and each model within 0.2 ps of its block at both corners.
+
+Not done on the fixed RTL: a passing sign-off of A1, and the release run. ``.ci/run`` with ``CI=true`` and
+an empty HOME passed on a clean clone of commit 5c46821 (13 passed, 0 failed, 30 minutes beside two
+sign-offs).

@@ -24,10 +24,10 @@ base's pins fixed at their released places. The state on the fixed RTL, from the
 
 | configuration | layout on the fixed RTL | setup, slow corner | hold, fast corner | power | sign-off |
 |---|---|---|---|---|---|
-| base, 113.5 MHz | DEF b1bc2692..., pins at the released places; +0.070 ns at 8.474 ns | +0.407 ns | +0.053 ns | 54.1 mW | SIGNOFF PASS, commit 08fc421 |
+| base, 113.5 MHz | DEF b1bc2692..., pins at the released places; +0.070 ns at 8.474 ns | +0.407 ns | +0.053 ns | 54.1 mW | SIGNOFF PASS, commits 08fc421 and 2f3184a |
 | ECO, 118.0 MHz | ECO on the new base (DEF 15fa2038...): 1 round, 4 of 72,905 cells; equivalence and own checks pass | +0.180 ns | +0.065 ns | 56.2 mW | SIGNOFF PASS, commit d10ba3c |
 | A1, 113.5 MHz | metal patch on the new base (DEF 8c944c3c...): 21 spares, 49 nets, four masks, own checks pass | +1.762 ns on the patched paths | +0.177 ns on the patched paths | | SIGNOFF FAIL, commit d10ba3c: equivalence leaves ten guard-correlator registers undecided; goal of 45 rerouted nets (now 49) |
-| LP, 118.0 MHz | built (DEF 6a6fb4d1...) | +0.505 ns | +0.064 ns | 24.8 mW, idle 4.70 mW against 34.66 mW | SIGNOFF PASS, commit 0c8d37b |
+| LP, 118.0 MHz | built (DEF 6a6fb4d1...) | +0.505 ns | +0.064 ns | 24.8 mW, idle 4.70 mW against 34.66 mW | SIGNOFF PASS, commits 0c8d37b and 2f3184a |
 | s125, 125.0 MHz | DEF b20706d5... | +0.011 ns | +0.076 ns | 61.5 mW | SIGNOFF PASS, commit d7b6dcc |
 | cr, 118.0 MHz | built again (DEF 0000e8c3...) after its first layout put a register 1.05 pitches from a spare group: a blocked group now shifts within a quarter step (cr only), 85 groups, farthest 0.76; droop 8.7 % | +0.390 ns | +0.072 ns | 56.1 mW | SIGNOFF PASS, commit d10ba3c |
 
@@ -94,10 +94,9 @@ flat, as one level, so timing across partitions does not apply. The base also me
 - On the fixed RTL the base, the ECO revision, LP, s125 and cr are signed off. A1's patch passes its own
   checks, but its sign-off fails: the proof against A1's synthesis leaves ten registers of the guard
   correlator's products undecided, logic that A1 does not change and that A1's synthesis builds otherwise
-  than the base's (runs/revision_a1.rst). The base's, ECO revision's and A1's views and the release run are
-  not yet run (runs/stream_faults.rst).
-- A1's patch on the new base names three decode nets of that netlist and its spare groups by hand; its views
-  are not yet run (runs/revision_a1.rst).
+  than the base's (runs/revision_a1.rst). The release run is not yet made (runs/stream_faults.rst).
+- A1's patch on the new base names three decode nets of that netlist and its spare groups by hand
+  (runs/revision_a1.rst).
 - Two bursts of one tuner closer than the cell stream's 32 cycles are not flagged incomplete by the input
   stage, as the interface specification's cell stream rule asks. Where their memory accesses meet, the
   later burst's write is dropped and its cells can later leave valid with stale data (seen on a scratch
