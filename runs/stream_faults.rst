@@ -292,7 +292,8 @@ before. The base's and LP's parts ran with the two later ``reset_core`` parts in
      - synthesis onward (lp/lp.mk had changed)
      - 6a6fb4d1e2ebed6b
      - SIGNOFF PASS (29 passed), every figure as at 0c8d37b, runs/signoff.csv unchanged; mutants 28 of 30
-       and 18 of 20
+       and 18 of 20; every own check passes in the same part, idle power 4.70 mW against the ECO
+       revision's 34.66 mW (ratio 0.136), views, slot (0 differences) and decap budget (droop 2.8 %)
    * - cr, 8.474 ns
      - d10ba3c
      - none (the layout of commit 161dffd)
