@@ -336,4 +336,10 @@ sources, IR drop with every second rail (0.095 %) and the decap budget pass::
   DECAP BUDGET PASS
 
 The upper band taken alone would now droop 12.9 % (12.3 % before); only the block's 8.7 % is held to the
-bar of 10 %. The five-row trial was not run again; its count of 69 groups was taken without the shift.
+bar of 10 %. The part's density step was stopped twice to keep memory for two sign-offs beside it, so it
+shows as failed in that part's summary; ``make cr-density`` alone then ran to its end on the same GDS, with
+every density rule passing but the chip's TM2.c::
+
+  FAIL  drc          3 of 4 items passed, 2458 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1134.96, 905.31) in sardinia_fac
+ The five-row trial was not run again; its count of 69 groups was taken without the shift.

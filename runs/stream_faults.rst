@@ -305,7 +305,8 @@ to +0.127 ns at the flow's reading. Its equivalence, scan flush, floorplan, util
 pass, and its sign-off gives setup +0.180 ns, hold +0.065 ns, 56.2 mW and IR drop 0.084 %. cr's every step
 before its sign-off passes; the sign-off gives setup +0.390 ns, hold +0.072 ns, 56.1 mW and IR drop 0.087 %,
 and its views (model within 0.3 ps of the block), power sources, IR drop with every second rail (0.095 %)
-and decap budget (3.78 nF, droop 8.7 %) pass (runs/cost_reduced.rst).
+and decap budget (3.78 nF, droop 8.7 %) pass, and its density run, stopped in the part for memory and run
+again alone, fails only the chip's TM2.c (runs/cost_reduced.rst).
 
 .. image:: images/fixed_cr_cells.png
    :alt: cr on the fixed RTL: logic, decap, spare cells and SRAMs
