@@ -342,4 +342,5 @@ every density rule passing but the chip's TM2.c::
 
   FAIL  drc          3 of 4 items passed, 2458 s
           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1134.96, 905.31) in sardinia_fac
- The five-row trial was not run again; its count of 69 groups was taken without the shift.
+
+The five-row trial was not run again; its count of 69 groups was taken without the shift.
