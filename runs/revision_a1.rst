@@ -565,7 +565,9 @@ base rebuilt byte for byte and whose A1 stages found nothing to do (the same pat
   changes (``s_axi_rdata[0]`` and the two CRC alarms) different, with the two used spare flops unpaired.
   So the patched layout's guard correlator is the base's, and A1's synthesis builds those products
   differently from the base's. A synthesis of A1's RTL that builds its operators as the base's run did (334
-  of 354 operators followed) left the same ten registers undecided, and was not kept. The ``rtl`` check,
+  of 354 operators followed) left the same ten registers undecided, and was not kept; so did one without the
+  ``keep`` on the CRC result (336 followed). ``product_i``, built from the same registers, is decided in
+  every run. The ``rtl`` check,
   which compares the patched layout with A1's RTL directly, passes, with 343 of 26,619 compare points,
   these products among them, resting on 20,000 random cycles.
 
