@@ -257,11 +257,11 @@ d568bc4).
 Second round of parts
 ---------------------
 
-The ECO revision's, A1's and cr's parts, and the base's and LP's again, ran in clean clones of commits
+The ECO revision's, A1's and cr's parts, and the base's, LP's and s125's again, ran in clean clones of commits
 d10ba3c and 2f3184a, each seeded with an earlier build folder; every stage ran again wherever its key had
 changed. The two commits differ only in flow/pins.tcl, which no layout runs, leaving LP's and s125's keys;
 the base's, ECO revision's, A1's and cr's keys are the same in both. Every DEF came out byte for byte as
-before. The base's and LP's parts ran with the two later ``reset_core`` parts in their bench.
+before. The base's, LP's and s125's parts ran with the two later ``reset_core`` parts in their bench.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +294,13 @@ before. The base's and LP's parts ran with the two later ``reset_core`` parts in
      - SIGNOFF PASS (29 passed), every figure as at 0c8d37b, runs/signoff.csv unchanged; mutants 28 of 30
        and 18 of 20; every own check passes in the same part, idle power 4.70 mW against the ECO
        revision's 34.66 mW (ratio 0.136), views, slot (0 differences) and decap budget (droop 2.8 %)
+   * - s125, 8.0 ns
+     - 2f3184a
+     - synthesis onward (s125/s125.mk had changed)
+     - b20706d51e352aaf
+     - SIGNOFF PASS (29 passed), every figure as at d7b6dcc, runs/signoff.csv unchanged; mutants 27 of 30
+       and 18 of 20; every own check passes in the same part, with lock-step (12 runs and the cut-burst
+       wrong copy), views, slot (0 differences), power sources and decap budget (droop 6.6 %)
    * - cr, 8.474 ns
      - d10ba3c
      - none (the layout of commit 161dffd)

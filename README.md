@@ -28,7 +28,7 @@ base's pins fixed at their released places. The state on the fixed RTL, from the
 | ECO, 118.0 MHz | ECO on the new base (DEF 15fa2038...): 1 round, 4 of 72,905 cells; equivalence and own checks pass | +0.180 ns | +0.065 ns | 56.2 mW | SIGNOFF PASS, commit d10ba3c |
 | A1, 113.5 MHz | metal patch on the new base (DEF 8c944c3c...): 21 spares, 49 nets, four masks, own checks pass | +1.762 ns on the patched paths | +0.177 ns on the patched paths | | SIGNOFF FAIL, commit d10ba3c: equivalence leaves ten guard-correlator registers undecided; goal of 45 rerouted nets (now 49) |
 | LP, 118.0 MHz | built (DEF 6a6fb4d1...) | +0.505 ns | +0.064 ns | 24.8 mW, idle 4.70 mW against 34.66 mW | SIGNOFF PASS, commits 0c8d37b and 2f3184a |
-| s125, 125.0 MHz | DEF b20706d5... | +0.011 ns | +0.076 ns | 61.5 mW | SIGNOFF PASS, commit d7b6dcc |
+| s125, 125.0 MHz | DEF b20706d5... | +0.011 ns | +0.076 ns | 61.5 mW | SIGNOFF PASS, commits d7b6dcc and 2f3184a |
 | cr, 118.0 MHz | built again (DEF 0000e8c3...) after its first layout put a register 1.05 pitches from a spare group: a blocked group now shifts within a quarter step (cr only), 85 groups, farthest 0.76; droop 8.7 % | +0.390 ns | +0.072 ns | 56.1 mW | SIGNOFF PASS, commit d10ba3c |
 
 The table below is release 1.4's, on the RTL before the fixes. Release 1.4 is commit 7fcab6a
