@@ -19,8 +19,10 @@ slot of another chip.
 
 Six faults of the cell stream were found after release 1.4 in the RTL that every configuration shares, and
 fixed (runs/stream_faults.rst, review rows P32 to P37). Each has its part in the bench, seen to fail on the
-RTL before the fix. Every configuration is being laid out and signed off again from the fixed RTL, with the
-base's pins fixed at their released places. The state on the fixed RTL, from the records of the commits named (runs/stream_faults.rst):
+RTL before the fix. Every configuration was laid out again from the fixed RTL, with the base's pins fixed at
+their released places. Five are signed off on it, the base, LP and s125 from commit 2f3184a as well, and A1's
+sign-off fails on equivalence. The figures come from the runs of the commits named (runs/stream_faults.rst);
+commits 2f3184a and later change no input of a layout:
 
 | configuration | layout on the fixed RTL | setup, slow corner | hold, fast corner | power | sign-off |
 |---|---|---|---|---|---|
