@@ -63,6 +63,7 @@ module sf_input_stage
   logic       port_valid;
   logic [1:0] first_hit;
   logic [1:0] last_hit;
+  logic [1:0] spaced;
 
   assign port_valid = fft_valid & cfg_enable[fft_tuner];
 
@@ -73,6 +74,27 @@ module sf_input_stage
     end
   end
 
+  // SPACING OF A TUNER'S BURSTS
+  // A cell at Kmin is a first cell only when no cell of its tuner was at the port in the 31 cycles
+  // before it, so a burst closer than the stream's 32 cycles never starts and ends incomplete.
+  logic [1:0][4:0] quiet_count;
+
+  always_ff @(posedge clk) begin
+    for (int tuner = 0; tuner < 2; tuner++) begin
+      if (reset)
+        quiet_count[tuner] <= '0;
+      else if (port_valid && fft_tuner == 1'(tuner))
+        quiet_count[tuner] <= 5'd31;
+      else if (quiet_count[tuner] != 5'd0)
+        quiet_count[tuner] <= quiet_count[tuner] - 5'd1;
+    end
+  end
+
+  always_comb begin
+    for (int tuner = 0; tuner < 2; tuner++)
+      spaced[tuner] = quiet_count[tuner] == 5'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       c_valid <= 1'b0;
@@ -80,7 +102,7 @@ module sf_input_stage
       c_last  <= 1'b0;
     end else begin
       c_valid <= port_valid;
-      c_first <= port_valid & first_hit[fft_tuner];
+      c_first <= port_valid & first_hit[fft_tuner] & spaced[fft_tuner];
       c_last  <= port_valid & last_hit[fft_tuner];
     end
   end

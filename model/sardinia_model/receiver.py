@@ -49,6 +49,7 @@ class Receiver:
         self.epoch += 1
         self.status.reset()
         self.input_stage = InputStage(self.on_burst_end)
+        self.last_port_cell = [None, None]
         self.acquisition = Acquisition(self)
         self.estimator = Estimator(self, self.taps)
         self.fac_decoder = FacDecoder(self)
@@ -101,7 +102,12 @@ class Receiver:
             return
         mode = self.acquisition.mode(tuner)
         kmin, kmax = carrier_limits(mode, self.config.occupancy(tuner))
-        self.schedule(cycle + 1, events.BUS, self.bus_cell, tuner, symbol, carrier, i, q, carrier == kmin, carrier == kmax)
+        # A first cell needs 32 cycles or more since the tuner's cell before (input stage, Port registers)
+        before = self.last_port_cell[tuner]
+        spaced = before is None or cycle - before >= 32
+        self.last_port_cell[tuner] = cycle
+        first = carrier == kmin and spaced
+        self.schedule(cycle + 1, events.BUS, self.bus_cell, tuner, symbol, carrier, i, q, first, carrier == kmax)
 
     def bus_cell(self, cycle, tuner, symbol, carrier, i, q, first, last):
         record = self.input_stage.cell(cycle, tuner, symbol, carrier, i, q, first, last)
