@@ -420,7 +420,7 @@ module sf_cell_store
     assign read_address = read_base[tuner] + 10'(interp_offset[8:1]);
 
     // A read wins and the write is dropped, because a lost read would put stale data on a
-    // valid output. They meet only when two bursts of the tuner are closer than the stream allows.
+    // valid output.
     always_ff @(posedge gated_clk) begin
       if (reset) begin
         request_first[tuner] <= 1'b0;

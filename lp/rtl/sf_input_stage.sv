@@ -105,7 +105,8 @@ module sf_input_stage
 
   // SPACING OF A TUNER'S BURSTS
   // A cell at Kmin is a first cell only when no cell of its tuner was at the port in the 31 cycles
-  // before it, so a burst closer than the stream's 32 cycles never starts and ends incomplete.
+  // before it. A burst closer than that is then incomplete, and no unit latches state at its first cell
+  // while the burst before still has cells in the pipeline.
   // The counters' gate opens on a cell and while a count runs.
   logic [1:0][4:0] quiet_count;
   logic            quiet_enable;
