@@ -32,10 +32,11 @@ symbols take at most 924 words, so the word that an output reads is never overwr
 no read has to come before a write to the same word.
 
 Per pair, the write is requested 4 cycles and the read 23 cycles after the pair's first cell is on ``fft_*``.
-Reads and writes therefore fall in different cycles modulo 4, and bursts of one tuner that keep the cell
-stream's 32 cycles are too far apart for their accesses to meet. Should two bursts of a tuner come closer,
-a read and a write can fall in one cycle. The read then takes the port and the write is dropped, because a
-lost read would leave the data of the read before in the output register.
+Reads and writes therefore fall in different cycles modulo 4, and a tuner's next burst starts at least 32
+cycles after its last cell (input stage), too late for the accesses of two bursts to meet. Inside a burst
+whose cells leave the two-cycle pace (a cell one cycle early), a read and a write of the tuner can still
+fall in one cycle. The read then takes the port and the write is dropped, because a lost read would leave
+the data of the read before in the output register.
 
 Fixed latency
 -------------
@@ -105,11 +106,8 @@ Burst count and restart
 
 Each tuner has a count b of counted bursts. It is set to 0 by ``fs_restart`` of the tuner. A burst starts with
 its first cell (``c_first``) on the cell bus. The mode and occupancy that come with that cell (``c_mode`` and
-``c_occupancy``) are latched there, with its carrier as Kmin, and hold for the whole burst, however soon it
-follows the tuner's burst before. The gain-reference unit and the frequency interpolator latch the same values
-at the same cell.
-A ``c_first`` cell that continues a burst of the burst check (input stage rule 1) starts none, and no output
-during that burst is valid.
+``c_occupancy``) are latched there, with its carrier as Kmin, and hold for the whole burst. The
+gain-reference unit and the frequency interpolator latch the same values at the same cell.
 A burst is counted at its ``burst_end`` when ``burst_complete`` is 1, no ``fs_restart`` of the tuner was seen
 from its first cell up to and including that cycle, and its mode and occupancy equal those of the previous
 counted burst. A ``burst_end`` with ``burst_complete`` at 0 sets b to 0. A burst whose mode or occupancy
@@ -121,11 +119,13 @@ Output validity
 ---------------
 
 The output during a burst is the symbol counted four bursts earlier. It is decided at the burst's first cell,
-from the count b reached before that burst. The decision is held for the tuner, not for the burst, so a cell
-of a cut burst that leaves two cycles or more after the same tuner's next first cell takes that burst's
-decision. Only a next burst that comes within 6 cycles of a cut one, which the stream contract forbids, is so
-early, and it then drops up to three of the cut burst's last valid cells. Cell k of the burst leaves with ``msc_valid`` high when all of the
-following hold:
+from the count b reached before that burst, and held for the tuner with the burst's label and memory base
+until the tuner's next first cell. That cell comes at least 32 cycles after the burst's last cell, when every
+cell of the burst has left, so each cell leaves with its own burst's decision, cell, estimate and label. A
+cell at Kmin that comes sooner latches nothing (burst check, below), so the earlier burst's cells keep their
+own values. Where that cell begins an incomplete burst of the input stage, the tuner restarts at its end and
+rule 4 drops the earlier burst's cells still to leave. Cell k of the burst leaves with ``msc_valid`` high
+when all of the following hold:
 
 #. b >= 4 + F, with F = 4, 2, 1 and 2 (first valid symbol) in modes A to D.
 #. ``fs_synced`` of the tuner is 1 when the first cell is on the cell bus.
@@ -146,18 +146,18 @@ Burst check
 The cell store follows the cell bus with a check of its own. It decides which cells are stored and carried
 down the pipeline, and it drops the outputs that rule 6 excludes.
 
-- A burst of the check starts with a ``c_first`` cell that has no cell in the cycle before it and does not
-  continue the cells before it (a cell of the same tuner two cycles earlier, one carrier lower).
+- A burst of the check starts with a ``c_first`` cell that has no cell in the cycle before it.
 - Each next cell of the burst comes two cycles after the one before, from the same tuner, one carrier up and
   with no cell in between. The burst ends with its cell at the Kmax of its own mode and occupancy.
 - Only the cells of such a burst are written to the cell memories and enter the estimator's pipeline. Any
   other cell gives no pilot, no memory access and no output.
-- The burst breaks when its next cell is missing, out of place or flagged ``c_first``, or when a cell comes
+- The burst breaks when its next cell is missing or out of place, or when a cell comes
   in the cycle right after one of its cells. The tuner's outputs are then dropped from the cell eight carriers
   below the missing one until its next burst starts.
-- Cells beyond Kmax and cells outside a burst break nothing. The check follows them as well, so a ``c_first``
-  cell that continues them (cells below Kmin, or a burst of a new mode before the mode change acts) starts no
-  burst and no valid output. Such a cell still latches the context and decides validity as a first cell.
+- Cells beyond Kmax and cells outside a burst break nothing.
+- A cell at Kmin that follows a cell of its tuner within 31 cycles has no ``c_first`` (input stage, Port
+  registers). Cells below Kmin, a burst in a new mode before the mode change acts and a burst too close to
+  the tuner's burst before therefore start no burst here, latch no context and give no valid output.
 
 Output register
 ---------------

@@ -54,12 +54,18 @@ A sample or cell at the port in cycle p is on its bus in cycle p+1.
 - ``s_valid`` = ``smp_valid`` and ``cfg_enable[smp_tuner]`` and not reset.
 - ``c_valid`` = ``fft_valid`` and ``cfg_enable[fft_tuner]`` and not reset.
 - ``c_first`` = ``c_valid`` and ``fft_carrier == carrier_min(fs_mode[fft_tuner],
-  cfg_occupancy[fft_tuner])``.
+  cfg_occupancy[fft_tuner])`` and ``quiet_count[fft_tuner] == 0``.
 - ``c_last`` = ``c_valid`` and ``fft_carrier == carrier_max(fs_mode[fft_tuner],
   cfg_occupancy[fft_tuner])``.
 - ``c_mode`` = ``fs_mode[fft_tuner]`` and ``c_occupancy`` = ``cfg_occupancy[fft_tuner]``, the
   values with which ``c_first`` and ``c_last`` were found.
 - The data fields copy their ports in every cycle.
+
+Each tuner has a count ``quiet_count``, cleared by reset, that is loaded with 31
+at the end of every cycle in which a cell of the tuner is at the port and counts
+down to 0 otherwise. A cell at Kmin is therefore a first cell only when no cell of
+its tuner was at the port in the 31 cycles before it, which the cell stream rule
+of the interface description asks of a burst's first cell.
 
 ``fs_mode`` and ``cfg_occupancy`` are read in cycle p, the cycle in which the cell
 is at the port. An occupancy that the mode does not define uses the range of
@@ -90,6 +96,11 @@ matches:
    that has ``c_last`` ends this burst in the same cycle with
    ``burst_complete = 0``.
 
+A burst that starts less than 32 cycles after a cell of its tuner has no ``c_first``
+on its first cell, so rule 4 starts it with ``burst_ok = 0``. It ends like any
+other burst, at its ``c_last`` cell by rule 1 or earlier by rules 2 and 3, always
+with ``burst_complete = 0``.
+
 A burst that ends in cycle t gives ``burst_end`` high in cycle t+1 only, together
 with ``burst_end_tuner`` (the burst's tuner), ``burst_complete`` and
 ``burst_gap``. A complete burst therefore ends with ``burst_end`` in the cycle
@@ -117,8 +128,10 @@ Notes for the other units
   Units drop the data of a burst whose ``burst_complete`` is low.
 - A unit that keeps a burst's mode, occupancy or carrier range takes it from
   ``c_mode``, ``c_occupancy`` and ``c_carrier`` of the burst's first cell, so
-  that the burst keeps the values with which that cell was flagged, however
-  soon it follows the tuner's burst before.
+  that the burst keeps the values with which that cell was flagged.
+- A ``c_first`` cell comes at least 32 cycles after the last cell of its tuner,
+  so a unit whose pipeline holds a burst's cells for at most 31 cycles after
+  they are on the cell bus can take per-burst state at the next first cell.
 - A burst of the other tuner can start two cycles after the last cell, which is
   the cycle after ``burst_end``.
 - The sample bus carries a new sample at most every 16 cycles, because the port

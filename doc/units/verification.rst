@@ -320,11 +320,8 @@ is cut and its next burst follows too soon. The last two rounds are in modes B a
      - just after the middle gain pilot, 20 cycles
      - just after the middle gain pilot, 16 cycles
 
-The case ends with both tuners synced again and six more pairs of bursts: 52,606 cycles, 25,732 cells and
-9,791 output cells. The generator stops if a tuner does not sync within 80 pairs or a next burst does not come
-at its planned distance.
-
-Writing it showed that the model kept the cut burst's last valid cells where the base drops them, when the
-same tuner's next burst comes within 6 cycles. The base holds the output decision for the tuner and takes the
-next burst's decision at its first cell, as the cell store's output validity rule now says, and the model does
-the same. No other case changed (``python3 model/check_model.py --cases``).
+The case ends with both tuners synced again and six more pairs of bursts: 54,530 cycles, 26,694 cells and
+9,797 output cells. The generator stops if a tuner does not sync within 80 pairs or a next burst does not come
+at its planned distance. Every next burst comes less than 32 cycles after the cut one's last cell, so its
+first cell carries no ``c_first`` (input stage, Port registers). The cut burst's cells that leave before the
+restart keep their own values, and the next burst ends incomplete.
