@@ -248,39 +248,20 @@ the same tuner's next burst 2 to 30 cycles after the cut one's last cell. The in
 cell stream rules make both bursts incomplete, so each tuner restarts and syncs again. The comparison counts
 an unknown bit on either side as a difference, in every output and every cycle.
 
-The same runs compare the two copies at the unit's own ports (memory requests and grid data, four states).
-They differ in ``cut_bursts`` alone, in 68 words written to ``gr_bg`` and in 173 of bg's grid values. The
-speed grade writes 4 unknown words there and the base 1.
-
-When a burst follows a cut one within a few cycles, its first cell clears the queue while pilots of the cut
-burst still wait, and the cut burst's schedule then runs on an empty queue. The base writes the stale
-word that its queue register still holds, and the speed grade writes a queue word that it never stored, which
-the simulator shows as unknown. In silicon both are stale register contents. No valid output reads any of
-these words, because the validity rule only lets an output use words written after the restart, and the
-block-level comparison shows no difference at any output. The speed grade's RTL was therefore kept as signed
-off, and ``make s125-unit-compare``, which demands equal ports in every run, fails and stays listed.
+The same runs compare the two copies at the unit's own ports (memory requests and grid data, four states),
+and ``make s125-unit-compare`` finds no difference in any of the twelve runs.
 
 ``make s125-lockstep-cut-negative`` runs ``cut_bursts`` on the wrong copy s125/lockstep/stray_pilot_kept.patch,
 which takes the pilot flag from every cell on the cell bus and never clears the queue at a tuner's first
-cell. In ``cut_bursts`` the cells outside a burst are those of the bursts that each source sends in its new
-mode before the mode change acts (207 cells of fg in mode B, 89 of bg in mode D). Their pilots stay in the
-queue, and ``msc_est_i``, ``msc_est_q`` and ``msc_csi`` differ from cycle 29,289 on. The copy also fails
-``modes``, ``acquisition``, ``fac``, ``reset_core``, ``reset_axi`` and ``restart``. Either change alone
-alters no output in any run.
+cell. In ``cut_bursts`` the cells outside a burst include those of the bursts that each source sends in its new
+mode before the mode change acts. Their pilots stay in the queue, and ``msc_est_i``, ``msc_est_q`` and
+``msc_csi`` differ from cycle 17,283 on.
 
 Pilots and schedule events come from the same cells, those of a burst of the burst check, and every pilot
 is taken by the write of its own grid carrier. A burst's last write comes at most 21 cycles after its last
-gain pilot (mode D, Lambda = 14 and the write at t + 7), and the same tuner's next burst may start 32 cycles
-after its last cell. A stream that keeps the cell stream rules therefore finds the queue empty at every
-first cell. With the clear taken out, we traced the queue at every first cell of the twelve lock-step runs
-of both copies. It was empty, with no pilot in the division pipeline, except at four first cells of
-``cut_bursts``, where the next burst came 2 to 16 cycles after a cut one. There the queue held one or two
-words of the cut burst, counting a pilot still in the pipeline, and the cut burst's own writes took all of
-them, so the queue never ran empty on a write or overfull on a pilot. With the clear, those writes find an
-empty queue, and that is the cause of the port differences above.
-
-No case therefore needs the clear, in the speed grade or in the base. It is kept because it puts the queue
-back in step at a tuner's first cell, and without it a queue that lost or gained a word would stay shifted
-until a reset. By reading the RTL that can happen only when a burst comes within a cut burst's schedule with
-another mode or occupancy, because the rest of the cut burst's schedule then takes the new burst's lag and
-unused grid carrier. No case holds such an input.
+gain pilot (mode D, Lambda = 14 and the write at t + 7), and the same tuner's next first cell comes at
+least 32 cycles after its last cell, because the input stage gives no first cell to a burst that comes
+sooner (input stage, Port registers). Every first cell therefore finds the queue empty, and its clear
+changes no write. The clear is
+kept because it would put the queue back in step at a tuner's first cell should a word ever be lost or
+gained.
