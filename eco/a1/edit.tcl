@@ -242,9 +242,10 @@ foreach item $scan_flops {
 # Base: rdata[0] D = inv(a22oi(A1 = read value bit 0, A2 = load, B1 = Q, B2 = hold)).
 # A1:   D = old_D | (address 0x000 & load): the ID word's new bit 0 within the existing load, reset and
 #       hold. The base has no single net for address 0, so the spares decode it from three nets of the read
-#       mux: _005035_ (low when word-address bits 6 to 11 are 0), _005041_ (low when bits 4 and 5 are 0)
-#       and _005052_ (high when bits 2 and 3 are 0). Each is evaluated here over every value of the
-#       registers it reads, and fails if it reads any other.
+#       mux: one low when word-address bits 6 to 11 are 0, one low when bits 4 and 5 are 0 and one high when
+#       bits 2 and 3 are 0. Each is found in the fan-out of its address registers, evaluated over every value
+#       of those registers and rejected if it reads any other. Of the nets that qualify, the one whose driver
+#       lies nearest to the group is taken.
 set rdata [inst {u_axi.s_axi_rdata[0]$_SDFFE_PP0P_}]
 set old_d [pin_net $rdata D]
 set output_inverter [driver $old_d]
@@ -259,7 +260,7 @@ proc net_value {net values} {
   if {[dict exists $values $name]} { return [dict get $values $name] }
   set cell [driver $net]
   set master [[$cell getMaster] getName]
-  if {[[$cell getMaster] isSequential]} { fail "the address decode reads [$cell getName]" }
+  if {[[$cell getMaster] isSequential]} { error "reads [$cell getName]" }
   set inputs {}
   foreach iterm [$cell getITerms] {
     if {[$iterm isInputSignal]} { lappend inputs [net_value [pin_net $cell [[$iterm getMTerm] getName]] $values] }
@@ -272,31 +273,68 @@ proc net_value {net values} {
     sg13g2_or[234]_*   { return [expr {1 in $inputs}] }
     sg13g2_nor[234]_*  { return [expr {1 ni $inputs}] }
   }
-  fail "cannot evaluate [$cell getName] ($master) in the address decode"
+  error "cannot evaluate [$cell getName] ($master)"
 }
 
-proc address_decode {name bits at_zero} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} { fail "no net $name" }
-  set addresses {}
-  foreach bit $bits {
-    lappend addresses [[pin_net [inst "u_axi.read_word_address\[$bit\]\$_DFFE_PP_"] Q] getName]
-  }
+proc decodes {net addresses at_zero} {
   set count [llength $addresses]
   for {set word 0} {$word < (1 << $count)} {incr word} {
     set values [dict create]
     for {set index 0} {$index < $count} {incr index} {
       dict set values [lindex $addresses $index] [expr {($word >> $index) & 1}]
     }
-    set value [net_value $net $values]
-    if {($value == $at_zero) != ($word == 0)} { fail "$name is $value with word-address bits $bits at $word" }
+    if {[catch {net_value $net $values} value]} { return 0 }
+    if {($value == $at_zero) != ($word == 0)} { return 0 }
   }
-  return $net
+  return 1
 }
 
-set upper [address_decode _005035_ {6 7 8 9 10 11} 0]
-set middle [address_decode _005041_ {4 5} 0]
-set lower [address_decode _005052_ {2 3} 1]
+proc address_decode {bits at_zero near} {
+  set addresses {}
+  foreach bit $bits {
+    lappend addresses [[pin_net [inst "u_axi.read_word_address\[$bit\]\$_DFFE_PP_"] Q] getName]
+  }
+  set origin [$near getLocation]
+  set frontier $addresses
+  set seen [dict create]
+  set best NULL
+  set best_distance 1e12
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set next {}
+    foreach name $frontier {
+      foreach iterm [[$::block findNet $name] getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set cell [$iterm getInst]
+        if {[[$cell getMaster] isSequential]} { continue }
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+          set net [$output getNet]
+          if {[dict exists $seen [$net getName]]} { continue }
+          dict set seen [$net getName] 1
+          lappend next [$net getName]
+          if {![decodes $net $addresses $at_zero]} { continue }
+          set location [$cell getLocation]
+          set distance [expr {hypot([lindex $location 0] - [lindex $origin 0], [lindex $location 1] - [lindex $origin 1])}]
+          if {$distance < $best_distance
+              || ($distance == $best_distance && [string compare [$net getName] [$best getName]] < 0)} {
+            set best $net
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    set frontier [lsort $next]
+  }
+  if {$best eq "NULL"} { fail "no net decodes word-address bits $bits at 0 as $at_zero" }
+  set cell [driver $best]
+  puts "address decode of bits $bits: [$best getName], driven by [$cell getName] ([[$cell getMaster] getName])"
+  return $best
+}
+
+set near [inst $group(id)_nor2_2_5]
+set upper [address_decode {6 7 8 9 10 11} 0 $near]
+set middle [address_decode {4 5} 0 $near]
+set lower [address_decode {2 3} 1 $near]
 
 set g $group(id)
 set upper_zero [new_net a1_id_address_upper_zero]
