@@ -419,6 +419,9 @@ def run_reset_core():
     occupancy_write_in_burst(case, BG)
     missing_cells(case, BG)
     same_range_write_in_burst(case, BG)
+    burst_too_soon(case, FG, A, 27, 170, Channel(gain=1.0, phase=0.7, slope=0.01, noise=0.01, seed=33), symbol=12)
+    burst_too_soon(case, BG, B, 17, 171, Channel(gain=0.95, phase=-0.4, slope=-0.02, noise=0.01, seed=34), symbol=8)
+    kmin_cell_after_burst(case, BG, FG)
     return case
 
 
@@ -520,7 +523,40 @@ def same_range_write_in_burst(case, tuner):
     case.burst(tuner, start=start)
     bring_up(case, tuner)
     case.idle(300)
-    status_reads(case, case.schedule.now, tuners=(tuner,))
+    case.schedule.at(status_reads(case, case.schedule.now, tuners=(tuner,)))
+
+
+def burst_too_soon(case, tuner, mode, gap, seed, channel, symbol):
+    # The next symbol's whole burst starts gap cycles after the complete one's last cell, closer than the
+    # stream's 32. Its cell at Kmin is then no first cell, so it ends incomplete and the tuner restarts, while
+    # the complete burst's last outputs keep their own cells and label.
+    fresh_tuner(case, tuner, mode, 3, seed, channel, symbol=symbol)
+    bring_up(case, tuner)
+    last = case.burst(tuner)
+    case.burst(tuner, start=last.end + gap, check=False)
+    bring_up(case, tuner)
+    case.idle(300)
+    case.schedule.at(status_reads(case, case.schedule.now, tuners=(tuner,)))
+
+
+def kmin_cell_after_burst(case, tuner, other):
+    # Two cycles after the tuner's complete burst, a cell at its Kmin with its next fft_symbol takes the place
+    # of the first cell of the other tuner's burst. It is no first cell, so the complete burst's last outputs
+    # keep their own cells or are dropped.
+    source = case.sources[tuner]
+    fresh_tuner(case, other, D, 3, 172, Channel(gain=1.0, phase=0.3, slope=-0.01, noise=0.01, seed=35), symbol=22)
+    bring_up(case, tuner)
+    last = case.burst(tuner)
+    start = last.end + 2
+    symbol, position, cells = case.symbol_cells(other, start)
+    kmin, _ = drm.carrier_range(source.mode, source.occupancy)
+    _, i, q = cells[0]
+    case.schedule.burst(tuner, last.symbol + 1, [(kmin, i, q)], start=start, check=False)
+    burst = case.schedule.burst(other, symbol, cells[1:], start=start + 2)
+    burst.position = position
+    bring_up(case, tuner)
+    case.idle(300)
+    status_reads(case, case.schedule.now)
 
 
 def run_reset_axi():
