@@ -420,15 +420,13 @@ These were found while the units were written and placed. Each is fixed or expla
      - The generator writes ``cut_bursts`` (four cuts a tuner in all four modes, one just after a gain pilot,
        the next burst 2 to 30 cycles later). The lock-step comparison counts an unknown on either side as a
        difference and also compares the gain reference at its ports. No output of s125 or LP differs from
-       the base's in any cycle, and none is unknown. At its ports s125 writes other data than the base in
-       ``cut_bursts`` alone (241 differences on the fixed RTL), always a word that no valid output reads;
-       ``make s125-unit-compare`` fails on them and stays open. Writing the case showed that
-       the model kept up to three valid cells that the base drops when the next burst comes within 6 cycles;
-       the cell store's validity rule now says how the base decides, and the model follows it.
+       the base's in any cycle, and none is unknown. Since the input stage gives no first cell to a burst
+       closer than 32 cycles to its tuner's last cell (P38), s125 and the base also agree at the gain
+       reference's ports in every run.
      - ``make s125-lockstep`` and ``make lp-lockstep`` (``cut_bursts`` with every run),
        ``make s125-lockstep-cut-negative`` (pilots of every bus cell, queue never cleared, fails on
        ``cut_bursts``), all in CI;
-       ``make s125-unit-compare`` (fails, listed).
+       ``make s125-unit-compare`` (passes, 12 runs).
    * - P28
      - LP did not sit at the base's pin places (P26).
      - serious
@@ -548,3 +546,24 @@ These were found while the units were written and placed. Each is fixed or expla
        beyond it or outside a burst break nothing (cell store section).
      - Bench run ``reset_core``, parts with a cell of carrier 70 after a mode C burst and with an occupancy
        write inside a mode A burst.
+   * - P38
+     - A burst of one tuner that started less than 32 cycles after that tuner's last burst was taken as
+       complete: it was counted, gave a correction word and kept the tuner from restarting, although the
+       interface specification's cell stream rule makes it incomplete.
+     - serious
+     - The input stage flags a cell at Kmin as a first cell only when no cell of its tuner was at the port in
+       the 31 cycles before it (input stage, Port registers), so such a burst ends incomplete (burst check).
+       The model does the same.
+     - Bench run ``reset_core``, parts with the next symbol's burst 27 cycles after a mode A burst of fg and
+       17 cycles after a mode B burst of bg.
+   * - P39
+     - A first cell of a tuner less than 26 cycles after its complete burst reloaded the cell store's read
+       base, label and validity, and the contexts of the gain reference and frequency interpolator, while
+       that burst's last cells were still in the pipeline. They left valid with another symbol's cells or
+       label.
+     - serious
+     - The same spacing rule as P38: no unit latches per-burst state at a cell that follows its tuner's
+       cells by less than 32 cycles, and the pipelines hold a burst's cells for less than that (cell store
+       section, Output validity).
+     - Bench run ``reset_core``, parts with bg's next burst 17 cycles after its last cell and with a bg cell
+       at Kmin two cycles after it in fg's burst.

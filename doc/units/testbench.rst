@@ -58,8 +58,9 @@ Runs
      - core reset alone in mid-traffic, an AXI access and a burst in the first cycle after it ends, the
        restart of the output, then the same with ``test_mode`` high. Then bursts that break the stream
        contract while a tuner gives valid output: a cell tagged with the other tuner, cells one cycle early,
-       a cell after Kmax, an occupancy write inside a burst and a burst that stops in the middle. Last, an
-       occupancy write inside a burst between two fields of one range.
+       a cell after Kmax, an occupancy write inside a burst and a burst that stops in the middle. Then an
+       occupancy write inside a burst between two fields of one range. Last, bursts of one tuner 27 and 17
+       cycles after its last cell, and a cell at its Kmin two cycles after it in the other tuner's burst.
      - R4, R5, S3
    * - ``reset_axi``
      - AXI reset alone in mid-traffic, an access in the first cycle after it ends, configuration back to its

@@ -141,10 +141,16 @@ Runs
        restart reaches them, so only the burst check drops them. Last, bg is brought up from frame position 0
        in mode D at occupancy 3 and sees occupancy 0 in the middle of a burst. The range does not change, so
        the burst is complete and counted with field 3, and the next burst restarts the count. bg's output
-       returns six bursts later.
+       returns six bursts later. Three bursts then come less than 32 cycles after their tuner's last cell.
+       fg, brought up in mode A, sends the next symbol's whole burst 27 cycles after a complete one, which
+       must end incomplete with no correction word and restart fg. bg, brought up in mode B, does the same
+       17 cycles after a complete burst, whose carriers 100 to 103 must still leave with their own label.
+       Last, fg is made fresh in mode D, and two cycles after a complete bg burst a bg cell at Kmin with bg's
+       next symbol takes the place of fg's first cell. bg's last outputs keep their own cells or are
+       dropped by the restart that follows.
      - R4, R5, S3
-     - 105,735
-     - 26,155
+     - 130,539
+     - 28,079
    * - reset_axi
      - AXI reset during traffic, a read in the first accepted cycle after it, bg's mode falling back to A
        with its mode-change alarm, then bg configured again
