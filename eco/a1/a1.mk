@@ -35,12 +35,13 @@ $(A1_STAMPS)/synth.$(A1_SYNTH_KEY): $(A1_STAMPS)/src.$(A1_SRC_KEY)
 	touch $@
 
 # REVISION A1: METAL-ONLY PATCH OF THE ROUTED BASE
-# Runs on the routed base of the fixed RTL (commit 08fc421's flow) and on nothing else: its DEF must be that
-# one, byte for byte. The patch of release 1.1's base is the same scripts at commit bd5b1ad. edit.tcl
+# Runs on the routed base of commit e9c5014's flow and on nothing else: its DEF must be that one, byte for
+# byte. The patches of earlier bases are these scripts at commits bd5b1ad (release 1.1), 7fcab6a (release
+# 1.4) and 0d32126 (the base before the input stage's spacing count). edit.tcl
 # reconnects the spares, route.tcl routes the patch's nets alone in a scratch session, splice_def.py puts
 # their wiring into the patched DEF, final.tcl checks the whole layout, and the flow's final stage writes
 # the GDS, which gets the block's fill.
-A1_BASE_DEF_SHA256 := b1bc2692e3d2e408366ce38ddea8470ffc8a9aec84d74e7f21f21792dd0fe339
+A1_BASE_DEF_SHA256 := 70e8888245f642b0928231ddcfa2eb06f80c68dded514ddefda554e2829ba9d1
 A1_PATCH_DIR := $(A1_DIR)/patch
 A1_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/sardinia_fac/a1
 A1_LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/sardinia_fac/a1
