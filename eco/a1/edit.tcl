@@ -10,9 +10,7 @@ set out $::env(OUT_DIR)
 file mkdir $out
 
 # Spare groups (flow/spares.tcl) that the patch takes: the nearest to the logic each part serves. Both
-# alarm registers lie nearest to group 4_7, which holds one flop. The next group, 4_8, cannot be used
-# because a base Metal2 wire (net12576) covers its flop's Q pin and leaves the router no access to it.
-# Group 3_7 takes tuner 0, whose nets lie nearer to it than those of tuner 1.
+# alarm registers lie nearest to group 4_7, which holds one flop, so tuner 0's takes the next, 3_7.
 set group(alarm0) spare_3_7
 set group(alarm1) spare_4_7
 set group(id)     spare_5_8
