@@ -319,17 +319,17 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
 # GOALS
-# A1 ships at the base's 113.5 MHz. The patch reroutes its own nets and nothing else: 34 nets that are new or
+# A1 ships at the base's 113.5 MHz. The patch reroutes its own nets and nothing else: 35 nets that are new or
 # lost a pin, routed whole, and 15 that only gained pins, each joined to its old wires by a tap
-# (runs/revision_a1.rst). It uses 21 spare cells of three groups; scripts/check_floorplan.py counts them.
+# (runs/revision_a1.rst). It uses 22 spare cells of three groups; scripts/check_floorplan.py counts them.
 [[goal]]
 figure = "period_ns"
 max = 8.81
 
 [[goal]]
 figure = "nets_rerouted"
-min = 49
-max = 49
+min = 50
+max = 50
 
 [[goal]]
 figure = "touched_cells"
