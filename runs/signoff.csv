@@ -1,19 +1,19 @@
 name,figure,value
 sardinia_fac,bench_cell_latency_cycles,26
 sardinia_fac,bench_cycles_per_cell,2
-sardinia_fac,cell_area_um2,1.10469e+06
+sardinia_fac,cell_area_um2,1.10174e+06
 sardinia_fac,core_area_um2,4.47946e+06
 sardinia_fac,die_area_um2,4.67052e+06
-sardinia_fac,excepted_endpoints,10
+sardinia_fac,excepted_endpoints,8
 sardinia_fac,exceptions,7
-sardinia_fac,hold_slack_ns,0.053447
+sardinia_fac,hold_slack_ns,0.049869
 sardinia_fac,max_delays_ns,26.43
 sardinia_fac,period_ns,8.81
-sardinia_fac,power_mw,54.0616
-sardinia_fac,setup_slack_ns,0.406925
-sardinia_fac,synth_cells,59892
-sardinia_fac,timed_endpoints,41523
-sardinia_fac,wire_length_um,3.70577e+06
+sardinia_fac,power_mw,53.6754
+sardinia_fac,setup_slack_ns,0.574614
+sardinia_fac,synth_cells,59482
+sardinia_fac,timed_endpoints,41572
+sardinia_fac,wire_length_um,3.71602e+06
 sardinia_fac_a1,bench_cell_latency_cycles,26
 sardinia_fac_a1,bench_cycles_per_cell,2
 sardinia_fac_a1,cell_area_um2,1.11059e+06
