@@ -147,6 +147,13 @@ come from these runs.
      - +0.050 ns
      - 53.7 mW
      - 0.067 %
+   * - LP
+     - 66359b3
+     - SIGNOFF PASS, 29 passed
+     - +0.579 ns
+     - +0.065 ns
+     - 25.0 mW
+     - 0.109 %
 
 Own checks of the base, all passing in the same run: four-state reset, scan flush (16 chains, 7,927 flops),
 floorplan and spare grid (79 groups, farthest register 0.94 pitches), utilization (53.9 % routed), clock
@@ -162,3 +169,24 @@ with the five survivors that the testbench section traces. Coverage 99.7 % of li
    PASS  drc          3 of 3 items passed, 3328 s
    PASS  lvs          12 of 12 items passed, 3772 s
    SIGNOFF PASS sardinia_fac: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+LP's own checks all pass: lock-step with the base on all twelve runs and ``cut_bursts`` (13 passed), the gate
+report (7,831 of 7,931 core flops behind 169 gates), four-state reset, scan flush (16 chains, 7,931 flops),
+floorplan and spares (farthest register 0.96 pitches), utilization (53.8 % routed) and clock report before
+the sign-off, and after it idle power, views, slot and decap budget. Mutants 28 of 30 and 17 of 20, with the
+five survivors that the testbench section traces, coverage 99.6 % of lines and 97.5 % of branches.
+
+The clone's build folder had been seeded with an earlier session's build, whose base and ECO revision
+came from the RTL before these faults were fixed. ``make lp-idle-power`` rebuilds the ECO revision only
+when its key moves, and ``make lp-slot`` makes the base's views only when none exist, so the first idle
+run measured the old ECO revision (34.66 mW) and the slot check would have read the old base's views. Both
+ran again after the new base and ECO revision were copied in and the old views removed:
+
+::
+
+   IDLE POWER PASS: 4.79 mW against 34.46 mW, ratio 0.139 (at most 0.5)
+   slot: outline 2733.6 x 1708.56, 432 pins, 77 TopMetal1 stripes, antenna figures differ on 389 pins
+   (reported in the integration notes), 0 differences
+   block                        24.97      176.3   154343    5280.1      33.4    2.8
+
+A build from an empty folder, as in CI or a release, has no such stale files.

@@ -64,19 +64,19 @@ sardinia_fac_eco,touched_cells,4
 sardinia_fac_eco,wire_length_um,3.70504e+06
 sardinia_fac_lp,bench_cell_latency_cycles,26
 sardinia_fac_lp,bench_cycles_per_cell,2
-sardinia_fac_lp,cell_area_um2,1.09711e+06
+sardinia_fac_lp,cell_area_um2,1.09931e+06
 sardinia_fac_lp,core_area_um2,4.47946e+06
 sardinia_fac_lp,die_area_um2,4.67052e+06
-sardinia_fac_lp,excepted_endpoints,8
+sardinia_fac_lp,excepted_endpoints,10
 sardinia_fac_lp,exceptions,7
-sardinia_fac_lp,hold_slack_ns,0.064413
+sardinia_fac_lp,hold_slack_ns,0.064741
 sardinia_fac_lp,max_delays_ns,25.422
 sardinia_fac_lp,period_ns,8.474
-sardinia_fac_lp,power_mw,24.8454
-sardinia_fac_lp,setup_slack_ns,0.504604
-sardinia_fac_lp,synth_cells,58030
-sardinia_fac_lp,timed_endpoints,42021
-sardinia_fac_lp,wire_length_um,3.74769e+06
+sardinia_fac_lp,power_mw,24.97
+sardinia_fac_lp,setup_slack_ns,0.579051
+sardinia_fac_lp,synth_cells,57965
+sardinia_fac_lp,timed_endpoints,42075
+sardinia_fac_lp,wire_length_um,3.70561e+06
 sardinia_fac_s125,bench_cell_latency_cycles,26
 sardinia_fac_s125,bench_cycles_per_cell,2
 sardinia_fac_s125,cell_area_um2,1.13057e+06

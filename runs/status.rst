@@ -2,9 +2,10 @@ Status of the block
 ===================
 
 RTL freeze was declared at commit a57e964, with FI_TAPS = 2 and 60,255 synthesized cells (57,724 logic
-cells without buffers and ties). Six faults of the cell stream, found after release 1.4, changed the RTL of
-every configuration (runs/stream_faults.rst, review rows P32 to P37). The fixed base synthesizes to 59,903
-cells. An RTL change still needs a reason from a report, a review or a failing test.
+cells without buffers and ties). Six faults of the cell stream (review rows P32 to P37) and the missing
+32-cycle rule for a tuner's bursts (P38, P39) have since changed the RTL of every configuration
+(runs/stream_faults.rst, runs/burst_spacing.rst). The base now synthesizes to 59,482 cells. An RTL change
+still needs a reason from a report, a review or a failing test.
 
 Closed
 ------
@@ -68,6 +69,10 @@ Closed
 - Incomplete bursts (reference model and test cases section, Incomplete bursts): the case ``cut_bursts``,
   run in both lock-step comparisons with unknowns counted on either side, no output of LP or s125 differing
   from the base's or unknown in any cycle, and a wrong copy of s125 that it fails; all in CI.
+- Bursts of one tuner closer than 32 cycles (runs/burst_spacing.rst, P38 and P39): the input stage flags no
+  first cell sooner than 32 cycles after its tuner's last cell, in the base's and LP's RTL and the model,
+  with three ``reset_core`` parts that fail on the RTL before. s125's gain reference now agrees with the
+  base's at its own ports in every run (``make s125-unit-compare``).
 - LP at the base's pin places (runs/low_power.rst): its second layout reads flow/slot_pins.tcl, ``make
   lp-slot`` finds 0 differences from the base's slot, and SIGNOFF PASS with ``--record`` at 8.474 ns (setup
   +0.076 ns, hold +0.061 ns, 24.9 mW).
@@ -97,10 +102,6 @@ Open
   and decap budget. LP's idle power (4.70 mW against 34.66 mW) and LP's and s125's slot checks pass against
   the new base. The base's, ECO revision's and A1's views match those of commit 130d47e's scripts. No
   release run was made on the fixed RTL.
-- Two bursts of one tuner closer than 32 cycles are not flagged incomplete by the input stage, though the
-  interface specification's cell stream rule makes them so. Where their memory accesses meet, the cell
-  store keeps the read and drops the later burst's write, whose cell can then leave valid with stale data
-  four bursts later (19 wrong outputs at a 3-cycle gap on a scratch bench). No bench part covers it.
 - Mutant survivor 103, the count that holds the stream's clock gate open, cannot be shown at an output; the
   testbench section gives the trace, which rests on reading the enables, not on a proof.
 - TopMetal2 density (TM2.c) is the chip's and fails in the block's own density run, as it must.
@@ -126,11 +127,6 @@ Open
   them; none has a finished proof (testbench section, Low-power derivative).
 - LP's idle figure is the floor between symbols: the idle run has no burst of cells and no close of the
   guard correlator's window inside its power window.
-- s125's gain reference writes other data than the base's at its own ports in three runs (``fac``,
-  ``reset_axi`` and ``cut_bursts``): after a restart or an incomplete burst it writes a queue word that it
-  never stored, where the base writes a stale one. No valid output reads these words, and no output differs
-  or is unknown in any cycle, but ``make s125-unit-compare`` fails (gain reference section, Pipeline of the
-  125 MHz speed grade).
 - The flow's extraction for s125 (the router's older engine) reads 2.2 % more capacitance than sign-off's,
   mostly on Metal2 patches and at Via1, and its via resistance is the platform's 2 ohm against sign-off's
   20 ohm. Setup reads 0.029 ns and hold 0.018 ns worse on the routed base, within the 0.05 and 0.02 ns asked,

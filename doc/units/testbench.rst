@@ -160,7 +160,7 @@ Mutants
 -------
 
 The sign-off mutant check catches 27 of 30 mutants over all modules and 18 of 20 in control logic with the
-runs above (run of commit ``d553cc4``'s tests). Two mutants of the mended cell store are caught only by the
+runs above (sign-off run of commit ``66359b3``). Two mutants of the mended cell store are caught only by the
 last two parts of ``reset_core``:
 
 - The break for a missing next cell held off in the burst check. The burst that stops after carrier 61 then
@@ -231,10 +231,11 @@ tuner's gain-reference memory and compares both copies' gain-reference outputs, 
 (gain reference section, Pipeline of the 125 MHz speed grade). Its own wrong copies in lp/lockstep make it fail: LP's cell-store burst gate without the restart, and
 the base with its alarm registers gated by the FAC report alone, which the bench passes.
 
-On LP's RTL the mutant check catches 28 of 30 over all modules (three more proved equivalent) and 18 of 20
-in control logic (three more proved equivalent), run of commit ``d553cc4``'s tests. Each survivor was traced
-to the registers that read it, and each was run as a wrong copy of LP's RTL through the lock-step comparison
-of all twelve runs, which found no output differing in any cycle. By the traces, no legal input can show any
+On LP's RTL the mutant check catches 28 of 30 over all modules (three more proved equivalent) and 17 of 20
+in control logic (two more proved equivalent), in the sign-off run of commit ``66359b3``. The draw changes
+with the RTL, and that run drew one survivor that earlier draws did not, the last in the list below. Each of
+the others was traced to the registers that read it, and each was run as a wrong copy of LP's RTL through the
+lock-step comparison of all twelve runs, which found no output differing in any cycle. By the traces, no legal input can show any
 of them at an output, so no test can be given for them. None has a finished proof, and they stay open. The
 wrong copies of the first three are kept in lp/lockstep/survivors
 (``make lp-lockstep LOCKSTEP_PATCH=lp/lockstep/survivors/mutant_99.patch``). That folder also holds
@@ -261,3 +262,8 @@ wrong copies of the first three are kept in lp/lockstep/survivors
   base's list above. LP's count runs on that gated clock itself, so the gate stays open from the first cell
   on, and its other gates keep their own enables. A wrong copy with this change passed the lock-step
   comparison of all twelve runs and ``cut_bursts`` on these tests. It is not kept in the folder.
+- In control logic, the stage-3 token flag of the time-reference sweep stuck at 1, so the sweep sums also add
+  a term in cycles without a token. A sweep issues its tokens in every cycle from its acceptance to its last
+  offset, each offset's run starting with a token that clears the sums, and the hold register takes the sum
+  at the stage-4 edge of the offset's last token, before any extra term is added. The extra terms therefore
+  never reach a held sum. This one is traced by reading the RTL only; no wrong copy was run.
