@@ -154,6 +154,13 @@ come from these runs.
      - +0.065 ns
      - 25.0 mW
      - 0.109 %
+   * - ECO revision
+     - 51afe3b
+     - SIGNOFF PASS, 30 passed
+     - +0.239 ns
+     - +0.050 ns
+     - 55.8 mW
+     - 0.070 %
 
 Own checks of the base, all passing in the same run: four-state reset, scan flush (16 chains, 7,927 flops),
 floorplan and spare grid (79 groups, farthest register 0.94 pitches), utilization (53.9 % routed), clock
@@ -190,3 +197,7 @@ ran again after the new base and ECO revision were copied in and the old views r
    block                        24.97      176.3   154343    5280.1      33.4    2.8
 
 A build from an empty folder, as in CI or a release, has no such stale files.
+
+The ECO revision's own checks all pass in its run: the ECO round with its touched count (2 of 72,311
+cells), equivalence of the ECO netlist with the base's, scan flush (16 chains, 7,927 flops), floorplan and
+spares, utilization (53.9 % routed) and clock report.

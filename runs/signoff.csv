@@ -48,20 +48,20 @@ sardinia_fac_cr,timed_endpoints,41522
 sardinia_fac_cr,wire_length_um,3.71837e+06
 sardinia_fac_eco,bench_cell_latency_cycles,26
 sardinia_fac_eco,bench_cycles_per_cell,2
-sardinia_fac_eco,cell_area_um2,1.10472e+06
+sardinia_fac_eco,cell_area_um2,1.10175e+06
 sardinia_fac_eco,core_area_um2,4.47946e+06
 sardinia_fac_eco,die_area_um2,4.67052e+06
-sardinia_fac_eco,excepted_endpoints,10
+sardinia_fac_eco,excepted_endpoints,8
 sardinia_fac_eco,exceptions,7
-sardinia_fac_eco,hold_slack_ns,0.06504
+sardinia_fac_eco,hold_slack_ns,0.049869
 sardinia_fac_eco,max_delays_ns,25.422
 sardinia_fac_eco,period_ns,8.474
-sardinia_fac_eco,power_mw,56.2011
-sardinia_fac_eco,setup_slack_ns,0.179877
-sardinia_fac_eco,synth_cells,59892
-sardinia_fac_eco,timed_endpoints,41523
-sardinia_fac_eco,touched_cells,4
-sardinia_fac_eco,wire_length_um,3.70504e+06
+sardinia_fac_eco,power_mw,55.7984
+sardinia_fac_eco,setup_slack_ns,0.238614
+sardinia_fac_eco,synth_cells,59482
+sardinia_fac_eco,timed_endpoints,41572
+sardinia_fac_eco,touched_cells,2
+sardinia_fac_eco,wire_length_um,3.71602e+06
 sardinia_fac_lp,bench_cell_latency_cycles,26
 sardinia_fac_lp,bench_cycles_per_cell,2
 sardinia_fac_lp,cell_area_um2,1.09931e+06
