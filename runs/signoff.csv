@@ -32,20 +32,20 @@ sardinia_fac_a1,touched_cells,0
 sardinia_fac_a1,wire_length_um,3.51976e+06
 sardinia_fac_cr,bench_cell_latency_cycles,26
 sardinia_fac_cr,bench_cycles_per_cell,2
-sardinia_fac_cr,cell_area_um2,1.11258e+06
+sardinia_fac_cr,cell_area_um2,1.10637e+06
 sardinia_fac_cr,core_area_um2,3.93582e+06
 sardinia_fac_cr,die_area_um2,4.10996e+06
 sardinia_fac_cr,die_aspect,1.25367
-sardinia_fac_cr,excepted_endpoints,8
+sardinia_fac_cr,excepted_endpoints,10
 sardinia_fac_cr,exceptions,7
-sardinia_fac_cr,hold_slack_ns,0.072017
+sardinia_fac_cr,hold_slack_ns,0.066772
 sardinia_fac_cr,max_delays_ns,25.422
 sardinia_fac_cr,period_ns,8.474
-sardinia_fac_cr,power_mw,56.0873
-sardinia_fac_cr,setup_slack_ns,0.389909
-sardinia_fac_cr,synth_cells,59943
-sardinia_fac_cr,timed_endpoints,41522
-sardinia_fac_cr,wire_length_um,3.71837e+06
+sardinia_fac_cr,power_mw,56.1705
+sardinia_fac_cr,setup_slack_ns,0.349584
+sardinia_fac_cr,synth_cells,59834
+sardinia_fac_cr,timed_endpoints,41573
+sardinia_fac_cr,wire_length_um,3.67933e+06
 sardinia_fac_eco,bench_cell_latency_cycles,26
 sardinia_fac_eco,bench_cycles_per_cell,2
 sardinia_fac_eco,cell_area_um2,1.10175e+06
