@@ -114,7 +114,8 @@ stopped, so it now finds the address-decode nets by evaluating the fan-out of th
 (either polarity, the nearest to the group), reads tuner 1's alarm logic in its new form (a21o of a
 nand2b, an and2 and a nor3, whose reset is checked to share its root with tuner 0's), and feeds tuner 0's
 NOR input instead of its register's D pin, whose net reaches Metal4. It moves 70 pins on 22 spares of
-groups 3_7, 4_7 and 5_8 and reroutes 50 nets (35 whole, 15 tapped) on Metal2 and Metal3.
+groups 3_7, 4_7 and 5_8 and reroutes 50 nets (35 whole, 15 tapped) on Metal2 and Metal3. A1's DEF is
+e189f19d....
 
 .. image:: images/spaced_base_cells.png
 
@@ -168,6 +169,20 @@ come from these runs.
      - +0.067 ns
      - 56.2 mW
      - 0.124 %
+   * - s125
+     - 51afe3b
+     - SIGNOFF PASS, 29 passed
+     - +0.067 ns
+     - +0.086 ns
+     - 61.7 mW
+     - 0.114 %
+   * - A1
+     - 51afe3b
+     - SIGNOFF PASS, 30 passed
+     - +0.575 ns
+     - +0.050 ns
+     - 53.7 mW
+     - 0.067 %
 
 Own checks of the base, all passing in the same run: four-state reset, scan flush (16 chains, 7,927 flops),
 floorplan and spare grid (79 groups, farthest register 0.94 pitches), utilization (53.9 % routed), clock
@@ -215,3 +230,30 @@ the floorplan, 61.5 % routed), clock report, views with their comparison, power 
 second rail (0.134 %) and the decap budget (droop 8.7 %, upper band 13.1 % taken alone). Its density run
 was stopped after 16 minutes, when two sign-offs and the bench beside it had left 4 GB of memory, and was
 not run again; the step is marked FAIL in the run's summary for that reason.
+
+s125's own checks all pass in its run: lock-step with the base on every run and its wrong copy failing on
+``cut_bursts``, four-state reset, scan flush (16 chains, 8,148 flops), floorplan and spares, utilization
+(54.6 % routed), clock report, and after the sign-off its views with their comparison, the slot against the
+new base (0 differences, 432 pins), power sources (VDD 387, VSS 396) and the decap budget (droop 6.6 %).
+Mutants 27 of 30 and 18 of 20, coverage 99.7 % and 98.4 %.
+
+A1's run passes its patch, four-state reset on A1's RTL, scan flush with the two new scan cells, floorplan
+and spare check with the used spares, utilization and clock report, and in the sign-off its frozen layers
+(nothing from Via3 up changed), goals (50 nets rerouted, no cell touched) and equivalence against A1's own
+synthesis, which on this netlist decides every register. ``make a1-masks`` lists four masks: Metal2, Via1,
+Via2 and Metal3. Mutants 28 of 30 and 18 of 20 on A1's RTL, coverage 99.7 % and 98.3 %. The timing of the
+patched paths alone (``make a1-patch-timing``) and A1's views were not run; the sign-off's timing covers
+every path.
+
+::
+
+   PASS  frozen       13 of 13 items passed, 649 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 440 s
+   SIGNOFF PASS sardinia_fac_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. image:: images/spaced_a1_patch.png
+
+Not run on these layouts: a release run of all six from one commit, the density runs (cr's was stopped, as
+above), the comparison of the base's, ECO revision's and A1's views with release 1.2's scripts, and A1's
+views and patched-path timing.

@@ -16,20 +16,20 @@ sardinia_fac,timed_endpoints,41572
 sardinia_fac,wire_length_um,3.71602e+06
 sardinia_fac_a1,bench_cell_latency_cycles,26
 sardinia_fac_a1,bench_cycles_per_cell,2
-sardinia_fac_a1,cell_area_um2,1.11059e+06
+sardinia_fac_a1,cell_area_um2,1.10174e+06
 sardinia_fac_a1,core_area_um2,4.47946e+06
 sardinia_fac_a1,die_area_um2,4.67052e+06
-sardinia_fac_a1,excepted_endpoints,10
+sardinia_fac_a1,excepted_endpoints,8
 sardinia_fac_a1,exceptions,7
-sardinia_fac_a1,hold_slack_ns,0.056521
+sardinia_fac_a1,hold_slack_ns,0.04987
 sardinia_fac_a1,max_delays_ns,26.43
 sardinia_fac_a1,period_ns,8.81
-sardinia_fac_a1,power_mw,54.3479
-sardinia_fac_a1,setup_slack_ns,0.492745
-sardinia_fac_a1,synth_cells,59430
-sardinia_fac_a1,timed_endpoints,41437
+sardinia_fac_a1,power_mw,53.6757
+sardinia_fac_a1,setup_slack_ns,0.574615
+sardinia_fac_a1,synth_cells,59704
+sardinia_fac_a1,timed_endpoints,41576
 sardinia_fac_a1,touched_cells,0
-sardinia_fac_a1,wire_length_um,3.51976e+06
+sardinia_fac_a1,wire_length_um,3.71835e+06
 sardinia_fac_cr,bench_cell_latency_cycles,26
 sardinia_fac_cr,bench_cycles_per_cell,2
 sardinia_fac_cr,cell_area_um2,1.10637e+06
@@ -79,16 +79,16 @@ sardinia_fac_lp,timed_endpoints,42075
 sardinia_fac_lp,wire_length_um,3.70561e+06
 sardinia_fac_s125,bench_cell_latency_cycles,26
 sardinia_fac_s125,bench_cycles_per_cell,2
-sardinia_fac_s125,cell_area_um2,1.13057e+06
+sardinia_fac_s125,cell_area_um2,1.13299e+06
 sardinia_fac_s125,core_area_um2,4.47946e+06
 sardinia_fac_s125,die_area_um2,4.67052e+06
 sardinia_fac_s125,excepted_endpoints,8
 sardinia_fac_s125,exceptions,7
-sardinia_fac_s125,hold_slack_ns,0.075823
+sardinia_fac_s125,hold_slack_ns,0.086323
 sardinia_fac_s125,max_delays_ns,24
 sardinia_fac_s125,period_ns,8
-sardinia_fac_s125,power_mw,61.5049
-sardinia_fac_s125,setup_slack_ns,0.011283
-sardinia_fac_s125,synth_cells,60390
-sardinia_fac_s125,timed_endpoints,42627
-sardinia_fac_s125,wire_length_um,3.78684e+06
+sardinia_fac_s125,power_mw,61.7127
+sardinia_fac_s125,setup_slack_ns,0.066971
+sardinia_fac_s125,synth_cells,60461
+sardinia_fac_s125,timed_endpoints,42677
+sardinia_fac_s125,wire_length_um,3.74246e+06
