@@ -371,6 +371,72 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,112,583
      - cost_reduced.rst
+   * - base with the 32-cycle rule, signed off
+     - e9c5014
+     - GDS, SIGNOFF PASS
+     - 8.81
+     - +0.784 (global route), +0.762 (routed), +0.575 (sign-off)
+     - 0
+     - +0.050
+     - 0 short
+     - 0
+     - 1,101,736
+     - burst_spacing.rst
+   * - ECO revision on that base, one round, signed off
+     - e9c5014
+     - GDS, SIGNOFF PASS
+     - 8.474
+     - +0.184 (routed), +0.239 (sign-off)
+     - 0
+     - +0.050
+     - 0 short
+     - 0
+     - 1,101,751
+     - burst_spacing.rst
+   * - A1 on that base, metal patch, signed off
+     - e9c5014
+     - GDS, SIGNOFF PASS
+     - 8.81
+     - +0.575 (sign-off)
+     - 0
+     - +0.050
+     - 0 short
+     - 0
+     - 1,101,736
+     - burst_spacing.rst
+   * - LP with the 32-cycle rule, signed off
+     - e9c5014
+     - GDS, SIGNOFF PASS
+     - 8.474
+     - +0.841 (global route), +0.399 (routed), +0.579 (sign-off)
+     - 0
+     - +0.065
+     - 0 short
+     - 0
+     - 1,099,307
+     - burst_spacing.rst
+   * - s125 with the 32-cycle rule, signed off
+     - e9c5014
+     - GDS, SIGNOFF PASS
+     - 8.0
+     - +0.043 (global route), +0.054 (routed), +0.067 (sign-off)
+     - 0
+     - +0.086
+     - 0 short
+     - 0
+     - 1,132,986
+     - burst_spacing.rst
+   * - cr with the 32-cycle rule, signed off
+     - e9c5014
+     - GDS, SIGNOFF PASS
+     - 8.474
+     - +0.296 (global route), +0.347 (routed), +0.350 (sign-off)
+     - 0
+     - +0.067
+     - 0 short
+     - 0
+     - 1,106,372
+     - burst_spacing.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of
@@ -380,5 +446,5 @@ scripts of commit 182ec09 (rebuilt byte for byte at 4572dcf). LP's first layouts
 the commit in their RTL column and the lp files of release 1.3, its layout at the base's pin places with the
 flow of commit de51569 (rebuilt byte for byte at 30b3035); s125's runs 1 and 2 with the flow and s125 files
 of commit fa31f70, and run 3 with those of commit 30b3035. cr's trials were built with the flow of commit ad28524, its layout with that
-of commit 8ae2815 (the same DEF as with commit 65400a0). The layouts on the fixed RTL were built with the flow
-of the commit in their RTL column.
+of commit 8ae2815 (the same DEF as with commit 65400a0). The layouts on the fixed RTL, and those with the 32-cycle
+rule, were built with the flow of the commit in their RTL column.

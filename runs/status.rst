@@ -33,7 +33,7 @@ Closed
   and the SDC of each mode, with the models compared against the block's own timing.
 - Static IR drop with the chip's TopMetal2 rails at twice the pitch (``make ir-sparse``), and the cause of the
   fall from 0.39% to 0.06% between earlier runs (the sign-off command's version, not the layout).
-- Mutants: 28 of 30 over all modules and 18 of 20 in control logic are caught; the four survivors are
+- Mutants: 27 of 30 over all modules and 18 of 20 in control logic are caught; the five survivors are
   explained in the testbench section.
 - Revision A1 (runs/revision_a1.rst): its specification (CRC and alarms, Revision A1; interface, Revision
   A1), its RTL, bench, model and cases as patches in eco/a1 applied to copies in build/a1 (``make a1-src``),
@@ -92,16 +92,14 @@ Closed
 Open
 ----
 
-- The fixed RTL (runs/stream_faults.rst) has its bench parts, function checks and new layouts. The base, the
-  ECO revision, LP, s125 and cr are signed off on it; A1 is not. A1's metal patch was adapted to the new base
-  (21 spares, 49 nets, own checks passing), but its sign-off fails: the equivalence proof against A1's own
-  synthesis leaves ten registers of the guard correlator's products undecided (the proof against the base's
-  synthesis decides them), and the goal of rerouted nets still held release 1.1's 45 (now 49, not yet run
-  again). cr's second layout, with a blocked
-  spare group shifted within a quarter step (85 groups, farthest 0.76 pitches), is signed off with its views
-  and decap budget. LP's idle power (4.70 mW against 34.66 mW) and LP's and s125's slot checks pass against
-  the new base. The base's, ECO revision's and A1's views match those of commit 130d47e's scripts. No
-  release run was made on the fixed RTL.
+- The RTL with the stream fixes and the 32-cycle rule (runs/burst_spacing.rst) is laid out in all six
+  configurations and each is signed off: the base and LP from commit 66359b3, the ECO revision, A1, s125
+  and cr from commit 51afe3b, with their own checks. Not run on these layouts: a release run of all six from
+  one commit, the kit's density rules (cr's run was stopped for memory), the views comparison with release
+  1.2's scripts, A1's views and its patched-path timing.
+- ``make eco`` and ``make lp-slot`` trust the base in the build folder. With a base of another RTL left there
+  they measured that one: the ECO revision's key follows the base's database file, and the base's views are
+  made only when none exist. Only a reused build folder has such files.
 - Mutant survivor 103, the count that holds the stream's clock gate open, cannot be shown at an output; the
   testbench section gives the trace, which rests on reading the enables, not on a proof.
 - TopMetal2 density (TM2.c) is the chip's and fails in the block's own density run, as it must.
@@ -122,7 +120,7 @@ Open
 - LP's equivalence with the base is not proved: with gates taken as enables the proof ends inconclusive,
   because LP's valid-gated pipeline registers hold other values than the base's between valids. The
   lock-step simulation over the thirteen runs stands in, and it compares only what those runs reach.
-- LP's mutants leave three survivors over all modules and one in control logic. Each is traced to why no
+- LP's mutants leave two survivors over all modules and three in control logic. Each is traced to why no
   run sees it, and by the traces no legal input can show any of them at an output, so no test can catch
   them; none has a finished proof (testbench section, Low-power derivative).
 - LP's idle figure is the floor between symbols: the idle run has no burst of cells and no close of the
