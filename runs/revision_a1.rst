@@ -588,3 +588,18 @@ scan_shift, fast  ``u_axi.s_axi_rdata[0]`` (D)        26.808      0.177
 
 Not run on this patch: a sign-off that passes, A1's views and the mask list on the rebuilt base's GDS (the
 mask list above is from the build of commit d0b86a6).
+
+Patch on the base with the 32-cycle rule
+----------------------------------------
+
+The base laid out from commit e9c5014 (DEF 70e88882...) builds tuner 1's alarm next state otherwise
+(a21o of a nand2b, an and2 and a nor3), routes tuner 0's alarm D net on Metal4, and has no decode net of
+one polarity that the patch needed. edit.tcl now reads both forms of the alarm logic, checks that tuner 1's
+reset shares its root with tuner 0's, feeds tuner 0's NOR input instead of its register's D pin, and finds
+the three address-decode nets by evaluation, at either polarity, instead of by name. The patch moves 70 pins
+on 22 spares of groups 3_7, 4_7 and 5_8 and reroutes 50 nets (35 whole, 15 tapped); the goal in
+signoff/sardinia_fac_a1.toml now says so. ``make a1-masks`` lists four masks (Metal2, Via1, Via2 and Metal3).
+
+A1's synthesis of this RTL builds the guard correlator's products so that the equivalence check decides
+every register, and the sign-off from commit 51afe3b passes (SIGNOFF PASS, 30 passed; runs/burst_spacing.rst).
+The patch picture is images/spaced_a1_patch.png.
