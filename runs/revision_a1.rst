@@ -600,6 +600,7 @@ the three address-decode nets by evaluation, at either polarity, instead of by n
 on 22 spares of groups 3_7, 4_7 and 5_8 and reroutes 50 nets (35 whole, 15 tapped); the goal in
 signoff/sardinia_fac_a1.toml now says so. ``make a1-masks`` lists four masks (Metal2, Via1, Via2 and Metal3).
 
-A1's synthesis of this RTL builds the guard correlator's products so that the equivalence check decides
-every register, and the sign-off from commit 51afe3b passes (SIGNOFF PASS, 30 passed; runs/burst_spacing.rst).
+Against A1's own synthesis of this RTL the equivalence check decides every register, the guard
+correlator's products among them, and the sign-off from commit 51afe3b passes (SIGNOFF PASS, 30 passed;
+runs/burst_spacing.rst). Why the earlier synthesis left ten of them undecided was not traced.
 The patch picture is images/spaced_a1_patch.png.
