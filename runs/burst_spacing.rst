@@ -257,3 +257,7 @@ every path.
 Not run on these layouts: a release run of all six from one commit, the density runs (cr's was stopped, as
 above), the comparison of the base's, ECO revision's and A1's views with release 1.2's scripts, and A1's
 views and patched-path timing.
+
+The test command, ``bash .ci/run`` with CI=true and an empty HOME on a clean clone of commit 6a93d26, gave
+13 passed, 0 failed in 30 minutes beside the last two sign-offs. Later commits change records and the README
+only.
