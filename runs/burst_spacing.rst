@@ -254,8 +254,16 @@ every path.
 
 .. image:: images/spaced_a1_patch.png
 
-Not run on these layouts: a release run of all six from one commit, the density runs (cr's was stopped, as
-above), the comparison of the base's, ECO revision's and A1's views with release 1.2's scripts, and A1's
+The density runs of LP, s125 and cr (``make lp-density``, ``make s125-density``, ``make cr-density``) ran
+afterwards alone, side by side, on the signed-off GDS. Each fails only the chip's TopMetal2 rule::
+
+   FAIL  drc          3 of 4 items passed, 2418 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1134.96, 905.31) in sardinia_fac
+
+(cr's; LP and s125 the same at (1366.80, 854.28)).
+
+Not run on these layouts: a release run of all six from one commit, the density rules on the base, the ECO
+revision and A1, the comparison of the base's, ECO revision's and A1's views with release 1.2's scripts, and A1's
 views and patched-path timing.
 
 The test command, ``bash .ci/run`` with CI=true and an empty HOME on a clean clone of commit 6a93d26, gave

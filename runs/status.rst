@@ -95,7 +95,8 @@ Open
 - The RTL with the stream fixes and the 32-cycle rule (runs/burst_spacing.rst) is laid out in all six
   configurations and each is signed off: the base and LP from commit 66359b3, the ECO revision, A1, s125
   and cr from commit 51afe3b, with their own checks. Not run on these layouts: a release run of all six from
-  one commit, the kit's density rules (cr's run was stopped for memory), the views comparison with release
+  one commit, the kit's density rules on the base, ECO revision and A1 (LP's, s125's and cr's fail only the
+  chip's TM2.c), the views comparison with release
   1.2's scripts, A1's views and its patched-path timing.
 - ``make eco`` and ``make lp-slot`` trust the base in the build folder. With a base of another RTL left there
   they measured that one: the ECO revision's key follows the base's database file, and the base's views are

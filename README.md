@@ -24,7 +24,7 @@ figures below come from those runs.
 
 All six are signed off: SIGNOFF PASS for the base and LP from commit 66359b3, and for the ECO revision,
 A1, s125 and cr from commit 51afe3b. Every own check of those runs passed, except cr's density run, which
-was stopped for memory. No release run of all six from one commit has been made on this RTL.
+was stopped for memory and passed when run again alone. No release run of all six from one commit has been made on this RTL.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ was stopped for memory. No release run of all six from one commit has been made 
 | outline 1.6:1, 53% at the floorplan (die 4,624,000 to 4,671,000 um2); cr: its slot, 60% and at most 65% routed | 2,733.60 x 1,708.56 um, 52.8%, 53.9% routed | the same | the same | the base's slot, 53.8% routed | the base's slot, 54.6% routed | its own slot: 2,269.92 x 1,810.62 um (4,109,963 um2, 1.254:1), 60.1%, 61.5% routed |
 | static IR drop at most 3% per rail | 0.067% | 0.070% | 0.067% | 0.109% | 0.114% | 0.124% |
 | DRC and LVS on the filled GDS, no waiver | 0 markers (kit's extra rules left out), LVS clean | the same | the same | the same | the same | the same |
-| density rules of the kit | not run on this layout | not run | not run | not run | not run | not run (stopped for memory) |
+| density rules of the kit | not run on this layout | not run | not run | every rule but the chip's TM2.c passes | every rule but the chip's TM2.c passes | every rule but the chip's TM2.c passes |
 | decap and spare cells | 5.26 nF, droop 6.2%; 79 spare groups, farthest register 0.94 pitches | the same | 22 spares used | droop 2.8% | droop 6.6% | droop 8.7%; 85 spare groups, 0.77 pitches |
 | power in the sustained workload | 53.7 mW | 55.8 mW | 53.7 mW | 25.0 mW (goal 48.0), idle 4.79 mW against 34.46 mW | 61.7 mW (no goal) | 56.2 mW (no goal; ECO 55.8 mW) |
 | coverage, 90% of lines and branches | 99.7%, 98.3% | the same | 99.7%, 98.3% | 99.6%, 97.5% | 99.7%, 98.4% | 99.7%, 98.3% |
@@ -69,8 +69,9 @@ The block is implemented flat, as one level, so timing across partitions does no
 - cr's upper band would droop more taken alone than the block; only the block's droop is held to the bar
   (runs/cost_reduced.rst).
 - No release run has been made on this RTL; release 1.5, with cr, is not named (runs/release.rst).
-- The kit's density rules were not run on these layouts; on the earlier ones every rule but the chip's
-  TopMetal2 rule TM2.c passed (runs/density.rst). The comparison of the base's, ECO revision's and A1's views
+- The kit's density rules were run on LP's, s125's and cr's layouts, where only the chip's TopMetal2 rule
+  TM2.c fails, but not on the base's, the ECO revision's or A1's (on earlier bases only TM2.c failed,
+  runs/density.rst). The comparison of the base's, ECO revision's and A1's views
   with release 1.2's scripts, A1's views and the timing of A1's patched paths alone were not run either.
 - `make eco` and `make lp-slot` trust a build folder's base: with files of another RTL left in it they
   measure those (runs/burst_spacing.rst). A clean build folder has none.
