@@ -38,6 +38,19 @@ FILLS = [
      "off": None, "edge": 3.0, "passes": [(8.0, 3.0), (5.0, 3.0)]},
 ]
 
+# FILLER RULES
+# The kit's layout rules for filler shapes: minimum width, maximum width, minimum space between filler shapes
+# and minimum space to TRANS, in um. Every filled layer is held to them before the GDS is written.
+SHAPE_RULES = {
+    "Activ": (1.0, 5.0, 0.42, 1.0),
+    "Metal1": (1.0, None, 0.42, 1.0),
+    "Metal2": (1.0, None, 0.42, 1.0),
+    "Metal3": (1.0, None, 0.42, 1.0),
+    "Metal4": (1.0, None, 0.42, 1.0),
+    "Metal5": (1.0, None, 0.42, 1.0),
+    "TopMetal1": (5.0, None, 3.0, 4.9),
+}
+
 # DENSITY LIMITS
 # Global minimum and maximum, then the same for any 800 um window, in percent. TopMetal1 has no window rule.
 LIMITS = {
@@ -104,12 +117,16 @@ def place_tiles(layout, top, fill, free):
         # Each round keeps to one grid over the whole die, and the next round tries the grid shifted by half a
         # pitch. Squares aligned per polygon came closer than the gap where two polygons of the free area met.
         # Polygons that take no square at all come back apart from the rest, and go on to the next round too.
+        # Such a polygon comes back whole, even where it meets a polygon that took squares at a corner, so the
+        # area within the gap of every square placed so far, grown as a square in x and y, is taken out of what
+        # the next round may fill: a later square then lies at least the gap away from each earlier one.
         for shift in SHIFTS:
             left, untouched = db.Region(), db.Region()
             origin = db.Point(int(pitch * shift[0]), int(pitch * shift[1]))
             holder.fill_region(remaining, tile.cell_index(), square, db.Vector(pitch, 0), db.Vector(0, pitch),
                                origin, left, db.Vector(to_dbu(gap), to_dbu(gap)), untouched)
-            remaining = (left + untouched).merged()
+            placed = db.Region(holder.begin_shapes_rec(target))
+            remaining = (left + untouched).merged() - placed.sized(to_dbu(gap), to_dbu(gap), 2)
     tiles = db.Region(holder.begin_shapes_rec(target))
     count = tiles.count()
     top.shapes(target).insert(tiles)
@@ -163,6 +180,49 @@ def densities(layout, top, chip, threads):
     return result
 
 
+def shape_problems(layout, top, names, threads):
+    """Filler shapes of each named layer against SHAPE_RULES: a line for each rule that has markers."""
+    to_dbu = lambda value: int(round(value / layout.dbu))
+    problems = []
+    for name in names:
+        least, most, space, trans_space = SHAPE_RULES[name]
+        index = layout.find_layer(DENSITY_LAYERS[name], FILLER)
+        if index is None:
+            problems.append(f"{name}: no filler shapes")
+            continue
+        processor = db.TilingProcessor()
+        processor.dbu = layout.dbu
+        processor.threads = threads
+        processor.tile_size(TILE, TILE)
+        reach = max(space, trans_space, most or 0.0) + 1.0
+        processor.tile_border(reach, reach)
+        processor.input("filler", top.begin_shapes_rec(index))
+        trans = layout.find_layer(*TRANS)
+        if trans is not None:
+            processor.input("trans", top.begin_shapes_rec(trans))
+        markers = {"width": db.EdgePairs(), "space": db.EdgePairs(), "near": db.EdgePairs(), "wide": db.Region()}
+        for kind, collection in markers.items():
+            processor.output(kind, collection)
+        processor.queue(f"_output(width, filler.width_check({to_dbu(least)}), true)")
+        processor.queue(f"_output(space, filler.space_check({to_dbu(space)}), true)")
+        if trans is not None:
+            processor.queue(f"_output(near, filler.separation_check(trans, {to_dbu(trans_space)}), true)")
+        if most is not None:
+            # A filler polygon wider than the limit in x or y somewhere.
+            processor.queue(f"_output(wide, filler.merged.sized(-{to_dbu(most) // 2 + 1}, 0, 2) "
+                            f"+ filler.merged.sized(0, -{to_dbu(most) // 2 + 1}, 2), true)")
+        processor.execute(f"filler rules of {name}")
+        for kind, label in [("width", f"width under {least}"), ("space", f"space under {space}"),
+                            ("near", f"space to TRANS under {trans_space}"), ("wide", f"width over {most}")]:
+            collection = markers[kind]
+            if collection.count() == 0:
+                continue
+            box = next(collection.each()).bbox()
+            x, y = box.center().x * layout.dbu, box.center().y * layout.dbu
+            problems.append(f"{name}: filler {label}: {collection.count()} markers, first at ({x:.3f}, {y:.3f}) um")
+    return problems
+
+
 def report(before, after):
     log(f"{'layer':<10} {'before':>7} {'after':>7} {'win min':>8} {'win max':>8}  limits")
     failed = []
@@ -186,10 +246,14 @@ def report(before, after):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output", help="the filled GDS to write")
+    parser.add_argument("--check", action="store_true",
+                        help="hold the filler shapes of a filled GDS to the filler rules, and write nothing")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--layers", help="comma-separated subset of the filled layers")
     args = parser.parse_args()
+    if not args.check and not args.output:
+        parser.error("--output is needed unless --check is given")
 
     start = time.time()
     layout = db.Layout()
@@ -197,6 +261,14 @@ def main():
     top = layout.top_cell()
     if len(layout.top_cells()) != 1:
         sys.exit(f"fill: {args.input} has more than one top cell")
+    chosen = args.layers.split(",") if args.layers else [fill["name"] for fill in FILLS]
+    if args.check:
+        problems = shape_problems(layout, top, chosen, args.threads)
+        for line in problems:
+            log(line)
+        log(f"filler rules of {', '.join(chosen)} on {args.input}: {'FAIL' if problems else 'pass'} "
+            f"in {time.time() - start:.0f} s")
+        sys.exit(1 if problems else 0)
     if any(layout.get_info(index).datatype == FILLER for index in layout.layer_indexes()):
         sys.exit(f"fill: {args.input} already holds filler shapes")
     log(f"read {args.input} in {time.time() - start:.0f} s")
@@ -209,7 +281,6 @@ def main():
     log(f"densities measured in {time.time() - start:.0f} s")
 
     # FILL BY LAYER
-    chosen = args.layers.split(",") if args.layers else [fill["name"] for fill in FILLS]
     for fill in FILLS:
         if fill["name"] not in chosen:
             continue
@@ -226,10 +297,16 @@ def main():
     # CHECK AND WRITE
     after = densities(layout, top, chip, args.threads)
     failed = report(before, after)
+    problems = shape_problems(layout, top, chosen, args.threads)
+    for line in problems:
+        log(line)
+    log(f"filler rules of {', '.join(chosen)}: {'FAIL' if problems else 'pass'}")
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     layout.write(args.output, options)
     log(f"wrote {args.output} in {time.time() - start:.0f} s")
+    if problems:
+        sys.exit(f"fill: filler shapes break the filler rules ({len(problems)} rules)")
     if failed:
         sys.exit(f"fill: density still out of limits on {', '.join(failed)}")
 
