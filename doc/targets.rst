@@ -99,6 +99,12 @@ overrides for that file in ``CHECK_SETTINGS_ARGS`` (``CR_ARRANGEMENT=five``).
      - decap of each band and channel against the charge of a cycle (after a sign-off run)
    * - ``make ir-sparse``
      - sign-off's IR drop with every second TopMetal2 rail as a feed
+   * - ``make fill-cases``
+     - the fill on a window of LP's Metal2 where free areas meet at a corner, and the fill's filler-rule check
+       on shapes that break each rule once, which it must report
+   * - ``make drc-window``
+     - the kit's main and extra DRC rules on a cut of ``WINDOW_GDS`` around ``WINDOW`` ("X1 Y1 X2 Y2" in um),
+       failing on any marker inside the window
    * - ``make cell-map``
      - picture of logic, decap, fill and spare cells (``CHECK_RESULTS`` for the ECO revision)
    * - ``make slot-pins``, ``make slot-pins-check``
