@@ -31,3 +31,21 @@ slot-pins-check: $(STAMPS)/final.$(FINAL_KEY)
 	python3 scripts/pin_places.py --def $(RESULTS)/6_final.def --output $(BUILD)/slot_pins.tcl
 	cmp $(BUILD)/slot_pins.tcl flow/slot_pins.tcl || { echo "SLOT PINS FAIL: flow/slot_pins.tcl is not the base's pins"; exit 1; }
 	@echo "SLOT PINS PASS: flow/slot_pins.tcl holds the base's $$(grep -c '^place_pin' flow/slot_pins.tcl) signal pins"
+
+# THE KIT'S EXTRA RULES ON A WHOLE LAYOUT
+# make extra-rules EXTRA_CONFIG=NAME runs sign-off's drc with the kit's extra rules on, from a copy of
+# signoff/NAME.toml (the base's unless told) in a folder of its own, on that configuration's filled GDS as
+# it stands in the build folder. A release and these configurations leave the extra rules out of a block of
+# this size. Any failing rule fails the target.
+EXTRA_CONFIG ?= sardinia_fac
+EXTRA_DIR = $(BUILD)/extra_rules/$(EXTRA_CONFIG)
+.PHONY: extra-rules
+extra-rules:
+	rm -rf $(EXTRA_DIR); mkdir -p $(EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(EXTRA_CONFIG).toml > $(EXTRA_DIR)/$(EXTRA_CONFIG).toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DIR)/$(EXTRA_CONFIG).toml \
+	  || { echo "extra-rules: no extra_rules line in signoff/$(EXTRA_CONFIG).toml to change"; exit 1; }
+	-signoff run $(EXTRA_DIR)/$(EXTRA_CONFIG).toml --only drc -j $(SIGNOFF_JOBS) --out $(EXTRA_DIR)/signoff \
+	  > $(EXTRA_DIR)/signoff.log 2>&1
+	grep -E '^(PASS|FAIL|ERROR) +drc|fail |note' $(EXTRA_DIR)/signoff.log
+	@grep -qE '^PASS +drc' $(EXTRA_DIR)/signoff.log || { echo "extra-rules: drc did not pass"; exit 1; }
