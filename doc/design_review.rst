@@ -567,3 +567,13 @@ These were found while the units were written and placed. Each is fixed or expla
        section, Output validity).
      - Bench run ``reset_core``, parts with bg's next burst 17 cycles after its last cell and with a bg cell
        at Kmin two cycles after it in fg's burst.
+   * - P40
+     - Two Metal2 filler squares of LP's filled GDS stood 0.39 um apart at (694.075, 633.950), against the
+       kit's 0.42 um (M2Fil.b). Sign-off's drc leaves the kit's extra rules, which hold the filler's own
+       width and space, out of a block of this size.
+     - serious
+     - Each round of the fill takes the area within its gap of every square placed before it out of what
+       the next round may fill, and the fill holds every filled layer to the kit's filler width and space
+       rules before it writes the GDS (block fill run record, Fill rules).
+     - ``make fill-cases`` (that window of LP's Metal2, and each filler rule broken once); the fill's own
+       check on the six layouts; ``make drc-window`` with the kit's main and extra rules on LP's window.

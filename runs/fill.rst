@@ -16,6 +16,7 @@ Fill rules
 Every filler shape is a square on the kit's filler datatype (22), drawn in the top cell. The fill is
 placed in passes, so the larger squares go first and the smaller ones fill what they leave, a gap away.
 Each pass is laid on one grid over the whole die and then on three more grids shifted by half a pitch.
+Each grid fills only what lies at least the pass's gap, in x or in y, from every square placed before it.
 
 =========  ==========================================  =============  ==========  ==================
 Layer      Kept away from (um)                         Kept out of    Die edge    Squares (side/gap)
@@ -36,6 +37,17 @@ TopMetal1  TopMetal1 3.0                               none           3.0       
 - GatPoly needs no fill (19.25 %, minimum 15 %).
 - Nothing is drawn on TopMetal2. The script refuses a GDS that already holds filler shapes.
 - The metal squares keep more than the kit's 0.42 um from Metal2 to Metal5 wires to limit the coupling.
+
+Before it writes the GDS, the script holds the filler shapes of every layer that it fills to the kit's
+filler rules below (um), and stops on any marker. ``--check`` does the same on a filled GDS.
+
+=========  ===============  =============  ===============  ===================
+Layer      Min. width       Max. width     Min. space       Min. space to TRANS
+=========  ===============  =============  ===============  ===================
+Activ      1.0 (AFil.a1)    5.0 (AFil.a)   0.42 (AFil.b)    1.0 (AFil.e)
+Metal1..5  1.0 (MnFil.a1)                  0.42 (MnFil.b)   1.0 (MnFil.d)
+TopMetal1  5.0 (TM1Fil.a)                  3.0 (TM1Fil.b)   4.9 (TM1Fil.d)
+=========  ===============  =============  ===============  ===================
 
 Results
 -------
