@@ -437,6 +437,17 @@ standard cells alone, the macros (1,312,675 um2) aside.
      - 0
      - 1,106,372
      - burst_spacing.rst
+   * - the six layouts with every filler square a gap from all earlier ones, signed off
+     - e9c5014
+     - filled GDS, SIGNOFF PASS (six)
+     - as with the 32-cycle rule
+     - the same as with the 32-cycle rule (same DEFs)
+     - 0
+     - the same
+     - 0 short
+     - 0
+     - the same
+     - filler_space.rst
 
 From the clock tree on, hold is the worst hold slack after repair at the fast corner, and the routed rows
 are timed on extracted parasitics. The layouts up to the sign-off of b7ea8a6 were built with the flow of
@@ -447,4 +458,5 @@ the commit in their RTL column and the lp files of release 1.3, its layout at th
 flow of commit de51569 (rebuilt byte for byte at 30b3035); s125's runs 1 and 2 with the flow and s125 files
 of commit fa31f70, and run 3 with those of commit 30b3035. cr's trials were built with the flow of commit ad28524, its layout with that
 of commit 8ae2815 (the same DEF as with commit 65400a0). The layouts on the fixed RTL, and those with the 32-cycle
-rule, were built with the flow of the commit in their RTL column.
+rule, were built with the flow of the commit in their RTL column, and the six with the filler-space fill with
+that of commit 2a86227.

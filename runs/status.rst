@@ -22,7 +22,9 @@ Closed
 - 79 groups of spare cells on a 240 x 150 um grid, tied low and ``dont_touch``, with a spare flop on the
   core_clk tree in each (floorplan, Spare cells; integration notes for a metal-only change).
 - Metal and active fill in the block's GDS, which sign-off judges and the views deliver. The kit's density
-  rules pass on every layer that the block draws, in both revisions.
+  rules pass on every layer that the block draws, in both revisions. Each round of squares keeps its gap
+  from every earlier square, and the fill stops on any filler shape that breaks the kit's filler width or
+  space rules (``make fill-cases`` in CI; runs/filler_space.rst).
 - The base revision at 113.5 MHz, signed off, with the project's own checks: the four-state reset check
   (``make xcheck``), the scan shift through all 16 chains in the simulator (``make scan-flush``), the floorplan
   and scan check with the spare grid, utilization, the clock report, the power sources and the decap budget.
@@ -93,19 +95,20 @@ Open
 ----
 
 - The RTL with the stream fixes and the 32-cycle rule (runs/burst_spacing.rst) is laid out in all six
-  configurations and each is signed off: the base and LP from commit 66359b3, the ECO revision, A1, s125
-  and cr from commit 51afe3b, with their own checks. Not run on these layouts: a release run of all six from
-  one commit, the kit's density rules on the base, ECO revision and A1 (LP's, s125's and cr's fail only the
-  chip's TM2.c), the views comparison with release
-  1.2's scripts, A1's views and its patched-path timing.
+  configurations with the fill of commit 2a86227 (runs/filler_space.rst), and each is signed off from that
+  commit with its own checks. Not run on these layouts: a release run of all six from one commit, the
+  kit's density rules on the base, ECO revision and A1 (cr's fails only the chip's TM2.c with this fill, LP's and s125's with the fill before), and A1's patched-path timing.
+- Sign-off leaves the kit's extra DRC rules out of a block of this size. The fill holds its own shapes to
+  the kit's filler width and space rules on every layout, and the kit's main and extra rules pass on LP's
+  window around the point where LP's fill of commit 4bdaf14 broke M2Fil.b (review P40). No run of the extra rules on a whole layout has finished (``make extra-rules``).
 - ``make eco`` and ``make lp-slot`` trust the base in the build folder. With a base of another RTL left there
   they measured that one: the ECO revision's key follows the base's database file, and the base's views are
   made only when none exist. Only a reused build folder has such files.
 - Mutant survivor 103, the count that holds the stream's clock gate open, cannot be shown at an output; the
   testbench section gives the trace, which rests on reading the enables, not on a proof.
 - TopMetal2 density (TM2.c) is the chip's and fails in the block's own density run, as it must.
-- The kit's extra DRC rules were not run, and the DRM tables are checked against public implementations, not
-  against the standard's own tables (DRM parameters section).
+- The DRM tables are checked against public implementations, not against the standard's own tables (DRM
+  parameters section).
 - The ECO's own setup repair was tried only at 7.9 ns, where it stopped at about -0.1 ns on the SRAM read
   paths. A later base that misses 8.474 ns might need more than sizing.
 - A1 orders five masks, Metal1 among them: one via pad on a spare AOI21's output overhangs its pin by 0.05
