@@ -105,6 +105,10 @@ overrides for that file in ``CHECK_SETTINGS_ARGS`` (``CR_ARRANGEMENT=five``).
    * - ``make drc-window``
      - the kit's main and extra DRC rules on a cut of ``WINDOW_GDS`` around ``WINDOW`` ("X1 Y1 X2 Y2" in um),
        failing on any marker inside the window
+   * - ``make extra-rules``
+     - sign-off's drc with the kit's extra rules on a whole layout as it stands in the build folder, from a copy
+       of ``signoff/EXTRA_CONFIG.toml`` (``sardinia_fac`` unless told) in build/extra_rules/; any failing rule
+       fails
    * - ``make cell-map``
      - picture of logic, decap, fill and spare cells (``CHECK_RESULTS`` for the ECO revision)
    * - ``make slot-pins``, ``make slot-pins-check``
