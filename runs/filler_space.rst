@@ -153,6 +153,36 @@ Run notes
 - A1's sign-off waited, paused with its tools, for 17 minutes at its start while two other sign-off runs
   went on; the times in its report include that wait.
 
+The kit's extra rules on whole layouts
+--------------------------------------
+
+``make extra-rules EXTRA_CONFIG=sardinia_fac_lp SIGNOFF_JOBS=4`` in LP's clone of commit 2a86227 (the
+target itself from commit a4498ff), on LP's filled GDS above: sign-off's drc with ``extra_rules = true``,
+main and extra rules together, 862 rule categories, no marker:
+
+::
+
+  PASS  drc          3 of 3 items passed, 2902 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The same target on LP's filled GDS of commit 4bdaf14 (rebuilt from a clean build folder, as in Finding),
+the faulty one, fails on the fault alone:
+
+::
+
+  FAIL  drc          3 of 4 items passed, 3304 s
+          fail rule/M2Fil.b: 2 of 'Min. Metal2:filler space = 0.42' at (694.08, 633.95) in sardinia_fac, (694.08, 633.95) in sardinia_fac
+
+On the base's filled GDS of commit 2a86227 (in its clone, ``EXTRA_CONFIG=sardinia_fac``), no marker:
+
+::
+
+  PASS  drc          3 of 3 items passed, 3289 s
+
+The extra rules were not run on the ECO revision's, A1's, s125's or cr's whole layouts; each run takes
+about 50 minutes at four jobs and 15 to 20 GB.
+
 CI
 --
 

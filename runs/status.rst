@@ -100,7 +100,9 @@ Open
   kit's density rules on the base, ECO revision and A1 (cr's fails only the chip's TM2.c with this fill, LP's and s125's with the fill before), and A1's patched-path timing.
 - Sign-off leaves the kit's extra DRC rules out of a block of this size. The fill holds its own shapes to
   the kit's filler width and space rules on every layout, and the kit's main and extra rules pass on LP's
-  window around the point where LP's fill of commit 4bdaf14 broke M2Fil.b (review P40). No run of the extra rules on a whole layout has finished (``make extra-rules``).
+  window around the point where LP's fill of commit 4bdaf14 broke M2Fil.b (review P40). Sign-off's drc with the extra rules (``make extra-rules``) passes on the base's and LP's
+  whole layouts, and fails on LP's fill of 4bdaf14 with M2Fil.b alone; it was not run on the ECO revision's,
+  A1's, s125's or cr's.
 - ``make eco`` and ``make lp-slot`` trust the base in the build folder. With a base of another RTL left there
   they measured that one: the ECO revision's key follows the base's database file, and the base's views are
   made only when none exist. Only a reused build folder has such files.

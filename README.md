@@ -45,7 +45,7 @@ these scripts and by release 1.2's are the same, 11 views each. No release run o
 | about 32,000 cells (bar 1.5 x 64,000) | 59,482 synthesized, 56,877 logic cells | the same | the same | 57,965 synthesized | 60,461 synthesized | 59,834 synthesized, 57,359 logic cells |
 | outline 1.6:1, 53% at the floorplan (die 4,624,000 to 4,671,000 um2); cr: its slot, 60% and at most 65% routed | 2,733.60 x 1,708.56 um, 52.8%, 53.9% routed | the same | the same | the base's slot, 53.8% routed | the base's slot, 54.6% routed | its own slot: 2,269.92 x 1,810.62 um (4,109,963 um2, 1.254:1), 60.1%, 61.5% routed |
 | static IR drop at most 3% per rail | 0.067% | 0.070% | 0.067% | 0.109% | 0.114% | 0.124% |
-| DRC and LVS on the filled GDS, no waiver | 0 markers (kit's extra rules left out), LVS clean; the fill's own check of the kit's filler width and space rules passes | the same | the same | the same | the same | the same |
+| DRC and LVS on the filled GDS, no waiver | 0 markers (kit's extra rules left out), LVS clean; the fill's own check of the kit's filler width and space rules passes; the extra rules alone: 0 markers | the same; extra rules not run | the same; extra rules not run | the same; the extra rules alone: 0 markers | the same; extra rules not run | the same; extra rules not run |
 | density rules of the kit | not run on this layout | not run | not run | every rule but the chip's TM2.c passes (on the fill before, one Metal2 square more) | every rule but the chip's TM2.c passes (on the fill before) | every rule but the chip's TM2.c passes |
 | decap and spare cells | 5.26 nF, droop 6.2%; 79 spare groups, farthest register 0.94 pitches | the same | 22 spares used | droop 2.8% | droop 6.6% | droop 8.7%; 85 spare groups, 0.77 pitches |
 | power in the sustained workload | 53.7 mW | 55.8 mW | 53.7 mW | 25.0 mW (goal 48.0), idle 4.79 mW against 34.46 mW | 61.7 mW (no goal) | 56.2 mW (no goal; ECO 55.8 mW) |
@@ -60,8 +60,9 @@ The block is implemented flat, as one level, so timing across partitions does no
 
 - Sign-off leaves the kit's extra DRC rules out of a block of this size. Of them, the filler width and
   space rules are held by the fill's own check on every layout, and the main and extra rules passed on
-  LP's window around the fault found at 4bdaf14 (runs/filler_space.rst). No run of the extra rules on a
-  whole layout has finished (`make extra-rules`).
+  LP's window around the fault found at 4bdaf14 (runs/filler_space.rst). Sign-off's drc with the extra
+  rules (`make extra-rules`) passes on the base's and LP's whole layouts; it was not run on the ECO
+  revision's, A1's, s125's or cr's.
 - The DRM tables are checked against public implementations only (specification, DRM parameters).
 - The ECO's own setup repair was tried only at 7.9 ns, where it stopped at about -0.1 ns (runs/eco_rounds.rst).
 - A1's two scan cells sit inside two chains, not at a chain's end (runs/revision_a1.rst).
